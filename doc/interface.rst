@@ -1,0 +1,345 @@
+Fomalhaut-EQ interface
+======================
+
+This page gives everything that can be seen at the ports of ``edge_eq``: the
+links, the register port, the resets and the test controls. It is written so
+that you can verify the block from it. The arithmetic behind the soft values is
+in the specification (doc/specification.rst), and the Python model in
+``model/`` computes them.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - south
+     - main clock, 137 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the ``clk`` domain, active low
+   * - ``burst_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - burst word offered
+   * - ``burst_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - burst word can be taken
+   * - ``burst_data``
+     - in
+     - 48
+     - ``clk``
+     - west
+     - {antenna 1 Q, antenna 1 I, antenna 0 Q, antenna 0 I}, 12-bit each
+   * - ``burst_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - last word of a burst frame
+   * - ``est_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - estimate word offered
+   * - ``est_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - estimate word can be taken
+   * - ``est_data``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - estimate word
+   * - ``est_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - last word of an estimate frame
+   * - ``soft_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - soft word offered
+   * - ``soft_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - decoder takes the word
+   * - ``soft_data``
+     - out
+     - 16
+     - ``clk``
+     - east
+     - three soft values in 14:0, last word of a burst in 15
+   * - ``reg_clk``
+     - in
+     - 1
+     - 
+     - north
+     - register clock, 25 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - reset of the ``reg_clk`` domain, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - access request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 6
+     - ``reg_clk``
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - north
+     - access made
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - north
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in every test mode: bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - 1 while scan chains shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - 
+     - south
+     - chains 0 to 7 on ``clk``, chain 8 on ``reg_clk``
+
+Every input but ``soft_ready`` is registered at its pin, and every output comes
+from a register. ``soft_ready`` only enables the soft-value output register.
+
+Valid/ready links
+-----------------
+
+A word is transferred on a rising edge of ``clk`` where valid and ready are
+both high. The sender may raise valid at any time and must then hold the word
+until it is transferred. Ready may rise and fall at any time, and the block
+never takes a word while ready is low.
+
+Burst link
+  A frame is every word up to and including the one with ``burst_last``. A good
+  frame has exactly 156 words, the samples of symbol positions 0 to 155 in
+  order. A frame whose ``burst_last`` comes on another word is bad. Words after
+  the 156th are taken and discarded until ``burst_last`` arrives. The block holds
+  up to four frames, plus one word of the next frame. ``burst_ready`` is low once
+  that is full, and high again when a frame leaves the raw store.
+
+Estimate link
+  The same rule with 13-word frames (the estimate format is in the
+  specification). The block holds up to eight estimate frames, plus one word of
+  the next.
+
+Pairing and erased bursts
+  The k-th burst frame since the last ``clk``-domain reset pairs with the k-th
+  estimate frame. Either link may run ahead of the other by as much as the
+  buffers hold. A pair in which either frame is bad is erased: its soft output
+  is 116 words whose bits 14:0 are 0, with bit 15 set on the last, sent in its
+  place in the pair order. STATUS.BURST_FRAME_ERR or STATUS.EST_FRAME_ERR is set
+  for each bad frame, so a pair with two bad frames sets both. No other pair is
+  affected.
+
+Soft-value link
+  Each pair gives exactly 116 words in pair order. For a good pair, word ``w``
+  for ``w`` = 0 to 57 carries symbol ``w + 3`` and word ``58 + k`` carries symbol
+  ``87 + k``. Bits 4:0, 9:5 and 14:10 are the soft values of the symbol's bits
+  d0, d1 and d2, as the model computes them with the value of SOFT_SHIFT that
+  the burst latched. Bit 15 is 1 on word 115 only. ``soft_valid`` and
+  ``soft_data`` hold until the word is taken. The decoder may hold
+  ``soft_ready`` low for any time without loss.
+
+Throughput and latency
+  With both input links always valid and the decoder always ready, a burst
+  leaves the block at least every 400 cycles on average. With the estimate
+  received first and the decoder ready, the last soft word of a burst is offered
+  at most 560 cycles after its last sample is taken.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``.
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write,
+   ``reg_wdata``, and holds them until it sees ``reg_ack``.
+2. The block makes the access on ``clk`` and raises ``reg_ack``. For a read,
+   ``reg_rdata`` holds the data while ``reg_ack`` is high.
+3. The host lowers ``reg_req``. The block then lowers ``reg_ack``, and the host
+   may start the next access once it sees ``reg_ack`` low.
+
+Each access is made exactly once per handshake while both domains run.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ID
+     - 31:16, 15:8, 7:0
+     - read only
+     - 0x4551, 0x01, NUM_STATES
+     - block code, design version, trellis states
+   * - 0x01
+     - CONFIG
+     - 3:0
+     - read/write
+     - 0
+     - SOFT_SHIFT: right shift of the soft values
+   * - 0x02
+     - STATUS
+     - 0
+     - read, write 1 to clear
+     - 0
+     - BURST_FRAME_ERR: a bad burst frame was seen
+   * - 
+     - 
+     - 1
+     - read, write 1 to clear
+     - 0
+     - EST_FRAME_ERR: a bad estimate frame was seen
+   * - 
+     - 
+     - 2
+     - read only
+     - 0
+     - BUSY: a frame, pair or burst is held in the block
+   * - 0x03
+     - BURSTS
+     - 15:0
+     - read only
+     - 0
+     - good bursts whose last soft word was taken, modulo 65536
+   * - 0x04
+     - ERASED
+     - 15:0
+     - read only
+     - 0
+     - erased bursts whose last soft word was taken, modulo 65536
+
+Unlisted bits and addresses read 0, and writes to them have no effect.
+
+Where requests meet on one resource
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A bad frame sets a STATUS bit in the cycle in which a write clears it
+     - the bit stays set
+   * - A counter register is read in the cycle in which it counts
+     - the read gives the old or the new value; either is allowed
+   * - CONFIG is written while bursts are in the block
+     - each burst uses the SOFT_SHIFT that it latched when its left half
+       started; a burst whose left half starts after the write's ``reg_ack``
+       uses the new value, and a burst in the trellis at that time keeps the old
+       one
+   * - Burst and estimate frames end in the same cycle
+     - pairing follows frame order on each link only, so the order of the two
+       is free
+   * - Both frames of a pair are bad
+     - one erased burst and both STATUS bits set
+
+Resets
+------
+
+Each reset must be held low for at least 200 ns. ``rst_n`` and ``reg_rst_n``
+may be asserted alone or together, at any time, and asynchronously to either
+clock.
+
+``rst_n`` alone
+  Every queue and buffer empties, partial frames are discarded, and an erased
+  or good burst that was being sent is cut off. ``burst_ready``, ``est_ready``
+  and ``soft_valid`` are low from the assertion until the domain has left
+  reset. CONFIG, STATUS and the counters return to their reset values. After the
+  reset the link partners start at a frame boundary: the next word on each input
+  link is the first word of a frame, pairing counts from there, and the decoder
+  takes the next soft word as the first word of a burst. A register access
+  whose handshake overlaps the reset is acknowledged once the ``clk`` domain
+  has left reset. It was made at most once, and its read data are not valid. A
+  request raised while the ``clk`` domain is in reset waits and is made after
+  it.
+
+``reg_rst_n`` alone
+  ``reg_ack`` falls at once. An access that was in progress was made once or
+  not at all. The host is in the same reset domain and holds ``reg_req`` low
+  while ``reg_rst_n`` is low. A request raised in the first cycle after
+  ``reg_rst_n`` rises is served normally. The ``clk`` domain, the links and the
+  registers are unaffected.
+
+Both together
+  The outcomes of both cases above.
+
+Test modes
+----------
+
+In ``shift`` mode, ``test_mode`` and ``scan_en`` are 1 and both resets are
+held high. Chains 0 to 7 shift on ``clk`` and chain 8 on ``reg_clk``, one bit
+per rising edge from ``scan_in[c]`` to ``scan_out[c]``. In functional mode,
+``test_mode`` and ``scan_en`` are 0.

@@ -1,0 +1,514 @@
+Fomalhaut-EQ specification
+==========================
+
+Fomalhaut-EQ is a two-antenna EDGE uplink equalizer for IHP SG13G2. It takes
+whole bursts from the front-end burst store and the matching channel estimates
+from the channel estimator, whitens both antennas with the burst's 2x2 spatial
+matrix, runs a reduced-state sequence estimator over each half-burst outward
+from the midamble, and sends three 5-bit max-log soft values per data symbol to
+the channel decoder. The main clock ``clk`` runs at 137 MHz (7.30 ns). The block
+sustains one burst every 400 cycles, which serves 180 carriers on all eight
+timeslots.
+
+This document is the plan of record. The port and register behaviour that a
+testbench checks is given in the interface specification (doc/interface.rst).
+Every number that verification needs is stated once, here or there. The Python
+reference model in ``model/`` implements this document bit for bit.
+
+Levels
+------
+
+The design has two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - top
+     - ``edge_eq``
+     - link receivers, raw burst store, estimate queue, whitening unit, burst
+       sequencer, soft-value buffers and transmitter, register port, all 12
+       SRAM macros, one instance ``u_trellis`` of the partition
+   * - hardened partition
+     - ``trellis_core``
+     - tap tables, feedback sums, branch metrics, path metrics and
+       compare-select, survivor histories, soft-value formation
+
+Every data and control signal that crosses the partition boundary is
+registered on both sides. The exceptions are ``clk``, the synchronized reset
+``rst_sync_n``, ``scan_en`` and ``test_mode``, which the partition takes
+directly.
+
+Burst structure
+---------------
+
+An EDGE normal burst is 156 symbols long and the front end delivers one
+derotated sample per symbol. Symbol positions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Content
+   * - 0 to 2
+     - tail symbols
+   * - 3 to 60
+     - left data symbols (58)
+   * - 61 to 86
+     - training sequence (26)
+   * - 87 to 144
+     - right data symbols (58)
+   * - 145 to 147
+     - tail symbols
+   * - 148 to 155
+     - guard period
+
+A symbol is an 8PSK phase index ``p`` from 0 to 7, with the complex value
+``exp(j*pi*p/4)`` after derotation. The modulator's Gray mapping of the three
+bits ``(d0, d1, d2)`` of a symbol is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - d0 d1 d2
+     - 1 1 1
+     - 0 1 1
+     - 0 1 0
+     - 0 0 0
+     - 0 0 1
+     - 1 0 1
+     - 1 0 0
+     - 1 1 0
+
+The equalizer produces soft values for the 116 data symbols only. Soft values
+are formed at the stage that decides a symbol (see `Soft values`_), so the tail
+symbols would change no output. No trellis stage is run for them.
+
+Half-bursts and phase shaping
+-----------------------------
+
+The trellis runs each half outward from the midamble. The left half decides
+symbols 60 down to 3 (58 stages), and the right half decides symbols 87 up to
+144 (58 stages). At the stage that decides symbol ``m``:
+
+* left half: the sample is ``y[m+4]`` and its model is
+  ``sum_i gL[i] * a[m+i]`` for ``i`` = 0 to 4, so samples 64 down to 7 are used;
+* right half: the sample is ``y[m]`` and its model is
+  ``sum_i gR[i] * a[m-i]``, so samples 87 up to 144 are used.
+
+In both halves tap 0 multiplies the symbol being decided and taps 1 to 4
+multiply the four symbols decided before it in processing order. A symbol's
+soft values come only from tap 0, so each half needs a strong tap 0. The front
+end phase-shapes the samples of each half with a prefilter of its own, so that
+the newest symbol's tap dominates in that half's processing order, and the
+channel estimator sends the resulting taps of each half separately. For a
+single-path channel with no prefilter needed, for example, the front end delays
+the left half's samples by four symbols, and both halves then have
+``g = (1, 0, 0, 0, 0)``. Samples 0 to 6, 65 to 86 and 145 to 155 are stored but
+not used.
+
+The four training symbols next to each half seed its survivors. The left half
+starts from ``a[61]`` to ``a[64]`` and the right half from ``a[86]`` down to
+``a[83]``. The estimate header carries them (see `Estimate format`_).
+
+Sample and estimate formats
+---------------------------
+
+``burst_data`` is {antenna 1 Q, antenna 1 I, antenna 0 Q, antenna 0 I}, 12-bit
+two's complement each, in units of one sample LSB. The front end scales the
+samples to an RMS level near 512 LSB.
+
+An estimate is 13 words of 64 bits, with ``est_last`` on the 13th.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - header: left seeds in bits 11:0 (``a[61]`` in 2:0, ``a[62]`` in 5:3,
+       ``a[63]`` in 8:6, ``a[64]`` in 11:9), right seeds in bits 23:12
+       (``a[86]`` in 14:12, ``a[85]`` in 17:15, ``a[84]`` in 20:18, ``a[83]``
+       in 23:21); bits 63:24 are reserved and ignored
+   * - 1 to 5
+     - left-half taps ``gL[0]`` to ``gL[4]``
+   * - 6 to 10
+     - right-half taps ``gR[0]`` to ``gR[4]``
+   * - 11
+     - whitening row 0: {W01 Q, W01 I, W00 Q, W00 I}
+   * - 12
+     - whitening row 1: {W11 Q, W11 I, W10 Q, W10 I}
+
+A tap word is {antenna 1 Q, antenna 1 I, antenna 0 Q, antenna 0 I}, each 16-bit
+two's complement with 3 fractional bits (units of 1/8 LSB). ``Wab`` weights
+antenna ``b``'s sample in whitened antenna ``a``. Each is 16-bit two's
+complement with 14 fractional bits.
+
+Arithmetic conventions
+----------------------
+
+The datapath is defined by the following operators on integers. The model and
+the RTL use exactly these.
+
+* ``rnd(x, k)``: ``floor((x + 2^(k-1)) / 2^k)``, that is round half up.
+* ``sat(x, w)``: clamp to ``[-2^(w-1), 2^(w-1) - 1]``.
+* ``ssat(x, w)``: clamp to ``[-(2^(w-1) - 1), 2^(w-1) - 1]`` (symmetric, so
+  that negation never overflows).
+* ``x >> k`` on a signed value is an arithmetic shift (floor).
+* ``mod(x)``: the value modulo ``2^18``, used for path metrics.
+* ``smod(x)``: ``mod(x)`` read as an 18-bit two's complement number.
+
+Whitening
+---------
+
+For every used sample ``n`` and whitened antenna ``a``, with complex products:
+
+``acc = Wa0 * y0[n] + Wa1 * y1[n]`` (real and imaginary parts, each at most
+30 bits)
+
+``z_a[n] = sat(rnd(acc, 13), 14)``
+
+``z`` is in units of 1/2 LSB. For each half ``H`` (L or R), tap ``i`` and
+antenna ``a``:
+
+``acc = Wa0 * H0[i] + Wa1 * H1[i]`` (each part at most 34 bits)
+
+``g = sat(rnd(acc, 14), 18)`` in units of 1/8 LSB
+
+``T[a][i][0] = ssat(rnd(g, 2), 14)``
+
+``T[a][i][1]``: real part ``ssat(rnd((gI - gQ) * 23170, 17), 14)``, imaginary
+part ``ssat(rnd((gI + gQ) * 23170, 17), 14)``
+
+``T`` is in units of 1/2 LSB, and 23170 is ``round(2^15 / sqrt(2))``. Both
+parts of each table entry use 14 bits. The other six rotations are formed at
+use: for ``x = 2q + r`` with ``r`` in {0, 1}, ``T[a][i][x] = j^q * T[a][i][r]``,
+where multiplying ``(I, Q)`` by ``j`` gives ``(-Q, I)``.
+
+Trellis
+-------
+
+``NUM_STATES`` (``N``) is 2, 4 or 8. A state is the subset ``p mod N`` of the
+symbol decided at the previous stage. Each state ``s`` keeps a path metric
+``pm[s]`` (18 bits, modulo ``2^18``) and a survivor of four symbols
+``u1[s]`` to ``u4[s]``, where ``u1`` is the symbol decided one stage earlier.
+
+First stage of a half
+  ``pm[s] = 0`` for every state, and every survivor holds the seeds: ``u1`` to
+  ``u4`` are ``a[61]`` to ``a[64]`` on the left and ``a[86]`` to ``a[83]`` on
+  the right.
+
+Feedback sum, for state ``s`` and antenna ``a``
+  ``f[a][s] = sum_{i=1..4} T[a][i][u_i[s]]`` (complex, 16 bits each part)
+
+Error, for branch ``(s, p)`` and antenna ``a``
+  ``e = z_a - f[a][s] - T[a][0][p]`` (17 bits each part)
+
+  ``c = ssat(e >> 3, 8)``, each part clipped to [-127, 127]
+
+Branch metric
+  ``bm[s][p] = cI0^2 + cQ0^2 + cI1^2 + cQ1^2`` (at most 64516, 16 bits)
+
+Candidate
+  ``cand[s][p] = mod(pm[s] + bm[s][p])``. It leads to the next state
+  ``p mod N``.
+
+Order of candidates
+  For next state ``t``, the candidates are indexed
+  ``j = s * (8/N) + k`` with ``p = t + k*N``, for ``s`` = 0 to N-1 and ``k`` = 0
+  to 8/N - 1. Candidate ``i`` is less than candidate ``j`` when
+  ``smod(cand_i - cand_j) < 0``.
+
+Compare-select
+  The selected candidate is the least. Among equal candidates the lowest index
+  wins. The new state ``t`` takes ``pm'[t] = cand_sel`` and the survivor
+  ``(p_sel, u1[s_sel], u2[s_sel], u3[s_sel])``.
+
+Metric spread
+  After any stage, every path metric lies within 64516 of the least, because
+  every state reaches every next state in one stage. Two candidates then differ
+  by less than ``2^17``, so the modulo comparison is exact.
+
+Soft values
+-----------
+
+Soft values are formed at every stage from that stage's candidates, before the
+selection. With ``S`` the value of ``SOFT_SHIFT`` for the burst:
+
+``M[p] = min_s cand[s][p]`` (modulo order as above)
+
+For bit ``b`` of 0 to 2: ``m1`` is the least ``M[p]`` over symbols whose bit
+``b`` is 1, and ``m0`` over those whose bit is 0.
+
+``diff = smod(m1 - m0)``
+
+Base revision: ``v = diff >> S`` (truncation toward minus infinity)
+
+``soft_b = sat(v, 5)``, that is clamped to [-16, 15]
+
+A positive soft value favours bit 0. ``soft_data[4:0]`` holds ``soft_0``,
+``[9:5]`` holds ``soft_1`` and ``[14:10]`` holds ``soft_2``.
+
+ECO revision (soft-value rounding)
+  ``v`` is ``diff / 2^S`` rounded to the nearest integer, with ties away from
+  zero, then clamped as above. For ``S`` = 0, ``v = diff``. Nothing else
+  changes.
+
+Order of soft values
+  A burst gives 116 words. Word ``w`` for ``w`` = 0 to 57 is symbol ``w + 3``
+  (left half, in time order), and word ``58 + k`` is symbol ``87 + k``. Bit 15
+  is 1 on word 115 only. The trellis produces the left half in reverse order, so
+  the soft-value buffer writes left-half stage ``k`` (symbol ``60 - k``) to
+  address ``57 - k`` and right-half stage ``k`` to address ``58 + k``.
+
+Units and data flow
+-------------------
+
+Burst receiver (``burst_rx``)
+  Registers the link at its pins, writes each frame into a free raw macro
+  (``u_raw_0`` to ``u_raw_3``, address = sample position) and checks its length.
+  A frame ends at the word with ``burst_last``. It is good when that word is the
+  156th. Words beyond the 156th are accepted and discarded. Ready handling is in
+  the interface specification.
+
+Estimate receiver (``est_rx``)
+  Writes each 13-word frame into one of eight 16-word slots of the estimate
+  queue. Slot ``q`` lives in ``u_estq_(q/4)`` at addresses ``16*(q mod 4)`` to
+  ``16*(q mod 4) + 12``. Framing follows the burst receiver's rule with a length
+  of 13.
+
+Pairing
+  Frames pair in order of arrival: the k-th burst frame since reset with the
+  k-th estimate frame. A pair in which either frame is bad is erased. Its raw and
+  queue slots are freed, the sticky status bit of the bad link is set, and the
+  soft-value link carries an erased burst in its place in the burst order: 116
+  words with every soft value 0 and bit 15 on the last. The decoder can
+  therefore count bursts on the soft-value link and keep every later burst on
+  its carrier and timeslot.
+
+Whitening unit (``whitener``)
+  For each good pair in order, it computes the left and right tap tables and
+  whitens the 116 used samples. It has eight real multipliers, so it produces
+  one whitened antenna sample per cycle. It writes ``z`` of antenna ``a`` into
+  ``u_white_(2*bank + a)``, where ``bank`` is the burst's bank (0 or 1,
+  alternating), at address ``k`` for left stage ``k`` and ``58 + k`` for right
+  stage ``k``. It loads a table into the partition's bank for that half (bank 0
+  for the left half, bank 1 for the right) only when the trellis is not running
+  a half on that bank.
+
+Burst sequencer (``burst_seq``)
+  Owns every slot, starts the trellis on a burst only when a soft-value buffer is
+  free, and issues one stage every three cycles once that stage's whitened
+  sample is written. The trellis read of a whitened macro wins over the
+  whitening write, and the whitening unit holds one write until the next free
+  cycle. It latches ``SOFT_SHIFT`` for each burst when the burst's left half
+  starts.
+
+Trellis engine (``trellis_core``)
+  The recursion described above, one stage every three cycles. Its ports are
+  listed under `Partition ports`_.
+
+Soft-value transmitter (``soft_tx``)
+  Writes each stage's soft word into the burst's soft macro (``u_soft_0`` or
+  ``u_soft_1``) and sends bursts in pair order: the left half once it is
+  complete, and the right half word by word as it is written. An erased burst
+  uses no macro. The output register loads when ``soft_valid`` is low or
+  ``soft_ready`` is high, so the unregistered ``soft_ready`` reaches only that
+  enable.
+
+Register port (``reg_port`` on ``reg_clk``, ``reg_file`` on ``clk``)
+  The request crosses into ``clk`` through a synchronizer, the access is made
+  there, and the acknowledge returns through a synchronizer. The register map
+  and the handshake's outcomes are in the interface specification.
+
+Wrappers
+  ``sram_256x48``, ``sram_256x32``, ``sram_64x64`` and ``sram_256x16`` each hold
+  one macro, tie ``A_DLY`` high and the BIST inputs low, and enable all bits.
+  ``clock_gate`` holds ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+  ``sync_2ff`` is a two-stage synchronizer and ``reset_sync`` releases a reset
+  through two stages and is bypassed to the pin in ``test_mode``.
+
+Every macro's read data goes straight into a capture register beside its pins,
+with no logic in that cycle, because IHP macros give read data 5.0 to 5.4 ns
+after the clock at the slow corner.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - main clock
+   * - ``rst_sync_n``
+     - in
+     - 1
+     - the top's synchronized reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan controls from the pins
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains 0 to 7 through the partition
+   * - ``tbl_we``
+     - in
+     - 1
+     - table write strobe
+   * - ``tbl_bank``
+     - in
+     - 1
+     - table bank (0 left, 1 right)
+   * - ``tbl_addr``
+     - in
+     - 5
+     - entry ``10*a + 2*i + r`` for antenna ``a``, tap ``i``, rotation ``r``
+   * - ``tbl_data``
+     - in
+     - 28
+     - {imaginary, real}, 14 bits each
+   * - ``stg_valid``
+     - in
+     - 1
+     - one stage; at least three cycles apart
+   * - ``stg_first``
+     - in
+     - 1
+     - first stage of a half: load seeds, clear path metrics
+   * - ``stg_bank``
+     - in
+     - 1
+     - table bank of the half
+   * - ``stg_seed``
+     - in
+     - 12
+     - ``u1`` in 2:0 to ``u4`` in 11:9, read when ``stg_first``
+   * - ``stg_shift``
+     - in
+     - 4
+     - ``SOFT_SHIFT`` of the burst
+   * - ``stg_z``
+     - in
+     - 56
+     - {a1 Q, a1 I, a0 Q, a0 I} of ``z``, 14 bits each
+   * - ``sv_valid``
+     - out
+     - 1
+     - one soft word, in stage order
+   * - ``sv_data``
+     - out
+     - 15
+     - soft values of the stage's symbol
+
+``sv_valid`` follows each ``stg_valid`` after a fixed number of cycles, which the
+partition's RTL states. A table write to the bank of a running half is not
+allowed. The partition needs no reset of its datapath, because the first stage
+of a half loads every path metric and survivor.
+
+Register file interface
+-----------------------
+
+``reg_file`` holds the registers on ``clk``. It takes the synchronized request
+level and the held address, write enable and write data from ``reg_port``, and
+returns a done level and the read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``soft_shift[3:0]``
+     - out
+     - CONFIG.SOFT_SHIFT
+   * - ``burst_error``, ``est_error``
+     - in
+     - one-cycle pulses that set the sticky status bits
+   * - ``burst_sent``, ``erased_sent``
+     - in
+     - one-cycle pulses, one per burst whose last soft word was taken
+   * - ``busy``
+     - in
+     - any frame, pair or burst held in the block
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.30 ns (137 MHz)
+     - everything but the register handshake
+   * - ``reg_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - ``reg_port``
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Each is asserted asynchronously and released through ``reset_sync`` in its own
+domain. In ``test_mode`` both synchronizers are bypassed to the pin. Each reset
+must stay low for at least 200 ns. That covers five ``reg_clk`` periods, so the
+other domain's handshake logic sees it and settles, and 27 ``clk`` periods.
+
+A reset of one domain alone affects only that domain's state and the handshake
+that crosses to it. The interface specification states every outcome at the
+ports.
+
+Modes
+-----
+
+``func`` is the functional mode. ``shift`` is scan shift, with ``test_mode``
+and ``scan_en`` at 1, both resets held inactive and both clocks at 20 MHz
+(50 ns).
+
+DFT
+---
+
+Full scan. Chains 0 to 7 are on ``clk`` and pass through the partition's
+``scan_in``/``scan_out``; chain 8 is on ``reg_clk``. No chain crosses a clock
+domain, and chain lengths within a domain differ by at most 10%. No chain ends
+on a synchronizer's first stage. Clock gates are instantiated through
+``clock_gate`` on banks that load rarely (tap tables, estimate registers) and
+on the trellis's three pipeline stages, which load once every three cycles.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Target
+   * - trellis per burst
+     - 116 stages x 3 = 348 cycles, plus the start of each half
+     - at most 400 sustained
+   * - latency, estimate already received and decoder ready
+     - whitening start, table load, 348 trellis cycles, half starts and soft
+       output
+     - at most 560 cycles from the last sample accepted to the last soft word
+       offered
+   * - whitening per burst
+     - 116 samples x 2 antennas = 232 cycles, plus tables and lost cycles
+     - below the trellis time
