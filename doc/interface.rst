@@ -177,8 +177,13 @@ never takes a word while ready is low.
 
 Burst link
   A frame is every word up to and including the one with ``burst_last``. A good
-  frame has exactly 156 words, the samples of symbol positions 0 to 155 in
-  order. A frame whose ``burst_last`` comes on another word is bad. Words after
+  frame has exactly 156 words, one for each symbol position 0 to 155 in order.
+  The front end shapes each half with one prefilter common to both antennas, so
+  that in the half's processing order the tap of the newest symbol dominates.
+  Positions 0 to 64 carry the left-shaped stream delayed by four symbols, so
+  that position ``m + 4`` holds the sample whose newest symbol is ``a[m]``, and
+  positions 65 to 155 carry the right-shaped stream. The estimate carries the
+  taps of each shaped stream. A frame whose ``burst_last`` comes on another word is bad. Words after
   the 156th are taken and discarded until ``burst_last`` arrives. The block holds
   up to four frames, plus one word of the next frame. ``burst_ready`` is low once
   that is full, and high again when a frame leaves the raw store.
@@ -195,7 +200,10 @@ Pairing and erased bursts
   is 116 words whose bits 14:0 are 0, with bit 15 set on the last, sent in its
   place in the pair order. STATUS.BURST_FRAME_ERR or STATUS.EST_FRAME_ERR is set
   for each bad frame, so a pair with two bad frames sets both. No other pair is
-  affected.
+  affected. A status bit is set in the cycle after the bad frame's last word is
+  taken, whether or not its partner has arrived. An erased pair keeps its raw
+  and queue slots until its last soft word is taken, so the block never owes
+  the decoder more erased bursts than it has slots.
 
 Soft-value link
   Each pair gives exactly 116 words in pair order. For a good pair, word ``w``
@@ -208,9 +216,11 @@ Soft-value link
 
 Throughput and latency
   With both input links always valid and the decoder always ready, a burst
-  leaves the block at least every 400 cycles on average. With the estimate
-  received first and the decoder ready, the last soft word of a burst is offered
-  at most 560 cycles after its last sample is taken.
+  leaves the block at least every 400 cycles on average. When bursts are
+  offered one every 400 cycles, each with its estimate sent first, and the
+  decoder is ready, the last soft word of a burst is offered at most 560 cycles
+  after its last sample is taken. Bursts offered faster than the trellis runs
+  queue in the raw store and wait longer.
 
 Register port
 -------------
@@ -297,9 +307,9 @@ Where requests meet on one resource
      - the read gives the old or the new value; either is allowed
    * - CONFIG is written while bursts are in the block
      - each burst uses the SOFT_SHIFT that it latched when its left half
-       started; a burst whose left half starts after the write's ``reg_ack``
-       uses the new value, and a burst in the trellis at that time keeps the old
-       one
+       started. A burst whose left half started before ``reg_req`` rose uses the
+       old value, and one whose left half starts after ``reg_ack`` rises uses
+       the new value. A burst that starts in between may use either.
    * - Burst and estimate frames end in the same cycle
      - pairing follows frame order on each link only, so the order of the two
        is free
@@ -321,10 +331,11 @@ clock.
   reset the link partners start at a frame boundary: the next word on each input
   link is the first word of a frame, pairing counts from there, and the decoder
   takes the next soft word as the first word of a burst. A register access
-  whose handshake overlaps the reset is acknowledged once the ``clk`` domain
-  has left reset. It was made at most once, and its read data are not valid. A
-  request raised while the ``clk`` domain is in reset waits and is made after
-  it.
+  whose handshake overlaps the reset, or that is raised while the ``clk``
+  domain is in reset, is made after the domain leaves reset and is then
+  acknowledged with valid read data. If it was also made before the reset, the
+  reset has already returned every register to its reset value, so only the
+  access after the reset has an effect.
 
 ``reg_rst_n`` alone
   ``reg_ack`` falls at once. An access that was in progress was made once or

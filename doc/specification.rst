@@ -103,19 +103,20 @@ symbols 60 down to 3 (58 stages), and the right half decides symbols 87 up to
 144 (58 stages). At the stage that decides symbol ``m``:
 
 * left half: the sample is ``y[m+4]`` and its model is
-  ``sum_i gL[i] * a[m+i]`` for ``i`` = 0 to 4, so samples 64 down to 7 are used;
+  ``sum_i hL[i] * a[m+i]`` for ``i`` = 0 to 4, so samples 64 down to 7 are used;
 * right half: the sample is ``y[m]`` and its model is
-  ``sum_i gR[i] * a[m-i]``, so samples 87 up to 144 are used.
+  ``sum_i hR[i] * a[m-i]``, so samples 87 up to 144 are used.
 
 In both halves tap 0 multiplies the symbol being decided and taps 1 to 4
 multiply the four symbols decided before it in processing order. A symbol's
 soft values come only from tap 0, so each half needs a strong tap 0. The front
-end phase-shapes the samples of each half with a prefilter of its own, so that
+end phase-shapes the samples of each half with a prefilter of its own, common
+to both antennas, so that
 the newest symbol's tap dominates in that half's processing order, and the
 channel estimator sends the resulting taps of each half separately. For a
 single-path channel with no prefilter needed, for example, the front end delays
 the left half's samples by four symbols, and both halves then have
-``g = (1, 0, 0, 0, 0)``. Samples 0 to 6, 65 to 86 and 145 to 155 are stored but
+``h = (1, 0, 0, 0, 0)``. Samples 0 to 6, 65 to 86 and 145 to 155 are stored but
 not used.
 
 The four training symbols next to each half seed its survivors. The left half
@@ -142,9 +143,9 @@ An estimate is 13 words of 64 bits, with ``est_last`` on the 13th.
        (``a[86]`` in 14:12, ``a[85]`` in 17:15, ``a[84]`` in 20:18, ``a[83]``
        in 23:21); bits 63:24 are reserved and ignored
    * - 1 to 5
-     - left-half taps ``gL[0]`` to ``gL[4]``
+     - left-half taps ``hL[0]`` to ``hL[4]``
    * - 6 to 10
-     - right-half taps ``gR[0]`` to ``gR[4]``
+     - right-half taps ``hR[0]`` to ``hR[4]``
    * - 11
      - whitening row 0: {W01 Q, W01 I, W00 Q, W00 I}
    * - 12
@@ -179,10 +180,11 @@ For every used sample ``n`` and whitened antenna ``a``, with complex products:
 
 ``z_a[n] = sat(rnd(acc, 13), 14)``
 
-``z`` is in units of 1/2 LSB. For each half ``H`` (L or R), tap ``i`` and
+``z`` is in units of 1/2 LSB. For each half, with ``h0[i]`` and ``h1[i]`` the
+half's taps of antennas 0 and 1 (``hL`` or ``hR``), for tap ``i`` and whitened
 antenna ``a``:
 
-``acc = Wa0 * H0[i] + Wa1 * H1[i]`` (each part at most 34 bits)
+``acc = Wa0 * h0[i] + Wa1 * h1[i]`` (each part at most 34 bits)
 
 ``g = sat(rnd(acc, 14), 18)`` in units of 1/8 LSB
 
@@ -207,7 +209,9 @@ symbol decided at the previous stage. Each state ``s`` keeps a path metric
 First stage of a half
   ``pm[s] = 0`` for every state, and every survivor holds the seeds: ``u1`` to
   ``u4`` are ``a[61]`` to ``a[64]`` on the left and ``a[86]`` to ``a[83]`` on
-  the right.
+  the right. At this stage a state's index is not the subset of its ``u1``.
+  Every state gives the same candidates, and the ties go to state 0, so the
+  subset is never derived from ``u1``.
 
 Feedback sum, for state ``s`` and antenna ``a``
   ``f[a][s] = sum_{i=1..4} T[a][i][u_i[s]]`` (complex, 16 bits each part)
@@ -215,7 +219,9 @@ Feedback sum, for state ``s`` and antenna ``a``
 Error, for branch ``(s, p)`` and antenna ``a``
   ``e = z_a - f[a][s] - T[a][0][p]`` (17 bits each part)
 
-  ``c = ssat(e >> 3, 8)``, each part clipped to [-127, 127]
+  ``c = ssat(e >> 3, 8)``, each part clipped to [-127, 127]. The clip is
+  symmetric so that the branch metric stays below 64517 and the spread of the
+  candidates below ``2^17``.
 
 Branch metric
   ``bm[s][p] = cI0^2 + cQ0^2 + cI1^2 + cQ1^2`` (at most 64516, 16 bits)
@@ -290,10 +296,12 @@ Estimate receiver (``est_rx``)
 
 Pairing
   Frames pair in order of arrival: the k-th burst frame since reset with the
-  k-th estimate frame. A pair in which either frame is bad is erased. Its raw and
-  queue slots are freed, the sticky status bit of the bad link is set, and the
-  soft-value link carries an erased burst in its place in the burst order: 116
-  words with every soft value 0 and bit 15 on the last. The decoder can
+  k-th estimate frame. A pair in which either frame is bad is erased. The sticky
+  status bit of the bad link is set when the bad frame ends, and the soft-value
+  link carries an erased burst in the pair's place in the burst order: 116
+  words with every soft value 0 and bit 15 on the last. The erased pair keeps
+  its raw and queue slots until its last word is taken, so the number of erased
+  bursts owed to the decoder is bounded by the slots. The decoder can
   therefore count bursts on the soft-value link and keep every later burst on
   its carrier and timeslot.
 
