@@ -263,7 +263,9 @@ Base revision: ``v = diff >> S`` (truncation toward minus infinity)
 
 ``soft_b = sat(v, 5)``, that is clamped to [-16, 15]
 
-A positive soft value favours bit 0. ``soft_data[4:0]`` holds ``soft_0``,
+A positive soft value favours bit 0. At the nominal sample level a clear
+decision gives a difference near 10,000, so a ``SOFT_SHIFT`` near 10 uses the
+5-bit range, and small shifts saturate most values. ``soft_data[4:0]`` holds ``soft_0``,
 ``[9:5]`` holds ``soft_1`` and ``[14:10]`` holds ``soft_2``.
 
 ECO revision (soft-value rounding)

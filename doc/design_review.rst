@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each worked concrete
+cases through it and reported faults that it could show. The architecture
+was reviewed first (R1 to R11). A second reading of that plan gave three more
+cases (S1 to S3). The specification that fixes them changed the architecture,
+so it was reviewed again in the same way (N1 to N9). Every finding below was
+checked against the plan, and the table gives the fix, or the reason for none,
+and the test or run that covers it.
+
+Bench runs are named as in the testbench guide (tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Two estimates are queued when ``rst_n`` pulses, or a frame has a wrong
+       length. No link carries a burst number, so every later burst pairs with
+       the wrong estimate and nothing shows it.
+     - Frames are checked against their length, a bad frame is erased with its
+       partner and a sticky status bit is set. A ``clk`` reset empties every
+       queue, and the link partners restart at a frame boundary.
+     - bench ``framing`` and ``reset_clk``, which check the pairing of every
+       later burst
+   * - R2
+     - moderate
+     - ``reg_rst_n`` asserts after a request reached ``clk`` but before the
+       access, the address and data registers are cleared, and a register the
+       host never named is written. A ``clk`` reset while ``reg_req`` is high
+       repeats the access.
+     - The handshake's address, data and read-data registers have no reset. A
+       state machine in ``reg_port`` forwards each request once and
+       re-forwards it after a ``clk`` reset that the reset has already undone.
+     - bench ``reset_reg``, ``reset_clk`` and ``reset_both``, with the
+       assertion swept over every phase of a read and a write
+   * - R3
+     - moderate
+     - Registering the reset and ``scan_en`` at the partition boundary lets
+       shifted bits reset the partition, and the partition shifts for two
+       cycles after capture starts.
+     - ``clk``, the synchronized reset, ``scan_en`` and ``test_mode`` cross the
+       boundary unregistered. The sequencer sends a stage strobe.
+     - scan shift simulation through every chain (open, see the README);
+       recovery and removal in sign-off timing
+   * - R4
+     - moderate
+     - With inputs registered at the pin, ready falls one transfer late, and
+       the first word of the next frame arrives with nowhere to go.
+     - A one-word holding register takes that word.
+     - bench ``workload`` and ``backpressure``, which check every word
+       through the model
+   * - R5
+     - moderate
+     - The rule that later RTL reproduces the recorded port trace cannot hold
+       for the ECO revision, and a trace at ``SOFT_SHIFT`` 0 never exercises
+       rounding.
+     - The rule binds the base revision. The trace is recorded at
+       ``SOFT_SHIFT`` 10, where the soft values are not saturated. The ECO
+       revision matches it in every bit but ``soft_data[14:0]``.
+     - trace comparison (open until the trace is recorded)
+   * - R6
+     - serious
+     - With four states, the candidates of a stage hold only four survivor
+       symbols for an older position, and they can share a bit value, so one
+       side of the max-log difference is empty.
+     - Soft values are formed for the current stage's symbol, where all eight
+       symbols are candidates.
+     - case set ``agree`` in the model test and bench ``directed``
+   * - R7
+     - minor
+     - Registering ``soft_ready`` lets the decoder take a word twice.
+     - ``soft_ready`` is the one unregistered input and reaches only the
+       output register's enable.
+     - bench ``backpressure``
+   * - R8
+     - serious
+     - 460,000 um2 for about 33,000 cells leaves 7 um2 a gate once the scan
+       flops are counted.
+     - The area is derived again from the first synthesis.
+     - area table in the specification and the floorplan check
+   * - R9
+     - serious
+     - The partition fills the middle of the sketch, so the capture
+       registers and the top's west-to-east nets have no room.
+     - Bands of about 100 um between the partition and the macro rows.
+     - first placement and global route of the top
+   * - R10
+     - serious
+     - Subtract, clip, four squares and the antenna sum in one cycle need
+       about 6.5 ns at the slow corner.
+     - The subtraction moves into the first cycle.
+     - placed timing of the partition at the slow corner
+   * - R11
+     - minor
+     - The east whitened macros' pins face the soft macros' backs across less
+       than a channel.
+     - No pin edge faces another macro's back closer than 80 um.
+     - the floorplan check in CI
+   * - S1
+     - serious
+     - A noise-free single-path channel ``h0 = 1`` leaves tap 0 of the
+       reversed left half at 0, so all eight branches tie and every left soft
+       value is 0. A model written from the same plan agrees.
+     - The front end shapes each half, and the estimate carries separate
+       taps for each half (13 words).
+     - case set ``singlepath`` in the model test, which also shows the
+       reversed tap order failing, and bench ``directed``
+   * - S2
+     - serious
+     - A 155-word frame shifts the count by one, so every later frame fails
+       its length check and is dropped until a reset.
+     - The last flag alone ends a frame. Extra words are taken and dropped
+       until it arrives.
+     - bench ``framing``, with short and long frames on both links
+   * - S3
+     - serious
+     - A dropped pair leaves no gap on the soft-value link, so the decoder
+       assigns every later burst to the wrong carrier.
+     - An erased burst of 116 zero words is sent in the pair's place.
+     - bench ``framing``
+   * - N1
+     - serious
+     - The left half depends on the front end's shaping, and a different delay
+       on each antenna would defeat the spatial whitening.
+     - The interface states the content of each half of the burst frame and
+       one prefilter common to both antennas.
+     - case set ``singlepath``
+   * - N2
+     - serious
+     - A write made just before a ``clk`` reset and a request raised during
+       the reset look the same to the ``clk`` domain, so one is repeated or
+       the other lost.
+     - ``reg_port`` sees the reset through a synchronized ready level, drops
+       the request and forwards it again after the reset. The reset has
+       already undone any earlier effect.
+     - bench ``reset_clk`` and ``reset_both``
+   * - N3
+     - moderate
+     - One-word frames on both links while the decoder holds ``soft_ready``
+       low make an unbounded number of erased bursts owed.
+     - An erased pair keeps its slots until its last word is taken.
+     - bench ``framing``
+   * - N4
+     - moderate
+     - Back-to-back bursts queue behind the trellis, and the third waits
+       about 760 cycles.
+     - The latency target is stated for one burst every 400 cycles.
+     - bench ``latency``
+   * - N5
+     - moderate
+     - A burst that starts between the register write and ``reg_ack`` takes
+       the new ``SOFT_SHIFT``, against the stated outcome.
+     - The outcome is old before ``reg_req``, new after ``reg_ack`` and
+       either in between.
+     - bench ``registers``
+   * - N6
+     - moderate
+     - The plan has no floorplan or clocking section, so the soft-value
+       link's 2.33 ns cannot be checked against the clock tree.
+     - Floorplan and clocking sections from the first synthesis.
+     - specification, Floorplan
+   * - N7
+     - minor
+     - The cycle budgets and the partition's latency are not numbers.
+     - The partition's latency and the budgets are stated.
+     - specification, Cycle budgets
+   * - N8
+     - minor
+     - A status bit set at pairing is missed by a read before the partner
+       arrives.
+     - The bit is set when the bad frame ends.
+     - bench ``framing``
+   * - N9
+     - minor
+     - The two revisions read the same ID.
+     - None. The ECO must stay inside the partition, whose ports are frozen,
+       and the register file is in the top. The revision is known from the
+       delivered database.
+     - none
