@@ -335,7 +335,11 @@ clock.
   domain is in reset, is made after the domain leaves reset and is then
   acknowledged with valid read data. If it was also made before the reset, the
   reset has already returned every register to its reset value, so only the
-  access after the reset has an effect.
+  access after the reset has an effect. The register port sees ``rst_n``
+  through a two-stage synchronizer, so an acknowledge that rises less than
+  three ``reg_clk`` periods after ``rst_n`` falls may still carry the access
+  made before the reset. Its read data are those read then, and the reset
+  undoes its write.
 
 ``reg_rst_n`` alone
   ``reg_ack`` falls at once. An access that was in progress was made once or

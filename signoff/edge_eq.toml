@@ -1,0 +1,29 @@
+# Sign-off of the top level
+include = "signoff/edge_eq.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/edge_eq/results/ihp-sg13g2/edge_eq/base/1_2_yosys.v"
+odb = "build/flow/edge_eq/results/ihp-sg13g2/edge_eq/base/6_final.odb"
+gds = "build/flow/edge_eq/results/ihp-sg13g2/edge_eq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edge_eq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edge_eq_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
