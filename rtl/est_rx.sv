@@ -1,0 +1,132 @@
+// Estimate link receiver
+
+module est_rx
+  import eq_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        est_valid,
+  input  logic [63:0] est_data,
+  input  logic        est_last,
+  output logic        est_ready,
+
+  output logic [1:0]  queue_write,
+  output logic [5:0]  queue_address,
+  output logic [63:0] queue_write_data,
+
+  output logic        frame_available,
+  output logic [2:0]  head_slot,
+  output logic        head_good,
+  input  logic        take,
+  input  logic        release_slot,
+  input  logic [2:0]  released_slot,
+  input  logic        drop_slot,
+  input  logic [2:0]  dropped_slot,
+
+  output logic        frame_error,
+  output logic        busy
+);
+
+  logic        word_valid;
+  logic [63:0] word_data;
+  logic        word_last;
+  logic [3:0]  word_count;
+  logic [2:0]  write_slot;
+  logic [7:0]  slot_full;
+  logic [7:0]  slot_good;
+  logic [3:0]  frames_waiting;
+
+  logic        accept;
+  logic        drain;
+  logic        frame_end;
+  logic        frame_good;
+  logic        word_valid_next;
+  logic [2:0]  write_slot_next;
+  logic [7:0]  slot_full_next;
+
+  // Accept a word at the pin
+  assign accept = est_valid && est_ready;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      word_data <= est_data;
+      word_last <= est_last;
+    end
+  end
+
+  // Store the word when its slot is free
+  assign drain = word_valid && !slot_full[write_slot];
+  assign frame_end = drain && word_last;
+  assign frame_good = (word_count == 4'(EST_WORDS - 1));
+
+  // Slot q sits in macro q/4 at sixteen words per slot
+  for (genvar m = 0; m < 2; m++) begin : g_write
+    assign queue_write[m] = drain && (write_slot[2] == 1'(m)) && (word_count < 4'(EST_WORDS));
+  end
+
+  assign queue_address = {write_slot[1:0], word_count};
+  assign queue_write_data = word_data;
+
+  // Update the slot states
+  always_comb begin
+    slot_full_next = slot_full;
+    if (frame_end) begin
+      slot_full_next[write_slot] = 1'b1;
+    end
+    if (release_slot) begin
+      slot_full_next[released_slot] = 1'b0;
+    end
+    if (drop_slot) begin
+      slot_full_next[dropped_slot] = 1'b0;
+    end
+  end
+
+  assign write_slot_next = frame_end ? write_slot + 3'd1 : write_slot;
+  assign word_valid_next = accept || (word_valid && !drain);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_count <= '0;
+      write_slot <= '0;
+      slot_full <= '0;
+      slot_good <= '0;
+      head_slot <= '0;
+      frames_waiting <= '0;
+      est_ready <= 1'b0;
+      frame_error <= 1'b0;
+    end else begin
+      word_valid <= word_valid_next;
+      write_slot <= write_slot_next;
+      slot_full <= slot_full_next;
+
+      // Count words, holding the count past a full estimate
+      if (frame_end) begin
+        word_count <= '0;
+      end else if (drain && word_count < 4'(EST_WORDS)) begin
+        word_count <= word_count + 4'd1;
+      end
+
+      if (frame_end) begin
+        slot_good[write_slot] <= frame_good;
+      end
+
+      if (take) begin
+        head_slot <= head_slot + 3'd1;
+      end
+
+      frames_waiting <= frames_waiting + 4'(frame_end) - 4'(take);
+
+      // Drop ready while the held word has no free slot
+      est_ready <= !(word_valid_next && slot_full_next[write_slot_next]);
+
+      frame_error <= frame_end && !frame_good;
+    end
+  end
+
+  assign frame_available = (frames_waiting != '0);
+  assign head_good = slot_good[head_slot];
+  assign busy = word_valid || (word_count != '0) || (slot_full != '0);
+
+endmodule
