@@ -1,0 +1,97 @@
+{
+  "top": "trellis_core",
+  "files": [
+    "rtl/eq_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/trellis_acs.sv",
+    "rtl/trellis_adder.sv",
+    "rtl/trellis_branch.sv",
+    "rtl/trellis_compress.sv",
+    "rtl/trellis_core.sv",
+    "rtl/trellis_feedback.sv",
+    "rtl/trellis_less.sv",
+    "rtl/trellis_residual.sv",
+    "rtl/trellis_rotate.sv",
+    "rtl/trellis_soft.sv",
+    "rtl/trellis_soft_quant.sv",
+    "rtl/trellis_tables.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    }
+  ],
+  "reset": {
+    "port": "rst_sync_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "edge_eq_tb",
+    "files": [
+      "rtl/eq_pkg.sv",
+      "rtl/burst_rx.sv",
+      "rtl/burst_seq.sv",
+      "rtl/edge_eq.sv",
+      "rtl/est_rx.sv",
+      "rtl/product_sum.sv",
+      "rtl/reg_file.sv",
+      "rtl/reg_port.sv",
+      "rtl/reset_sync.sv",
+      "rtl/soft_tx.sv",
+      "rtl/sram_256x16.sv",
+      "rtl/sram_256x32.sv",
+      "rtl/sram_256x48.sv",
+      "rtl/sram_64x64.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/whitener.sv",
+      "tb/tb_pkg.sv",
+      "tb/reset_control.sv",
+      "tb/burst_driver.sv",
+      "tb/estimate_driver.sv",
+      "tb/soft_monitor.sv",
+      "tb/reg_host.sv",
+      "tb/edge_eq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_trellis",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=ahead +seed=4",
+      "+test=framing +seed=5",
+      "+test=registers +seed=6",
+      "+test=resets_link +seed=7",
+      "+test=resets_port +seed=8",
+      "+test=resets_random +seed=9",
+      "+test=directed +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/equalizer.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/trellis_core/config.mk",
+    "sdc": [
+      "constraints/trellis_core_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

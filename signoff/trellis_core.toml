@@ -1,0 +1,30 @@
+# Sign-off of the trellis partition
+include = "signoff/trellis_core.limits.toml"
+design = "designs/trellis_core.json"
+patience = 2
+
+[files]
+synth = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/base/1_2_yosys.v"
+odb = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/base/6_final.odb"
+gds = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trellis_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trellis_core_shift.sdc"]
+
+# SRAMs of the top, which the bench simulates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
