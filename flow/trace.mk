@@ -1,0 +1,16 @@
+# Port trace of the sustained workload
+
+PYTHON ?= python3
+
+# RTL and revision to check, for example the patched copy of the ECO with TRACE_REVISION=eco
+TRACE_RTL ?= rtl
+TRACE_REVISION ?= base
+
+.PHONY: trace-record trace-check
+
+# Record once, on the base revision before the recursion is restructured
+trace-record:
+	$(PYTHON) tests/trace/record.py --record
+
+trace-check:
+	$(PYTHON) tests/trace/compare.py --rtl $(TRACE_RTL) --revision $(TRACE_REVISION)
