@@ -322,8 +322,15 @@ Burst sequencer (``burst_seq``)
   free, and issues one stage every three cycles once that stage's whitened
   sample is written. The trellis read of a whitened macro wins over the
   whitening write, and the whitening unit holds one write until the next free
-  cycle. It latches ``SOFT_SHIFT`` for each burst when the burst's left half
-  starts.
+  cycle. It latches ``SOFT_SHIFT`` for each burst when it issues the burst's
+  first left-half stage.
+
+  A good pair's raw slot is freed once its last used sample has been read for
+  whitening, and its queue slot once its last right-half tap word has been
+  read. A table bank counts as running from its half's first stage until that
+  half's 58th soft word returns from the partition. When the estimate receiver
+  writes the queue macro that the whitening unit wants to read, the write wins
+  and the read is made two cycles later.
 
 Trellis engine (``trellis_core``)
   The recursion described above, one stage every three cycles. Its ports are

@@ -3,7 +3,7 @@
 package eq_pkg;
 
   // trellis states: 2, 4 or 8
-  localparam int NUM_STATES = 4;
+  localparam int NUM_STATES = 2;
 
   localparam int SAMPLE_WIDTH = 12;
   localparam int Z_WIDTH = 14;

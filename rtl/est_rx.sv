@@ -60,7 +60,7 @@ module est_rx
   assign frame_end = drain && word_last;
   assign frame_good = (word_count == 4'(EST_WORDS - 1));
 
-  // Slot q sits in macro q/4 at sixteen words per slot
+  // Place slot q in macro q/4, sixteen words apart
   for (genvar m = 0; m < 2; m++) begin : g_write
     assign queue_write[m] = drain && (write_slot[2] == 1'(m)) && (word_count < 4'(EST_WORDS));
   end

@@ -94,7 +94,7 @@ module trellis_acs #(
           .WIDTH (16)
         ) u_real (
           .a        (partial_feedback[s][2 * a]),
-          .b        (16'($signed(real_term))),
+          .b        (16'(signed'(real_term))),
           .carry_in (real_carry),
           .sum      (feedback[s * SYMBOLS + k][2 * a])
         );
@@ -103,7 +103,7 @@ module trellis_acs #(
           .WIDTH (16)
         ) u_imag (
           .a        (partial_feedback[s][2 * a + 1]),
-          .b        (16'($signed(imag_term))),
+          .b        (16'(signed'(imag_term))),
           .carry_in (imag_carry),
           .sum      (feedback[s * SYMBOLS + k][2 * a + 1])
         );

@@ -20,33 +20,32 @@ module trellis_adder #(
 
   localparam int LEVELS = level_count(WIDTH);
 
-  logic [LEVELS:0][WIDTH-1:0] generate_term;
-  logic [LEVELS:0][WIDTH-1:0] propagate_term;
-  logic [WIDTH-1:0]           half_sum;
-  logic [WIDTH-1:0]           carry;
+  logic [WIDTH-1:0] half_sum;
+  logic [WIDTH-1:0] bit_generate;
+  logic [WIDTH-1:0] generate_term;
+  logic [WIDTH-1:0] propagate_term;
 
   // Form bit terms, folding the carry-in into bit 0
   assign half_sum = a ^ b;
-  assign generate_term[0] = (a & b) | {{(WIDTH - 1){1'b0}}, half_sum[0] & carry_in};
-  assign propagate_term[0] = half_sum;
+  assign bit_generate = (a & b) | {{(WIDTH - 1){1'b0}}, half_sum[0] & carry_in};
 
-  // Merge spans of doubling length (Sklansky)
-  for (genvar l = 0; l < LEVELS; l++) begin : level
-    for (genvar i = 0; i < WIDTH; i++) begin : position
-      if (((i >> l) % 2) == 1) begin : merge
-        localparam int LOWER = ((i >> l) << l) - 1;
-
-        assign generate_term[l + 1][i] = generate_term[l][i] | (propagate_term[l][i] & generate_term[l][LOWER]);
-        assign propagate_term[l + 1][i] = propagate_term[l][i] & propagate_term[l][LOWER];
-      end else begin : pass
-        assign generate_term[l + 1][i] = generate_term[l][i];
-        assign propagate_term[l + 1][i] = propagate_term[l][i];
+  // Merge spans of doubling length (Sklansky). Within a level the upper half
+  // of each span reads the top of its lower half, which that level leaves
+  // unchanged, so the terms can be updated in place.
+  always_comb begin
+    generate_term = bit_generate;
+    propagate_term = half_sum;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        if (((i >> level) % 2) == 1) begin
+          generate_term[i] = generate_term[i] | (propagate_term[i] & generate_term[((i >> level) << level) - 1]);
+          propagate_term[i] = propagate_term[i] & propagate_term[((i >> level) << level) - 1];
+        end
       end
     end
   end
 
   // Add the carries into each bit
-  assign carry = {generate_term[LEVELS][WIDTH-2:0], carry_in};
-  assign sum = half_sum ^ carry;
+  assign sum = half_sum ^ {generate_term[WIDTH-2:0], carry_in};
 
 endmodule

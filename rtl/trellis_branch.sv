@@ -29,8 +29,8 @@ module trellis_branch (
     trellis_adder #(
       .WIDTH (17)
     ) u_error (
-      .a        (17'($signed(residual[k]))),
-      .b        (17'($signed(feedback[k]))),
+      .a        (17'(signed'(residual[k]))),
+      .b        (17'(signed'(feedback[k]))),
       .carry_in (1'b0),
       .sum      (difference)
     );

@@ -27,6 +27,16 @@ module trellis_core (
   // Cycles from stg_valid at the port to its sv_valid at the port
   localparam int SOFT_LATENCY = 9;
 
+  // Cycles of a stage after its strobe is registered
+  localparam int START = 0;
+  localparam int PREPARE = 1;
+  localparam int ERROR = 2;
+  localparam int METRIC = 3;
+  localparam int SELECT = 4;
+  localparam int COMPARE = 5;
+  localparam int DIFFERENCE = 6;
+  localparam int QUANTIZE = 7;
+
   logic        table_write;
   logic        table_bank_q;
   logic [4:0]  table_address_q;
@@ -36,19 +46,13 @@ module trellis_core (
   logic [11:0] seed_q;
   logic [3:0]  shift_q;
   logic [55:0] sample_q;
-  logic        stage_start;
-  logic        stage_prepare;
-  logic        stage_error;
-  logic        stage_metric;
-  logic        stage_select;
-  logic        stage_compare;
-  logic        stage_difference;
-  logic        stage_quantize;
   logic        seed_select;
   logic        seed_load;
   logic [3:0]  shift_error;
   logic [3:0]  shift_select;
   logic [14:0] soft_word;
+
+  logic [SOFT_LATENCY-1:0] stage;
 
   logic clk_table_input;
   logic clk_stage_input;
@@ -101,7 +105,7 @@ module trellis_core (
     end
   end
 
-  // Register the stage port
+  // Register the stage port, and hold it until the stage's last use
   clock_gate u_gate_stage_input (
     .clk       (clk),
     .enable    (stg_valid),
@@ -117,98 +121,84 @@ module trellis_core (
     sample_q <= stg_z;
   end
 
-  // Step each stage through its cycles
+  // Step each stage through its cycles, one bit per cycle
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      stage_start <= 1'b0;
-      stage_prepare <= 1'b0;
-      stage_error <= 1'b0;
-      stage_metric <= 1'b0;
-      stage_select <= 1'b0;
-      stage_compare <= 1'b0;
-      stage_difference <= 1'b0;
-      stage_quantize <= 1'b0;
-      sv_valid <= 1'b0;
+      stage <= '0;
     end else begin
-      stage_start <= stg_valid;
-      stage_prepare <= stage_start;
-      stage_error <= stage_prepare;
-      stage_metric <= stage_error;
-      stage_select <= stage_metric;
-      stage_compare <= stage_select;
-      stage_difference <= stage_compare;
-      stage_quantize <= stage_difference;
-      sv_valid <= stage_quantize;
+      stage <= {stage[SOFT_LATENCY-2:0], stg_valid};
     end
   end
+
+  assign sv_valid = stage[SOFT_LATENCY-1];
 
   // Seed a half in its first two cycles. These may coincide with the metric
   // and select cycles of the previous half's last stage, and the seeds win.
   // That stage's soft values read only its candidates, which the seeds leave
   // alone.
-  assign seed_select = stage_start && first_q;
-  assign seed_load = stage_prepare && first_q;
+  assign seed_select = stage[START] && first_q;
+  assign seed_load = stage[PREPARE] && first_q;
 
   // Gate each pipeline register bank on its own cycles
   clock_gate u_gate_feedback (
     .clk       (clk),
-    .enable    (stage_metric || seed_select),
+    .enable    (stage[METRIC] || seed_select),
     .scan_en   (scan_en),
     .gated_clk (clk_feedback)
   );
 
   clock_gate u_gate_residual (
     .clk       (clk),
-    .enable    (stage_prepare),
+    .enable    (stage[PREPARE]),
     .scan_en   (scan_en),
     .gated_clk (clk_residual)
   );
 
   clock_gate u_gate_error (
     .clk       (clk),
-    .enable    (stage_error),
+    .enable    (stage[ERROR]),
     .scan_en   (scan_en),
     .gated_clk (clk_error)
   );
 
   clock_gate u_gate_metric (
     .clk       (clk),
-    .enable    (stage_metric),
+    .enable    (stage[METRIC]),
     .scan_en   (scan_en),
     .gated_clk (clk_metric)
   );
 
   clock_gate u_gate_select (
     .clk       (clk),
-    .enable    (stage_select || seed_load),
+    .enable    (stage[SELECT] || seed_load),
     .scan_en   (scan_en),
     .gated_clk (clk_select)
   );
 
   clock_gate u_gate_best (
     .clk       (clk),
-    .enable    (stage_select),
+    .enable    (stage[SELECT]),
     .scan_en   (scan_en),
     .gated_clk (clk_best)
   );
 
   clock_gate u_gate_compare (
     .clk       (clk),
-    .enable    (stage_compare),
+    .enable    (stage[COMPARE]),
     .scan_en   (scan_en),
     .gated_clk (clk_compare)
   );
 
   clock_gate u_gate_difference (
     .clk       (clk),
-    .enable    (stage_difference),
+    .enable    (stage[DIFFERENCE]),
     .scan_en   (scan_en),
     .gated_clk (clk_difference)
   );
 
   clock_gate u_gate_output (
     .clk       (clk),
-    .enable    (stage_quantize),
+    .enable    (stage[QUANTIZE]),
     .scan_en   (scan_en),
     .gated_clk (clk_output)
   );

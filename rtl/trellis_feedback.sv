@@ -33,8 +33,8 @@ module trellis_feedback (
         .imag_carry (increment[2 * a + 1][i - 2])
       );
 
-      assign term[2 * a][i - 2] = 16'($signed(real_term));
-      assign term[2 * a + 1][i - 2] = 16'($signed(imag_term));
+      assign term[2 * a][i - 2] = 16'(signed'(real_term));
+      assign term[2 * a + 1][i - 2] = 16'(signed'(imag_term));
     end
   end
 

@@ -31,8 +31,8 @@ module trellis_residual (
       trellis_adder #(
         .WIDTH (15)
       ) u_real (
-        .a        (15'($signed(sample[28 * a +: 14]))),
-        .b        (15'($signed(real_term))),
+        .a        (15'(signed'(sample[28 * a +: 14]))),
+        .b        (15'(signed'(real_term))),
         .carry_in (real_carry),
         .sum      (residual_next[p][2 * a])
       );
@@ -40,8 +40,8 @@ module trellis_residual (
       trellis_adder #(
         .WIDTH (15)
       ) u_imag (
-        .a        (15'($signed(sample[28 * a + 14 +: 14]))),
-        .b        (15'($signed(imag_term))),
+        .a        (15'(signed'(sample[28 * a + 14 +: 14]))),
+        .b        (15'(signed'(imag_term))),
         .carry_in (imag_carry),
         .sum      (residual_next[p][2 * a + 1])
       );

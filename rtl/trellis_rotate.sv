@@ -18,10 +18,10 @@ module trellis_rotate (
   assign entry_real = symbol[0] ? entry_odd[13:0] : entry_even[13:0];
   assign entry_imag = symbol[0] ? entry_odd[27:14] : entry_even[27:14];
 
-  // Turn by quarter turns. A negated part leaves the inverted value here and
-  // its +1 in the carry, so the adders downstream absorb the increment.
   assign turn = symbol[2:1];
 
+  // Turn by quarter turns. A negated part leaves the inverted value here and
+  // its +1 in the carry, so the adders downstream absorb the increment.
   always_comb begin
     case (turn)
       2'd0: begin

@@ -11,7 +11,7 @@ module trellis_soft_quant (
   logic               below;
 
   // Shift right, truncating toward minus infinity
-  assign scaled = $signed(difference) >>> shift;
+  assign scaled = signed'(difference) >>> shift;
 
   // Saturate to 5 bits
   assign above = !scaled[17] && (scaled[16:4] != 13'd0);

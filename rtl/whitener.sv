@@ -100,6 +100,7 @@ module whitener
   token_t     issue;
 
   // Let the estimate receiver's write win the queue macro
+  // The receiver's ready assumes that its held word is stored at once, so a read that meets its write is retried.
   assign grant = !queue_write[est_slot[2]];
   assign idle = (state == IDLE);
 
@@ -485,6 +486,8 @@ module whitener
   end
 
   // Write whitened samples, holding one write that a trellis read displaced
+  // Trellis reads come at least three cycles apart and the antennas alternate, so the held write always goes out
+  // in the next cycle, beside the other antenna's.
   logic       sample_valid;
   logic       sample_blocked;
   logic [1:0] sample_macro;
