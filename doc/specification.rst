@@ -435,10 +435,38 @@ Partition ports
      - 15
      - soft values of the stage's symbol
 
-``sv_valid`` follows each ``stg_valid`` after a fixed number of cycles, which the
-partition's RTL states. A table write to the bank of a running half is not
-allowed. The partition needs no reset of its datapath, because the first stage
-of a half loads every path metric and survivor.
+``sv_valid`` follows each ``stg_valid`` at the partition's pins by exactly nine
+cycles (``SOFT_LATENCY`` in ``trellis_core``). ``stg_bank`` and ``stg_shift``
+are read with every stage, and ``stg_bank`` may change only at a first stage. A
+table write to a bank may reach the partition's pins from the cycle after the
+last ``stg_valid`` of the half that uses it. The partition needs no reset of
+its datapath, because the first stage of a half loads every path metric and
+survivor.
+
+Inside the partition a stage takes nine register steps: two ahead of the loop
+(the seed feedback, then the sample minus each tap-0 term with the seeds on a
+first stage), the three loop cycles, three soft-value cycles and the output
+register. The loop keeps the baseline's three cycles but moves work between
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Registered at the end
+   * - 1
+     - the state's feedback added to each branch's residual, clip
+     - clipped errors ``c``
+   * - 2
+     - four squares, antenna sum, the path metric added, and the sum of taps
+       2 to 4 for the next stage
+     - each branch's 18-bit candidate
+   * - 3
+     - the tap-1 term of the new survivors, all 28 pairwise comparisons of
+       the eight candidates of each next state, one-hot select with ties to
+       the lowest index
+     - path metrics, survivors and the next feedback
 
 Register file interface
 -----------------------
@@ -508,6 +536,33 @@ domain, and chain lengths within a domain differ by at most 10%. No chain ends
 on a synchronizer's first stage. Clock gates are instantiated through
 ``clock_gate`` on banks that load rarely (tap tables, estimate registers) and
 on the trellis's three pipeline stages, which load once every three cycles.
+
+Size
+----
+
+``NUM_STATES`` was chosen from a trial synthesis of both levels (Yosys, slow
+corner library, before scan and buffering):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_STATES``
+     - ``trellis_core`` cells
+     - flops
+   * - 2
+     - 36,550
+     - 3,057
+   * - 4
+     - 66,236
+     - 4,165
+   * - 8
+     - 124,229
+     - 6,378
+
+The top without the partition has about 17,000 cells. Two states give about
+54,000 cells in all, the nearest of the three to the 33,000 of the statement
+of work, so ``NUM_STATES`` is 2. In each of the 16 branches the four squares
+and their sums take about 1,200 cells, which is most of the difference.
 
 Cycle budgets
 -------------

@@ -28,3 +28,23 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Drivers and loads, as at the top
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+# Boundary budget: registered on both sides, the 7.08 ns left after uncertainty split evenly
+[[timing.port]]
+name = ["tbl_*", "stg_*", "scan_*", "sv_*", "rst_sync_n"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Tester budget in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

@@ -1,0 +1,7 @@
+# Fomalhaut-EQ
+
+.DEFAULT_GOAL := test
+
+include flow/flow.mk
+include flow/trace.mk
+include tests/checks.mk

@@ -1,0 +1,76 @@
+# Settings shared by both levels
+
+export PLATFORM = ihp-sg13g2
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+export FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+export WORK_HOME = $(FLOW_BUILD)/$(DESIGN_NICKNAME)
+
+# Pin the thread count, because several runs share the machine
+export NUM_CORES ?= 4
+
+export YOSYS_EXE ?= $(shell command -v yosys)
+export OPENROAD_EXE ?= $(shell command -v openroad)
+export OPENSTA_EXE ?= $(shell command -v sta)
+
+# Libraries
+# Timing is closed at the slow corner and hold is repaired at the fast one, with every macro view loaded in both.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS ?=
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                        $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                        $(BLOCK_FAST_LIBS)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(BLOCK_LEFS)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(BLOCK_GDS)
+
+# Synthesis
+# Map against the slow corner, where the clock is closed. The area script of ABC maps for delay and meets the
+# period that the speed script misses by over a nanosecond on this kit.
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                   $(BLOCK_SLOW_LIBS)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Floorplan
+# ABC leaves about one buffer for every logic cell. They are removed, and the resizer buffers the placed netlist.
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SKIP_REPORT_METRICS = 1
+
+# Placement
+# Keep global placement wire-driven while the netlist holds scan flops, as the kit's flow notes advise.
+# The buffers that placement and repair add join the supply nets only through global_connect.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
+export PLACE_REPAIR_PASSES = 10
+
+# Clock tree
+# Liberty caps fanout at 8 on every net, clock nets included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing and fill
+# Fill takes filler cells only. Decap cells added after routing can break the spacing to wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Power grid
+# TopMetal1 stripes every 75.6 um, twenty rows, in both levels, so that the top's stripes run on through the partition.
+export SUPPLY_PITCH = 75.6
+export SUPPLY_WIDTH = 2.2
+export SUPPLY_OFFSET = 18.9
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl

@@ -1,0 +1,46 @@
+# Equalizer top
+
+export DESIGN_NAME = edge_eq
+export DESIGN_NICKNAME = edge_eq
+
+# Memories and the hardened partition
+SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export HARD_BLOCK = trellis_core
+BLOCK_VIEWS = $(FLOW_BUILD)/trellis_core/views
+BLOCK_LEFS = $(BLOCK_VIEWS)/trellis_core.lef
+BLOCK_SLOW_LIBS = $(BLOCK_VIEWS)/trellis_core_slow.lib
+BLOCK_FAST_LIBS = $(BLOCK_VIEWS)/trellis_core_fast.lib
+export HARD_BLOCK_AREA = $(BLOCK_VIEWS)/cell_area.txt
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Synthesis
+# The partition's files (trellis_*) are left out, and its timing view stands in for it as it does for the macros, so that
+# the top keeps one instance of it with the ports of its abstract.
+RTL_FILES ?= $(PROJECT_ROOT)/rtl/eq_pkg.sv $(filter-out %/eq_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(if $(filter trellis_%,$(notdir $(file))),,$(file)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/edge_eq_func.sdc
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(BLOCK_SLOW_LIBS)
+
+# Floorplan
+# The core holds both levels' synthesized cells with scan flops, and the 12 macros, at 53%, and is 1.4 times as wide
+# as it is tall.
+export CELL_DENSITY = 0.53
+export CORE_ASPECT = 0.7143
+export OUTLINE_MARGIN = 10.0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+
+# Macro placement, pins and rows
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/edge_eq/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/edge_eq/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/edge_eq/rows.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/edge_eq/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/edge_eq/partition_supply.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,5 @@
+# Rows around the macros
+
+# Cut the rows within the halo of every macro and of the partition
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,197 @@
+# Implementation flow of both levels
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_BUILD ?= $(CURDIR)/build/flow
+export TMPDIR ?= /tmp
+PYTHON ?= python3
+
+# RTL of both levels, package first
+RTL_FILES ?= rtl/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES := $(abspath $(RTL_FILES))
+
+# ORFS on one level
+# Its steps run one after another, also when the levels run side by side.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk
+results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+stamps = $(FLOW_BUILD)/$(1)/stamps
+
+# Settings that synthesis reads
+SYNTH_SETTINGS = VERILOG_FILES LIB_FILES DONT_USE_CELLS SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_BLACKBOXES \
+                 SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDITIONAL_LIBS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
+                 MIN_BUF_CELL_AND_PORTS SYNTH_REPEATABLE_BUILD YOSYS_EXE
+
+# Files that every later stage reads
+COMMON_INPUTS = flow/common.mk flow/make_tracks.tcl flow/fastroute.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# Stage rule
+# A stage runs when the hash of its inputs changes. Its hash file is rewritten only then, so make's dates follow content.
+# $(1) level, $(2) stage, $(3) stage or file whose content it builds on, $(4) its own input files, $(5) ORFS steps
+define stage
+$(call stamps,$(1))/$(2).hash: $(3) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(3) $(4)
+
+$(call stamps,$(1))/$(2).done: $(call stamps,$(1))/$(2).hash
+	@echo "== $(1): $(2)"
+	$(call orfs,$(1)) $(5)
+	touch $$@
+endef
+
+# Synthesis
+# The settings are hashed by value, so that a change in a later stage's settings leaves the netlist alone. Yosys first
+# reads the RTL into one canonical file, and only a change in that file or in the settings maps it again, so that
+# RTL of the other level does not.
+# $(1) level, $(2) further input files
+define synthesis
+$(call stamps,$(1))/synth.settings: FORCE
+	@mkdir -p $$(dir $$@)
+	@$(call orfs,$(1)) $(addprefix print-,$(SYNTH_SETTINGS)) | sed -e 's/  */ /g' -e 's/ $$$$//' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call stamps,$(1))/read.hash: $(call stamps,$(1))/synth.settings $(2) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(call stamps,$(1))/synth.settings $(RTL_FILES) $(2)
+
+$(call stamps,$(1))/read.done: $(call stamps,$(1))/read.hash
+	@echo "== $(1): reading the RTL"
+	$(call orfs,$(1)) do-yosys-canonicalize
+	touch $$@
+
+$(call stamps,$(1))/synth.hash: $(call stamps,$(1))/read.done FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(call stamps,$(1))/synth.settings $(call results,$(1))/1_1_yosys_canonicalize.rtlil $(2)
+
+$(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.hash
+	@echo "== $(1): synthesis"
+	$(call orfs,$(1)) do-yosys
+	touch $$@
+
+$(call results,$(1))/1_2_yosys.v: $(call stamps,$(1))/synth.done
+endef
+
+# Floorplan
+# ORFS reads the constraints from its copy in the results, so each floorplan copies the current file first.
+define floorplan
+$(call stamps,$(1))/floorplan.done: $(call stamps,$(1))/floorplan.hash
+	@echo "== $(1): floorplan"
+	cp constraints/$(1)_func.sdc $(call results,$(1))/1_2_yosys.sdc
+	$(call orfs,$(1)) do-1_synth do-2_1_floorplan
+	$(call check_constraints,$(1),func,2_1_floorplan.odb)
+	$(call check_constraints,$(1),shift,2_1_floorplan.odb)
+	touch $$@
+endef
+
+# Constraint check of one mode on one database
+check_constraints = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_$(2) \
+                    CHECK_MODE=$(2) CHECK_DB=$(call results,$(1))/$(3)
+
+# Trellis partition
+TRELLIS_SDC = constraints/common.sdc constraints/trellis_core_func.sdc constraints/trellis_core_shift.sdc
+CHECK_INPUTS = flow/check_constraints.tcl
+TRELLIS_HOOKS = flow/trellis_core/config.mk flow/outline.tcl flow/scan.tcl flow/pins.tcl flow/trellis_core/floorplan.tcl
+TRELLIS_GRID = flow/trellis_core/pdn.tcl flow/check_grid.tcl
+
+$(eval $(call synthesis,trellis_core))
+$(call stamps,trellis_core)/floorplan.hash: $(call stamps,trellis_core)/synth.done
+$(call stamps,trellis_core)/floorplan.hash: $(call results,trellis_core)/1_2_yosys.v FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TRELLIS_SDC) $(COMMON_INPUTS) $(CHECK_INPUTS) $(TRELLIS_HOOKS)
+$(eval $(call floorplan,trellis_core))
+$(eval $(call stage,trellis_core,grid,$(call stamps,trellis_core)/floorplan.hash,$(TRELLIS_GRID),do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage,trellis_core,place,$(call stamps,trellis_core)/grid.hash,flow/connect.tcl flow/trellis_core/reserve.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,trellis_core,detail,$(call stamps,trellis_core)/place.hash,flow/connect.tcl flow/repair_place.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+$(call stamps,trellis_core)/grid.hash: $(call stamps,trellis_core)/floorplan.done
+$(call stamps,trellis_core)/place.hash: $(call stamps,trellis_core)/grid.done
+$(call stamps,trellis_core)/detail.hash: $(call stamps,trellis_core)/place.done
+
+.PHONY: trellis_core-synth trellis_core-floorplan trellis_core-place trellis_core-detail
+trellis_core-synth: $(call stamps,trellis_core)/synth.done
+trellis_core-floorplan: $(call stamps,trellis_core)/grid.done
+trellis_core-place: $(call stamps,trellis_core)/place.done
+trellis_core-detail: $(call stamps,trellis_core)/detail.done
+
+# Partition views for the top
+# The abstract and the timing views come from the partition's floorplan until its routed database exists. Each corner
+# is written in a session of its own.
+VIEW_SOURCE ?= 2_floorplan
+VIEW_STAGE ?= grid
+VIEW_DIR = $(FLOW_BUILD)/trellis_core/views
+TRELLIS_VIEWS = $(VIEW_DIR)/trellis_core.lef $(VIEW_DIR)/trellis_core_slow.lib $(VIEW_DIR)/trellis_core_typ.lib \
+                $(VIEW_DIR)/trellis_core_fast.lib $(VIEW_DIR)/cell_area.txt
+view = $(call orfs,trellis_core) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
+       VIEW_DB=$(call results,trellis_core)/$(VIEW_SOURCE).odb VIEW_DIR=$(VIEW_DIR)
+
+$(call results,trellis_core)/$(VIEW_SOURCE).odb: $(call stamps,trellis_core)/$(VIEW_STAGE).done
+$(call stamps,trellis_core)/views.hash: $(call results,trellis_core)/$(VIEW_SOURCE).odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/views.tcl $(TRELLIS_SDC)
+
+$(call stamps,trellis_core)/views.done: $(call stamps,trellis_core)/views.hash
+	@echo "== trellis_core: views"
+	$(call view,slow)
+	$(call view,typ)
+	$(call view,fast)
+	touch $@
+
+.PHONY: trellis_core-views
+trellis_core-views: $(call stamps,trellis_core)/views.done
+
+# Equalizer top
+EDGE_SDC = constraints/common.sdc constraints/edge_eq_crossings.sdc constraints/edge_eq_func.sdc constraints/edge_eq_shift.sdc
+EDGE_HOOKS = flow/edge_eq/config.mk flow/outline.tcl flow/scan.tcl
+EDGE_MACROS = flow/edge_eq/macros.tcl flow/edge_eq/pins.tcl flow/pins.tcl
+EDGE_GRID = flow/edge_eq/rows.tcl flow/edge_eq/pdn.tcl flow/edge_eq/partition_supply.tcl flow/check_grid.tcl
+
+$(TRELLIS_VIEWS): $(call stamps,trellis_core)/views.done
+$(eval $(call synthesis,edge_eq,$(TRELLIS_VIEWS)))
+$(call stamps,edge_eq)/floorplan.hash: $(call stamps,edge_eq)/synth.done
+$(call stamps,edge_eq)/floorplan.hash: $(call results,edge_eq)/1_2_yosys.v FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TRELLIS_VIEWS) $(EDGE_SDC) $(COMMON_INPUTS) $(CHECK_INPUTS) $(EDGE_HOOKS)
+$(eval $(call floorplan,edge_eq))
+$(eval $(call stage,edge_eq,macros,$(call stamps,edge_eq)/floorplan.hash,$(EDGE_MACROS),do-2_2_floorplan_macro))
+$(eval $(call stage,edge_eq,grid,$(call stamps,edge_eq)/macros.hash,$(EDGE_GRID),do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage,edge_eq,place,$(call stamps,edge_eq)/grid.hash,flow/connect.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,edge_eq,detail,$(call stamps,edge_eq)/place.hash,flow/connect.tcl flow/repair_place.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+$(call stamps,edge_eq)/macros.hash: $(call stamps,edge_eq)/floorplan.done
+$(call stamps,edge_eq)/grid.hash: $(call stamps,edge_eq)/macros.done
+$(call stamps,edge_eq)/place.hash: $(call stamps,edge_eq)/grid.done
+$(call stamps,edge_eq)/detail.hash: $(call stamps,edge_eq)/place.done
+
+.PHONY: edge_eq-synth edge_eq-floorplan edge_eq-macros edge_eq-grid edge_eq-place edge_eq-detail
+edge_eq-synth: $(call stamps,edge_eq)/synth.done
+edge_eq-floorplan: $(call stamps,edge_eq)/floorplan.done
+edge_eq-macros: $(call stamps,edge_eq)/macros.done
+edge_eq-grid: $(call stamps,edge_eq)/grid.done
+edge_eq-place: $(call stamps,edge_eq)/place.done
+edge_eq-detail: $(call stamps,edge_eq)/detail.done
+
+# Floorplan and scan check of one level on one database
+check_floorplan = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_$(basename $(2)) \
+                  CHECK_DB=$(call results,$(1))/$(2)
+
+.PHONY: trellis_core-check edge_eq-check
+trellis_core-check: $(call stamps,trellis_core)/place.done
+	$(call check_floorplan,trellis_core,3_3_place_gp.odb)
+
+edge_eq-check: $(call stamps,edge_eq)/grid.done
+	$(call check_floorplan,edge_eq,2_floorplan.odb)
+
+# Continuous integration
+# The partition through global placement and the top through its macros and grid, each held to its floorplan.
+# The constraint check of each floorplan stops on an unconstrained endpoint or a constraint that matches nothing,
+# the grid stage on an unconnected supply, and the floorplan check on an illegal macro. The two levels run side by
+# side, at NUM_CORES threads each.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory -j2 trellis_core-check edge_eq-check
+
+# Placed timing of one level
+report_timing = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_place \
+                REPORT_DB=$(call results,$(1))/3_place.odb CORNERS=slow
+
+.PHONY: trellis_core-timing edge_eq-timing
+trellis_core-timing: $(call stamps,trellis_core)/detail.done
+	$(call report_timing,trellis_core)
+
+edge_eq-timing: $(call stamps,edge_eq)/detail.done
+	$(call report_timing,edge_eq)

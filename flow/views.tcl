@@ -1,0 +1,45 @@
+# Partition views for the top
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_DB)
+set ::timing_view 1
+read_sdc $::env(PROJECT_ROOT)/constraints/trellis_core_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate the wires once the cells are placed
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set placed 1
+    break
+  }
+}
+if {$placed} {
+  estimate_parasitics -placement
+}
+
+# Write the timing view of the one corner loaded
+# Each corner has a session of its own, because with several corners loaded every view gets the slow clock-to-output.
+set corner [lindex $::env(CORNERS) 0]
+file mkdir $::env(VIEW_DIR)
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+puts "views: timing of $corner from [file tail $::env(VIEW_DB)]"
+
+# Write the abstract, with every signal layer obstructed and TopMetal1 left to the supply pins
+# The top's TopMetal1 stripes must run over the partition and lie on its pins, which an obstruction would stop.
+if {$corner eq "slow"} {
+  set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set split [string first "\n  OBS\n" $text]
+  set obstructions [string range $text $split end]
+  regsub {\n\s*LAYER TopMetal1 ;\n(\s*RECT[^\n]*\n)+} $obstructions "\n" obstructions
+  set handle [open $lef w]
+  puts -nonewline $handle "[string range $text 0 [expr {$split - 1}]]$obstructions"
+  close $handle
+  file copy -force $::env(RESULTS_DIR)/cell_area.txt $::env(VIEW_DIR)/cell_area.txt
+  puts "views: abstract [file tail $lef]"
+}
