@@ -15,13 +15,13 @@ model-test:
 # Bench of each level on the RTL, tested where the partition stands
 bench: $(addprefix bench-,$(LEVELS))
 
-bench-%:
+$(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(CHECK_OUT)/bench_$*
 
 # Mutants and coverage of each level
 mutants: $(addprefix mutants-,$(LEVELS))
 
-mutants-%:
+$(addprefix mutants-,$(LEVELS)): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants,coverage --out $(CHECK_OUT)/mutants_$*
 
 # Constraints of each level before routing, on the placed partition and the top's floorplan
