@@ -38,4 +38,4 @@ test: model-test bench trace-check
 
 # Continuous integration: the tests, mutants and coverage, and the flow through placement with its checks
 ci:
-	$(MAKE) --no-print-directory -j4 model-test bench trace-check mutants early
+	$(MAKE) --no-print-directory -k -j4 model-test bench trace-check mutants early

@@ -1,0 +1,94 @@
+# Layout picture
+
+import os
+import struct
+import zlib
+
+import numpy
+import odb
+from openroad import Design, Tech
+
+WIDTH_PIXELS = 800
+
+# Read the database
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["PICTURE_DB"])
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+scale = WIDTH_PIXELS / die.dx()
+width = WIDTH_PIXELS
+height = int(die.dy() * scale) + 1
+print(f"picture: {block.getName()} die {die.dx() / dbu:.1f} x {die.dy() / dbu:.1f} um, {width} x {height} pixels")
+
+
+def box(rect):
+    x0 = int((rect.xMin() - die.xMin()) * scale)
+    x1 = max(int((rect.xMax() - die.xMin()) * scale), x0 + 1)
+    y0 = height - int((rect.yMax() - die.yMin()) * scale)
+    y1 = max(height - int((rect.yMin() - die.yMin()) * scale), y0 + 1)
+    return slice(max(y0, 0), min(y1, height)), slice(max(x0, 0), min(x1, width))
+
+
+# Add up standard-cell area in bins of about 25 um, and collect macros and blocks
+bin_pixels = max(int(25 * dbu * scale), 2)
+bins = numpy.zeros((height // bin_pixels + 1, width // bin_pixels + 1))
+macros = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    rect = inst.getBBox()
+    if master.isBlock():
+        macros.append((rect, master.getName().startswith("RM_")))
+    elif master.isCore() and not master.isFiller():
+        row = (height - int((rect.yMin() - die.yMin()) * scale)) // bin_pixels
+        column = int((rect.xMin() - die.xMin()) * scale) // bin_pixels
+        bins[min(row, bins.shape[0] - 1), min(column, bins.shape[1] - 1)] += rect.getDX() * rect.getDY()
+
+# Shade each bin by its cell density, pale green to dark blue
+bin_area = (bin_pixels / scale) ** 2
+density = numpy.clip(bins / bin_area, 0.0, 1.0)
+density = numpy.kron(density, numpy.ones((bin_pixels, bin_pixels)))[:height, :width]
+picture = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+shade = density > 0.02
+picture[shade] = numpy.stack([
+    (210 - 190 * density[shade]).astype(numpy.uint8),
+    (235 - 150 * density[shade]).astype(numpy.uint8),
+    (200 - 40 * density[shade]).astype(numpy.uint8)], axis=1)
+
+# Draw macros grey and hardened blocks light blue, with dark outlines
+for rect, memory in macros:
+    rows, columns = box(rect)
+    picture[rows, columns] = (170, 170, 170) if memory else (200, 215, 245)
+    picture[rows.start, columns] = picture[rows.stop - 1, columns] = (40, 40, 40)
+    picture[rows, columns.start] = picture[rows, columns.stop - 1] = (40, 40, 40)
+
+# Draw the signal pins red
+for term in block.getBTerms():
+    if term.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in term.getBPins():
+        for shape in pin.getBoxes():
+            rows, columns = box(shape)
+            picture[max(rows.start - 1, 0):rows.stop + 1, max(columns.start - 1, 0):columns.stop + 1] = (200, 30, 30)
+
+# Outline the core
+core = block.getCoreArea()
+rows, columns = box(core)
+picture[rows.start, columns] = picture[rows.stop - 1, columns] = (0, 0, 0)
+picture[rows, columns.start] = picture[rows, columns.stop - 1] = (0, 0, 0)
+
+# Write the PNG
+raw = b"".join(b"\x00" + picture[row].tobytes() for row in range(height))
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+
+
+with open(os.environ["PICTURE_PNG"], "wb") as file:
+    file.write(b"\x89PNG\r\n\x1a\n")
+    file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    file.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    file.write(chunk(b"IEND", b""))
+print(f"picture: wrote {os.environ['PICTURE_PNG']}")

@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run that decided something. The record beside it has the
+tool's own lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis, 2, 4 and 8 states, f66cf30
+     - trellis_core
+     - synthesis
+     - not timed with wires
+     - 
+     - 
+     - 
+     - 
+     - 509,000 at 2 states
+     - trial_synthesis.rst
+   * - first placement at 4 states, 228aa12
+     - trellis_core
+     - detailed placement
+     - -2.23 to -2.53
+     - 
+     - not run
+     - not run
+     - not run
+     - 929,000
+     - placement_trellis_core.rst
+   * - placement at 2 states, f66cf30
+     - trellis_core
+     - detailed placement
+     - -1.60
+     - -50.4
+     - not run
+     - not run
+     - not run
+     - 669,385
+     - placement_trellis_core.rst
+   * - floorplan and grid, f66cf30
+     - edge_eq
+     - power grid
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - core 2,886,000
+     - 
+
+At 4 states the partition's outline (1271.5 x 1285.2 um) did not fit the top's
+floorplan: the bands beside it came to 40 um and the whitening area west of it
+to 4 um. That and the cell count set ``NUM_STATES`` to 2.

@@ -1,0 +1,69 @@
+# Fomalhaut-EQ
+
+Fomalhaut-EQ is a two-antenna EDGE uplink equalizer for IHP SG13G2 at 137 MHz.
+It takes whole bursts and their channel estimates, whitens both antennas with
+the burst's 2x2 spatial matrix, runs a two-state reduced-state sequence
+estimator over each half-burst outward from the midamble, and sends three
+5-bit max-log soft values per data symbol to the channel decoder. The top level
+`edge_eq` holds the links, the 12 SRAM macros, the whitening unit and the
+register port; the trellis runs in the hardened partition `trellis_core`.
+
+![Floorplan of edge_eq](runs/pictures/edge_eq_floorplan.png)
+
+The picture shows the top's floorplan: raw store and estimate queue on the
+west, whitened-sample macros north and south, soft-value macros east, and the
+partition (blue) in the middle. It is not signed off.
+
+## Targets and results
+
+| Target | Specification | Measured | Run and commit |
+|---|---|---|---|
+| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition placed: WNS -1.60 ns, TNS -50.4 ns (target for this stage -0.37 ns) | flow through detailed placement, RTL of f66cf30 ([record](runs/placement_trellis_core.rst)) |
+| Sustained burst interval | at most 400 cycles | 348 cycles | signoff bench, `+test=workload`, commit f66cf30 |
+| Latency, last sample to last soft word | at most 560 cycles | 398 cycles | signoff bench, `+test=latency`, commit f66cf30 |
+| Cells as placed | about 33,000 | partition 52,433 placed; top about 18,800 synthesized | [trial synthesis](runs/trial_synthesis.rst) and the flow, f66cf30 |
+| Starting utilization | 53% | 53.7% of the top's core (2009.28 x 1436.40 um) | top floorplan, commit 25e7e43 |
+| Outline aspect | about 1.4:1 | 1.39:1 (die 2029.44 x 1459.08 um) | top floorplan, commit 25e7e43 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | flow settings |
+| Hold, fast corner | slack >= 0 | not measured yet | |
+| Static IR drop | 3% (1% top, 2% partition) | not measured yet | |
+| Coverage | 90% of lines and branches | passes on both levels | signoff coverage, commit 25e7e43 |
+| Mutants | 26 of 30, 14 of 20 control | passes on both levels | signoff mutants, commit 25e7e43 |
+
+## Status
+
+Closed:
+
+- specification, interface and the design review table (doc/)
+- bit-exact reference model and generated test cases (model/, tests/cases/)
+- RTL of both levels at full size with `NUM_STATES` = 2 (rtl/)
+- self-checking top-level testbench, eleven runs (tb/)
+- recorded port trace of the sustained workload and its comparison (tests/trace/)
+- constraints of both modes and levels, and the flow through placement (constraints/, flow/)
+
+Open:
+
+- placed timing of the partition misses the period by 1.60 ns. The bank
+  select of the tap tables sits in the loop's feedback path.
+- cells as placed are about 71,000 against the estimate of 33,000. The branch
+  metrics and the whitening unit's multipliers dominate (see the trial
+  synthesis record).
+- scan chains are not stitched, and nothing is routed yet. Clock trees,
+  routing, GDS, the power analysis, sign-off of both levels and the
+  project's own sign-off scripts are still to come.
+- the ECO revision is not built.
+
+## Using it
+
+You need the `signoff` command, OpenROAD with OpenROAD-flow-scripts
+(`FLOW_HOME`), Yosys with `read_slang`, Verilator, Python 3 with NumPy, and the
+IHP SG13G2 kit in `PDK_ROOT`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the model test, the bench of both levels and the trace comparison (the test command) |
+| `make ci` | the tests, mutants and coverage, the flow through placement with its checks, and `signoff --early` on both levels |
+| `make trellis_core-timing` | synthesize and place the partition and report its slow-corner timing |
+| `make edge_eq-grid` | the top through macro placement and the power grid |
+
+CI runs `.ci/run`, which calls `make ci`.
