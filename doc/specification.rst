@@ -564,6 +564,75 @@ The top without the partition has about 17,000 cells. Two states give about
 of work, so ``NUM_STATES`` is 2. In each of the 16 branches the four squares
 and their sums take about 1,200 cells, which is most of the difference.
 
+Floorplan
+---------
+
+The outline is derived from the first synthesis of both levels, with every
+flop counted as its scan twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - ``edge_eq`` logic, synthesized
+     - 243,986
+   * - its scan growth (1,874 flops)
+     - 27,202
+   * - ``trellis_core`` logic with scan (3,057 flops)
+     - 617,932
+   * - 12 SRAM macros
+     - 638,586
+   * - total
+     - 1,527,706
+
+At the starting utilization of 53% the top's core is 2009.28 x 1436.40 um
+(1.40:1), and the die 2029.44 x 1459.08 um. The partition's own core is square
+at 62% cell density, 998.40 x 1005.48 um in a die of 1007.04 x 1020.60 um.
+Counted with the partition's whole outline in place of its cells, the top
+reads about 67%.
+
+The raw store and estimate queue stand on the west edge in a column, from north
+to south ``estq_1`` (R0), ``raw_3`` (MX), ``raw_2`` (R0), ``raw_1`` (MX),
+``raw_0`` (R0) and ``estq_0`` (MX). Pin edges face each other across three
+channels of 251 um, which hold the whitening unit, the sequencer and the link
+receivers. Backs stand 40 um apart. The whitened macros lie along the north
+(bank 1) and south (bank 0) edges with their pins toward the partition, and the
+soft macros on the east edge face each other across ``soft_tx`` and the
+soft-value pins. Every macro is flush with the core edge and has a 20 um halo.
+The partition sits in the middle, with bands of 89 um to the north and south
+rows and 84 um to the east and west, which carry the capture registers and the
+top's nets around it. Pins are placed by interface: burst and estimate links on
+the west, the soft-value link on the east, the register port on the north, and
+clock, resets and scan on the south.
+
+The partition's table-load pins are on its west side, the whitened samples
+enter from the north (antenna 1) and south (antenna 0), and the soft values
+leave on the east. A reserved area of about 250 cells' worth beside the
+soft-value formation is kept free for the functional ECO.
+
+Power grid
+----------
+
+Both levels use Metal1 rails, Metal5 stripes and TopMetal1 stripes every
+75.6 um, 2.2 um wide. TopMetal2 carries nothing. Metal5 stripes cross each
+SRAM's Metal4 supply pins. The partition's supply pins lie on TopMetal1 at the
+top's stripe pitch, so the top's stripes run on through it. A Metal5 and
+TopMetal1 ring in the top's core margin joins the grid parts that the
+partition and the macro halos separate. Static IR drop is limited to 3% of the
+supply, shared as 1% at the top and 2% in the partition.
+
+Clocking
+--------
+
+``clk`` enters on the south edge. Each level has its own tree with at most
+eight loads per buffer, as the library's fanout limit requires. The top's tree
+allows for the insertion delay that the partition's timing views give. The
+soft-value link leaves 7.30 - 4.75 - 0.22 = 2.33 ns inside the block for the
+output register's clock-to-output and the wire to the east pins, so the
+output registers of ``soft_tx`` are placed beside those pins and their clock
+arrival is held near the tree's mean.
+
 Cycle budgets
 -------------
 
@@ -574,13 +643,15 @@ Cycle budgets
      - Budget
      - Target
    * - trellis per burst
-     - 116 stages x 3 = 348 cycles, plus the start of each half
-     - at most 400 sustained
-   * - latency, estimate already received and decoder ready
-     - whitening start, table load, 348 trellis cycles, half starts and soft
-       output
+     - 116 stages x 3 = 348 cycles; the next burst's first stage follows the
+       last stage of the previous one at once
+     - at most 400 sustained (348 measured)
+   * - latency, one burst every 400 cycles, estimate first, decoder ready
+     - pairing 2, left table loaded by 34, first stage at 39, last stage at
+       384 (345 stage cycles), last soft word out of the partition at 393
+       (9 cycles), last word offered at 398
      - at most 560 cycles from the last sample accepted to the last soft word
-       offered
+       offered (398 measured)
    * - whitening per burst
      - 116 samples x 2 antennas = 232 cycles, plus tables and lost cycles
      - below the trellis time
