@@ -34,8 +34,22 @@ early-edge_eq: edge_eq-check
 	$(SIGNOFF) run signoff/edge_eq.toml --early $(call results,edge_eq)/2_floorplan.odb --out $(CHECK_OUT)/early_edge_eq
 
 # The test command
-test: model-test bench trace-check
+test: model-test bench trace-check xcheck
 
 # Continuous integration: the tests, mutants and coverage, and the flow through placement with its checks
 ci:
-	$(MAKE) --no-print-directory -k -j4 model-test bench trace-check mutants early
+	$(MAKE) --no-print-directory -k -j4 model-test bench trace-check xcheck mutants early
+
+# Four-state simulation after both resets, on the RTL
+.PHONY: xcheck xcheck-netlist targets
+xcheck:
+	$(PYTHON) tests/xcheck/run.py --work $(CHECK_OUT)/xcheck
+
+# The same on the final netlists of both levels
+xcheck-netlist:
+	$(PYTHON) tests/xcheck/run.py --work $(CHECK_OUT)/xcheck_netlist \
+	  --netlist $(call results,edge_eq)/6_final.v --netlist $(call results,trellis_core)/6_final.v
+
+# Targets of the statement of work that signoff does not measure
+targets:
+	$(PYTHON) tests/targets/check_targets.py
