@@ -5,3 +5,4 @@
 include flow/flow.mk
 include flow/trace.mk
 include tests/checks.mk
+include flow/scan.mk

@@ -101,8 +101,12 @@ def facing(inst, edge, other):
     return overlap and across
 
 
-def source_of(net):
-    # The port or instance that drives a net, looking through buffers
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate"))
+
+
+def clock_port(net):
+    # The clock port behind a clock pin, through buffers and clock gates
     while net is not None:
         for term in net.getBTerms():
             if term.getIoType() == "INPUT":
@@ -111,10 +115,60 @@ def source_of(net):
         if not drivers:
             return None
         inst = drivers[0].getInst()
-        if not inst.getMaster().getName().startswith("sg13g2_buf_"):
-            return inst.getName()
-        net = inst.findITerm("A").getNet()
+        if "lgcp_" in inst.getMaster().getName():
+            net = inst.findITerm("CLK").getNet()
+        elif is_buffer(inst):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
     return None
+
+
+def scan_loads(net):
+    # Scan inputs, partition scan pins and scan outputs on a net, looking through buffers
+    loads = []
+    for term in net.getBTerms() if net else []:
+        match = re.match(r"scan_out\[(\d+)\]$", term.getName())
+        if match and term.getIoType() == "OUTPUT":
+            loads.append(("port", int(match.group(1))))
+    for term in net.getITerms() if net else []:
+        if term.isOutputSignal():
+            continue
+        inst = term.getInst()
+        pin = term.getMTerm().getName()
+        match = re.match(r"scan_in\[(\d+)\]$", pin)
+        if is_buffer(inst):
+            loads += scan_loads(inst.findITerm("X").getNet())
+        elif pin == "SCD" and inst.getMaster().getName().startswith("sg13g2_sdf"):
+            loads.append(("flop", inst))
+        elif match and inst.getMaster().getName() == hard_block:
+            loads.append(("partition", int(match.group(1))))
+    return loads
+
+
+def trace_chain(chain):
+    # Flops and partition segments from scan_in to a scan output, or the reason that the chain breaks
+    elements = []
+    seen = set()
+    net = block.findBTerm("scan_in[%d]" % chain).getNet()
+    while True:
+        loads = scan_loads(net)
+        if len(loads) != 1:
+            kind, item = elements[-1] if elements else ("port", chain)
+            after = item.getName() if kind == "flop" else "%s scan_out[%d]" % (kind, item) if kind == "partition" else "scan_in"
+            return elements, None, "%d scan loads after %s" % (len(loads), after)
+        kind, item = loads[0]
+        if kind == "port":
+            return elements, item, None
+        if kind == "partition":
+            elements.append(("partition", item))
+            net = partition.findITerm("scan_out[%d]" % item).getNet()
+            continue
+        if item.getName() in seen:
+            return elements, None, "a loop at " + item.getName()
+        seen.add(item.getName())
+        elements.append(("flop", item))
+        net = item.findITerm("Q").getNet()
 
 
 level = os.environ["DESIGN_NAME"]
@@ -288,8 +342,53 @@ check(not plain, "no flop without scan (%d sequential cells%s)" % (len(flops), (
 scan = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf")]
 floating = [inst.getName() for inst in scan for pin in ("SCE", "SCD") if inst.findITerm(pin).getNet() is None]
 check(not floating, "every scan enable and scan input is driven (%d scan flops)" % len(scan))
-held = sum(1 for inst in scan if source_of(inst.findITerm("SCD").getNet()) == "scan_en")
-print("      %d of %d scan inputs are stitched into chains, %d still held at scan_en" % (len(scan) - held, len(scan), held))
+
+# Scan chains, stitched at global placement
+# Chains 0 to 7 run on clk through the partition's chain of the same number, and chain 8 on reg_clk.
+chain_count = sum(1 for term in block.getBTerms() if term.getName().startswith("scan_in["))
+if placed:
+    partition = next((inst for inst in macros if inst.getMaster().getName() == hard_block), None)
+    partition_lengths = {}
+    if partition:
+        with open(os.environ["SCAN_BLOCK_CHAINS"]) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    partition_lengths[int(fields[0])] = int(fields[2])
+        partition_clock = clock_port(partition.findITerm("clk").getNet())
+        check(partition_clock == "clk", "partition is clocked from clk (%s)" % partition_clock)
+    on_chain = set()
+    lengths = {}
+    for chain in range(chain_count):
+        elements, end, broken = trace_chain(chain)
+        flops_on = [item for kind, item in elements if kind == "flop"]
+        segments = [item for kind, item in elements if kind == "partition"]
+        on_chain.update(inst.getName() for inst in flops_on)
+        clocks = sorted({clock_port(inst.findITerm("CLK").getNet()) or "none" for inst in flops_on} |
+                        ({"clk"} if segments else set()))
+        wanted = "reg_clk" if chain == 8 else "clk"
+        length = len(flops_on) + sum(partition_lengths.get(item, 0) for item in segments)
+        check(not broken and end == chain, "chain %d runs from scan_in[%d] to scan_out[%d]%s" % (
+            chain, chain, chain, (", broken: " + broken) if broken else ("" if end == chain else ", ends at scan_out[%s]" % end)))
+        check(clocks == [wanted], "chain %d stays on %s (%s)" % (chain, wanted, ", ".join(clocks)))
+        if partition and chain < 8:
+            check(segments == [chain], "chain %d passes through the partition's chain %d (%s)" % (
+                chain, chain, ", ".join(str(item) for item in segments) or "none"))
+        last = elements[-1] if elements else None
+        synchronizer = last is not None and last[0] == "flop" and re.search(r"(^|\.)(meta|stage1)\$", last[1].getName())
+        check(not synchronizer, "chain %d does not end on a synchronizer's first stage%s" % (
+            chain, (" (" + last[1].getName() + ")") if synchronizer else ""))
+        lengths.setdefault(wanted, []).append(length)
+        print("      chain %d: %d flops%s" % (chain, length, (", %d of them in the partition" % (length - len(flops_on))) if segments else ""))
+    missing = [inst.getName() for inst in scan if inst.getName() not in on_chain]
+    check(not missing, "every scan flop is on a chain (%d of %d%s)" % (
+        len(scan) - len(missing), len(scan), (", first missing " + missing[0]) if missing else ""))
+    for clock, values in sorted(lengths.items()):
+        spread = (max(values) - min(values)) / max(values)
+        check(spread <= 0.10, "chains on %s are %d to %d flops long, within 10%% (%.1f%%)" % (
+            clock, min(values), max(values), 100 * spread))
+else:
+    print("      chains are stitched at global placement, so none is traced on this database")
 
 # Free area for the soft-value change
 if level == "trellis_core" and placed:

@@ -50,10 +50,11 @@ export SKIP_REPORT_METRICS = 1
 
 # Placement
 # Keep global placement wire-driven while the netlist holds scan flops, as the kit's flow notes advise.
-# The buffers that placement and repair add join the supply nets only through global_connect.
+# The buffers that placement and repair add join the supply nets only through global_connect. The chains are stitched
+# by location once the flops are placed.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 export PLACE_REPAIR_PASSES = 10
 

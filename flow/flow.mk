@@ -74,7 +74,7 @@ endef
 define floorplan
 $(call stamps,$(1))/floorplan.done: $(call stamps,$(1))/floorplan.hash
 	@echo "== $(1): floorplan"
-	cp constraints/$(1)_func.sdc $(call results,$(1))/1_2_yosys.sdc
+	cp constraints/$(1)_flow.sdc $(call results,$(1))/1_2_yosys.sdc
 	$(call orfs,$(1)) do-1_synth do-2_1_floorplan
 	$(call check_constraints,$(1),func,2_1_floorplan.odb)
 	$(call check_constraints,$(1),shift,2_1_floorplan.odb)
@@ -86,7 +86,7 @@ check_constraints = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_constr
                     CHECK_MODE=$(2) CHECK_DB=$(call results,$(1))/$(3)
 
 # Trellis partition
-TRELLIS_SDC = constraints/common.sdc constraints/trellis_core_func.sdc constraints/trellis_core_shift.sdc
+TRELLIS_SDC = constraints/common.sdc constraints/trellis_core_flow.sdc constraints/trellis_core_func.sdc constraints/trellis_core_shift.sdc
 CHECK_INPUTS = flow/check_constraints.tcl
 TRELLIS_HOOKS = flow/trellis_core/config.mk flow/outline.tcl flow/scan.tcl flow/pins.tcl flow/trellis_core/floorplan.tcl
 TRELLIS_GRID = flow/trellis_core/pdn.tcl flow/check_grid.tcl
@@ -97,7 +97,7 @@ $(call stamps,trellis_core)/floorplan.hash: $(call results,trellis_core)/1_2_yos
 	@$(PYTHON) flow/stamp.py $@ $< $(TRELLIS_SDC) $(COMMON_INPUTS) $(CHECK_INPUTS) $(TRELLIS_HOOKS)
 $(eval $(call floorplan,trellis_core))
 $(eval $(call stage,trellis_core,grid,$(call stamps,trellis_core)/floorplan.hash,$(TRELLIS_GRID),do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,trellis_core,place,$(call stamps,trellis_core)/grid.hash,flow/connect.tcl flow/trellis_core/reserve.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,trellis_core,place,$(call stamps,trellis_core)/grid.hash,flow/connect.tcl flow/stitch.tcl flow/trellis_core/reserve.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,trellis_core,detail,$(call stamps,trellis_core)/place.hash,flow/connect.tcl flow/repair_place.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(call stamps,trellis_core)/grid.hash: $(call stamps,trellis_core)/floorplan.done
@@ -111,10 +111,11 @@ trellis_core-place: $(call stamps,trellis_core)/place.done
 trellis_core-detail: $(call stamps,trellis_core)/detail.done
 
 # Partition views for the top
-# The abstract and the timing views come from the partition's floorplan until its routed database exists. Each corner
-# is written in a session of its own.
-VIEW_SOURCE ?= 2_floorplan
-VIEW_STAGE ?= grid
+# The abstract and the timing views come from the partition's global placement until its routed database exists. It is
+# the first database with stitched chains, whose scan ports then have arcs in the views. Each corner is written in a
+# session of its own.
+VIEW_SOURCE ?= 3_3_place_gp
+VIEW_STAGE ?= place
 VIEW_DIR = $(FLOW_BUILD)/trellis_core/views
 TRELLIS_VIEWS = $(VIEW_DIR)/trellis_core.lef $(VIEW_DIR)/trellis_core_slow.lib $(VIEW_DIR)/trellis_core_typ.lib \
                 $(VIEW_DIR)/trellis_core_fast.lib $(VIEW_DIR)/cell_area.txt
@@ -136,7 +137,9 @@ $(call stamps,trellis_core)/views.done: $(call stamps,trellis_core)/views.hash
 trellis_core-views: $(call stamps,trellis_core)/views.done
 
 # Equalizer top
-EDGE_SDC = constraints/common.sdc constraints/edge_eq_crossings.sdc constraints/edge_eq_func.sdc constraints/edge_eq_shift.sdc
+# The top's chains 0 to 7 pass through the partition's, whose lengths its placement writes.
+SCAN_BLOCK_CHAINS = $(call results,trellis_core)/scan_chains.txt
+EDGE_SDC = constraints/common.sdc constraints/edge_eq_crossings.sdc constraints/edge_eq_flow.sdc constraints/edge_eq_func.sdc constraints/edge_eq_shift.sdc
 EDGE_HOOKS = flow/edge_eq/config.mk flow/outline.tcl flow/scan.tcl
 EDGE_MACROS = flow/edge_eq/macros.tcl flow/edge_eq/pins.tcl flow/pins.tcl
 EDGE_GRID = flow/edge_eq/rows.tcl flow/edge_eq/pdn.tcl flow/edge_eq/partition_supply.tcl flow/check_grid.tcl
@@ -149,12 +152,13 @@ $(call stamps,edge_eq)/floorplan.hash: $(call results,edge_eq)/1_2_yosys.v FORCE
 $(eval $(call floorplan,edge_eq))
 $(eval $(call stage,edge_eq,macros,$(call stamps,edge_eq)/floorplan.hash,$(EDGE_MACROS),do-2_2_floorplan_macro))
 $(eval $(call stage,edge_eq,grid,$(call stamps,edge_eq)/macros.hash,$(EDGE_GRID),do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,edge_eq,place,$(call stamps,edge_eq)/grid.hash,flow/connect.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,edge_eq,place,$(call stamps,edge_eq)/grid.hash,flow/connect.tcl flow/stitch.tcl $(SCAN_BLOCK_CHAINS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,edge_eq,detail,$(call stamps,edge_eq)/place.hash,flow/connect.tcl flow/repair_place.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(call stamps,edge_eq)/macros.hash: $(call stamps,edge_eq)/floorplan.done
 $(call stamps,edge_eq)/grid.hash: $(call stamps,edge_eq)/macros.done
-$(call stamps,edge_eq)/place.hash: $(call stamps,edge_eq)/grid.done
+$(call stamps,edge_eq)/place.hash: $(call stamps,edge_eq)/grid.done $(SCAN_BLOCK_CHAINS)
+$(SCAN_BLOCK_CHAINS): $(call stamps,trellis_core)/place.done
 $(call stamps,edge_eq)/detail.hash: $(call stamps,edge_eq)/place.done
 
 .PHONY: edge_eq-synth edge_eq-floorplan edge_eq-macros edge_eq-grid edge_eq-place edge_eq-detail

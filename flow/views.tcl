@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DB)
 set ::timing_view 1
-read_sdc $::env(PROJECT_ROOT)/constraints/trellis_core_func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/trellis_core_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Estimate the wires once the cells are placed

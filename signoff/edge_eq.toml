@@ -16,6 +16,13 @@ sdc = ["constraints/edge_eq_func.sdc"]
 name = "shift"
 sdc = ["constraints/edge_eq_shift.sdc"]
 
+# Scan chains, stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the chains into the placed netlist, and the RTL ties scan_out low"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 

@@ -16,6 +16,13 @@ sdc = ["constraints/trellis_core_func.sdc"]
 name = "shift"
 sdc = ["constraints/trellis_core_shift.sdc"]
 
+# Scan chains, stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the chains into the placed netlist, and the RTL ties scan_out low"
+
 # SRAMs of the top, which the bench simulates around the partition
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -12,6 +12,7 @@ BLOCK_LEFS = $(BLOCK_VIEWS)/trellis_core.lef
 BLOCK_SLOW_LIBS = $(BLOCK_VIEWS)/trellis_core_slow.lib
 BLOCK_FAST_LIBS = $(BLOCK_VIEWS)/trellis_core_fast.lib
 export HARD_BLOCK_AREA = $(BLOCK_VIEWS)/cell_area.txt
+export SCAN_BLOCK_CHAINS = $(FLOW_BUILD)/trellis_core/results/ihp-sg13g2/trellis_core/base/scan_chains.txt
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
@@ -20,7 +21,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # the top keeps one instance of it with the ports of its abstract.
 RTL_FILES ?= $(PROJECT_ROOT)/rtl/eq_pkg.sv $(filter-out %/eq_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(if $(filter trellis_%,$(notdir $(file))),,$(file)))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/edge_eq_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/edge_eq_flow.sdc
 export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(BLOCK_SLOW_LIBS)
 
 # Floorplan

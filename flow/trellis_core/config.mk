@@ -7,7 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Synthesis
 RTL_FILES ?= $(PROJECT_ROOT)/rtl/eq_pkg.sv $(filter-out %/eq_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export VERILOG_FILES = $(RTL_FILES)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/trellis_core_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/trellis_core_flow.sdc
 
 # Floorplan
 # The outline is square and sized from the synthesized cells at the stated density, with scan flops counted.

@@ -1,6 +1,6 @@
 # Free area for the soft-value change
 
-source $::env(FLOW_DIR)/connect.tcl
+source $::env(FLOW_DIR)/stitch.tcl
 
 # Find where global placement put the soft-value formation
 set block [ord::get_db_block]
