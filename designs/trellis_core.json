@@ -10,8 +10,10 @@
     "rtl/trellis_core.sv",
     "rtl/trellis_feedback.sv",
     "rtl/trellis_less.sv",
+    "rtl/trellis_metric.sv",
     "rtl/trellis_residual.sv",
     "rtl/trellis_rotate.sv",
+    "rtl/trellis_seed.sv",
     "rtl/trellis_soft.sv",
     "rtl/trellis_soft_quant.sv",
     "rtl/trellis_tables.sv"

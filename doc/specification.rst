@@ -443,10 +443,12 @@ last ``stg_valid`` of the half that uses it. The partition needs no reset of
 its datapath, because the first stage of a half loads every path metric and
 survivor.
 
-Inside the partition a stage takes nine register steps: two ahead of the loop
-(the seed feedback, then the sample minus each tap-0 term with the seeds on a
-first stage), the three loop cycles, three soft-value cycles and the output
-register. The loop keeps the baseline's three cycles but moves work between
+Inside the partition a stage takes nine register steps: two ahead of the loop,
+the three loop cycles, three soft-value cycles and the output register. On a
+first stage the first step copies the half's table bank into a running copy
+and compresses the seed feedback from it, so that no bank multiplexer sits in
+the loop. The second step forms the sample minus each tap-0 term and, on a
+first stage, loads the seed feedback and survivors. The loop keeps the baseline's three cycles but moves work between
 them:
 
 .. list-table::
@@ -456,8 +458,9 @@ them:
      - Work
      - Registered at the end
    * - 1
-     - the state's feedback added to each branch's residual, clip
-     - clipped errors ``c``
+     - the state's feedback added to each branch's residual, clip, and the
+       least symbol metric of each next state
+     - clipped errors ``c`` and path metrics
    * - 2
      - four squares, antenna sum, the path metric added, and the sum of taps
        2 to 4 for the next stage
@@ -466,7 +469,7 @@ them:
      - the tap-1 term of the new survivors, all 28 pairwise comparisons of
        the eight candidates of each next state, one-hot select with ties to
        the lowest index
-     - path metrics, survivors and the next feedback
+     - survivors, the next feedback and the least candidate of each symbol
 
 Register file interface
 -----------------------

@@ -13,11 +13,9 @@ module trellis_acs #(
   input  logic [8:0]                         seed,
   input  logic [3:0][15:0]                   seed_feedback,
   input  logic                               seed_load,
-  output logic [17:0]                        state_metric,
   output logic [8:0]                         state_survivor,
   output logic [3:0][15:0]                   state_feedback,
-  output logic [8/STATES-1:0][17:0]          best_metric,
-  output logic [8/STATES-1:0][3:0][15:0]     first_feedback
+  output logic [8/STATES-1:0][17:0]          best_metric
 );
 
   localparam int SYMBOLS = 8 / STATES;
@@ -31,7 +29,6 @@ module trellis_acs #(
   logic [7:0]            winner;
   logic [7:0][3:0][15:0] feedback;
   logic [7:0][8:0]       extended;
-  logic [17:0]           metric_next;
   logic [8:0]            survivor_next;
   logic [3:0][15:0]      feedback_next;
   logic [SYMBOLS-1:0][17:0] best_next;
@@ -109,25 +106,19 @@ module trellis_acs #(
         );
       end
     end
-
-    assign first_feedback[k] = feedback[k];
   end
 
-  // Multiplex the winner, or load the seeds at a half start. All path
-  // metrics start equal, at 0.
+  // Multiplex the winner, or load the seeds at a half start
   always_comb begin
-    metric_next = 18'd0;
     survivor_next = seed_load ? seed : 9'd0;
     feedback_next = seed_load ? seed_feedback : 64'd0;
     for (int i = 0; i < 8; i++) begin
-      metric_next = metric_next | ({18{winner[i]}} & candidate[i] & {18{!seed_load}});
       survivor_next = survivor_next | ({9{winner[i]}} & extended[i] & {9{!seed_load}});
       feedback_next = feedback_next | ({64{winner[i]}} & feedback[i] & {64{!seed_load}});
     end
   end
 
   always_ff @(posedge clk_select) begin
-    state_metric <= metric_next;
     state_survivor <= survivor_next;
     state_feedback <= feedback_next;
   end

@@ -46,7 +46,7 @@ module trellis_core (
   logic [11:0] seed_q;
   logic [3:0]  shift_q;
   logic [55:0] sample_q;
-  logic        seed_select;
+  logic        table_load;
   logic        seed_load;
   logic [3:0]  shift_error;
   logic [3:0]  shift_select;
@@ -56,6 +56,7 @@ module trellis_core (
 
   logic clk_table_input;
   logic clk_stage_input;
+  logic clk_table_load;
   logic clk_feedback;
   logic clk_residual;
   logic clk_error;
@@ -66,6 +67,7 @@ module trellis_core (
   logic clk_difference;
   logic clk_output;
 
+  logic [19:0][27:0]                         selected_entries;
   logic [19:0][27:0]                         entries;
   logic [7:0][3:0][14:0]                     residual;
   logic [STATES-1:0][3:0][15:0]              partial_feedback;
@@ -75,9 +77,8 @@ module trellis_core (
   logic [STATES-1:0][7:0][17:0]              branch_candidate;
   logic [STATES-1:0][7:0][17:0]              select_candidate;
   logic [STATES-1:0][SYMBOLS-1:0][17:0]      state_best;
-  logic [STATES-1:0][SYMBOLS-1:0][3:0][15:0] state_first_feedback;
   logic [7:0][17:0]                          best_metric;
-  logic [7:0][3:0][15:0]                     first_feedback;
+  logic [27:0]                               symbol_less;
   logic [3:0][15:0]                          seed_feedback;
 
   // Scan chains are stitched by the flow
@@ -132,17 +133,24 @@ module trellis_core (
 
   assign sv_valid = stage[SOFT_LATENCY-1];
 
-  // Seed a half in its first two cycles. These may coincide with the metric
-  // and select cycles of the previous half's last stage, and the seeds win.
-  // That stage's soft values read only its candidates, which the seeds leave
-  // alone.
-  assign seed_select = stage[START] && first_q;
+  // Copy the half's table in its first cycle and load the seeds in its
+  // second. These may coincide with the metric and select cycles of the
+  // previous half's last stage, and the seeds win. That stage's soft values
+  // read only its candidates, which the seeds leave alone.
+  assign table_load = stage[START] && first_q;
   assign seed_load = stage[PREPARE] && first_q;
 
   // Gate each pipeline register bank on its own cycles
+  clock_gate u_gate_table_load (
+    .clk       (clk),
+    .enable    (table_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_table_load)
+  );
+
   clock_gate u_gate_feedback (
     .clk       (clk),
-    .enable    (stage[METRIC] || seed_select),
+    .enable    (stage[METRIC]),
     .scan_en   (scan_en),
     .gated_clk (clk_feedback)
   );
@@ -203,17 +211,17 @@ module trellis_core (
     .gated_clk (clk_output)
   );
 
-  // Tap tables. The bank register follows every stage, and a half never
-  // changes it without a first stage, whose seeds discard what the previous
-  // stage still computes from the new bank.
+  // Tap tables and the running half's copy
   trellis_tables u_tables (
     .clk           (clk),
+    .clk_load      (clk_table_load),
     .scan_en       (scan_en),
     .write_enable  (table_write),
     .write_bank    (table_bank_q),
     .write_address (table_address_q),
     .write_data    (table_data_q),
     .read_bank     (bank_q),
+    .selected      (selected_entries),
     .entries       (entries)
   );
 
@@ -230,8 +238,6 @@ module trellis_core (
     trellis_feedback u_feedback (
       .clk_feedback     (clk_feedback),
       .survivor         (survivor[s]),
-      .seed             (seed_q[11:3]),
-      .seed_select      (seed_select),
       .entries          (entries),
       .partial_feedback (partial_feedback[s])
     );
@@ -267,23 +273,25 @@ module trellis_core (
       .seed             (seed_q[8:0]),
       .seed_feedback    (seed_feedback),
       .seed_load        (seed_load),
-      .state_metric     (path_metric[t]),
       .state_survivor   (survivor[t]),
       .state_feedback   (state_feedback[t]),
-      .best_metric      (state_best[t]),
-      .first_feedback   (state_first_feedback[t])
+      .best_metric      (state_best[t])
     );
   end
 
-  // Gather per symbol the least metrics, and the feedback formed from state 0
+  // Gather per symbol the least metrics
   for (genvar p = 0; p < 8; p++) begin : symbol_gather
     assign best_metric[p] = state_best[p % STATES][p / STATES];
-    assign first_feedback[p] = state_first_feedback[p % STATES][p / STATES];
   end
 
-  // Give every state the feedback of the first seed symbol, since all states
-  // hold the same seeds
-  assign seed_feedback = first_feedback[seed_q[2:0]];
+  // Form the feedback of the seeds, which every state loads, starting from
+  // the selected bank while it is copied
+  trellis_seed u_seed (
+    .clk_load      (clk_table_load),
+    .entries       (selected_entries),
+    .seed          (seed_q),
+    .seed_feedback (seed_feedback)
+  );
 
   // Hold the shift until the quantizer
   always_ff @(posedge clk_error) begin
@@ -300,7 +308,19 @@ module trellis_core (
     .clk_difference (clk_difference),
     .best_metric    (best_metric),
     .shift          (shift_select),
+    .symbol_less    (symbol_less),
     .soft_word      (soft_word)
+  );
+
+  // Path metrics for the next stage, from the least metrics of its symbols
+  trellis_metric #(
+    .STATES (STATES)
+  ) u_metric (
+    .clk_error   (clk_error),
+    .best_metric (best_metric),
+    .symbol_less (symbol_less),
+    .first       (first_q),
+    .path_metric (path_metric)
   );
 
   always_ff @(posedge clk_output) begin

@@ -3,19 +3,13 @@
 module trellis_feedback (
   input  logic                 clk_feedback,
   input  logic [8:0]           survivor,
-  input  logic [8:0]           seed,
-  input  logic                 seed_select,
   input  logic [19:0][27:0]    entries,
   output logic [3:0][15:0]     partial_feedback
 );
 
-  logic [8:0]            symbols;
   logic [3:0][2:0][15:0] term;
   logic [3:0][2:0]       increment;
   logic [3:0][15:0]      partial_next;
-
-  // Take the seeds at a half start, which stand one stage further back
-  assign symbols = seed_select ? seed : survivor;
 
   // Look up taps 2 to 4 for the three newest symbols, negated by a half turn
   for (genvar i = 2; i <= 4; i++) begin : tap
@@ -26,7 +20,7 @@ module trellis_feedback (
       trellis_rotate u_rotate (
         .entry_even (entries[10 * a + 2 * i]),
         .entry_odd  (entries[10 * a + 2 * i + 1]),
-        .symbol     (symbols[3 * (i - 2) +: 3] ^ 3'b100),
+        .symbol     (survivor[3 * (i - 2) +: 3] ^ 3'b100),
         .real_term  (real_term),
         .imag_term  (imag_term),
         .real_carry (increment[2 * a][i - 2]),

@@ -5,6 +5,7 @@ module trellis_soft (
   input  logic               clk_difference,
   input  logic [7:0][17:0]   best_metric,
   input  logic [3:0]         shift,
+  output logic [27:0]        symbol_less,
   output logic [14:0]        soft_word
 );
 
@@ -33,7 +34,6 @@ module trellis_soft (
     return found;
   endfunction
 
-  logic [27:0]           upper_less;
   logic [2:0][1:0][3:0]  winner;
   logic [2:0][1:0][3:0]  winner_q;
   logic [2:0][17:0]      difference;
@@ -47,7 +47,7 @@ module trellis_soft (
       ) u_less (
         .a    (best_metric[upper]),
         .b    (best_metric[lower]),
-        .less (upper_less[pair(lower, upper)])
+        .less (symbol_less[pair(lower, upper)])
       );
     end
   end
@@ -60,9 +60,9 @@ module trellis_soft (
 
         for (genvar n = 0; n < 4; n++) begin : rival
           if (n < m) begin : lower
-            assign beats[n] = upper_less[pair(member(b, v, n), member(b, v, m))];
+            assign beats[n] = symbol_less[pair(member(b, v, n), member(b, v, m))];
           end else if (n > m) begin : upper
-            assign beats[n] = !upper_less[pair(member(b, v, m), member(b, v, n))];
+            assign beats[n] = !symbol_less[pair(member(b, v, m), member(b, v, n))];
           end else begin : self
             assign beats[n] = 1'b1;
           end

@@ -2,12 +2,14 @@
 
 module trellis_tables (
   input  logic                  clk,
+  input  logic                  clk_load,
   input  logic                  scan_en,
   input  logic                  write_enable,
   input  logic                  write_bank,
   input  logic [4:0]            write_address,
   input  logic [27:0]           write_data,
   input  logic                  read_bank,
+  output logic [19:0][27:0]     selected,
   output logic [19:0][27:0]     entries
 );
 
@@ -37,7 +39,14 @@ module trellis_tables (
     end
   end
 
-  // Read the bank of the running half
-  assign entries = read_bank ? table_entry[1] : table_entry[0];
+  // Select the running half's bank, and copy it at the half's first stage.
+  // The loop then reads registers with no bank select in front of them. The
+  // bank is not written until the half's last stage has been issued, so the
+  // copy stays valid.
+  assign selected = read_bank ? table_entry[1] : table_entry[0];
+
+  always_ff @(posedge clk_load) begin
+    entries <= selected;
+  end
 
 endmodule
