@@ -47,6 +47,16 @@ tool's own lines, the cause and the fix.
      - not run
      - 669,385
      - placement_trellis_core.rst
+   * - placement, bank copy out of the loop
+     - trellis_core
+     - detailed placement
+     - -0.43
+     - -3.31
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - placement_trellis_core.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid

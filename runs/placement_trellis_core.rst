@@ -60,3 +60,49 @@ chains and repairs again without adding buffers, which gave the -1.60 ns above.
 
 Fix that follows: take the bank multiplexer out of the feedback path in the
 RTL, then trim loop cycles 1 and 2 by the margin that wires take.
+
+Second round: bank copy out of the loop
+---------------------------------------
+
+The loop now reads a registered copy of the running half's table bank, the
+seed feedback is compressed into registers ahead of the loop, and the next path
+metrics come from the soft unit's pairwise comparisons in cycle 1. The same
+flow (``make trellis_core-timing``, 4 threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - worst setup slack
+     - -1.60 ns
+     - -0.43 ns
+   * - total negative slack
+     - -50.4 ns
+     - -3.31 ns
+   * - failing endpoints
+     - 120
+     - 30
+   * - cells without ABC's buffers
+     - 46,461
+     - 48,264
+   * - flops
+     - 3,057
+     - 3,743
+
+::
+
+    -0.43 ns   5 endpoints  u_branch.candidate   from u_branch.error_q      (loop cycle 2)
+    -0.37 ns  20 endpoints  u_acs.state_feedback from u_tables.entries
+    -0.27 ns   3 endpoints  u_branch.error_q     from u_acs.state_feedback  (loop cycle 1)
+    -0.02 ns   2 endpoints  u_feedback.partial_feedback from u_acs.state_survivor
+
+No path from the bank select fails any more. The remaining loss is wire: the
+last gate before each loop flop drives 350 to 750 um unbuffered (1.0 to
+1.8 ns), from the table column on the west side to the squares and compare
+logic on the east. ABC's area script rebuilds adders as ripple chains whatever
+the RTL, so faster adders in the RTL changed little (under 0.2 ns). A trial
+with ``GPL_TIMING_DRIVEN=1`` gave -0.02 ns, 2 failing endpoints, but the flow
+keeps wire-driven placement while scan flops are in the netlist, as the kit's
+notes advise, so it is not adopted until it is tried with the stitched chains.

@@ -18,7 +18,7 @@ partition (blue) in the middle. It is not signed off.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition placed: WNS -1.60 ns, TNS -50.4 ns (target for this stage -0.37 ns) | flow through detailed placement, RTL of f66cf30 ([record](runs/placement_trellis_core.rst)) |
+| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition placed: WNS -0.43 ns, TNS -3.31 ns (target for this stage -0.37 ns) | `make trellis_core-timing`, RTL of the commit that takes the bank multiplexer out of the loop ([record](runs/placement_trellis_core.rst)) |
 | Sustained burst interval | at most 400 cycles | 348 cycles | signoff bench, `+test=workload`, commit f66cf30 |
 | Latency, last sample to last soft word | at most 560 cycles | 398 cycles | signoff bench, `+test=latency`, commit f66cf30 |
 | Cells as placed | about 33,000 | partition 52,433 placed; top about 18,800 synthesized | [trial synthesis](runs/trial_synthesis.rst) and the flow, f66cf30 |
@@ -43,12 +43,16 @@ Closed:
 
 Open:
 
-- placed timing of the partition misses the period by 1.60 ns. The bank
-  select of the tap tables sits in the loop's feedback path.
+- placed timing of the partition misses the period by 0.43 ns, 0.06 ns
+  beyond the 5% allowed at this stage. The loop's remaining loss is wire from
+  the table column to the squares and the compare-select. Timing-driven global
+  placement gave -0.02 ns in a trial run but is not yet used, since the kit's
+  notes keep it off with scan flops in the netlist.
 - cells as placed are about 71,000 against the estimate of 33,000. The branch
   metrics and the whitening unit's multipliers dominate (see the trial
   synthesis record).
-- scan chains are not stitched, and nothing is routed yet. Clock trees,
+- scan chains are stitched (nine chains, shift simulation passes) but the
+  shift simulation is not in CI yet, and nothing is routed. Clock trees,
   routing, GDS, the power analysis, sign-off of both levels and the
   project's own sign-off scripts are still to come.
 - the ECO revision is not built.
@@ -65,5 +69,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make ci` | the tests, mutants and coverage, the flow through placement with its checks, and `signoff --early` on both levels |
 | `make trellis_core-timing` | synthesize and place the partition and report its slow-corner timing |
 | `make edge_eq-grid` | the top through macro placement and the power grid |
+| `make scan-sim` | stitch both levels and shift a pattern through every chain |
+| `make targets` | the targets that `signoff` does not measure |
 
 CI runs `.ci/run`, which calls `make ci`.
