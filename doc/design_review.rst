@@ -49,8 +49,8 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        cycles after capture starts.
      - ``clk``, the synchronized reset, ``scan_en`` and ``test_mode`` cross the
        boundary unregistered. The sequencer sends a stage strobe.
-     - scan shift simulation through every chain (open, see the README);
-       recovery and removal in sign-off timing
+     - ``make scan-sim`` through all nine chains on the stitched netlists;
+       recovery and removal in sign-off timing (not run yet)
    * - R4
      - moderate
      - With inputs registered at the pin, ready falls one transfer late, and
@@ -66,7 +66,7 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - The rule binds the base revision. The trace is recorded at
        ``SOFT_SHIFT`` 10, where the soft values are not saturated. The ECO
        revision matches it in every bit but ``soft_data[14:0]``.
-     - trace comparison (open until the trace is recorded)
+     - ``make trace-check`` in CI against the trace recorded at 2 states
    * - R6
      - serious
      - With four states, the candidates of a stage hold only four survivor
@@ -98,7 +98,8 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - Subtract, clip, four squares and the antenna sum in one cycle need
        about 6.5 ns at the slow corner.
      - The subtraction moves into the first cycle.
-     - placed timing of the partition at the slow corner
+     - placed timing of the partition at the slow corner (WNS -0.43 ns, still
+       open)
    * - R11
      - minor
      - The east whitened macros' pins face the soft macros' backs across less
