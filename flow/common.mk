@@ -49,10 +49,10 @@ export MAX_ROUTING_LAYER = Metal5
 export SKIP_REPORT_METRICS = 1
 
 # Placement
-# Keep global placement wire-driven while the netlist holds scan flops, as the kit's flow notes advise.
-# The buffers that placement and repair add join the supply nets only through global_connect. The chains are stitched
+# Global placement is timing-driven, because the partition's loop is mostly wire between the tables and the compare
+# logic. The buffers that placement and repair add join the supply nets only through global_connect. The chains are stitched
 # by location once the flops are placed.
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl

@@ -57,6 +57,26 @@ tool's own lines, the cause and the fix.
      - not run
      - not recorded
      - placement_trellis_core.rst
+   * - timing-driven placement, 3d8266a + setting
+     - trellis_core
+     - detailed placement
+     - -0.02
+     - -0.03
+     - not run
+     - not run
+     - not run
+     - 736,940
+     - placement_trellis_core.rst
+   * - timing-driven placement, 3d8266a + setting
+     - edge_eq
+     - detailed placement
+     - -0.03
+     - -0.09
+     - not run
+     - not run
+     - not run
+     - 334,953 and the partition
+     - placement_trellis_core.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid

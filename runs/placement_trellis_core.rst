@@ -106,3 +106,51 @@ the RTL, so faster adders in the RTL changed little (under 0.2 ns). A trial
 with ``GPL_TIMING_DRIVEN=1`` gave -0.02 ns, 2 failing endpoints, but the flow
 keeps wire-driven placement while scan flops are in the netlist, as the kit's
 notes advise, so it is not adopted until it is tried with the stitched chains.
+
+Third round: timing-driven global placement
+-------------------------------------------
+
+The remaining loss was wire, so global placement was made timing-driven
+(``GPL_TIMING_DRIVEN=1``) with the netlist and the scan stitching unchanged.
+The placer then weights the loop's nets between the table column and the
+compare logic, and keeps the resizer's virtual buffering. Both levels were
+rerun with ``make trellis_core-timing`` and ``make edge_eq-timing`` at 8
+threads, on commit 3d8266a plus the setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Wire-driven
+     - Timing-driven
+   * - partition worst setup slack
+     - -0.43 ns
+     - -0.02 ns
+   * - partition total negative slack
+     - -3.31 ns
+     - -0.03 ns
+   * - partition failing endpoints
+     - 30
+     - 2
+   * - partition cells as placed
+     - not recorded
+     - 56,448 (736,940 um2, 73.4% of the core)
+   * - top worst setup slack
+     - not timed
+     - -0.03 ns
+   * - top total negative slack
+     - not timed
+     - -0.09 ns
+   * - top cells as placed
+     - not recorded
+     - 24,873 (334,953 um2)
+
+::
+
+    -0.02 ns  1 endpoint   u_metric.path_metric      from u_acs.best_metric
+    -0.01 ns  1 endpoint   u_branch.error_q          from u_acs.state_feedback  (loop cycle 1)
+    -0.03 ns  2 endpoints  u_whitener.real_sum       from u_whitener.digit      (top)
+
+Both levels are now within 0.05 ns of the period after placement. The
+partition's core is 73% full, which is high for four signal layers, so its
+global route is the next thing to judge.
