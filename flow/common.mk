@@ -58,20 +58,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 export PLACE_REPAIR_PASSES = 10
 
-# Clock tree
-# Liberty caps fanout at 8 on every net, clock nets included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.03
-
-# Routing and fill
-# Fill takes filler cells only. Decap cells added after routing can break the spacing to wires.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
 # Power grid
 # TopMetal1 stripes every 75.6 um, twenty rows, in both levels, so that the top's stripes run on through the partition.
 export SUPPLY_PITCH = 75.6
 export SUPPLY_WIDTH = 2.2
 export SUPPLY_OFFSET = 18.9
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# Clock tree, routing and fill
+# Their settings stand apart, so that a change to them leaves the placed database alone.
+include $(FLOW_DIR)/back_end.mk

@@ -110,12 +110,37 @@ trellis_core-floorplan: $(call stamps,trellis_core)/grid.done
 trellis_core-place: $(call stamps,trellis_core)/place.done
 trellis_core-detail: $(call stamps,trellis_core)/detail.done
 
+# Clock tree, routing, fill and GDS of one level
+# $(1) level, $(2) stage before the tree, $(3) GDS files merged in
+define back_end
+$(call stage,$(1),cts,$(call stamps,$(1))/$(2).hash,flow/back_end.mk flow/clock_tree.tcl,do-4_1_cts do-4_cts)
+$(call stage,$(1),grt,$(call stamps,$(1))/cts.hash,,do-5_1_grt)
+$(call stage,$(1),route,$(call stamps,$(1))/grt.hash,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(call stage,$(1),final,$(call stamps,$(1))/route.hash,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+$(call stage,$(1),gds,$(call stamps,$(1))/final.hash,$(3),do-gds)
+
+$(call stamps,$(1))/cts.hash: $(call stamps,$(1))/$(2).done
+$(call stamps,$(1))/grt.hash: $(call stamps,$(1))/cts.done
+$(call stamps,$(1))/route.hash: $(call stamps,$(1))/grt.done
+$(call stamps,$(1))/final.hash: $(call stamps,$(1))/route.done
+$(call stamps,$(1))/gds.hash: $(call stamps,$(1))/final.done
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds
+$(1)-cts: $(call stamps,$(1))/cts.done
+$(1)-grt: $(call stamps,$(1))/grt.done
+$(1)-route: $(call stamps,$(1))/route.done
+$(1)-final: $(call stamps,$(1))/final.done
+$(1)-gds: $(call stamps,$(1))/gds.done
+endef
+
+$(eval $(call back_end,trellis_core,detail))
+
 # Partition views for the top
-# The abstract and the timing views come from the partition's global placement until its routed database exists. It is
-# the first database with stitched chains, whose scan ports then have arcs in the views. Each corner is written in a
-# session of its own.
-VIEW_SOURCE ?= 3_3_place_gp
-VIEW_STAGE ?= place
+# The abstract and the timing views come from the partition's final database, whose clock tree gives the insertion
+# delay that the top's tree allows for. Each corner is written in a session of its own, because with several corners
+# loaded the fast view gets the slow clock-to-output.
+VIEW_SOURCE ?= 6_final
+VIEW_STAGE ?= final
 VIEW_DIR = $(FLOW_BUILD)/trellis_core/views
 TRELLIS_VIEWS = $(VIEW_DIR)/trellis_core.lef $(VIEW_DIR)/trellis_core_slow.lib $(VIEW_DIR)/trellis_core_typ.lib \
                 $(VIEW_DIR)/trellis_core_fast.lib $(VIEW_DIR)/cell_area.txt
@@ -160,6 +185,8 @@ $(call stamps,edge_eq)/grid.hash: $(call stamps,edge_eq)/macros.done
 $(call stamps,edge_eq)/place.hash: $(call stamps,edge_eq)/grid.done $(SCAN_BLOCK_CHAINS)
 $(SCAN_BLOCK_CHAINS): $(call stamps,trellis_core)/place.done
 $(call stamps,edge_eq)/detail.hash: $(call stamps,edge_eq)/place.done
+$(eval $(call back_end,edge_eq,detail,$(call results,trellis_core)/6_final.gds))
+$(call results,trellis_core)/6_final.gds: $(call stamps,trellis_core)/gds.done
 
 .PHONY: edge_eq-synth edge_eq-floorplan edge_eq-macros edge_eq-grid edge_eq-place edge_eq-detail
 edge_eq-synth: $(call stamps,edge_eq)/synth.done

@@ -3,21 +3,21 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DB)
+
+# Read the constraints with the tree's latencies, from a database that has a tree
+set routed [file exists [file rootname $::env(VIEW_DB)].spef]
+set ::clock_tree_built [expr {$routed || [string match 4_* [file tail $::env(VIEW_DB)]]}]
 set ::timing_view 1
 read_sdc $::env(PROJECT_ROOT)/constraints/trellis_core_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Estimate the wires once the cells are placed
-set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-    set placed 1
-    break
-  }
-}
-if {$placed} {
+# Take the extracted wires of a routed database, else estimate them from the placement
+if {$routed} {
+  read_spef [file rootname $::env(VIEW_DB)].spef
+} else {
   estimate_parasitics -placement
 }
+puts "views: clock tree [expr {$::clock_tree_built ? {built} : {ideal}}], wires [expr {$routed ? {extracted} : {estimated}}]"
 
 # Write the timing view of the one corner loaded
 # Each corner has a session of its own, because with several corners loaded every view gets the slow clock-to-output.

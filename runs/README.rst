@@ -77,6 +77,16 @@ tool's own lines, the cause and the fix.
      - not run
      - 334,953 and the partition
      - placement_trellis_core.rst
+   * - clock tree and routing
+     - trellis_core
+     - detailed route
+     - -0.016 at global route
+     - 0.0
+     - +0.031 at global route
+     - 0
+     - 0 (router)
+     - not recorded
+     - route_trellis_core.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid

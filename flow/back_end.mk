@@ -1,0 +1,16 @@
+# Settings from the clock tree on
+
+# Clock tree
+# Liberty caps fanout at 8 on every net, clock nets included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# Timing is repaired after the tree in the level's own hook, once the constraints are read again with the tree's
+# latencies, to which the port budgets refer.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing and fill
+# Fill takes filler cells only. Decap cells added after routing can break the spacing to wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
