@@ -37,8 +37,9 @@ early-edge_eq: edge_eq-check
 test: model-test bench trace-check xcheck
 
 # Continuous integration: the tests, mutants and coverage, and the flow through placement with its checks
+# The top's floorplan takes the partition's views from its global placement, so that CI does not route the partition.
 ci:
-	$(MAKE) --no-print-directory -k -j4 model-test bench trace-check xcheck mutants early
+	$(MAKE) --no-print-directory -k -j4 model-test bench trace-check xcheck mutants early VIEW_SOURCE=3_3_place_gp VIEW_STAGE=place
 
 # Four-state simulation after both resets, on the RTL
 .PHONY: xcheck xcheck-netlist targets
@@ -53,3 +54,46 @@ xcheck-netlist:
 # Targets of the statement of work that signoff does not measure
 targets:
 	$(PYTHON) tests/targets/check_targets.py
+
+# Sign-off of every level
+# Each level is built to GDS first. The partition is signed off before the top, whose check of levels reads the
+# partition's run. Every step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS = signoff-trellis_core signoff-edge_eq flat-timing scan-sim-final xcheck-netlist targets
+SIGNOFF_LOGS = build/signoff/logs
+
+.PHONY: signoff signoff-trellis_core signoff-edge_eq flat-timing
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== sign-off: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "== sign-off failed:$$failed"; exit 1; fi; \
+	echo "== sign-off passed"
+
+signoff-trellis_core: trellis_core-gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/trellis_core.toml > $(SIGNOFF_LOGS)/trellis_core.log 2>&1 || (tail -60 $(SIGNOFF_LOGS)/trellis_core.log; exit 1)
+	tail -3 $(SIGNOFF_LOGS)/trellis_core.log
+
+signoff-edge_eq: edge_eq-gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/edge_eq.toml > $(SIGNOFF_LOGS)/edge_eq.log 2>&1 || (tail -60 $(SIGNOFF_LOGS)/edge_eq.log; exit 1)
+	tail -3 $(SIGNOFF_LOGS)/edge_eq.log
+
+# Flat timing across both levels, from the netlists and parasitics that sign-off extracted, in every mode and corner
+FLAT_MODES = func shift
+FLAT_CORNERS = slow typ fast
+flat-timing:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(SIGNOFF_LOGS)/flat_$${mode}_$${corner}.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=build/signoff/edge_eq FLAT_PARTITION_OUT=build/signoff/trellis_core \
+	    PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit tests/flat/flat_timing.tcl > $$log 2>&1 \
+	    || failed="$$failed $$mode/$$corner"; \
+	  grep -E "^flat: (PASS|FAIL)|^flat: .* setup" $$log || echo "flat: FAIL $$mode $$corner, no verdict in $$log"; \
+	  grep -q "^flat: PASS" $$log || failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi

@@ -1,0 +1,62 @@
+# Flat timing across both levels
+
+# Read the libraries of one corner
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set top_out $::env(FLAT_TOP_OUT)
+set partition_out $::env(FLAT_PARTITION_OUT)
+set liberty [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $liberty $corner] cells sram_corner
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib
+foreach lib [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_*_${sram_corner}.lib] {
+  if {[regexp {_(256x48|256x32|64x64|256x16)_} $lib]} {
+    read_liberty $lib
+  }
+}
+puts "flat: $mode at the $corner corner"
+
+# Link both final netlists, the partition by its own netlist in place of its view
+read_verilog $partition_out/layout/final.v
+read_verilog $top_out/layout/final.v
+link_design edge_eq
+
+# Annotate both levels with their extracted parasitics
+set spef_corner [dict get {slow slow typ typical fast fast} $corner]
+foreach {out path} [list $top_out "" $partition_out u_trellis] {
+  set spef [glob -nocomplain $out/parasitics/*$spef_corner*.spef]
+  if {[llength $spef] != 1} {
+    puts "flat: FAIL no single $spef_corner SPEF in $out/parasitics"
+    exit 1
+  }
+  if {$path eq ""} {
+    read_spef [lindex $spef 0]
+  } else {
+    read_spef -path $path [lindex $spef 0]
+  }
+}
+
+# Read the top's constraints of the mode, with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/edge_eq_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Count unannotated nets, which would time as ideal wires
+report_parasitic_annotation
+
+# Report setup and hold with the worst paths
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+report_tns
+puts [format "flat: %s %s setup %.3f ns hold %.3f ns" $mode $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+if {$setup < 0 || $hold < 0} {
+  puts "flat: FAIL $mode $corner"
+  exit 1
+}
+puts "flat: PASS $mode $corner"
