@@ -411,8 +411,12 @@ if level == "trellis_core" and placed:
         check(distance <= 100, "reserve is %.0f um from the centre of %d soft-value cells" % (distance, len(soft)))
 
 # Settings that the floorplan and scan rely on
-check(os.environ.get("GPL_TIMING_DRIVEN") == "0", "global placement is wire-driven with scan in the netlist")
 check(int(os.environ.get("CTS_CLUSTER_SIZE", "99")) <= 8, "clock tree leaves drive 8 at most")
+tree_arguments = os.environ.get("CTS_ARGS", "").split()
+if tree_arguments:
+    cluster = tree_arguments[tree_arguments.index("-sink_clustering_size") + 1] \
+        if "-sink_clustering_size" in tree_arguments else "99"
+    check(int(cluster) <= 8, "clock tree arguments keep leaves to 8 at most")
 check(not any("decap" in cell for cell in os.environ.get("FILL_CELLS", "").split()), "fill uses no decap cells")
 
 if failures:

@@ -242,6 +242,39 @@ if {$held} {
   utl::error FLW 922 "stitch: $held scan inputs still on scan_en"
 }
 
+# Buffer each scan port beside its pin
+# The flow buffered the ports before the chains existed, so a stitched chain would start or end right at its pin.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+  }
+  lassign [center $bterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+puts "stitch: $buffered scan ports buffered"
+
 # Write the chain lengths for the level above and for the shift simulation
 set handle [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $handle "# chain clock flops"

@@ -55,3 +55,9 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Test mode selects only the reset bypass, which sits at the top ahead of rst_sync_n
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's boundary carries test_mode as the architecture fixes it, but the one reset bypass that it selects is in the top's reset synchronizer"
