@@ -87,6 +87,26 @@ tool's own lines, the cause and the fix.
      - 0 (router)
      - not recorded
      - route_trellis_core.rst
+   * - sign-off of the routed partition, 8a7053e
+     - trellis_core
+     - GDS
+     - +0.045 (slow, func)
+     - 0.0
+     - +0.0005 (fast)
+     - 0
+     - DRC not finished
+     - 736,940 placed
+     - route_trellis_core.rst
+   * - top global route, 8a7053e
+     - edge_eq
+     - global route, stopped
+     - -0.15 after the tree
+     - -0.58
+     - -0.13 after the tree
+     - 17,766 global cells
+     - not run
+     - not recorded
+     - global_route_edge_eq.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid

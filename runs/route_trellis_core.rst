@@ -52,3 +52,49 @@ Global routing had no overflow on any layer::
 The detailed router began at 10,485 violations and ended at 0. Antenna
 checking after routing found no net and no pin violation. The slack after
 extraction is the sign-off run's figure.
+
+Sign-off of the first routed partition
+--------------------------------------
+
+``make signoff-trellis_core`` ran the whole sign-off on this database, built
+from commit 8a7053e. Every check that finished passed but two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack, 2 modes at 3 corners
+     - pass. func setup +0.045 ns (slow), hold +0.0005 ns (fast); shift hold
+       +0.0005 ns (fast)
+   * - ir
+     - pass, 0.06% on VDD and VSS, fed over the 42 TopMetal1 pin shapes of
+       each net
+   * - routing, antenna, lvs, grid, placement, parasitics, corners
+     - pass
+   * - gatesim, equiv, rtl, crossings, clocks, constrained, sdc, exceptions
+     - pass
+   * - bench, coverage, mutants, size
+     - pass
+   * - structure
+     - fail: ``test_mode`` is an unread input
+   * - electrical
+     - fail: 13 scan ports meet a flop with no buffer between
+
+::
+
+    FAIL  structure    5 of 6 items passed, 40 s
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    FAIL  electrical   18 of 19 items passed, 78 s
+            fail port_buffers: 13 ports meet logic with no buffer or pad between: scan_in[0], scan_in[3], ...
+
+The flow buffers the ports at the floorplan, before the chains exist, so the
+stitched chains began and ended at their pins. ``flow/stitch.tcl`` now puts a
+buffer beside each scan pin once the chains are stitched. The partition keeps
+``test_mode`` because the architecture fixes its boundary, while the only
+logic that the signal selects, the reset bypass, is in the top's reset
+synchronizer. It is listed under ``[[allow]]`` with that reason.
+
+The flow's own drop analysis at the final report read 9.28% on VDD, with the
+resizer's default activity and a different feed model. Sign-off's figure
+above uses the saturated workload's activity.

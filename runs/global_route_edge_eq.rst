@@ -1,0 +1,35 @@
+Top global route, first attempt
+===============================
+
+The top was taken through its clock tree and into global routing with
+``make edge_eq-grt`` at 4 threads, with the partition's views from its clock
+tree database. After the tree and repair, setup was -0.15 ns and hold
+-0.13 ns at the top's own registers. Global routing did not converge: after
+its 30 extra iterations it was still disabling non-default rules on the clock
+nets to free tracks, an hour into the step, and the run was stopped.
+
+The last congestion report (iteration 25) held 17,766 overflowing global
+cells, 7,766 horizontal and 10,000 vertical. Counted in 200 um squares, they
+lie over the partition and east of it::
+
+    y \ x   0     200   400   600   800  1000  1200  1400  1600  1800  2000
+    1200    0     0     0    43    72   108   214   347   248     0     0
+    1000  173   185   178   434   417   482   491   550   256     0     0
+     800  187   175   215   481   646   702   719   668   483   201    51
+     600    9    13    15   333   576   632   636   606   338     5     2
+     400  260   254   300   440   514   570   564   547   327    44    17
+     200   99   113   122   321   265   298   285   251   118     0     0
+
+The nets with the most overflow join the partition's table pins on its west
+edge (x = 687 um) to drivers at x = 1810 to 1890 um, east of it. The
+whitening unit, which loads the tables, was placed largely east of the
+partition: the column that the floorplan leaves it between the raw-burst
+macros (x up to 607 um) and the partition (from x = 687 um) is 80 um wide,
+too narrow for its 1,073 flops and its multipliers. Every table net then
+crosses the partition, which obstructs Metal2 to Metal5, and the clock
+tree's leaf nets follow.
+
+Fix to make next: give the whitening unit a region of its own west of the
+partition, sized from its placed area, by moving the partition east or
+shrinking its density margin, and fence the whitening cells into it. The top
+is not routed until then.

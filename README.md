@@ -18,17 +18,20 @@ partition (blue) in the middle. It is not signed off.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | placed, ideal clocks: partition WNS -0.02 ns, TNS -0.03 ns; top WNS -0.03 ns, TNS -0.09 ns (target for this stage -0.37 ns) | `make trellis_core-timing` and `make edge_eq-timing`, commit that turns on timing-driven placement ([record](runs/placement_trellis_core.rst)) |
+| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition routed and extracted: setup slack +0.045 ns; top not routed (placed, ideal clocks: -0.03 ns) | partition: `make signoff-trellis_core` on the build of 8a7053e ([record](runs/route_trellis_core.rst)); top: `make edge_eq-timing`, 2dc72a1 |
+| Hold, fast corner | slack >= 0 | partition +0.0005 ns in func and shift; top not routed | same partition run |
 | Sustained burst interval | at most 400 cycles | 348 cycles | signoff bench, `+test=workload`, commit f66cf30 |
 | Latency, last sample to last soft word | at most 560 cycles | 398 cycles | signoff bench, `+test=latency`, commit f66cf30 |
-| Cells as placed | about 33,000 | 81,321 placed (partition 56,448, top 24,873) | detailed placement, commit that turns on timing-driven placement |
+| Cells as placed | about 33,000 | 81,321 placed (partition 56,448, top 24,873) | detailed placement, 2dc72a1 |
 | Starting utilization | 53% | 53.7% of the top's core (2009.28 x 1436.40 um) | top floorplan, commit 25e7e43 |
 | Outline aspect | about 1.4:1 | 1.39:1 (die 2029.44 x 1459.08 um) | top floorplan, commit 25e7e43 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | flow settings |
-| Hold, fast corner | slack >= 0 | not measured yet | |
-| Static IR drop | 3% (1% top, 2% partition) | not measured yet | |
-| Coverage | 90% of lines and branches | passes on both levels | signoff coverage, commit 25e7e43 |
-| Mutants | 26 of 30, 14 of 20 control | passes on both levels | signoff mutants, commit 25e7e43 |
+| Static IR drop | 3% (1% top, 2% partition) | partition 0.06% on each net, fed over its TopMetal1 pins; top not measured | same partition run |
+| Partition sign-off | SIGNOFF PASS | every finished check passed but structure and electrical, both fixed in 565d93e and not yet rerun; DRC had not finished when the session's results were written | same partition run |
+| Coverage | 90% of lines and branches | passes on both levels | signoff coverage, CI |
+| Mutants | 26 of 30, 14 of 20 control | passes on both levels | signoff mutants, CI |
+
+The design is not signed off.
 
 ## Status
 
@@ -41,17 +44,23 @@ Closed:
 - recorded port trace of the sustained workload and its comparison (tests/trace/)
 - constraints of both modes and levels, and the flow through placement (constraints/, flow/)
 - placed timing of both levels within 0.05 ns of the period at the slow corner
+- scan chains stitched by location, with a shift simulation (`make scan-sim`)
+- the partition's clock tree, routing, fill, GDS and views (`make trellis_core-gds trellis_core-views`)
 
 Open:
 
-- cells as placed are about 81,000 against the estimate of 33,000. The branch
-  metrics and the whitening unit's multipliers dominate (see the trial
-  synthesis record).
-- scan chains are stitched (nine chains, shift simulation passes) but the
-  shift simulation is not in CI yet, and nothing is routed. Clock trees,
-  routing, GDS, the power analysis, sign-off of both levels and the
-  project's own sign-off scripts are still to come.
-- the ECO revision is not built.
+- the top is not routed. Its global route overflowed over the partition,
+  because the whitening unit has only an 80 um column west of the partition
+  and was placed east of it ([record](runs/global_route_edge_eq.rst)). The
+  top's floorplan must give it a region of its own.
+- the partition's sign-off is to be rerun on the flow with buffered scan
+  ports, and its DRC run to the end.
+- cells as placed are about 81,000 against the estimate of 33,000, at the
+  smallest legal `NUM_STATES`. The branch metrics and the whitening unit's
+  multipliers dominate (see the trial synthesis record).
+- `make signoff`, the flat timing script and the final-netlist shift
+  simulation exist but have not run, since the top has no final database.
+- RTL freeze is not declared, and the ECO revision is not built.
 
 ## Using it
 
@@ -65,6 +74,8 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make ci` | the tests, mutants and coverage, the flow through placement with its checks, and `signoff --early` on both levels |
 | `make trellis_core-timing` | synthesize and place the partition and report its slow-corner timing |
 | `make edge_eq-grid` | the top through macro placement and the power grid |
+| `make trellis_core-gds` | the partition through its clock tree, routing, fill and GDS |
+| `make signoff` | every level to GDS, `signoff run` on both, flat timing, the shift simulation and the four-state check on the final netlists, and the targets |
 | `make scan-sim` | stitch both levels and shift a pattern through every chain |
 | `make targets` | the targets that `signoff` does not measure |
 
