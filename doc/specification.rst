@@ -636,6 +636,17 @@ output register's clock-to-output and the wire to the east pins, so the
 output registers of ``soft_tx`` are placed beside those pins and their clock
 arrival is held near the tree's mean.
 
+The partition's tree is built from the clock pin with leaves of eight, one
+subtree behind each clock gate. Its routed timing views give an insertion
+delay of 1.81 ns at the slow corner and 0.85 ns at the fast corner, and the
+top's tree clocks the partition's pin that much ahead of its own registers.
+At the top, about a third of the registers are behind clock gates, which the
+tree builder clocks later than the free branches. The top's tree is therefore
+built with its levels balanced through the gates and buffers every 200 um,
+which brought the spread of register arrivals from 1.2 ns to 1.0 ns at the
+slow corner, with placement wires, in a trial of the tree alone. That spread is
+still too wide for the links' hold checks, and the top's tree is open.
+
 Cycle budgets
 -------------
 

@@ -98,3 +98,29 @@ synchronizer. It is listed under ``[[allow]]`` with that reason.
 The flow's own drop analysis at the final report read 9.28% on VDD, with the
 resizer's default activity and a different feed model. Sign-off's figure
 above uses the saturated workload's activity.
+
+Rebuild with buffered scan ports
+--------------------------------
+
+The partition was rebuilt from global placement on commit 565d93e, which
+buffers the 16 scan ports after stitching. The stitching reported
+``stitch: 16 scan ports buffered``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+   * - clock tree, after repair
+     - -0.04 ns
+     - +0.03 ns
+   * - global route, after repair
+     - -0.112 ns
+     - +0.054 ns
+   * - detailed route
+     - 0 violations
+     -
+
+The routed views give the partition's clock insertion delay as 1.81 ns at the
+slow corner and 0.85 ns at the fast one.
