@@ -94,8 +94,18 @@ tool's own lines, the cause and the fix.
      - 0.0
      - +0.0005 (fast)
      - 0
-     - DRC not finished
-     - 736,940 placed
+     - 0 (DRC passed)
+     - 787,500 cell area
+     - route_trellis_core.rst
+   * - sign-off of the rebuilt partition, 565d93e
+     - trellis_core
+     - GDS
+     - -0.140 (slow, func)
+     - -0.404
+     - +0.010 (fast)
+     - 0
+     - 0 (router)
+     - not recorded
      - route_trellis_core.rst
    * - top global route, 8a7053e
      - edge_eq

@@ -57,7 +57,8 @@ Sign-off of the first routed partition
 --------------------------------------
 
 ``make signoff-trellis_core`` ran the whole sign-off on this database, built
-from commit 8a7053e. Every check that finished passed but two:
+from commit 8a7053e. Every check passed but two, and the run ended with
+``SIGNOFF FAIL`` on those and on ``record``, which needs a recorded run:
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +71,8 @@ from commit 8a7053e. Every check that finished passed but two:
    * - ir
      - pass, 0.06% on VDD and VSS, fed over the 42 TopMetal1 pin shapes of
        each net
-   * - routing, antenna, lvs, grid, placement, parasitics, corners
-     - pass
+   * - routing, antenna, drc, lvs, grid, placement, parasitics, corners
+     - pass (DRC took 1,222 s)
    * - gatesim, equiv, rtl, crossings, clocks, constrained, sdc, exceptions
      - pass
    * - bench, coverage, mutants, size
@@ -124,3 +125,36 @@ buffers the 16 scan ports after stitching. The stitching reported
 
 The routed views give the partition's clock insertion delay as 1.81 ns at the
 slow corner and 0.85 ns at the fast one.
+
+Sign-off of the rebuild, with ``--record``, gave every check but DRC (still
+running when this was written) a pass except setup at the slow corner::
+
+    FAIL  slack        35 of 36 items passed, 80 s
+            fail setup/func/slow_1p08V_125C: -0.14043 ns (at least 0),
+            state[0].symbol[7].u_branch.candidate[3]$_DFF_P_/Q to
+            next_state[1].u_acs.state_feedback[13]$_DFF_P_/D; 8 of 7538 endpoints miss, by 0.404 ns in all
+    PASS  electrical   19 of 19 items passed, 79 s
+    PASS  structure    7 of 7 items passed, 46 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build of 8a7053e
+     - Build of 565d93e
+   * - setup, func, slow
+     - +0.045 ns
+     - -0.140 ns (8 endpoints)
+   * - hold, fast
+     - +0.0005 ns
+     - +0.010 ns
+   * - structure, electrical
+     - fail
+     - pass
+
+The 16 scan-port buffers changed the placement enough to move the loop's
+cycle 3 (branch candidate to the compare-select's feedback register) by
+0.19 ns. The miss is in the recursion itself. The flow repaired setup at global
+route to -0.112 ns and routing did not recover it. The fix to make next is a
+scripted timing ECO on the routed database (resize and buffer the eight
+paths), rerun through sign-off.

@@ -18,16 +18,16 @@ partition (blue) in the middle. It is not signed off.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition routed and extracted: setup slack +0.045 ns; top not routed (placed, ideal clocks: -0.03 ns) | partition: `make signoff-trellis_core` on the build of 8a7053e ([record](runs/route_trellis_core.rst)); top: `make edge_eq-timing`, 2dc72a1 |
-| Hold, fast corner | slack >= 0 | partition +0.0005 ns in func and shift; top not routed | same partition run |
+| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition routed and extracted: -0.140 ns at 8 of 7,538 endpoints (loop cycle 3); the build before the scan-port buffers met +0.045 ns. Top not routed (placed, ideal clocks: -0.03 ns) | partition: `signoff run signoff/trellis_core.toml --record` on the build of 565d93e ([record](runs/route_trellis_core.rst)); top: `make edge_eq-timing`, 2dc72a1 |
+| Hold, fast corner | slack >= 0 | partition +0.010 ns in func and shift; top not routed | same partition run |
 | Sustained burst interval | at most 400 cycles | 348 cycles | signoff bench, `+test=workload`, commit f66cf30 |
 | Latency, last sample to last soft word | at most 560 cycles | 398 cycles | signoff bench, `+test=latency`, commit f66cf30 |
 | Cells as placed | about 33,000 | 81,321 placed (partition 56,448, top 24,873) | detailed placement, 2dc72a1 |
 | Starting utilization | 53% | 53.7% of the top's core (2009.28 x 1436.40 um) | top floorplan, commit 25e7e43 |
 | Outline aspect | about 1.4:1 | 1.39:1 (die 2029.44 x 1459.08 um) | top floorplan, commit 25e7e43 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | flow settings |
-| Static IR drop | 3% (1% top, 2% partition) | partition 0.06% on each net, fed over its TopMetal1 pins; top not measured | same partition run |
-| Partition sign-off | SIGNOFF PASS | every finished check passed but structure and electrical, both fixed in 565d93e and not yet rerun; DRC had not finished when the session's results were written | same partition run |
+| Static IR drop | 3% (1% top, 2% partition) | partition 0.06% on each net, fed over its TopMetal1 pins; top not measured | partition sign-off on the build of 8a7053e |
+| Partition sign-off | SIGNOFF PASS | all checks pass but setup at the slow corner (pending row); DRC passed on the build of 8a7053e | partition run above |
 | Coverage | 90% of lines and branches | passes on both levels | signoff coverage, CI |
 | Mutants | 26 of 30, 14 of 20 control | passes on both levels | signoff mutants, CI |
 
@@ -53,8 +53,9 @@ Open:
   because the whitening unit has only an 80 um column west of the partition
   and was placed east of it ([record](runs/global_route_edge_eq.rst)). The
   top's floorplan must give it a region of its own.
-- the partition's sign-off is to be rerun on the flow with buffered scan
-  ports, and its DRC run to the end.
+- the partition misses setup by 0.140 ns at 8 loop endpoints on its latest
+  build, after passing at +0.045 ns on the build before. A scripted timing
+  ECO on the routed database is the next step.
 - cells as placed are about 81,000 against the estimate of 33,000, at the
   smallest legal `NUM_STATES`. The branch metrics and the whitening unit's
   multipliers dominate (see the trial synthesis record).
