@@ -37,6 +37,13 @@ slow corner and hold at the fast one.
      -
      - 0 violations after 18 min 24 s
 
+.. image:: pictures/trellis_core_routed.png
+   :width: 400
+
+The picture shows the routed partition's cell density (darker is denser), its
+pins in red and the free square kept for the soft-value change in the
+north-east.
+
 The tree has 54 clock nets: the root, ten free registers and the clock gates
 at the top of the tree, and one subtree for each gate. Leaves are clustered by
 eight, as Liberty's fanout limit requires.
