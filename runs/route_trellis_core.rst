@@ -133,8 +133,10 @@ buffers the 16 scan ports after stitching. The stitching reported
 The routed views give the partition's clock insertion delay as 1.81 ns at the
 slow corner and 0.85 ns at the fast one.
 
-Sign-off of the rebuild, with ``--record``, gave every check but DRC (still
-running when this was written) a pass except setup at the slow corner::
+Sign-off of the rebuild, with ``--record``, passed 26 checks, DRC and LVS
+among them, and ended with ``SIGNOFF FAIL`` on setup at the slow corner alone.
+Power on the workload was 23.9 mW. The recorded figures are in
+``runs/signoff.csv``::
 
     FAIL  slack        35 of 36 items passed, 80 s
             fail setup/func/slow_1p08V_125C: -0.14043 ns (at least 0),

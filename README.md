@@ -27,7 +27,7 @@ partition (blue) in the middle. It is not signed off.
 | Outline aspect | about 1.4:1 | 1.39:1 (die 2029.44 x 1459.08 um) | top floorplan, commit 25e7e43 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | flow settings |
 | Static IR drop | 3% (1% top, 2% partition) | partition 0.06% on each net, fed over its TopMetal1 pins; top not measured | partition sign-off on the build of 8a7053e |
-| Partition sign-off | SIGNOFF PASS | all checks pass but setup at the slow corner (pending row); DRC passed on the build of 8a7053e | partition run above |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, DRC and LVS among them; slack fails on setup at the slow corner (pending row); power 23.9 mW on the workload | partition run above |
 | Coverage | 90% of lines and branches | passes on both levels | signoff coverage, CI |
 | Mutants | 26 of 30, 14 of 20 control | passes on both levels | signoff mutants, CI |
 
