@@ -135,20 +135,45 @@ endef
 
 $(eval $(call back_end,trellis_core,detail))
 
+# Timing repair of the routed partition
+# It resizes and buffers on the flow's extraction and routes the touched nets again, in a variant of its own, so that
+# the routed database stays as the flow left it. Its final database and GDS are the partition's hand-off.
+CLOSURE = $(FLOW_BUILD)/trellis_core/results/ihp-sg13g2/trellis_core/closure
+closure = $(call orfs,trellis_core) FLOW_VARIANT=closure
+
+$(call stamps,trellis_core)/closure.hash: $(call stamps,trellis_core)/final.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(call stamps,trellis_core)/final.hash flow/timing_eco.tcl flow/connect.tcl
+
+$(call stamps,trellis_core)/closure.done: $(call stamps,trellis_core)/closure.hash
+	@echo "== trellis_core: timing repair of the routed database"
+	mkdir -p $(CLOSURE)
+	cp $(call results,trellis_core)/6_final.odb $(CLOSURE)/6_0_routed.odb
+	cp $(call results,trellis_core)/6_final.spef $(CLOSURE)/6_0_routed.spef
+	cp $(call results,trellis_core)/6_1_fill.sdc $(call results,trellis_core)/5_route.sdc $(CLOSURE)/
+	$(closure) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(closure) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+$(CLOSURE)/6_final.odb $(CLOSURE)/6_final.gds $(CLOSURE)/6_final.v: $(call stamps,trellis_core)/closure.done
+
+.PHONY: trellis_core-closure
+trellis_core-closure: $(call stamps,trellis_core)/closure.done
+
 # Partition views for the top
 # The abstract and the timing views come from the partition's final database, whose clock tree gives the insertion
 # delay that the top's tree allows for. Each corner is written in a session of its own, because with several corners
 # loaded the fast view gets the slow clock-to-output.
 VIEW_SOURCE ?= 6_final
-VIEW_STAGE ?= final
+VIEW_STAGE ?= closure
+VIEW_RESULTS = $(if $(filter closure,$(VIEW_STAGE)),$(CLOSURE),$(call results,trellis_core))
 VIEW_DIR = $(FLOW_BUILD)/trellis_core/views
 TRELLIS_VIEWS = $(VIEW_DIR)/trellis_core.lef $(VIEW_DIR)/trellis_core_slow.lib $(VIEW_DIR)/trellis_core_typ.lib \
                 $(VIEW_DIR)/trellis_core_fast.lib $(VIEW_DIR)/cell_area.txt
 view = $(call orfs,trellis_core) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
-       VIEW_DB=$(call results,trellis_core)/$(VIEW_SOURCE).odb VIEW_DIR=$(VIEW_DIR)
+       VIEW_DB=$(VIEW_RESULTS)/$(VIEW_SOURCE).odb VIEW_DIR=$(VIEW_DIR)
 
-$(call results,trellis_core)/$(VIEW_SOURCE).odb: $(call stamps,trellis_core)/$(VIEW_STAGE).done
-$(call stamps,trellis_core)/views.hash: $(call results,trellis_core)/$(VIEW_SOURCE).odb FORCE
+$(VIEW_RESULTS)/$(VIEW_SOURCE).odb: $(call stamps,trellis_core)/$(VIEW_STAGE).done
+$(call stamps,trellis_core)/views.hash: $(VIEW_RESULTS)/$(VIEW_SOURCE).odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $< flow/views.tcl $(TRELLIS_SDC)
 
 $(call stamps,trellis_core)/views.done: $(call stamps,trellis_core)/views.hash
@@ -185,8 +210,7 @@ $(call stamps,edge_eq)/grid.hash: $(call stamps,edge_eq)/macros.done
 $(call stamps,edge_eq)/place.hash: $(call stamps,edge_eq)/grid.done $(SCAN_BLOCK_CHAINS)
 $(SCAN_BLOCK_CHAINS): $(call stamps,trellis_core)/place.done
 $(call stamps,edge_eq)/detail.hash: $(call stamps,edge_eq)/place.done
-$(eval $(call back_end,edge_eq,detail,$(call results,trellis_core)/6_final.gds))
-$(call results,trellis_core)/6_final.gds: $(call stamps,trellis_core)/gds.done
+$(eval $(call back_end,edge_eq,detail,$(CLOSURE)/6_final.gds))
 
 .PHONY: edge_eq-synth edge_eq-floorplan edge_eq-macros edge_eq-grid edge_eq-place edge_eq-detail
 edge_eq-synth: $(call stamps,edge_eq)/synth.done

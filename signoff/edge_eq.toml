@@ -39,5 +39,5 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "trellis_core"
 lef = "build/flow/trellis_core/views/trellis_core.lef"
-gds = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/base/6_final.gds"
+gds = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/closure/6_final.gds"
 lib = { slow = "build/flow/trellis_core/views/trellis_core_slow.lib", typical = "build/flow/trellis_core/views/trellis_core_typ.lib", fast = "build/flow/trellis_core/views/trellis_core_fast.lib" }

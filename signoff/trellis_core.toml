@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/base/1_2_yosys.v"
-odb = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/base/6_final.odb"
-gds = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/base/6_final.gds"
+odb = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/closure/6_final.odb"
+gds = "build/flow/trellis_core/results/ihp-sg13g2/trellis_core/closure/6_final.gds"
 
 [[mode]]
 name = "func"

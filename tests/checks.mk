@@ -49,7 +49,7 @@ xcheck:
 # The same on the final netlists of both levels
 xcheck-netlist:
 	$(PYTHON) tests/xcheck/run.py --work $(CHECK_OUT)/xcheck_netlist \
-	  --netlist $(call results,edge_eq)/6_final.v --netlist $(call results,trellis_core)/6_final.v
+	  --netlist $(call results,edge_eq)/6_final.v --netlist $(CLOSURE)/6_final.v
 
 # Targets of the statement of work that signoff does not measure
 targets:

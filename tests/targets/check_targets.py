@@ -39,8 +39,8 @@ class Unreadable(Exception):
     pass
 
 
-def results(level):
-    return os.path.join(ROOT, "build", "flow", level, "results", "ihp-sg13g2", level, "base")
+def results(level, variant="base"):
+    return os.path.join(ROOT, "build", "flow", level, "results", "ihp-sg13g2", level, variant)
 
 
 def shown(path):
@@ -59,6 +59,10 @@ def level_paths(pairs, option):
 
 
 def latest(level):
+    # The partition's hand-off is the timing repair of its routed database, where that exists
+    final = os.path.join(results(level, "closure"), "6_final.odb")
+    if os.path.isfile(final):
+        return final
     for stage in STAGES:
         path = os.path.join(results(level), stage + ".odb")
         if os.path.isfile(path):
