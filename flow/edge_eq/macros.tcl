@@ -72,40 +72,40 @@ put $macro(estq_0) $core_lx $core_ly MX
 puts [format "macros: west pin channels %.1f um" $channel]
 
 # Whitened samples, north and south
-# Bank 1 lies along the north edge and bank 0 along the south edge, antenna 1 at the east end, all pins toward the
-# partition between them.
+# Bank 1 lies along the north edge and bank 0 along the south edge, each pair next to the estimate queue with two
+# halos between, so that the macros stand over the partition that reads them. Antenna 1 is at the east end, and all
+# pins face the partition.
 set white_width [width_of $macro(white_0)]
 set white_height [height_of $macro(white_0)]
-set x_antenna1 [expr {$core_ux - $white_width}]
-set x_antenna0 [expr {$x_antenna1 - $back - $white_width}]
+set x_antenna0 [expr {$core_lx + [width_of $macro(estq_1)] + $back}]
+set x_antenna1 [expr {$x_antenna0 + $white_width + $back}]
 put $macro(white_3) $x_antenna1 [expr {$core_uy - $white_height}] R0
 put $macro(white_2) $x_antenna0 [expr {$core_uy - $white_height}] R0
 put $macro(white_1) $x_antenna1 $core_ly MX
 put $macro(white_0) $x_antenna0 $core_ly MX
-set corner_gap [expr {$x_antenna0 - $core_lx - [width_of $macro(estq_1)]}]
-if {$corner_gap < $back} {
-  utl::error FLW 922 "macros: the estimate queue and the whitened macros are [format %.1f $corner_gap] um apart"
-}
 
-# Soft values, east
-# soft_1 faces down and soft_0 faces up across one channel at mid height, where the soft-value transmitter and the
-# soft-bit pins sit. Their backs face the whitened macros' pins.
+# Soft values, in the north-east and south-east corners
+# soft_1 ends the north row and soft_0 the south row, each with its pins toward the partition, so that the east
+# edge stays free for the soft-value transmitter and its pins. The gap after the whitened macros takes the register
+# port's pins on the north and the clock and scan pins on the south.
 set soft_width [width_of $macro(soft_0)]
 set soft_height [height_of $macro(soft_0)]
 set x_soft [expr {$core_ux - $soft_width}]
-put $macro(soft_1) $x_soft [expr {$core_cy + $channel / 2}] R0
-put $macro(soft_0) $x_soft [expr {$core_cy - $channel / 2 - $soft_height}] MX
-set soft_clearance [expr {$core_uy - $white_height - ($core_cy + $channel / 2 + $soft_height)}]
-if {$soft_clearance < $channel_min} {
-  utl::error FLW 923 "macros: soft_1's back is [format %.1f $soft_clearance] um from white_3's pins"
+put $macro(soft_1) $x_soft [expr {$core_uy - $soft_height}] R0
+put $macro(soft_0) $x_soft $core_ly MX
+set row_gap [expr {$x_soft - $x_antenna1 - $white_width}]
+if {$row_gap < $channel_min} {
+  utl::error FLW 923 "macros: the whitened and soft macros leave a pin channel of [format %.1f $row_gap] um"
 }
 
-# Partition, centred between the whitened rows and between the raw store and the soft macros
-# The top's TopMetal1 stripes take their phase from its supply pins when the grid is built.
+# Partition, between the north and south rows, two thirds of the free width east of the raw store
+# The raw store blocks every vertical layer over its width, so the whitening unit's traffic between its three
+# channels runs in the west band, which is therefore the wider one. The east band holds the soft-value transmitter.
+# The top's TopMetal1 stripes take their phase from the partition's supply pins when the grid is built.
 set partition_width [width_of $partition]
 set partition_height [height_of $partition]
 set x_raw [expr {$core_lx + [width_of $macro(raw_0)]}]
-set x [expr {($x_raw + $x_soft - $partition_width) / 2}]
+set x [expr {$x_raw + 2.0 * ($core_ux - $x_raw - $partition_width) / 3}]
 set y [expr {$core_cy - $partition_height / 2}]
 put $partition $x $y R0
 set box [$partition getBBox]
@@ -113,7 +113,7 @@ set x [ord::dbu_to_microns [$box xMin]]
 set y [ord::dbu_to_microns [$box yMin]]
 set north_band [expr {$core_uy - $white_height - $y - $partition_height}]
 set south_band [expr {$y - $core_ly - $white_height}]
-set east_band [expr {$x_soft - $x - $partition_width}]
+set east_band [expr {$core_ux - $x - $partition_width}]
 set west_band [expr {$x - $x_raw}]
 puts [format "macros: partition bands north %.1f, south %.1f, east %.1f, west %.1f um" \
   $north_band $south_band $east_band $west_band]

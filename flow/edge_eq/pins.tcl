@@ -83,14 +83,21 @@ if {[llength $west] != 3} {
 place_in_span west Metal3 [ports_in_order {est_valid est_last est_data[*] est_ready}] [lindex $west 0]
 place_in_span west Metal3 [ports_in_order {burst_valid burst_last burst_data[*] burst_ready}] [lindex $west 1]
 
-# Soft-bit link on the east, in the soft macros' shared channel
-set east [channels east]
-place_in_span east Metal3 [ports_in_order {soft_valid soft_data[*] soft_ready}] [lindex $east [expr {[llength $east] / 2}]]
+# Soft-bit link on the east, over 100 um at mid height, where the soft-value transmitter sits
+set middle [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+place_in_span east Metal3 [ports_in_order {soft_valid soft_data[*] soft_ready}] [list [expr {$middle - 50}] [expr {$middle + 50}]]
 
-# Register port on the north, between the estimate queue and the whitened macros
+# Register port on the north, between the whitened and soft macros
+set north [channels north]
+if {[llength $north] != 1} {
+  utl::error FLW 931 "pins: expected one north pin channel, found [llength $north]"
+}
 place_in_span north Metal4 [ports_in_order {reg_clk reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}] \
-  [lindex [free_spans north] 0]
+  [lindex $north 0]
 
 # Clock, resets and test on the south, in the same gap of the south row
-place_in_span south Metal4 [ports_in_order {clk rst_n test_mode scan_en scan_in[*] scan_out[*]}] \
-  [lindex [free_spans south] 0]
+set south [channels south]
+if {[llength $south] != 1} {
+  utl::error FLW 932 "pins: expected one south pin channel, found [llength $south]"
+}
+place_in_span south Metal4 [ports_in_order {clk rst_n test_mode scan_en scan_in[*] scan_out[*]}] [lindex $south 0]
