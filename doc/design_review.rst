@@ -6,7 +6,11 @@ it and were given only the requirements and the plan. Each worked concrete
 cases through it and reported faults that it could show. The architecture
 was reviewed first (R1 to R11). A second reading of that plan gave three more
 cases (S1 to S3). The specification that fixes them changed the architecture,
-so it was reviewed again in the same way (N1 to N9). Every finding below was
+so it was reviewed again in the same way (N1 to N9). After the top's first
+global route, the floorplan was changed (soft macros into the east corners,
+whitened macros beside the estimate queues, a wider band west of the
+partition), and the changed floorplan was reviewed once more in the same way
+(F1 to F3). Every finding below was
 checked against the plan, and the table gives the fix, or the reason for none,
 and the test or run that covers it.
 
@@ -187,3 +191,31 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        and the register file is in the top. The revision is known from the
        delivered database.
      - none
+   * - F1
+     - serious
+     - Counted from the clock pin, the soft-value link's 2.33 ns inside the
+       block must also hold the output registers' clock latency. The top's
+       registers are clocked about 1.81 ns after the partition's clock pin,
+       which leaves -0.05 ns.
+     - The port budgets count from the mean clock arrival at the block's
+       registers, as the constraints set them, so only an output register's
+       distance from that mean comes out of the 2.33 ns. The plan now says so.
+     - specification, Clocking; sign-off's port budgets and skew at port
+       registers
+   * - F2
+     - moderate
+     - Each row held one bank, but the partition takes antenna 1 on its north
+       side and antenna 0 on its south side, so two 28-bit buses had to go
+       round the partition (about 1.6 and 2.1 mm), adding wire and buffers
+       in the bands that the whitening unit needs.
+     - The rows hold one antenna each: ``white_1`` and ``white_3`` north,
+       ``white_0`` and ``white_2`` south, bank 0 at the west end.
+     - the top's global route and its congestion map
+       (runs/global_route_edge_eq.rst)
+   * - F3
+     - minor
+     - The partition's origin was off the top's 0.48 um and 0.42 um routing
+       grid, so none of its pins lay on a top track.
+     - The partition's origin is snapped to the track pitches, on which its
+       own pins lie.
+     - the project's floorplan check and the top's detailed route

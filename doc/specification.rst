@@ -570,8 +570,8 @@ and their sums take about 1,200 cells, which is most of the difference.
 Floorplan
 ---------
 
-The outline is derived from the first synthesis of both levels, with every
-flop counted as its scan twin.
+The outline is derived from the synthesis of both levels, with every flop
+counted as its scan twin.
 
 .. list-table::
    :header-rows: 1
@@ -582,32 +582,56 @@ flop counted as its scan twin.
      - 243,986
    * - its scan growth (1,874 flops)
      - 27,202
-   * - ``trellis_core`` logic with scan (3,057 flops)
-     - 617,932
+   * - ``trellis_core`` logic with scan (3,743 flops)
+     - 675,312
    * - 12 SRAM macros
      - 638,586
    * - total
-     - 1,527,706
+     - 1,585,086
 
-At the starting utilization of 53% the top's core is 2009.28 x 1436.40 um
-(1.40:1), and the die 2029.44 x 1459.08 um. The partition's own core is square
-at 62% cell density, 998.40 x 1005.48 um in a die of 1007.04 x 1020.60 um.
-Counted with the partition's whole outline in place of its cells, the top
-reads about 67%.
+At the starting utilization of 53% the top's core is 2046.24 x 1466.64 um
+(1.40:1), and the die 2066.40 x 1489.32 um, which gives 52.8% on the rounded
+outline. The partition's own core is 1044.00 x 1050.84 um at 62% cell density,
+in a die of 1052.64 x 1065.96 um. Counted with the partition's whole outline
+in place of its cells, the top reads about 67%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Size (um)
+   * - ``raw_0`` to ``raw_3`` (256 x 48)
+     - 596.48 x 118.78
+   * - ``white_0`` to ``white_3`` (256 x 32)
+     - 416.64 x 118.78
+   * - ``estq_0``, ``estq_1`` (64 x 64)
+     - 784.48 x 64.36
+   * - ``soft_0``, ``soft_1`` (256 x 16)
+     - 236.80 x 118.78
 
 The raw store and estimate queue stand on the west edge in a column, from north
 to south ``estq_1`` (R0), ``raw_3`` (MX), ``raw_2`` (R0), ``raw_1`` (MX),
 ``raw_0`` (R0) and ``estq_0`` (MX). Pin edges face each other across three
-channels of 251 um, which hold the whitening unit, the sequencer and the link
-receivers. Backs stand 40 um apart. The whitened macros lie along the north
-(bank 1) and south (bank 0) edges with their pins toward the partition, and the
-soft macros on the east edge face each other across ``soft_tx`` and the
-soft-value pins. Every macro is flush with the core edge and has a 20 um halo.
-The partition sits in the middle, with bands of 89 um to the north and south
-rows and 84 um to the east and west, which carry the capture registers and the
-top's nets around it. Pins are placed by interface: burst and estimate links on
-the west, the soft-value link on the east, the register port on the north, and
-clock, resets and scan on the south.
+channels of 261 um, which hold the whitening unit and the link receivers, and
+backs stand 40 um apart. The north row holds ``estq_1``, then the whitened
+macros of bank 1 (``white_2``, ``white_3``) and ``soft_1`` in the north-east
+corner. The south row holds ``estq_0``, bank 0 (``white_0``, ``white_1``) and
+``soft_0`` in the south-east corner. Every row macro has its pins toward the
+partition, every macro is flush with the core edge, and each has a 20 um halo.
+The whitened macros start 40 um east of the estimate queues, so that they
+stand over the partition, which reads them from its north and south sides.
+
+The partition sits between the rows, with bands of 82 um to the north and
+south rows, which carry the capture registers and the sequencer. The raw store
+blocks every vertical layer over its width, so the whitening unit's traffic
+between its three channels can only run in the band west of the partition.
+That band therefore takes two thirds of the width beside the partition (265 um)
+and the east band the rest (132 um), which holds ``soft_tx`` beside the
+soft-value pins. No top net needs to cross the partition. Pins are placed by
+interface: the burst link in the middle west channel and the estimate link in
+the lowest, the soft-value link over 100 um at mid height on the east, the
+register port on the north and clock, resets and scan on the south, both in
+the gap between the whitened and soft macros.
 
 The partition's table-load pins are on its west side, the whitened samples
 enter from the north (antenna 1) and south (antenna 0), and the soft values

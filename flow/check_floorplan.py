@@ -224,6 +224,9 @@ for inst in macros:
     check(inside, "%s lies in the core at %s" % (name, box_text(box)))
     on_grid = box.xMin() % grid == 0 and box.yMin() % grid == 0
     check(on_grid, "%s is on the %d nm grid" % (name, grid))
+    if inst.getMaster().getName() == hard_block:
+        on_tracks = box.xMin() % int(0.48 * units) == 0 and box.yMin() % int(0.42 * units) == 0
+        check(on_tracks, "%s lies on the 0.48 x 0.42 um routing grid at %s" % (name, box_text(box)))
     if inst.getMaster().getName() != hard_block:
         flush = box.xMin() == core.xMin() or box.xMax() == core.xMax() or box.yMin() == core.yMin() or box.yMax() == core.yMax()
         check(flush, "%s is flush with a core edge" % name)

@@ -50,6 +50,8 @@ export PLACE_DENSITY = 0.62
 # Clock tree
 # The top's registers spread over the whole die, and a third of them sit behind clock gates, which the stock tree
 # clocks up to 1.2 ns after the free ones. Balancing the levels through the gates and buffering every 200 um brought
-# that to 1.0 ns. The flags repeat the cluster size, which these arguments replace.
+# that to 1.0 ns. The flags repeat the cluster size, which these arguments replace. The clock nets take no wider
+# rule, because the global router spent its rounds taking that rule off the whitening unit's gated clocks one net at
+# a time in the crowded west band.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers 200 -balance_levels
+                  -distance_between_buffers 200 -balance_levels -apply_ndr none

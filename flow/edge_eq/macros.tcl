@@ -72,17 +72,17 @@ put $macro(estq_0) $core_lx $core_ly MX
 puts [format "macros: west pin channels %.1f um" $channel]
 
 # Whitened samples, north and south
-# Bank 1 lies along the north edge and bank 0 along the south edge, each pair next to the estimate queue with two
-# halos between, so that the macros stand over the partition that reads them. Antenna 1 is at the east end, and all
-# pins face the partition.
+# The partition takes antenna 1's samples on its north side and antenna 0's on its south side, so antenna 1's
+# macros lie along the north edge and antenna 0's along the south edge, bank 0 at the west end. Each pair starts
+# two halos east of the estimate queue, so that the macros stand over the partition, and all pins face it.
 set white_width [width_of $macro(white_0)]
 set white_height [height_of $macro(white_0)]
-set x_antenna0 [expr {$core_lx + [width_of $macro(estq_1)] + $back}]
-set x_antenna1 [expr {$x_antenna0 + $white_width + $back}]
-put $macro(white_3) $x_antenna1 [expr {$core_uy - $white_height}] R0
-put $macro(white_2) $x_antenna0 [expr {$core_uy - $white_height}] R0
-put $macro(white_1) $x_antenna1 $core_ly MX
-put $macro(white_0) $x_antenna0 $core_ly MX
+set x_bank0 [expr {$core_lx + [width_of $macro(estq_1)] + $back}]
+set x_bank1 [expr {$x_bank0 + $white_width + $back}]
+put $macro(white_1) $x_bank0 [expr {$core_uy - $white_height}] R0
+put $macro(white_3) $x_bank1 [expr {$core_uy - $white_height}] R0
+put $macro(white_0) $x_bank0 $core_ly MX
+put $macro(white_2) $x_bank1 $core_ly MX
 
 # Soft values, in the north-east and south-east corners
 # soft_1 ends the north row and soft_0 the south row, each with its pins toward the partition, so that the east
@@ -93,20 +93,25 @@ set soft_height [height_of $macro(soft_0)]
 set x_soft [expr {$core_ux - $soft_width}]
 put $macro(soft_1) $x_soft [expr {$core_uy - $soft_height}] R0
 put $macro(soft_0) $x_soft $core_ly MX
-set row_gap [expr {$x_soft - $x_antenna1 - $white_width}]
+set row_gap [expr {$x_soft - $x_bank1 - $white_width}]
 if {$row_gap < $channel_min} {
   utl::error FLW 923 "macros: the whitened and soft macros leave a pin channel of [format %.1f $row_gap] um"
 }
 
-# Partition, between the north and south rows, two thirds of the free width east of the raw store
-# The raw store blocks every vertical layer over its width, so the whitening unit's traffic between its three
-# channels runs in the west band, which is therefore the wider one. The east band holds the soft-value transmitter.
+# Partition, between the north and south rows, three quarters of the free width east of the raw store
+# The raw store blocks every vertical layer over its width, so the traffic between its three channels (writes from
+# the burst receiver, reads into the whitening unit, the estimate queues) runs in the west band, which is therefore
+# the wider one. The east band holds the soft-value transmitter.
 # The top's TopMetal1 stripes take their phase from the partition's supply pins when the grid is built.
 set partition_width [width_of $partition]
 set partition_height [height_of $partition]
 set x_raw [expr {$core_lx + [width_of $macro(raw_0)]}]
-set x [expr {$x_raw + 2.0 * ($core_ux - $x_raw - $partition_width) / 3}]
+set x [expr {$x_raw + 0.75 * ($core_ux - $x_raw - $partition_width)}]
 set y [expr {$core_cy - $partition_height / 2}]
+
+# Snap the partition to the routing tracks, so that its pins, which lie on its own tracks, lie on the top's
+set x [expr {round($x / 0.48) * 0.48}]
+set y [expr {round($y / 0.42) * 0.42}]
 put $partition $x $y R0
 set box [$partition getBBox]
 set x [ord::dbu_to_microns [$box xMin]]
