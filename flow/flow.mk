@@ -136,8 +136,9 @@ endef
 $(eval $(call back_end,trellis_core,detail))
 
 # Timing repair of the routed partition
-# It resizes and buffers on the flow's extraction and routes the touched nets again, in a variant of its own, so that
-# the routed database stays as the flow left it. Its final database and GDS are the partition's hand-off.
+# It resizes and buffers on the flow's extraction, and the flow's detailed route, fill and final stages then run
+# again on the result, in a variant of its own, so that the routed database stays as the flow left it. Its final
+# database and GDS are the partition's hand-off.
 CLOSURE = $(FLOW_BUILD)/trellis_core/results/ihp-sg13g2/trellis_core/closure
 closure = $(call orfs,trellis_core) FLOW_VARIANT=closure
 
@@ -149,9 +150,10 @@ $(call stamps,trellis_core)/closure.done: $(call stamps,trellis_core)/closure.ha
 	mkdir -p $(CLOSURE)
 	cp $(call results,trellis_core)/6_final.odb $(CLOSURE)/6_0_routed.odb
 	cp $(call results,trellis_core)/6_final.spef $(CLOSURE)/6_0_routed.spef
-	cp $(call results,trellis_core)/6_1_fill.sdc $(call results,trellis_core)/5_route.sdc $(CLOSURE)/
-	$(closure) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(closure) do-6_final.sdc do-6_report do-gds
+	cp $(call results,trellis_core)/6_1_fill.sdc $(call results,trellis_core)/5_1_grt.sdc $(CLOSURE)/
+	$(closure) run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_0_eco
+	$(closure) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(closure) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 $(CLOSURE)/6_final.odb $(CLOSURE)/6_final.gds $(CLOSURE)/6_final.v: $(call stamps,trellis_core)/closure.done
@@ -190,7 +192,7 @@ trellis_core-views: $(call stamps,trellis_core)/views.done
 # The top's chains 0 to 7 pass through the partition's, whose lengths its placement writes.
 SCAN_BLOCK_CHAINS = $(call results,trellis_core)/scan_chains.txt
 EDGE_SDC = constraints/common.sdc constraints/edge_eq_crossings.sdc constraints/edge_eq_flow.sdc constraints/edge_eq_func.sdc constraints/edge_eq_shift.sdc
-EDGE_HOOKS = flow/edge_eq/config.mk flow/outline.tcl flow/scan.tcl
+EDGE_HOOKS = flow/edge_eq/config.mk flow/edge_eq/fastroute.tcl flow/outline.tcl flow/scan.tcl
 EDGE_MACROS = flow/edge_eq/macros.tcl flow/edge_eq/pins.tcl flow/pins.tcl
 EDGE_GRID = flow/edge_eq/rows.tcl flow/edge_eq/pdn.tcl flow/edge_eq/partition_supply.tcl flow/check_grid.tcl
 

@@ -37,7 +37,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# Record every cell's master and place and every net's pins
+# Record every cell's master and place
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -47,26 +47,10 @@ proc cell_states {} {
   return $states
 }
 
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 set cells_before [cell_states]
-set pins_before [net_pins]
 
 # Free the fill sites and repair setup on the critical paths
-# The margin covers the difference between the two extractions' rules.
+# The margin covers the nets' new wires after they are routed again.
 set setup_margin 0.05
 remove_fillers
 global_route -start_incremental
@@ -74,80 +58,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# Legalize the resized and new cells, and fill again
+# Legalize the resized and new cells
 detailed_placement
-filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Destroy the wires of every net whose pins changed or moved
+# Destroy every signal net's wires and keep the global routes as guides
+# A detailed route in this session, with the touched nets or with every net routed again, wrote no minimum-area
+# patches (8,574 Metal2 area violations at sign-off), so the flow's own detailed route and fill run on this database
+# in sessions of their own, as they did on the first routing.
 set cells_after [cell_states]
-set moved {}
+set moved 0
 dict for {name state} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    lappend moved $name
-  }
-}
-set touched [dict create]
-foreach name $moved {
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
+    incr moved
   }
 }
 set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "eco: [llength $moved] cells changed or moved, [dict size $touched] nets touched, $destroyed wires destroyed"
-
-# Route the touched nets
+puts "eco: $moved cells changed or moved, $destroyed wires destroyed"
 global_route -end_incremental
-set_propagated_clock [all_clocks]
-set arguments ""
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$arguments
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 960 "eco: the design has unrouted nets"
-}
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
-  set handle [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  set violations [regexp -all {violation type} [read $handle]]
-  close $handle
-}
-if {$violations > 0} {
-  utl::error FLW 961 "eco: $violations routing violations"
-}
-
-# Time the result on its own extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-read_corner_spef $::env(OBJECTS_DIR)/eco.spef
-puts "eco: after repair and routing"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
