@@ -33,3 +33,58 @@ Fix to make next: give the whitening unit a region of its own west of the
 partition, sized from its placed area, by moving the partition east or
 shrinking its density margin, and fence the whitening cells into it. The top
 is not routed until then.
+
+Second floorplan
+----------------
+
+Trial placements of the top, each judged by a global route of 15 iterations
+on its placed database (clock net left out), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflowing global cells
+     - Whitening registers east of the partition
+   * - first (partition centred, soft macros mid-east)
+     - 17,766 (full route, stopped)
+     - 323 of 1,998
+   * - whitened macros beside the estimate queues, pins moved
+     - not routed
+     - 454
+   * - same, the west units held in a placement region
+     - over 20,000 (the report stops at 20,000)
+     - 0
+   * - soft macros in the east corners, with the region
+     - not routed (placement diverged, GPL-0307)
+     - 
+   * - soft macros in the east corners, no region, west band 265 um
+       (f96025f)
+     - 775
+     - 0
+   * - rows by antenna, partition on the routing grid, west band 298 um,
+       no wider rule on the top's clock nets (987f796)
+     - 416
+     - 0
+
+Global placement starts every cell at the core's centre, inside the
+partition, and spreads them out of it to either side, so a unit whose pins
+pull both ways can leave on the wrong side. A placement region for the west
+units kept them west but made the placer diverge, and was dropped once the
+soft macros moved into the corners: the east column that they had taken
+(237 um) went to the west band, and the whitening unit then stayed west
+without help.
+
+The full global route of f96025f fell from 9,072 to 2,719 and 1,505
+overflowing cells after 5, 10 and 15 iterations, all west of x = 1000 um and
+below y = 620 um, and then spent its extra rounds taking the wider rule off
+the whitening unit's gated clock nets one at a time, so it was stopped. The
+nets left in overflow cross the lower raw macros vertically, for example::
+
+    NET net12720: u_raw_1.u_macro/A_DIN[6](80,614) u_raw_0.u_macro/A_DIN[6](80,336) hold12726/X(84,636)
+
+The burst receiver in the middle channel writes ``raw_0``, whose pins face the
+lowest channel, and the whitening unit reads it there. A raw macro blocks
+Metal2 to Metal4, so those nets can only go round through the band west of the
+partition. The band was widened to 298 um, and the clock nets no longer take
+a wider rule.

@@ -47,6 +47,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/edge_eq/partition_supply.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Global routing
+export FASTROUTE_TCL = $(FLOW_DIR)/edge_eq/fastroute.tcl
+
 # Clock tree
 # The top's registers spread over the whole die, and a third of them sit behind clock gates, which the stock tree
 # clocks up to 1.2 ns after the free ones. Balancing the levels through the gates and buffering every 200 um brought
