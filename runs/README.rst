@@ -117,6 +117,46 @@ tool's own lines, the cause and the fix.
      - not run
      - not recorded
      - global_route_edge_eq.rst
+   * - repair of the routed partition, touched nets routed again, ff2dccd
+     - trellis_core
+     - GDS
+     - +0.053 (slow, func)
+     - 0.0
+     - +0.033 (fast)
+     - 0
+     - 45,296 M2.d, 5,488 M3.d, 1,243 M4.d, 1 M2.b
+     - 787,009 cell area
+     - closure_trellis_core.rst
+   * - repair, then the flow's detailed route of every net, 4d35731
+     - trellis_core
+     - GDS
+     - met (slack check passed)
+     - 0.0
+     - met
+     - 0
+     - see closure_trellis_core.rst
+     - 
+     - closure_trellis_core.rst
+   * - top placement trials, f96025f and 987f796
+     - edge_eq
+     - global route of 15 iterations
+     - not timed
+     - 
+     - 
+     - 775, then 416 global cells
+     - 
+     - 
+     - global_route_edge_eq.rst
+   * - top global route with Metal2 at 0.45, 3bc4f96
+     - edge_eq
+     - global route
+     - 
+     - 
+     - -1.415 before repair
+     - 0
+     - 
+     - 
+     - global_route_edge_eq.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid
