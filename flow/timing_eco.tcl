@@ -49,15 +49,14 @@ proc cell_states {} {
 
 set cells_before [cell_states]
 
-# Free the fill sites, and repair the electrical limits and then setup on the critical paths
-# Both keep a margin for the nets' new wires once they are routed again. The repair of the limits reads no
-# extracted wires (EST-0027), so long nets are also buffered by their length: the 1,000 um net from the end of
-# scan chain 7 to its port buffer came out at 305 fF of its 300 fF limit after the second routing.
+# Free the fill sites and repair setup on the critical paths
+# The margin covers the nets' new wires once they are routed again. Electrical limits are not repaired here,
+# because repair_design reads no extracted wires (EST-0027) and the repair of setup then times its new nets
+# without wires: buffering every net over 600 um put the loop at -0.559 ns at sign-off.
 set setup_margin 0.05
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 600
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -129,12 +129,22 @@ tool's own lines, the cause and the fix.
      - closure_trellis_core.rst
    * - repair, then the flow's detailed route of every net, 4d35731
      - trellis_core
-     - GDS
-     - met (slack check passed)
+     - GDS, sign-off recorded
+     - +0.039 (slow, func)
      - 0.0
-     - met
+     - +0.036 (fast)
      - 0
-     - see closure_trellis_core.rst
+     - 0 (DRC and LVS passed)
+     - 787,025 cell area
+     - closure_trellis_core.rst
+   * - same, long nets buffered before the repair, 43e352d
+     - trellis_core
+     - GDS, sign-off stopped before DRC
+     - -0.559 (slow, func)
+     - -22.79
+     - not recorded
+     - 0
+     - not run
      - 
      - closure_trellis_core.rst
    * - top placement trials, f96025f and 987f796
@@ -149,10 +159,10 @@ tool's own lines, the cause and the fix.
      - global_route_edge_eq.rst
    * - top global route with Metal2 at 0.45, 3bc4f96
      - edge_eq
-     - global route
-     - 
-     - 
-     - -1.415 before repair
+     - global route, repair stopped
+     - +0.01 after the tree
+     - 0.0
+     - -1.415, then -1.073 after 591 hold buffers
      - 0
      - 
      - 

@@ -53,9 +53,45 @@ the repair did not touch, had in the routed DEF::
 and no such line after the repair. The routed database had 89,847 patches,
 the repaired one none.
 
-Fix: every signal net's wires are destroyed after the repair and the whole
-partition is routed again from the global routes, which the router then
-writes with its patches.
+Second attempt: every net routed again in the same session
+-----------------------------------------------------------
+
+With every signal wire destroyed and the whole partition routed again from
+the global routes in the repair session, the router again wrote no patch
+(149 RECT lines in the DEF, none of them in a signal net). Routing the repaired
+database with the flow's own detailed route, in a session of its own, wrote
+89,888 patches. The repair stage now ends with the repaired and legalized
+database and its global routes, and the flow's detailed route, fill, final
+report and GDS run on it (4d35731).
+
+Sign-off of that build passed 26 checks, routing, DRC and LVS among them, with
+setup +0.039 ns and hold +0.036 ns. It failed electrical at one pin::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+      u_tables.table_bank[0].entry[14].entry_q[11]$_DFF_P_/Q 305.5 fF (at most 300)
+
+That flop ends scan chain 7 at (22, 1034) um and drives the port buffer of
+``scan_out[7]`` at (637, 9) um, a net of about 1,000 um. The repair stage now
+runs ``repair_design`` with 10% margins and a wire limit of 600 um before the
+setup repair (43e352d). It reads no extracted wires (EST-0027), so the limit
+by length is what catches such a net. It inserted 129 buffers in 121 nets,
+which took the loop to -0.254 ns before the setup repair, and the setup repair
+resized 12 cells and brought it to +0.052 ns on the scaled extraction. That
+figure was false: the setup repair timed the new buffered nets without wires,
+and sign-off of that build then failed setup by 0.559 ns at 75 endpoints::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.55948 ns (at least 0),
+            state[0].symbol[7].u_branch.candidate[2]$_DFF_P_/Q to
+            next_state[1].u_acs.state_feedback[54]$_DFF_P_/D; 75 of 7538 endpoints miss
+
+while electrical, routing and LVS passed. The run was stopped before DRC and
+was not recorded. The length buffering was taken out again, so the flow
+repeats the repair of 4d35731, and the one pin over its limit stands in
+signoff/pending.
+
+The better fix is in the stitching: a chain should end next to its scan
+output. That needs the partition placed again and is left open.
 
 Before and after
 ----------------
@@ -67,15 +103,24 @@ Before and after
      - Setup, slow (ns)
      - Hold, fast (ns)
      - Routing and DRC
+     - Sign-off
    * - routed, f22dfae
      - -0.140
      - +0.010
      - pass
-   * - repaired, touched nets routed again
+     - FAIL (slack)
+   * - repaired, touched nets routed again (ff2dccd)
      - +0.053
      - +0.033
      - fail: minimum area on Metal2 to Metal4
-   * - repaired, every net routed again
-     - see runs/README.rst
-     - 
-     - 
+     - FAIL (routing, drc)
+   * - repaired, routed by the flow (4d35731)
+     - +0.039
+     - +0.036
+     - pass
+     - FAIL (electrical, one pin at 305.5 fF)
+   * - long nets buffered first (43e352d)
+     - -0.559
+     - not recorded
+     - routing and LVS pass, DRC not run
+     - FAIL (slack), stopped

@@ -88,3 +88,30 @@ lowest channel, and the whitening unit reads it there. A raw macro blocks
 Metal2 to Metal4, so those nets can only go round through the band west of the
 partition. The band was widened to 298 um, and the clock nets no longer take
 a wider rule.
+
+Global route with more Metal2 tracks
+------------------------------------
+
+The first full global route of 987f796 ended with 352 overflowing global
+cells, 334 of them on Metal4 over ``raw_1``, and stopped on GRT-0116. With
+the top's Metal2 adjustment at 0.45 in place of 0.65 (3bc4f96) the route had
+none::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          1008840        278198           27.58%             0 /  0 /  0
+
+The repair that the flow runs on the global routes then found the top's hold
+far worse than after the tree on placement wires (-0.14 ns)::
+
+           0 |       0 |       0 |            0 |    +0.0% |  -1.415 | -715.104 | u_burst_seq.stg_z[13]$_DFFE_PN0P_/D
+         210 |      13 |     591 |            0 |    +0.5% |  -1.073 | -502.618 | u_burst_seq.white_capture[56]$_DFF_P_/SCD
+
+After 210 rounds and 591 hold buffers it was stuck at -1.073 ns on a scan
+shift path into the sequencer's capture registers, and the run was stopped.
+The worst path before routing already showed the cause: the soft-value output
+register ``u_soft_tx.soft_valid`` is clocked at 2.41 ns at the fast corner,
+against a mean arrival of 1.43 ns, so the tree's branches differ by about
+1 ns, and shift paths between registers on early and late branches cannot be
+repaired with delay cells alone. The top's clock tree, not its routing, is
+the open item: the gated branches must be balanced against the free ones,
+and the port registers held near the mean.
