@@ -654,11 +654,13 @@ Clocking
 
 ``clk`` enters on the south edge. Each level has its own tree with at most
 eight loads per buffer, as the library's fanout limit requires. The top's tree
-allows for the insertion delay that the partition's timing views give. The
-soft-value link leaves 7.30 - 4.75 - 0.22 = 2.33 ns inside the block for the
-output register's clock-to-output and the wire to the east pins, so the
-output registers of ``soft_tx`` are placed beside those pins and their clock
-arrival is held near the tree's mean.
+allows for the insertion delay that the partition's timing views give. Every
+port budget counts from the mean clock arrival at the block's registers, so a
+port register's own clock latency is not spent from the budget, only its
+distance from that mean. The soft-value link leaves 7.30 - 4.75 - 0.22 =
+2.33 ns inside the block for the output register's clock-to-output and the
+wire to the east pins, so the output registers of ``soft_tx`` are placed
+beside those pins and their clock arrival must be held near the tree's mean.
 
 The partition's tree is built from the clock pin with leaves of eight, one
 subtree behind each clock gate. Its routed timing views give an insertion
@@ -669,7 +671,9 @@ tree builder clocks later than the free branches. The top's tree is therefore
 built with its levels balanced through the gates and buffers every 200 um,
 which brought the spread of register arrivals from 1.2 ns to 1.0 ns at the
 slow corner, with placement wires, in a trial of the tree alone. That spread is
-still too wide for the links' hold checks, and the top's tree is open.
+still too wide: on global-route wires the soft-value output registers were
+clocked about 1 ns after the mean at the fast corner, and hold repair on the
+scan shift paths stopped at -1.07 ns. The top's tree is open.
 
 Cycle budgets
 -------------
