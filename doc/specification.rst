@@ -310,7 +310,9 @@ Pairing
 Whitening unit (``whitener``)
   For each good pair in order, it computes the left and right tap tables and
   whitens the 116 used samples. It has eight real multipliers, so it produces
-  one whitened antenna sample per cycle. It writes ``z`` of antenna ``a`` into
+  one whitened antenna sample per cycle. A carry-save tree reduces the Booth
+  partial products of each sum to three rows in one cycle, and the next cycle
+  adds the three rows, rounds and saturates. It writes ``z`` of antenna ``a`` into
   ``u_white_(2*bank + a)``, where ``bank`` is the burst's bank (0 or 1,
   alternating), at address ``k`` for left stage ``k`` and ``58 + k`` for right
   stage ``k``. It loads a table into the partition's bank for that half (bank 0
@@ -439,9 +441,12 @@ Partition ports
 cycles (``SOFT_LATENCY`` in ``trellis_core``). ``stg_bank`` and ``stg_shift``
 are read with every stage, and ``stg_bank`` may change only at a first stage. A
 table write to a bank may reach the partition's pins from the cycle after the
-last ``stg_valid`` of the half that uses it. The partition needs no reset of
-its datapath, because the first stage of a half loads every path metric and
-survivor.
+last ``stg_valid`` of the half that uses it. The partition's datapath needs no
+reset, because the first stage of a half loads every path metric and
+survivor. The feedback sums of taps 2 to 4 are reset all the same. The first
+seed load masks them, but their selection logic rejoins each sum with its own
+complement, and a four-state simulation of the netlist would otherwise carry
+their unknown start value into every metric.
 
 Inside the partition a stage takes nine register steps: two ahead of the loop,
 the three loop cycles, three soft-value cycles and the output register. On a

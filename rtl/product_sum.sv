@@ -5,13 +5,12 @@ module product_sum (
   input  logic [3:0][7:0][2:0] digit,
   input  logic [3:0]           subtract,
   input  logic                 round_tap,
-  output logic [33:0]          sum,
-  output logic [33:0]          carry
+  output logic [2:0][33:0]     rows
 );
 
   localparam int WIDTH = 34;
   localparam int ROWS = 36;
-  localparam int LEVELS = 8;
+  localparam int LEVELS = 7;
 
   // Remove the sign extension of all 32 rows with one constant
   localparam logic [WIDTH-1:0] SIGN_OFFSET = WIDTH'(-(64'sd4 * 64'sh0000_0000_5555_0000));
@@ -83,7 +82,9 @@ module product_sum (
     end
   end
 
-  assign sum = tree[LEVELS][0];
-  assign carry = tree[LEVELS][1];
+  // Leave the last three rows to the next stage, which adds them
+  assign rows[0] = tree[LEVELS][0];
+  assign rows[1] = tree[LEVELS][1];
+  assign rows[2] = tree[LEVELS][2];
 
 endmodule

@@ -237,6 +237,7 @@ module trellis_core (
   for (genvar s = 0; s < STATES; s++) begin : state
     trellis_feedback u_feedback (
       .clk_feedback     (clk_feedback),
+      .rst_sync_n       (rst_sync_n),
       .survivor         (survivor[s]),
       .entries          (entries),
       .partial_feedback (partial_feedback[s])

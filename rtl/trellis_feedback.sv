@@ -2,6 +2,7 @@
 
 module trellis_feedback (
   input  logic                 clk_feedback,
+  input  logic                 rst_sync_n,
   input  logic [8:0]           survivor,
   input  logic [19:0][27:0]    entries,
   output logic [3:0][15:0]     partial_feedback
@@ -60,8 +61,14 @@ module trellis_feedback (
     );
   end
 
-  always_ff @(posedge clk_feedback) begin
-    partial_feedback <= partial_next;
+  // Reset the sums, although the first seed load masks them, because the mapped selection logic rejoins each sum
+  // with its own complement and a four-state gate simulation then carries the unknown start value into every metric.
+  always_ff @(posedge clk_feedback or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      partial_feedback <= '0;
+    end else begin
+      partial_feedback <= partial_next;
+    end
   end
 
 endmodule

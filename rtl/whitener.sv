@@ -382,10 +382,8 @@ module whitener
   // Sum the real and imaginary products in carry-save form
   logic [3:0][7:0][2:0] real_digit;
   logic [3:0][7:0][2:0] imag_digit;
-  logic [33:0]          real_sum_next;
-  logic [33:0]          real_carry_next;
-  logic [33:0]          imag_sum_next;
-  logic [33:0]          imag_carry_next;
+  logic [2:0][33:0]     real_rows_next;
+  logic [2:0][33:0]     imag_rows_next;
   logic                 round_tap;
 
   assign real_digit = digit;
@@ -397,8 +395,7 @@ module whitener
     .digit        (real_digit),
     .subtract     (4'b1010),
     .round_tap    (round_tap),
-    .sum          (real_sum_next),
-    .carry        (real_carry_next)
+    .rows         (real_rows_next)
   );
 
   product_sum u_imag (
@@ -406,21 +403,16 @@ module whitener
     .digit        (imag_digit),
     .subtract     (4'b0000),
     .round_tap    (round_tap),
-    .sum          (imag_sum_next),
-    .carry        (imag_carry_next)
+    .rows         (imag_rows_next)
   );
 
-  logic [33:0] real_sum;
-  logic [33:0] real_carry;
-  logic [33:0] imag_sum;
-  logic [33:0] imag_carry;
-  token_t      multiplied;
+  logic [2:0][33:0] real_rows;
+  logic [2:0][33:0] imag_rows;
+  token_t           multiplied;
 
   always_ff @(posedge clk) begin
-    real_sum <= real_sum_next;
-    real_carry <= real_carry_next;
-    imag_sum <= imag_sum_next;
-    imag_carry <= imag_carry_next;
+    real_rows <= real_rows_next;
+    imag_rows <= imag_rows_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -431,13 +423,26 @@ module whitener
     end
   end
 
-  // Resolve, round and saturate to z or g
-  logic [1:0][33:0] total_next;
-  logic [1:0][17:0] limited;
-  logic             tap_result;
+  // Reduce the three rows to two, then resolve, round and saturate to z or g
+  // The multiply-add's last carry-save level sits here, because the multiply-add missed the period by 0.11 ns on
+  // the routed top, while this stage had 0.66 ns to spare.
+  logic [1:0][2:0][33:0] rows_out;
+  logic [1:0][33:0]      total_next;
+  logic [1:0][17:0]      limited;
+  logic                  tap_result;
 
-  assign total_next[0] = real_sum + real_carry;
-  assign total_next[1] = imag_sum + imag_carry;
+  assign rows_out[0] = real_rows;
+  assign rows_out[1] = imag_rows;
+
+  for (genvar part = 0; part < 2; part++) begin : g_resolve
+    logic [33:0] sum;
+    logic [33:0] carry;
+
+    assign sum = rows_out[part][0] ^ rows_out[part][1] ^ rows_out[part][2];
+    assign carry = ((rows_out[part][0] & rows_out[part][1]) | (rows_out[part][0] & rows_out[part][2]) |
+                    (rows_out[part][1] & rows_out[part][2])) << 1;
+    assign total_next[part] = sum + carry;
+  end
   assign tap_result = (multiplied.operation == OP_TAP);
 
   for (genvar part = 0; part < 2; part++) begin : g_limit
