@@ -97,3 +97,42 @@ stands in signoff/pending. Flat timing of both final netlists gives the same
 A first attempt to sign off both levels side by side failed the top's LVS
 (``nothing shows that this macro is clean``), because the partition's run
 empties its folder at its start. The levels now run one after the other.
+
+Multiply-add retimed
+--------------------
+
+The five failing endpoints were all in the whitening unit's multiply-add
+(``digit`` and ``multiplicand`` to ``real_sum``), and the worst path was
+6.2 ns of cells and wire after the clock-to-output. The next stage, which
+adds the sum and carry rows and saturates, had 0.66 ns to spare
+(``u_whitener.real_carry[3]`` to ``result_real[1]``). The tree's last 3:2
+level moved into that stage (8241889), so the multiply-add registers three
+rows. No port changes in any cycle: the trace comparison passes.
+
+The top was built again on that RTL, with the partition of 4e80a98, at 8
+threads. Global route's repair started at -0.815 ns (its estimate) and ended
+at -0.095 ns. The routed top then read +0.015 ns in the flow's own timing on
+its extraction, and the two rounds of repair ended at +0.256 and +0.242 ns.
+Sign-off of that closure database (``signoff run signoff/edge_eq.toml --only
+slack,electrical,clocks``)::
+
+    PASS  electrical   19 of 19 items passed, 31 s
+    FAIL  slack        36 of 37 items passed, 31 s
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    PASS  clocks       16 of 16 items passed, 61 s
+    figures: period_ns=7.3 setup_slack_ns=0.15085 hold_slack_ns=0.027997
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Sign-off setup, slow (ns)
+     - Sign-off hold, fast (ns)
+   * - 4e80a98, two rounds of repair
+     - -0.111 (5 endpoints)
+     - +0.036
+   * - 8241889 with the partition of 4e80a98, two rounds of repair
+     - +0.151
+     - +0.028
+
+The pending row of the setup miss is removed.

@@ -39,7 +39,8 @@ test: model-test bench trace-check xcheck
 # Continuous integration: the tests, mutants and coverage, and the flow through placement with its checks
 # The top's floorplan takes the partition's views from its global placement, so that CI does not route the partition.
 ci:
-	$(MAKE) --no-print-directory -k -j4 model-test bench trace-check xcheck mutants early VIEW_SOURCE=3_3_place_gp VIEW_STAGE=place
+	$(MAKE) --no-print-directory -k -j4 model-test bench trace-check xcheck mutants early VIEW_SOURCE=3_3_place_gp VIEW_STAGE=place \
+	  NUM_CORES=4
 
 # Four-state simulation after both resets, on the RTL
 .PHONY: xcheck xcheck-netlist targets
