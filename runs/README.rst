@@ -217,6 +217,36 @@ tool's own lines, the cause and the fix.
      - 0
      - 787,047 cells in a 1,097,077 core
      - closure_trellis_core.rst
+   * - top with the multiply-add retimed, 8241889, on the partition of 4e80a98
+     - edge_eq
+     - closure, sign-off slack, electrical and clocks only
+     - +0.151 (slow, func)
+     - 0.0
+     - +0.028 (fast)
+     - 0
+     - not run
+     - 
+     - closure_edge_eq.rst
+   * - partition with its feedback sums reset, 8241889
+     - trellis_core
+     - sign-off, SIGNOFF PASS
+     - +0.047 (slow, func)
+     - 0.0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 789,150 cells in a 1,098,590 core
+     - xcheck_netlist.rst
+   * - top on the partition of 8241889, Metal3 and Metal5 adjustments 0.5 and 0.15
+     - edge_eq
+     - global route, stopped (GRT-0116)
+     - 
+     - 
+     - 
+     - 14 (Metal3 2, Metal5 12)
+     - 
+     - 
+     - closure_edge_eq.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid
