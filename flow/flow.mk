@@ -269,3 +269,35 @@ trellis_core-timing: $(call stamps,trellis_core)/detail.done
 
 edge_eq-timing: $(call stamps,edge_eq)/detail.done
 	$(call report_timing,edge_eq)
+
+# Hand-off views
+# Each level's final GDS, netlist, parasitics and constraints, with its abstract and a timing view for each corner.
+# The partition's come from its views for the top, and the top's are written here, a corner in each session.
+HANDOFF = build/handoff
+HANDOFF_CORNERS = slow typ fast
+handoff_view = $(call orfs,edge_eq) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(1) CORNERS=$(1) \
+               HANDOFF_DB=$(TOP_CLOSURE)/6_final.odb HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/edge_eq
+
+# $(1) level, $(2) its final results, $(3) its constraint files
+handoff_files = mkdir -p $(HANDOFF)/$(1)/constraints && cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+                cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v && cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef && \
+                cp $(3) $(HANDOFF)/$(1)/constraints/
+
+.PHONY: handoff
+handoff: $(call stamps,edge_eq)/closure.done $(call stamps,trellis_core)/views.done
+	rm -rf $(HANDOFF)
+	$(call handoff_files,trellis_core,$(CLOSURE),$(filter-out %_flow.sdc,$(TRELLIS_SDC)))
+	cp $(VIEW_DIR)/trellis_core.lef $(VIEW_DIR)/trellis_core_slow.lib $(VIEW_DIR)/trellis_core_typ.lib \
+	  $(VIEW_DIR)/trellis_core_fast.lib $(HANDOFF)/trellis_core/
+	$(call handoff_files,edge_eq,$(TOP_CLOSURE),$(filter-out %_flow.sdc,$(EDGE_SDC)))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(corner)) &&) true
+	ls -l $(HANDOFF)/trellis_core $(HANDOFF)/edge_eq
+
+# Layout pictures of both final databases, committed under runs/pictures
+picture = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/picture.py RUN_LOG_NAME_STEM=picture \
+          PICTURE_DB=$(call closure_dir,$(1))/6_final.odb PICTURE_PNG=$(CURDIR)/runs/pictures/$(1)_routed.png
+
+.PHONY: pictures
+pictures: $(call stamps,edge_eq)/closure.done
+	$(call picture,trellis_core)
+	$(call picture,edge_eq)
