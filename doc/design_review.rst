@@ -231,9 +231,9 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        buffers, pads the partition's feed by one buffer, and the flow repairs
        hold at both corners in func with scan_en free. Sign-off of the top
        passes hold at every corner and mode, and flat timing of both final
-       netlists gives at least +0.036 ns (fast corner), with the partition's
-       boundary registers 0.079 ns after the top's.
-     - sign-off slack of the top; flat timing (runs/closure_edge_eq.rst)
+       netlists gives at least +0.031 ns (fast corner), with the partition's
+       boundary registers 0.055 ns after the top's (runs/signoff_7ec5ec5.rst).
+     - sign-off slack of the top; flat timing
    * - C2
      - moderate
      - SRAM clock pins are balanced against the registers on their feed. At
@@ -249,8 +249,10 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        (1.70 and 0.80 ns), while sign-off reads 1.92 and 0.85 ns, so the
        boundary is balanced about 0.2 ns off at the slow corner.
      - Open: the views must be written from the extraction scaled as
-       sign-off scales it.
-     - flat timing's boundary report (runs/clock_tree_edge_eq.rst)
+       sign-off scales it. On 7ec5ec5 flat timing shows the partition's
+       boundary registers 0.080 ns (slow) and 0.055 ns (fast) after the
+       top's, and both levels pass.
+     - flat timing's boundary report (runs/signoff_7ec5ec5.rst)
    * - C4
      - minor
      - ``reg_clk`` enters on the south edge and clocks the register port on

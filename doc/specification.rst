@@ -594,10 +594,11 @@ counted as its scan twin.
    * - total
      - 1,585,086
 
-At the starting utilization of 53% the top's core is 2046.24 x 1466.64 um
-(1.40:1), and the die 2066.40 x 1489.32 um, which gives 52.8% on the rounded
-outline. The partition's own core is 1044.00 x 1050.84 um at 62% cell density,
-in a die of 1052.64 x 1065.96 um. Counted with the partition's whole outline
+At the starting utilization of 53% the top's core is 2044.32 x 1466.64 um
+(1.39:1), and the die 2064.48 x 1489.32 um. This outline is fixed at RTL
+freeze (8241889), and ``make targets`` measures a starting utilization of
+52.74% on it, with tie cells left out. The partition's own core is
+1045.44 x 1050.84 um at 62% cell density, in a die of 1054.08 x 1065.96 um. Counted with the partition's whole outline
 in place of its cells, the top reads about 67%.
 
 .. list-table::

@@ -247,6 +247,26 @@ tool's own lines, the cause and the fix.
      - 
      - 
      - closure_edge_eq.rst
+   * - top on the partition of 8241889, 7ec5ec5
+     - edge_eq
+     - sign-off, SIGNOFF PASS
+     - +0.063 (slow, func)
+     - 0.0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 357,979 cells in a 2,998,281 core
+     - signoff_7ec5ec5.rst
+   * - ``make signoff`` on 7ec5ec5, both levels and the own scripts
+     - both
+     - every step; the cell count fails
+     - flat +0.047 (slow, func)
+     - 
+     - flat +0.031 (fast)
+     - 
+     - 
+     - 
+     - signoff_7ec5ec5.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid

@@ -14,79 +14,88 @@ The picture shows the routed top (cell density in blue): raw store and
 estimate queues on the west edge, the whitening unit in their channels and in
 the band west of the partition, the whitened-sample macros over the
 partition's north and south sides, the soft-value macros in the east corners,
-and `soft_tx` in the east band. The partition is signed off; the top is not.
+and `soft_tx` in the east band. Both levels give SIGNOFF PASS. The design is
+not signed off, because the cell count misses its target (see below).
 
 ## Targets and results
 
-Figures come from `make signoff-trellis_core`, `make signoff-edge_eq`,
-`make flat-timing` and `make targets` on the build of 4e80a98, unless the row
-names another run. The sign-off figures are recorded in runs/signoff.csv.
+Figures come from one `make signoff` run on the build of 7ec5ec5 (both
+sign-off runs, flat timing, the shift simulation, the four-state check and
+the targets), recorded in [runs/signoff_7ec5ec5.rst](runs/signoff_7ec5ec5.rst)
+and runs/signoff.csv. The run reused stages built on the same content and was
+not started from a clean checkout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition +0.007 ns (the loop); top -0.111 ns at 5 of 4,456 endpoints in the whitening unit's multiply-add; flat timing of both levels the same -0.111 ns | sign-off, flat timing ([top record](runs/closure_edge_eq.rst), [partition record](runs/closure_trellis_core.rst)) |
-| Hold, fast corner | slack >= 0 | partition +0.035 ns, top +0.036 ns, flat +0.036 ns, in func and shift | same |
-| Skew at port registers | 3% of the period or 500 ps from the mean | top 0.088 ns, partition 0.151 ns | sign-off clocks |
+| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition +0.047 ns (the loop), top +0.063 ns, flat timing of both levels +0.047 ns | sign-off slack, flat timing |
+| Hold, fast corner | slack >= 0 | partition +0.034 ns, top +0.031 ns, flat +0.031 ns, in func and shift | same |
+| Skew at port registers | 3% of the period or 500 ps from the mean | top 0.151 ns, partition 0.074 ns | sign-off clocks |
 | Sustained burst interval | at most 400 cycles | 348 cycles | signoff bench, `+test=workload` |
 | Latency, last sample to last soft word | at most 560 cycles | 398 cycles | signoff bench, `+test=latency` |
-| Cells as placed | about 33,000 | 83,070 (partition 57,842, top 25,228), 6,743 of them tie cells | `make targets` |
-| Starting utilization | 53% | 52.81% of the top's core (2046.24 x 1466.64 um) | `make targets` |
-| Outline aspect | about 1.4:1 | 1.39:1 (die 2066.40 x 1489.32 um) | `make targets` |
+| Cells as placed | about 33,000 | 82,785 (partition 57,971, top 24,814), 6,661 of them tie cells | `make targets`, fails |
+| Starting utilization | 53% | 52.74% of the top's core (2044.32 x 1466.64 um) | `make targets` |
+| Outline aspect | about 1.4:1 | 1.39:1 (die 2064.48 x 1489.32 um) | `make targets` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | sign-off routing |
-| Static IR drop | 3% (1% top, 2% partition) | top 0.24% (2.9 mV), partition 0.06% (0.75 mV) | sign-off ir |
-| DRC and LVS | clean, no waiver | both levels clean (top DRC 2,025 s) | sign-off drc, lvs |
-| Power, sustained workload | (reported) | 61.9 mW, of which the partition 23.9 mW | sign-off power |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff-trellis_core` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, DRC, LVS, electrical, clocks and levels among them; slack is open (pending row) | `make signoff-edge_eq` |
+| Static IR drop | 3% (1% top, 2% partition) | top 0.17% (2.1 mV), partition 0.07% (0.83 mV) | sign-off ir |
+| DRC and LVS | clean, no waiver | both levels clean (top DRC 1,753 s) | sign-off drc, lvs |
+| Power, sustained workload | (reported) | 61.7 mW, of which the partition 23.9 mW | sign-off power |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `make signoff` |
+| Four-state check, final netlists | no unknown control output after reset | no unknown value, all 116 soft words equal the model | `make signoff` (xcheck-netlist) |
+| Scan shift, final netlists | every chain | all nine chains shift their length | `make signoff` (scan-sim-final) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (top run); 100% and 100% (partition run) | signoff coverage, CI |
-| Mutants | 26 of 30, 14 of 20 control | 96.7% killed, 95% of control (both levels) | signoff mutants, CI |
+| Mutants | 26 of 30, 14 of 20 control | top 100% killed, 95% of control; partition 96.7% and 95% | signoff mutants, CI |
 
-The design is not signed off: the top misses setup by 0.111 ns.
+The recursion's final slack at the slow corner is +0.047 ns, from a state's
+feedback register to a branch error register (its first cycle), in the
+partition's sign-off and in flat timing. Its third cycle, from the candidate
+metrics to the next state's feedback, has +0.098 ns.
 
 ## Status
+
+RTL freeze is declared at 8241889, whose RTL is the one signed off. Its last
+two changes each came from a report: the reset of the partition's feedback
+sums from the failing four-state netlist check
+([record](runs/xcheck_netlist.rst)), and the whitening multiply-add's last
+carry-save level moved into its resolve stage from the top's setup miss of
+-0.111 ns ([record](runs/closure_edge_eq.rst)). From here an RTL change needs
+a reason from a report, a review finding or a failing test, named in its
+commit message. The outline is fixed with it: die 2064.48 x 1489.32 um and
+core 2044.32 x 1466.64 um, at a starting utilization of 52.74%.
 
 Closed:
 
 - specification, interface and the design review table (doc/)
 - bit-exact reference model and generated test cases (model/, tests/cases/)
-- RTL of both levels at full size with `NUM_STATES` = 2 (rtl/)
+- RTL of both levels at full size with `NUM_STATES` = 2 (rtl/), frozen
 - self-checking top-level testbench, eleven runs (tb/)
 - recorded port trace of the sustained workload and its comparison (tests/trace/)
 - constraints of both modes and levels (constraints/)
 - scan chains stitched by location; the shift simulation passes through every
-  chain of both final netlists (`make scan-sim-final`)
+  chain of both final netlists
 - both levels routed, filled and streamed to GDS, each with a scripted timing
   repair of its routed database that the flow routes again
-  (`make trellis_core-closure edge_eq-closure`)
-- the partition's sign-off (SIGNOFF PASS)
+- both levels' sign-off (SIGNOFF PASS), flat timing, the four-state check and
+  the shift simulation on the final netlists, all in one `make signoff` run
 - the top's clock: a trunk of feeds in the bands around the partition,
   balanced against the partition's latency from its views
   ([record](runs/clock_tree_edge_eq.rst)); the design review of that plan
   (C1 to C6)
-- `make signoff` runs every step: both sign-off runs, flat timing, the
-  final-netlist shift simulation, the four-state check and the targets
+- hand-off views of both levels (`make handoff`)
 
 Open:
 
-- the top's setup at the slow corner, -0.111 ns at 5 endpoints: the whitening
-  unit's multiply-add crosses three nets of about 1 mm between the band west
-  of the partition and the raw-burst macros' channels. Two rounds of repair on
-  the routed top lose 0.2 to 0.4 ns each time those nets are routed again, so
-  the multiply-add must be placed in one place.
-- the four-state check on the final netlists (`make xcheck-netlist`) fails:
-  every control output is known after reset, but all soft words are unknown,
-  because the partition's `sv_data` is unknown while `sv_valid` is high in
-  the four-state netlist simulation. Sign-off's two-state gate simulations of
-  the same netlists pass. The cause is not found yet.
-- the partition's views take its latency from the unscaled extraction
-  (1.70 ns slow) while sign-off reads 1.92 ns (review finding C3), and
-  `reg_clk` crosses the partition from its south pin (C4).
-- cells as placed are about 83,000 against the estimate of 33,000, at the
+- cells as placed are 82,785 against the estimate of 33,000, at the
   smallest legal `NUM_STATES`. The branch metrics and the whitening unit's
-  multipliers dominate (see the trial synthesis record), and 6,743 cells are
-  tie cells holding unused flop resets.
-- RTL freeze is not declared, since the four-state netlist failure may still
-  call for an RTL change, and the ECO revision is not built.
+  multipliers dominate (see the trial synthesis record), and 6,661 cells are
+  tie cells holding unused flop resets. The row stays in signoff/pending, so
+  `make signoff` ends with a failure on its targets step.
+- the partition's views take its latency from the unscaled extraction
+  (review finding C3), and `reg_clk` crosses the partition from its south pin
+  (C4). Both levels pass with them.
+- two mutants of the partition survive (a seed load that ignores the stage
+  strobe, and `table_write` without a reset), as before.
+- the ECO revision is not signed off (see below).
 
 ## Using it
 
@@ -108,5 +117,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make signoff` | every level to GDS, `signoff run` on both, flat timing, the shift simulation and the four-state check on the final netlists, and the targets |
 | `make scan-sim` | stitch both levels and shift a pattern through every chain |
 | `make targets` | the targets that `signoff` does not measure |
+| `make handoff` | GDS, netlist, SPEF, constraints, abstract and a timing view a corner of each level, in build/handoff |
+| `make pictures` | the routed layout pictures of both levels, in runs/pictures |
 
 CI runs `.ci/run`, which calls `make ci`.
