@@ -10,3 +10,4 @@ include flow/flow.mk
 include flow/trace.mk
 include tests/checks.mk
 include flow/scan.mk
+include flow/eco/eco.mk

@@ -1,0 +1,529 @@
+#!/usr/bin/env python3
+# Functional patch of the changed fan-in cones
+
+import argparse
+import random
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+CELL = re.compile(r'^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);', re.M | re.S)
+PIN = re.compile(r'\.(\w+)\(\s*([^()]*?)\s*\)')
+PORT = re.compile(r'^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;', re.M)
+ASSIGN = re.compile(r'^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;]+?)\s*;', re.M)
+CONSTANTS = {"1'h0": 0, "1'b0": 0, "1'h1": 1, "1'b1": 1}
+
+
+def say(text):
+    print(f'cones: {text}', flush=True)
+
+
+# Read pin directions, clock pins, output functions and state cells from Liberty, and its fanout limit
+def read_liberty(path):
+    text = Path(path).read_text()
+    fanout = re.search(r'default_max_fanout\s*:\s*(\d+)', text)
+    cells = {'': int(fanout[1]) if fanout else 1 << 30}
+    for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
+        depth = 1
+        for brace in re.finditer(r'[{}]', text[match.end():]):
+            depth += 1 if brace[0] == '{' else -1
+            if not depth:
+                break
+        body = text[match.end():match.end() + brace.start()]
+        pins = re.findall(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*)', body)
+        functions = {}
+        for pin, head in pins:
+            function = re.search(r'\bfunction\s*:\s*"([^"]*)"', head)
+            if function:
+                expression = function[1].translate(str.maketrans({'!': '~', '*': '&', '+': '|'}))
+                functions[pin] = compile(re.sub(r'\b1\b', 'ONES', expression), f'{match[1]}.{pin}', 'eval')
+        cells[match[1]] = {
+            'outputs': {pin for pin, head in pins if re.search(r'direction\s*:\s*"?output', head)},
+            'clocks': {pin for pin, head in pins if re.search(r'\bclock\s*:\s*"?true', head)},
+            'register': bool(re.search(r'\b(ff|latch)\s*\(', body)),
+            'state': bool(re.search(r'\b(ff|latch|statetable)\s*\(', body)) or 'clock_gating_integrated_cell' in body,
+            'functions': functions,
+        }
+    return cells
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith('\\'):
+        name, _, bit = text[1:].partition(' ')
+        return name + bit.strip()
+    return text
+
+
+def register_name(instance):
+    return instance.split('$', 1)[0]
+
+
+def is_buffer(master):
+    return master.startswith('sg13g2_buf_')
+
+
+def logic(cells, netlist):
+    return sum(1 for name in cells if not netlist.cells[name][0].startswith(('sg13g2_buf_', 'sg13g2_tie')))
+
+
+class Netlist:
+    def __init__(self, path, library):
+        text = Path(path).read_text()
+        self.path = Path(path)
+        self.library = library
+        self.inputs = set()
+        self.outputs = set()
+        for direction, high, low, name in PORT.findall(text):
+            bits = [f'{net_name(name)}[{bit}]' for bit in range(int(low), int(high) + 1)] if high else [net_name(name)]
+            (self.inputs if direction == 'input' else self.outputs).update(bits)
+        self.cells = {}
+        self.driver = {}
+        for master, instance, pins in CELL.findall(text):
+            if master not in library:
+                raise SystemExit(f'cones: {path}: {master} is not in the library')
+            name = net_name(instance)
+            connections = {pin: net_name(net) for pin, net in PIN.findall(pins) if net.strip()}
+            self.cells[name] = (master, connections)
+            for pin, net in connections.items():
+                if pin in library[master]['outputs']:
+                    self.driver[net] = (name, pin)
+        self.assigned = {net_name(left): net_name(right) for left, right in ASSIGN.findall(text)}
+        self.registers = {register_name(name): name for name, (master, _) in self.cells.items() if library[master]['register']}
+        self.alias = {}
+        self.values = {}
+
+    def state_name(self, instance):
+        return self.alias.get(register_name(instance), register_name(instance))
+
+    def is_state(self, name):
+        return self.library[self.cells[name][0]]['state']
+
+    def inputs_of(self, name):
+        master, connections = self.cells[name]
+        return {pin: net for pin, net in connections.items() if pin not in self.library[master]['outputs']}
+
+    # Simulate a net on random words, with each register output and input port a random source of its own
+    def value(self, net, sources, ones):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.values:
+                stack.pop()
+                continue
+            if top in CONSTANTS:
+                self.values[top] = CONSTANTS[top] * ones
+            elif top in self.assigned:
+                if self.assigned[top] not in self.values:
+                    stack.append(self.assigned[top])
+                    continue
+                self.values[top] = self.values[self.assigned[top]]
+            elif top not in self.driver:
+                self.values[top] = sources(('port', top) if top in self.inputs else ('open', top))
+            else:
+                instance, pin = self.driver[top]
+                master = self.cells[instance][0]
+                if self.is_state(instance):
+                    self.values[top] = sources(('state', self.state_name(instance), pin))
+                else:
+                    inputs = self.inputs_of(instance)
+                    waiting = [other for other in inputs.values() if other not in self.values]
+                    if waiting:
+                        stack.extend(waiting)
+                        continue
+                    scope = {pin: self.values[other] for pin, other in inputs.items()} | {'ONES': ones}
+                    self.values[top] = eval(self.library[master]['functions'][pin], {}, scope) & ones
+            stack.pop()
+        return self.values[net]
+
+    # Values of a register's data pins, those of the given list if any
+    def fan_in(self, register, sources, ones, pins=None):
+        name = self.registers[register]
+        master = self.cells[name][0]
+        return {pin: self.value(net, sources, ones) for pin, net in self.inputs_of(name).items()
+                if pin not in self.library[master]['clocks'] and (pins is None or pin in pins)}
+
+    # Gates between the given nets and the registers or ports before them
+    def cone(self, nets):
+        found, stack = set(), list(nets)
+        while stack:
+            net = stack.pop()
+            if net in self.assigned:
+                stack.append(self.assigned[net])
+                continue
+            if net not in self.driver:
+                continue
+            instance = self.driver[net][0]
+            if instance in found or self.is_state(instance):
+                continue
+            found.add(instance)
+            stack.extend(self.inputs_of(instance).values())
+        return found
+
+    # Cells of a cone that feed nothing but the given pins and the cone itself
+    def dead(self, cone, pins, kept=()):
+        loads = set(self.outputs) | set(kept)
+        for name in self.cells:
+            for pin, net in self.inputs_of(name).items():
+                if name not in cone and (name, pin) not in pins:
+                    loads.add(net)
+        return cone - self.cone(loads)
+
+
+# Inverted forms of gates, for folding an inverter on an output or on one input
+OUTPUT_INVERSE = {'nand2': 'and2', 'and2': 'nand2', 'nor2': 'or2', 'or2': 'nor2', 'nand3': 'and3', 'and3': 'nand3',
+                  'nand4': 'and4', 'and4': 'nand4', 'nor3': 'or3', 'or3': 'nor3', 'nor4': 'or4', 'or4': 'nor4',
+                  'xnor2': 'xor2', 'xor2': 'xnor2', 'a21oi': 'a21o', 'a21o': 'a21oi'}
+
+
+def kind(master):
+    return master.removeprefix('sg13g2_').rsplit('_', 1)[0]
+
+
+def output_pin(master, library):
+    return next(iter(library[master]['outputs']))
+
+
+# A gate with an inverted input pin in place of an inverter before it, or None
+def with_inverted_input(master, pins, pin, source, library):
+    others = {name: reference for name, reference in pins.items() if name != pin and name not in library[master]['outputs']}
+    output = pins[output_pin(master, library)]
+    if kind(master) == 'nand2':
+        return 'sg13g2_nand2b_1', {'A_N': source, 'B': next(iter(others.values())), 'Y': output}
+    if kind(master) == 'nor2':
+        return 'sg13g2_nor2b_1', {'A': next(iter(others.values())), 'B_N': source, 'Y': output}
+    if kind(master) == 'nand3':
+        rest = list(others.values())
+        return 'sg13g2_nand3b_1', {'A_N': source, 'B': rest[0], 'C': rest[1], 'Y': output}
+    if kind(master) == 'xor2':
+        return 'sg13g2_xnor2_1', {'A': source, 'B': next(iter(others.values())), 'Y': output}
+    if kind(master) == 'xnor2':
+        return 'sg13g2_xor2_1', {'A': source, 'B': next(iter(others.values())), 'X': output}
+    if kind(master) == 'mux2' and pin == 'S':
+        return 'sg13g2_mux2_1', {'A0': pins['A1'], 'A1': pins['A0'], 'S': source, 'X': output}
+    return None
+
+
+# Fold inverters into the gates that drive them or that they drive
+# An inverter that alone reads a gate's output becomes that gate's inverted form, and one whose every load has a form
+# with that input inverted gives way to those forms.
+def fold_inverters(patch, targets, library):
+    patch = list(patch)
+    folding = True
+    while folding:
+        folding = False
+        targeted = {reference for _, _, reference in targets}
+        loads = {}
+        for index, (master, pins) in enumerate(patch):
+            for pin, reference in pins.items():
+                if pin not in library[master]['outputs']:
+                    loads.setdefault(reference, []).append((index, pin))
+        drivers = {pins[output_pin(master, library)]: index for index, (master, pins) in enumerate(patch)}
+        for index, (master, pins) in enumerate(patch):
+            if kind(master) != 'inv' or pins['Y'] in targeted:
+                continue
+            source, output = pins['A'], pins['Y']
+            if source in drivers and len(loads.get(source, [])) == 1 and source not in targeted:
+                driver, (driver_master, driver_pins) = drivers[source], patch[drivers[source]]
+                if kind(driver_master) in OUTPUT_INVERSE:
+                    inverse = f'sg13g2_{OUTPUT_INVERSE[kind(driver_master)]}_1'
+                    folded = {pin: reference for pin, reference in driver_pins.items() if pin not in library[driver_master]['outputs']}
+                    patch[driver] = (inverse, folded | {output_pin(inverse, library): output})
+                    del patch[index]
+                    folding = True
+                    break
+            forms = [(load, with_inverted_input(*patch[load], pin, source, library)) for load, pin in loads.get(output, [])]
+            if forms and all(form for _, form in forms) and len({load for load, _ in forms}) == len(forms):
+                for load, form in forms:
+                    patch[load] = form
+                del patch[index]
+                folding = True
+                break
+    return patch, targets
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Find the registers whose fan-in differs and write the gates that patch them.')
+    parser.add_argument('--base', required=True, help='synthesized netlist of the frozen design')
+    parser.add_argument('--final', required=True, help='netlist of the frozen final database')
+    parser.add_argument('--eco', required=True, help='synthesized netlist of the patched RTL')
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--out', required=True, help='patch file that the layout ECO reads')
+    parser.add_argument('--words', type=int, default=4096, help='random patterns for each register and port')
+    arguments = parser.parse_args()
+
+    library = read_liberty(arguments.liberty)
+    library_fanout = library.pop('')
+    say(f'{len(library)} cells in {Path(arguments.liberty).name}, at most {library_fanout} loads on a net')
+    base, final, eco = (Netlist(path, library) for path in (arguments.base, arguments.final, arguments.eco))
+    for netlist in (base, final, eco):
+        say(f'{netlist.path.name}: {len(netlist.cells)} cells, {len(netlist.registers)} registers')
+
+    # Give every register output and port the same random patterns in every netlist
+    # Synthesis restructures logic far from the change, so the fan-in of each register is compared by its function
+    # over the registers and ports before it, and not gate by gate.
+    generator = random.Random(1)
+    ones = (1 << arguments.words) - 1
+    patterns = {}
+
+    def sources(key):
+        if key not in patterns:
+            patterns[key] = generator.getrandbits(arguments.words)
+        return patterns[key]
+
+    # Registers match by name, but of two equal registers synthesis may keep either
+    # A register of the patched netlist alone takes the name of the base's register with the same fan-in.
+    for other in (base, final):
+        other_only = sorted(other.registers.keys() - eco.registers.keys())
+        eco_only = sorted(eco.registers.keys() - other.registers.keys() - eco.alias.keys())
+        by_fan_in = {tuple(sorted(other.fan_in(register, sources, ones, ['D']).items())): register for register in other_only}
+        for register in eco_only:
+            partner = by_fan_in.pop(tuple(sorted(eco.fan_in(register, sources, ones, ['D']).items())), None)
+            if partner is None:
+                say(f'{register} of the patched netlist has no partner in {other.path.name}')
+                return 1
+            say(f'{register} of the patched netlist is {partner} of {other.path.name}, an equal register that synthesis kept')
+            eco.alias[register] = partner
+            eco.registers[partner] = eco.registers.pop(register)
+        if by_fan_in:
+            say(f'registers of {other.path.name} alone: {" ".join(sorted(by_fan_in.values()))}')
+            return 1
+        eco.values.clear()
+
+    # Compare each register's data pins with the base, and the final database with the base elsewhere
+    changed = {}
+    for register in sorted(eco.registers):
+        after = eco.fan_in(register, sources, ones)
+        before = base.fan_in(register, sources, ones, after)
+        pins = sorted(pin for pin in after if before.get(pin) != after[pin])
+        if pins:
+            changed[register] = pins
+        elif final.fan_in(register, sources, ones, after) != after:
+            say(f'{register} differs between {final.path.name} and {eco.path.name}, but not from {base.path.name}')
+            return 1
+    ports = sorted(port for port in eco.outputs if base.value(port, sources, ones) != eco.value(port, sources, ones))
+    if ports:
+        say(f'output ports whose logic differs, which a register patch cannot carry: {" ".join(ports)}')
+        return 1
+    say(f'{len(changed)} registers with a changed fan-in over {arguments.words} random patterns: {" ".join(changed)}')
+    if not changed:
+        return 1
+
+    def changed_pins(netlist):
+        return {(netlist.registers[register], pin) for register, pins in changed.items() for pin in pins}
+
+    def changed_nets(netlist):
+        return {netlist.cells[name][1][pin] for name, pin in changed_pins(netlist)}
+
+    # Gates that the change costs after synthesis
+    base_cone = base.cone(changed_nets(base))
+    base_dead = base.dead(base_cone, changed_pins(base))
+    eco_cone = eco.cone(changed_nets(eco))
+    say(f'synthesized old cones: {len(base_cone)} cells, {len(base_dead)} of them only for the changed pins '
+        f'({logic(base_dead, base)} without buffers)')
+    say(f'synthesized new cones: {len(eco_cone)} cells ({logic(eco_cone, eco)} without buffers)')
+    say(f'gates that the change costs after synthesis, buffers aside: {logic(eco_cone, eco) - logic(base_dead, base):+d} '
+        f'in the cones, {logic(eco.cells, eco) - logic(base.cells, base):+d} over the whole netlist '
+        f'({logic(base.cells, base)} and {logic(eco.cells, eco)} without buffers and ties)')
+
+    # Index the final database's nets by their function, and count their loads
+    # A net of the new cones whose function the database already has reuses one of its nets, and only the other gates
+    # are copied. The changed register pins give up their loads.
+    loads = Counter(final.outputs)
+    for name in final.cells:
+        for net in final.inputs_of(name).values():
+            loads[net] += 1
+    for name, pin in changed_pins(final):
+        loads[final.cells[name][1][pin]] -= 1
+    functions = defaultdict(list)
+    for net, (instance, pin) in final.driver.items():
+        functions[final.value(net, sources, ones)].append((f'pin:{instance}:{pin}', net))
+    for port in final.inputs:
+        functions[final.value(port, sources, ones)].append((f'port:{port}', port))
+    kept = set()
+
+    # A new load goes to the equal net nearest its root driver, counted in buffers, that has room for it. A function
+    # whose nets are all at the limit takes a new inverter from its complement, which then serves its further loads.
+    depths = {}
+
+    def depth(net):
+        chain = []
+        while net not in depths and net in final.driver and is_buffer(final.cells[final.driver[net][0]][0]):
+            chain.append(net)
+            net = final.inputs_of(final.driver[net][0])['A']
+        level = depths.setdefault(net, 0)
+        for other in reversed(chain):
+            level += 1
+            depths[other] = level
+        return depths[chain[0]] if chain else level
+
+    def resolve(reference):
+        if not isinstance(reference, int):
+            return reference
+        room = [candidate for candidate in functions[reference] if loads[candidate[1]] < library_fanout]
+        if room:
+            source, net = min(room, key=lambda candidate: (depth(candidate[1]), loads[candidate[1]]))
+        else:
+            complement = resolve(reference ^ ones) if reference ^ ones in functions else None
+            if complement is None:
+                raise SystemExit(f'cones: every net of the database with the function of {functions[reference][0][0]} '
+                                 f'has {library_fanout} loads')
+            source = net = f'net:{next(numbers)}'
+            patch.append(('sg13g2_inv_1', {'A': complement, 'Y': source}))
+            functions[reference].append((source, net))
+        loads[net] += 1
+        kept.add(net)
+        return source
+
+    # Map each net of the new cones to an equal net of the database, its complement through a new inverter, or a
+    # copy of its gate. Nets of one function share one gate, since synthesis duplicates logic for speed.
+    references = {}
+    created = {}
+    patch = []
+    numbers = iter(range(1 << 30))
+
+    def known(net):
+        return net in references or eco.value(net, sources, ones) in functions
+
+    def mapped(net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in references:
+                stack.pop()
+                continue
+            value = eco.value(top, sources, ones)
+            if value in functions:
+                references[top] = value
+                stack.pop()
+                continue
+            if value in created:
+                references[top] = created[value]
+                stack.pop()
+                continue
+            if top not in eco.driver or eco.is_state(eco.driver[top][0]):
+                raise SystemExit(f'cones: {top} of {eco.path.name} has no equal net in {final.path.name}')
+            instance, pin = eco.driver[top]
+            master = eco.cells[instance][0]
+            inputs = eco.inputs_of(instance)
+            if is_buffer(master):
+                if inputs['A'] in references:
+                    references[top] = references[inputs['A']]
+                    stack.pop()
+                else:
+                    stack.append(inputs['A'])
+                continue
+            complement = value ^ ones
+            if complement in functions and not all(known(other) for other in inputs.values()):
+                references[top] = created[value] = f'net:{next(numbers)}'
+                patch.append(('sg13g2_inv_1', {'A': complement, 'Y': references[top]}))
+                stack.pop()
+                continue
+            waiting = [other for other in inputs.values() if other not in references]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            references[top] = created[value] = f'net:{next(numbers)}'
+            patch.append((master, {other: references[net] for other, net in inputs.items()} | {pin: references[top]}))
+            stack.pop()
+
+    for net in sorted(changed_nets(eco)):
+        mapped(net)
+
+    # Fold the inverters into the gates beside them
+    targets = [(register, pin, references[eco.cells[eco.registers[register]][1][pin]])
+               for register, pins in changed.items() for pin in pins]
+    copied = len(patch)
+    patch, targets = fold_inverters(patch, targets, eco.library)
+    say(f'{copied - len(patch)} inverters folded into the gates beside them')
+
+    # Give each new load a net of the database
+    for index, (master, pins) in enumerate(list(patch)):
+        patch[index] = (master, {pin: resolve(reference) for pin, reference in sorted(pins.items())})
+    targets = [(register, pin, resolve(reference)) for register, pin, reference in targets]
+
+    # Buffer the new nets over the fanout limit
+    # Buffers of the patched netlist were left out, so a new gate may have more loads than the library allows. A buffer
+    # then takes the loads beyond the limit.
+    uses = defaultdict(list)
+    for index, (master, pins) in enumerate(patch):
+        for pin, reference in pins.items():
+            if pin not in eco.library[master]['outputs'] and reference.startswith('net:'):
+                uses[reference].append((index, pin))
+    for index, (register, pin, reference) in enumerate(targets):
+        if reference.startswith('net:'):
+            uses[reference].append((None, index))
+    buffered = 0
+    for reference, loads_of_net in uses.items():
+        while len(loads_of_net) > library_fanout:
+            buffer_net = f'net:{next(numbers)}'
+            kept_loads = loads_of_net[:library_fanout - 1]
+            moved = loads_of_net[library_fanout - 1:2 * library_fanout - 1]
+            rest = loads_of_net[2 * library_fanout - 1:]
+            for index, pin in moved:
+                if index is None:
+                    register, register_pin, _ = targets[pin]
+                    targets[pin] = (register, register_pin, buffer_net)
+                else:
+                    patch[index][1][pin] = buffer_net
+            patch.append(('sg13g2_buf_2', {'A': reference, 'X': buffer_net}))
+            loads_of_net = kept_loads + rest + [(len(patch) - 1, 'A')]
+            buffered += 1
+    say(f'{buffered} buffers for new nets over {library_fanout} loads')
+
+    # Check the patch against the patched netlist
+    # The patch is simulated on the same patterns, from the database nets that it reads, and each changed register
+    # pin must take the value that the patched netlist gives it.
+    known_values = {source: final.value(net, sources, ones) for candidates in functions.values()
+                    for source, net in candidates if not source.startswith('net:')}
+    drivers = {pins[pin]: (master, pins) for master, pins in patch for pin in pins if pin in eco.library[master]['outputs']}
+
+    def patch_value(reference):
+        stack = [reference]
+        while stack:
+            top = stack[-1]
+            if top in known_values:
+                stack.pop()
+                continue
+            master, pins = drivers[top]
+            inputs = {pin: other for pin, other in pins.items() if pin not in eco.library[master]['outputs']}
+            waiting = [other for other in inputs.values() if other not in known_values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            output = next(pin for pin in pins if pins[pin] == top)
+            scope = {pin: known_values[other] for pin, other in inputs.items()} | {'ONES': ones}
+            known_values[top] = eval(eco.library[master]['functions'][output], {}, scope) & ones
+            stack.pop()
+        return known_values[reference]
+
+    wrong = [f'{register}/{pin}' for register, pin, reference in targets
+             if patch_value(reference) != eco.fan_in(register, sources, ones, [pin])[pin]]
+    if wrong:
+        say(f'the patch gives other values than {eco.path.name} at {" ".join(wrong)}')
+        return 1
+    say(f'the patch gives every changed register pin the value of {eco.path.name} over {arguments.words} patterns')
+
+    # Cells of the database that the patch frees
+    final_cone = final.cone(changed_nets(final))
+    final_dead = final.dead(final_cone, changed_pins(final), kept)
+    say(f'database: {len(final_cone)} cells in the old cones, {len(final_dead)} of them freed '
+        f'({logic(final_dead, final)} without buffers)')
+    say(f'patch: {len(patch)} new cells, {sum(1 for master, _ in patch if master == "sg13g2_inv_1")} of them inverters, '
+        f'{len(kept)} nets of the database reused')
+
+    # Write the patch
+    # A new net takes a number, and an existing one names its driving instance and pin, or its port.
+    lines = [f'# gates of {eco.path} that patch the changed registers of {final.path}']
+    for master, pins in patch:
+        lines.append(' '.join(['cell', master] + [f'{pin}={reference}' for pin, reference in pins.items()]))
+    for register, pin, reference in targets:
+        lines.append(f'register {register} {pin} {reference}')
+    Path(arguments.out).write_text('\n'.join(lines) + '\n')
+    say(f'wrote {arguments.out}')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -95,7 +95,26 @@ Open:
   (C4). Both levels pass with them.
 - two mutants of the partition survive (a seed load that ignores the stage
   strobe, and `table_write` without a reset), as before.
-- the ECO revision is not signed off (see below).
+- the ECO revision: RTL patch, bench and trace pass; the database patch is
+  not yet routed or signed off (see below).
+
+## ECO revision
+
+The soft-value rounding is a patch to a copy of the RTL (eco/), applied by
+flow/eco/eco.mk, with its own sign-off configuration
+(signoff/trellis_core_eco.toml, with a [frozen] table and a goal of at most
+250 cells added or moved). On the frozen RTL of 8241889 the patched copy
+passes the bench in the ECO revision and the trace comparison against the
+recorded trace in every port bit but the soft values
+(`make eco-trace eco-bench`).
+
+The database patch (flow/eco/cones.py, flow/eco/functional_eco.tcl) copies the
+changed registers' fan-in cones from the patched synthesis into a copy of the
+routed partition. Its first trial ran on a copy of the partition of 4e80a98,
+taken before the freeze, and reported 248 cells added, 36 removed and none
+moved. That trial's detailed route had 369 violations after its 9th optimization iteration
+when this landed, so no routed ECO database, GDS or ECO sign-off exists yet,
+and the patch has not been run on the frozen partition.
 
 ## Using it
 
@@ -119,5 +138,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make targets` | the targets that `signoff` does not measure |
 | `make handoff` | GDS, netlist, SPEF, constraints, abstract and a timing view a corner of each level, in build/handoff |
 | `make pictures` | the routed layout pictures of both levels, in runs/pictures |
+| `make eco-trace eco-bench` | the ECO revision's patched RTL against its trace and bench |
+| `make eco` | the ECO on the routed partition and its sign-off (not yet passing) |
 
 CI runs `.ci/run`, which calls `make ci`.
