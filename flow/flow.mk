@@ -45,10 +45,12 @@ endef
 # RTL of the other level does not.
 # $(1) level, $(2) further input files
 define synthesis
+# Each make writes its own temporary file, because the branches of make signoff read the same stamps at once.
 $(call stamps,$(1))/synth.settings: FORCE
 	@mkdir -p $$(dir $$@)
-	@$(call orfs,$(1)) $(addprefix print-,$(SYNTH_SETTINGS)) | sed -e 's/  */ /g' -e 's/ $$$$//' > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; \
+	$(call orfs,$(1)) $(addprefix print-,$(SYNTH_SETTINGS)) | sed -e 's/  */ /g' -e 's/ $$$$//' > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(call stamps,$(1))/read.hash: $(call stamps,$(1))/synth.settings $(2) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(call stamps,$(1))/synth.settings $(RTL_FILES) $(2)

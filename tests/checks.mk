@@ -57,43 +57,74 @@ targets:
 	$(PYTHON) tests/targets/check_targets.py
 
 # Sign-off of every level
-# Each level is built to GDS first. The partition is signed off before the top, whose check of levels reads the
-# partition's run. Every step runs even when an earlier one fails, and the target fails if any did.
-# The ECO revision follows the base, whose partition it patches. SIGNOFF_MODE=--release runs every sign-off run in
-# release mode.
-SIGNOFF_STEPS = signoff-trellis_core signoff-edge_eq flat-timing scan-sim-final xcheck-netlist targets \
-                eco-trace signoff-trellis_core_eco eco-views signoff-edge_eq_eco eco-flat-timing eco-scan-sim eco-xcheck-netlist
+# The steps run as two branches once the partition and its views are built: the top's layout, sign-off and own
+# checks, and beside them the partition's sign-off and the ECO revision, whose layout starts from that sign-off's
+# parasitics. The ECO revision's top joins both. Every step runs even when an earlier one fails, and the target fails
+# if any did. SIGNOFF_MODE=--release runs every sign-off run in release mode, which compares the figures with
+# runs/signoff.csv in place of writing them.
+SIGNOFF_STEPS = trellis_core-views eco-trace signoff-trellis_core edge_eq-closure signoff-edge_eq flat-timing \
+                scan-sim-final xcheck-netlist targets signoff-trellis_core_eco eco-views signoff-edge_eq_eco \
+                eco-flat-timing eco-scan-sim eco-xcheck-netlist
 SIGNOFF_LOGS = build/signoff/logs
+SIGNOFF_STATUS = $(SIGNOFF_LOGS)/steps
 SIGNOFF_MODE ?=
+SIGNOFF_FLAGS = $(if $(filter --release,$(SIGNOFF_MODE)),--release,--record)
+SIGNOFF_BRANCHES ?= 2
 
 .PHONY: signoff signoff-trellis_core signoff-edge_eq flat-timing
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -rf $(SIGNOFF_STATUS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_BRANCHES) $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "== sign-off: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  grep -qx pass $(SIGNOFF_STATUS)/$$step 2>/dev/null || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "== sign-off failed:$$failed"; exit 1; fi; \
 	echo "== sign-off passed"
 
+# One step, whose result is kept in a file so that the steps after it still run
+signoff-step-%:
+	@echo "== sign-off: $* started at $$(date +%T)"
+	@if $(MAKE) -j1 --no-print-directory $* > $(SIGNOFF_STATUS)/$*.log 2>&1; then echo pass; else echo fail; fi \
+	  > $(SIGNOFF_STATUS)/$*
+	@tail -4 $(SIGNOFF_STATUS)/$*.log
+	@echo "== sign-off: $* $$(cat $(SIGNOFF_STATUS)/$*) at $$(date +%T)"
+
+# Order of the steps
+# Only one step at a time may build a stage, so each branch waits for the partition's views, and the ECO's top for
+# both branches. The partition's sign-off comes before the top's, whose check of levels reads its report. The own
+# checks of a branch run one after another, because each reads the same stages' dates.
+signoff-step-signoff-trellis_core signoff-step-edge_eq-closure: signoff-step-trellis_core-views
+signoff-step-signoff-edge_eq: signoff-step-edge_eq-closure signoff-step-signoff-trellis_core
+signoff-step-flat-timing: signoff-step-signoff-edge_eq
+signoff-step-scan-sim-final: signoff-step-flat-timing
+signoff-step-xcheck-netlist: signoff-step-scan-sim-final
+signoff-step-targets: signoff-step-xcheck-netlist
+signoff-step-signoff-trellis_core_eco: signoff-step-signoff-trellis_core signoff-step-eco-trace
+signoff-step-eco-views: signoff-step-signoff-trellis_core_eco
+signoff-step-signoff-edge_eq_eco: signoff-step-eco-views signoff-step-signoff-edge_eq
+signoff-step-eco-flat-timing: signoff-step-signoff-edge_eq_eco signoff-step-targets
+signoff-step-eco-scan-sim: signoff-step-eco-flat-timing
+signoff-step-eco-xcheck-netlist: signoff-step-eco-scan-sim
+
 signoff-trellis_core: trellis_core-closure
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/trellis_core.toml --record $(SIGNOFF_MODE) > $(SIGNOFF_LOGS)/trellis_core.log 2>&1 || (tail -60 $(SIGNOFF_LOGS)/trellis_core.log; exit 1)
+	$(SIGNOFF) run signoff/trellis_core.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/trellis_core.log 2>&1 || (tail -60 $(SIGNOFF_LOGS)/trellis_core.log; exit 1)
 	tail -3 $(SIGNOFF_LOGS)/trellis_core.log
 
 signoff-edge_eq: edge_eq-closure
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/edge_eq.toml --record $(SIGNOFF_MODE) > $(SIGNOFF_LOGS)/edge_eq.log 2>&1 || (tail -60 $(SIGNOFF_LOGS)/edge_eq.log; exit 1)
+	$(SIGNOFF) run signoff/edge_eq.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/edge_eq.log 2>&1 || (tail -60 $(SIGNOFF_LOGS)/edge_eq.log; exit 1)
 	tail -3 $(SIGNOFF_LOGS)/edge_eq.log
 
 # Sign-off of the ECO revision at both levels
 .PHONY: signoff-trellis_core_eco signoff-edge_eq_eco
 signoff-trellis_core_eco:
-	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="--record $(SIGNOFF_MODE)"
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 signoff-edge_eq_eco:
-	$(MAKE) --no-print-directory eco-top-signoff ECO_TOP_SIGNOFF_FLAGS="--record $(SIGNOFF_MODE)"
+	$(MAKE) --no-print-directory eco-top-signoff ECO_TOP_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # Flat timing across both levels, from the netlists and parasitics that sign-off extracted, in every mode and corner
 FLAT_MODES = func shift

@@ -33,8 +33,7 @@ eco-force:
 
 $(ECO_DIR)/source.txt: eco-force
 	@mkdir -p $(dir $@)
-	@echo "$(abspath $(ECO_SOURCE))" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; echo "$(abspath $(ECO_SOURCE))" > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_RTL)/.patched: $(ECO_DIR)/source.txt $(wildcard $(ECO_SOURCE)/*.sv) eco/soft_rounding.patch
 	@echo "== trellis_core eco: patching a copy of the RTL"
