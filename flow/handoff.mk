@@ -43,9 +43,7 @@ handoff_signed = grep -q "\"$$$$(sha256sum $(1) | cut -c1-64)\"" $(2)/report.jso
   { echo "handoff: $(1) is not the file that the sign-off in $(2) judged"; exit 1; }
 
 # The same for a level's GDS
-# The eco revision's merged top GDS has no sign-off run among these inputs, so only its presence is checked.
-handoff_signed_gds = $(if $(filter eco.edge_eq,$(1).$(2)),test -s $(handoff_gds.$(1).$(2)),\
-  $(call handoff_signed,$(handoff_gds.$(1).$(2)),$(handoff_signoff.$(1).$(2))))
+handoff_signed_gds = $(call handoff_signed,$(handoff_gds.$(1).$(2)),$(handoff_signoff.$(1).$(2)))
 
 HANDOFF_SCRIPTS = flow/handoff_timing.tcl flow/handoff.tcl flow/write_sdc.tcl flow/check_sdc.tcl
 
