@@ -72,6 +72,20 @@ for term in block.getBTerms():
             rows, columns = box(shape)
             picture[max(rows.start - 1, 0):rows.stop + 1, max(columns.start - 1, 0):columns.stop + 1] = (200, 30, 30)
 
+# Mark the cells that a patched database has and its base has not, as orange squares
+if os.environ.get("PICTURE_BASE"):
+    base = odb.dbDatabase.create()
+    odb.read_db(base, os.environ["PICTURE_BASE"])
+    kept = {inst.getName() for inst in base.getChip().getBlock().getInsts()}
+    added = [inst for inst in block.getInsts()
+             if inst.getName() not in kept and inst.getMaster().isCore() and not inst.getMaster().isFiller()]
+    for inst in added:
+        rows, columns = box(inst.getBBox())
+        picture[max(rows.start - 2, 0):rows.stop + 2, max(columns.start - 2, 0):columns.stop + 2] = (240, 120, 0)
+    antennas = sum(1 for inst in added if inst.getMaster().getType() == "CORE_ANTENNACELL")
+    print(f"picture: {len(added)} cells that {os.path.basename(os.environ['PICTURE_BASE'])} does not have are marked, "
+          f"{antennas} of them antenna diodes")
+
 # Outline the core
 core = block.getCoreArea()
 rows, columns = box(core)

@@ -184,4 +184,10 @@ eco-views: $(ECO_RESULTS)/6_final.odb
 	$(call eco_view,typ)
 	$(call eco_view,fast)
 
+# Layout picture of the ECO partition, with the cells that the patch added marked
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.odb
+	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/picture.py RUN_LOG_NAME_STEM=picture PICTURE_DB=$(ECO_RESULTS)/6_final.odb \
+	  PICTURE_BASE=$(ECO_RESULTS)/6_0_base.odb PICTURE_PNG=$(CURDIR)/runs/pictures/trellis_core_eco_routed.png
+
 eco: eco-trace eco-signoff
