@@ -101,6 +101,13 @@ figures agree:
    * - nets routed again (sign-off)
      - 793
 
+The final database also has two antenna diodes (``sg13g2_antennanp``) that
+the flow's antenna repair added after the patch. Sign-off's frozen check
+does not count them among the cells added, and the layout picture
+(``make eco-picture``, runs/pictures/trellis_core_eco_routed.png) marks 164
+new cells. Counted with the diodes, the ECO adds or moves 174 cells, which is
+still within the 250 allowed.
+
 Frozen cells sized up
 ---------------------
 
