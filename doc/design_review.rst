@@ -12,7 +12,9 @@ whitened macros beside the estimate queues, a wider band west of the
 partition), and the changed floorplan was reviewed once more in the same way
 (F1 to F3). The top's clock was then given a trunk of feeds in the bands
 around the partition, and that clock plan was reviewed in the same way (C1 to
-C6). Every finding below was checked against the plan, and the table gives the fix, or the reason for none,
+C6). The cell plan, which replaced the first estimate of the cell count by
+counts per kind, and the ECO's rounding rule and cell budget were then
+reviewed in the same way (D1 to D6). Every finding below was checked against the plan, and the table gives the fix, or the reason for none,
 and the test or run that covers it.
 
 Bench runs are named as in the testbench guide (tb/README.rst).
@@ -287,4 +289,65 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        with none to spare.
      - None: the limit is met, and a ninth feed must share a root buffer.
      - sign-off electrical check of the top (fanout)
-
+   * - D1
+     - moderate
+     - The plan is the count of the database that it checks, so ``make
+       targets`` reads 0.0% against it and can never show the gap to the
+       statement of work's 33,000 cells (82,785 is 2.51 times that, and the
+       synthesized logic alone 1.98 times).
+     - None in the plan. The statement of work calls the 33,000 an estimate
+       and asks for the sizing parameter nearest to it, and ``NUM_STATES`` is
+       at its smallest legal value. ``make targets`` prints the 33,000 beside
+       the count, and the README lists the difference.
+     - ``make targets``; the trial synthesis record
+   * - D2
+     - moderate
+     - The window of 5% on each side fails on a recovery of tie cells:
+       sharing the top's 1,626 SRAM-pin tie cells down to 24 gives 23,212
+       cells, 6.5% under the plan.
+     - None. The window is meant to catch a loss of cells as well, and the
+       specification says that a recovery of tie cells needs the plan to be
+       written again. Kinds are printed, and only each level's count and the
+       total are checked.
+     - ``make targets``
+   * - D3
+     - moderate
+     - Counted with the 6,686 tie cells that the floorplan adds (48,525 um2),
+       the starting utilization is 54.37%, 1.37 points over 53%.
+     - Open. The specification leaves the flow's tie cells out of the starting
+       utilization and gives its reasons, and ``make targets`` prints both
+       figures. Sharing a tie cell among up to eight pins would give about
+       845 tie cells and 52.95%, but it changes the floorplan of both frozen
+       levels, and with it the database that the ECO patches.
+     - ``make targets`` (both figures printed)
+   * - D4
+     - minor
+     - The bands beside the partition were given as 265 and 132 um, which
+       with the raw macros and the partition's die overrun the core width by
+       3.24 um. They were derived from the partition core's height.
+     - The specification now gives the bands that the floorplan script derives
+       and prints: 81.6 um north and south, 295.4 um west and 98.4 um east.
+     - the macro placement log of the top (``macros: partition bands``)
+   * - D5
+     - minor
+     - The only rounding operator of the arithmetic conventions, ``rnd``,
+       rounds half up, so ``sat(rnd(diff, S), 5)`` gives -1 for ``diff`` = -3
+       at ``S`` = 1, where ties away from zero give -2 (206 such cases over
+       the range of ``diff`` and ``S``).
+     - The conventions now define ``rnda``, round to nearest with ties away
+       from zero, and the ECO revision is written with it. It equals the
+       model's ``round_away`` for every ``diff`` from -70,000 to 70,000 at
+       each ``S`` of 0 to 15.
+     - model test (``round_away`` cases), the ECO revision's bench and
+       four-state check
+   * - D6
+     - minor
+     - The plan did not say how the 250 cells are counted on a filled,
+       routed database. Refill after the patch could add about 150 fill
+       cells, and with them the ECO would exceed 250.
+     - The specification now counts as sign-off's frozen check does (added
+       plus moved, fill and antenna diodes left out) and asks the record to
+       give the count with the antenna diodes too: 172, and 174 with the two
+       diodes of the antenna repair.
+     - sign-off frozen check and goal ``eco_cells`` of the ECO partition; the
+       ECO's layout picture

@@ -163,6 +163,9 @@ The datapath is defined by the following operators on integers. The model and
 the RTL use exactly these.
 
 * ``rnd(x, k)``: ``floor((x + 2^(k-1)) / 2^k)``, that is round half up.
+* ``rnda(x, k)``: ``(x + 2^(k-1) - [x < 0]) >> k`` for ``k`` of 1 or more, and
+  ``x`` for ``k`` = 0, that is round to nearest with ties away from zero
+  (``[x < 0]`` is 1 for a negative ``x`` and 0 otherwise).
 * ``sat(x, w)``: clamp to ``[-2^(w-1), 2^(w-1) - 1]``.
 * ``ssat(x, w)``: clamp to ``[-(2^(w-1) - 1), 2^(w-1) - 1]`` (symmetric, so
   that negation never overflows).
@@ -269,8 +272,10 @@ decision gives a difference near 10,000, so a ``SOFT_SHIFT`` near 10 uses the
 ``[9:5]`` holds ``soft_1`` and ``[14:10]`` holds ``soft_2``.
 
 ECO revision (soft-value rounding)
-  ``v`` is ``diff / 2^S`` rounded to the nearest integer, with ties away from
-  zero, then clamped as above. For ``S`` = 0, ``v = diff``. Nothing else
+  ``v = rnda(diff, S)``, that is ``diff / 2^S`` rounded to the nearest
+  integer with ties away from zero, then clamped as above. For ``S`` = 0,
+  ``v = diff``. Note that ``rnd`` would round a negative tie toward zero
+  (``diff`` = -3 at ``S`` = 1 gives -1, where the ECO gives -2). Nothing else
   changes.
 
 Order of soft values
@@ -786,13 +791,14 @@ partition, every macro is flush with the core edge, and each has a 20 um halo.
 The whitened macros start 40 um east of the estimate queues, so that they
 stand over the partition, which reads them from its north and south sides.
 
-The partition sits between the rows, with bands of 82 um to the north and
+The partition sits between the rows, with bands of 81.6 um to the north and
 south rows, which carry the capture registers and the sequencer. The raw store
 blocks every vertical layer over its width, so the whitening unit's traffic
 between its three channels can only run in the band west of the partition.
-That band therefore takes two thirds of the width beside the partition (265 um)
-and the east band the rest (132 um), which holds ``soft_tx`` beside the
-soft-value pins. No top net needs to cross the partition. Pins are placed by
+That band therefore takes three quarters of the 393.8 um beside the partition's
+die (295.4 um), and the east band the rest (98.4 um), which holds ``soft_tx``
+beside the soft-value pins. The floorplan script derives the bands and the
+channels from the outline and prints them. No top net needs to cross the partition. Pins are placed by
 interface: the burst link in the middle west channel and the estimate link in
 the lowest, the soft-value link over 100 um at mid height on the east, the
 register port on the north and clock, resets and scan on the south, both in
@@ -802,6 +808,13 @@ The partition's table-load pins are on its west side, the whitened samples
 enter from the north (antenna 1) and south (antenna 0), and the soft values
 leave on the east. A reserved area of about 250 cells' worth beside the
 soft-value formation is kept free for the functional ECO.
+
+The ECO's 250 cells are counted as sign-off's frozen check counts them: cells
+added plus kept cells moved. Removed and resized cells are reported beside
+them, and fill and antenna diodes are left out, as in the cell count. The
+ECO's record also gives the count with the antenna diodes that its antenna
+repair adds. Every kept cell but a resized one is locked while the new cells
+are legalized, so only new and resized cells can move.
 
 Power grid
 ----------
