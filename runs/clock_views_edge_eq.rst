@@ -90,8 +90,36 @@ view minus the netlist:
 The latency now agrees with flat timing within 9 ps (slow) and 5 ps (fast).
 The output arcs agree within 8 ps at the fast corner, and read up to 27 ps
 early at the slow corner, where the view is optimistic for the top's capture
-of the partition's outputs. The cause of those 23 ps has not been found. Flat
-timing times the partition's netlist and covers them.
+of the partition's outputs. Flat timing times the partition's netlist and
+covers them.
+
+The cause of the 23 ps was found later. The views' tables are indexed by the
+output load alone, so every arc from ``clk`` holds the clock slew of the
+session that wrote it. That session sets no driver on ``clk``, since
+``write_timing_model`` would add the driver's delay to every arc, and the
+slew at the first clock buffer (``clkbuf_0_clk/A``) is then 49 ps at the slow
+corner and 44 ps at the fast one. In flat timing the top's trunk buffer gives
+95 ps and 65 ps there. One trial wrote the slow and fast views from the final
+database of 03cc23e again, with ``set_input_transition`` on ``clk`` of
+0.046 ns and 0.021 ns, which gives the flat slews at that buffer, and
+``tests/flat/boundary_arcs.tcl`` compared them in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Slow, mean (range) in ns
+     - Fast, mean (range) in ns
+   * - as built, no slew on ``clk``
+     - -0.023 (-0.027 to -0.005)
+     - -0.007 (-0.008 to -0.001)
+   * - trial, flat slew on ``clk``
+     - +0.005 (+0.001 to +0.024)
+     - +0.002 (+0.001 to +0.008)
+
+The trial's views were written outside the build and were not used. Writing
+the views with the clock slew that the top gives the pin is a change to the
+views, and with it to the top's build, so it is left for a later revision.
 
 The top rebuilt on the new views
 --------------------------------
