@@ -313,7 +313,8 @@ Bench runs are named as in the testbench guide (tb/README.rst).
    * - D3
      - moderate
      - Counted with the 6,686 tie cells that the floorplan adds (48,525 um2),
-       the starting utilization is 54.37%, 1.37 points over 53%.
+       the starting utilization is 54.37% from the plan's figures (54.36% as
+       ``make targets`` measures it), over 53%.
      - Open. The specification leaves the flow's tie cells out of the starting
        utilization and gives its reasons, and ``make targets`` prints both
        figures. Sharing a tie cell among up to eight pins would give about

@@ -39,12 +39,11 @@ abstract and parasitics are the base revision's in both revisions. Only the
 merged GDS and the timing views differ, because the top's views are written
 with the revision's own partition views in place.
 
-The base revision passed sign-off at both levels in a ``make signoff`` run
-from a clean checkout (run record *Sign-off of the base revision from a clean
-checkout, 03cc23e*). The eco revision is routed but not signed off, since it
-misses setup on the first two quantizers (README, *ECO revision*). Each revision's
-``recursion_slack.txt`` states the verdict of the partition's sign-off run
-that its views come from.
+Both revisions passed sign-off at both levels, in release mode, in one
+``make signoff`` run from a clean checkout (run record *Release sign-off of
+both revisions from a clean checkout, b3c6d53*). That is release 1.0. Each
+revision's ``recursion_slack.txt`` states the verdict of the partition's
+sign-off run that its views come from.
 
 Hand-off views
 --------------
@@ -54,8 +53,8 @@ Hand-off views
 ``build/handoff/eco``, with a folder for each level. The rule builds no
 layout. It takes each level's final database as its last sign-off run judged
 it, and it stops when the database or the GDS is not the file whose checksum
-that run recorded. Run ``make signoff`` first, and for the eco revision the
-ECO's own sign-off and the merge of its top GDS.
+that run recorded. Run ``make signoff`` first, which signs off both
+revisions.
 Every OpenROAD session of the hand-off is single-threaded, and
 ``make -j2 handoff`` runs two at a time.
 
@@ -171,8 +170,8 @@ in the gaps between the SRAM macros at the die edge, each 1.0 um deep:
      - 22
 
 The spans are those that the top's pin placement (``flow/edge_eq/pins.tcl``)
-printed in the builds of 7ec5ec5 and 03cc23e, on the outline fixed at RTL
-freeze. The
+printed in the builds of 7ec5ec5, 03cc23e and b3c6d53, on the outline fixed
+at RTL freeze. The
 abstract gives every pin's exact shape.
 
 Power
@@ -210,8 +209,9 @@ for the block, 23.9 mW of it in the partition):
      - 0.063% (0.75 mV)
      - 0.069% (0.83 mV)
 
-The figures come from both levels' sign-off in the run of 03cc23e (run record
-*Sign-off of the base revision from a clean checkout, 03cc23e*). The top's run draws
+The figures come from both levels' sign-off in the release run of b3c6d53
+(run record *Release sign-off of both revisions from a clean checkout,
+b3c6d53*), and the eco revision's are the same. The top's run draws
 the partition's power through the partition's pins, so the two drops add up to
 at most 0.23% of the supply anywhere in the block.
 
@@ -239,7 +239,7 @@ Clocks and resets
 
 Both clocks have their own trees inside the block. Every port budget counts
 from the mean clock arrival at the block's registers, so balance your tree to
-that arrival behind each clock pin. In the top's sign-off of 03cc23e it was
+that arrival behind each clock pin. In the top's sign-off of the release run it was
 2.246 ns (slow), 1.429 ns (typical) and 0.986 ns (fast) for ``clk``, and
 0.335 ns, 0.213 ns and 0.143 ns for ``reg_clk``, and the port registers
 stood at most 0.253 ns from it (README, *Targets and results*). The tree of
@@ -279,7 +279,7 @@ ports like any other chain.
 Chains 0 to 7 run through the partition. To shift, hold ``test_mode`` and
 ``scan_en`` at 1 and both resets at 1, and run both clocks at 20 MHz. The
 chain lengths come from the shift simulation of the final netlists (run record
-*Sign-off of the base revision from a clean checkout, 03cc23e*).
+*Release sign-off of both revisions from a clean checkout, b3c6d53*).
 
 Port budgets
 ------------
@@ -343,7 +343,7 @@ The partition in the top
 ------------------------
 
 ``u_trellis`` measures 1054.08 x 1065.96 um and is placed in R0 at
-(901.92, 211.68) um in the top's final database of 03cc23e. The SRAM rows
+(901.92, 211.68) um in the top's final database of 03cc23e and b3c6d53. The SRAM rows
 stand north and south of it, and bands of about 82 um between them carry the
 capture registers (specification, *Floorplan*). Every data and control
 signal across its boundary is registered on both sides, and only ``clk``,
@@ -367,16 +367,20 @@ The trellis recursion closes in three cycles: state feedback to branch
 error, branch error to branch metric, and candidate metrics to the next
 state's feedback. ``recursion_slack.txt`` gives the worst path of each cycle
 from the partition's sign-off, with the session checked against sign-off's
-own worst setup slack. For the base revision the final slack is +0.047 ns in
-the first cycle, +0.302 ns in the second and +0.098 ns in the third (README,
-*Targets and results*).
+own worst setup slack. In the hand-off of the release run the final slack
+of the base revision is +0.047 ns in the first cycle, +0.302 ns in the second
+and +0.098 ns in the third. The eco revision gives +0.049 ns, +0.303 ns and
++0.091 ns.
 
 What the hand-off does not check
 --------------------------------
 
-The timing views have not been compared with flat timing of the netlists.
-The merged GDS of the eco revision's top is copied as it is found, and the
-hand-off does not match it against a sign-off run. DRC and LVS are not run
-again. Every other GDS is the file that sign-off judged, and every netlist was
-written by the flow from the database that sign-off judged. The written SDC is checked against the original
+The timing views have not been compared with flat timing of the netlists as
+a whole. The partition's output arcs read up to 27 ps early at the slow corner
+against its netlist in place, because the views are written with an ideal
+clock slew at ``clk`` (run record *Partition views from sign-off's parasitics, and the top
+balanced on them*).
+DRC and LVS are not run again. Every GDS is the file that sign-off judged, and
+every netlist was written by the flow from the database that sign-off
+judged. The written SDC is checked against the original
 constraints on the same database, and not on your chip.

@@ -307,6 +307,36 @@ tool's own lines, the cause and the fix.
      - 0 (DRC and LVS passed)
      - 148 cells added, 32 removed
      - eco_trellis_core.rst
+   * - ECO patched as gates on the frozen quantizers' nets, c183817
+     - trellis_core
+     - SIGNOFF PASS (30 checks), started by hand
+     - +0.049 (slow, func)
+     - 0.0
+     - +0.034 (fast)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 162 cells added, 32 removed, 10 moved
+     - eco_trellis_core.rst
+   * - top of the ECO revision, d0daf46
+     - edge_eq
+     - SIGNOFF PASS (30 checks), started by hand
+     - +0.162 (slow, func)
+     - 0.0
+     - +0.028 (fast)
+     - 0
+     - 0 (DRC 1,725 s)
+     - the base top's layout, merged GDS
+     - eco_trellis_core.rst
+   * - release ``make signoff`` from a clean checkout, b3c6d53
+     - both, both revisions
+     - every step passes in release mode, exit 0
+     - flat +0.047 base, +0.049 ECO (slow, func)
+     - 0.0
+     - flat +0.028 (fast)
+     - 0
+     - 0 (DRC and LVS passed, four runs)
+     - 57,971 and 24,960 cells as placed
+     - signoff_b3c6d53.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid

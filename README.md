@@ -14,19 +14,25 @@ The picture shows the routed top (cell density in blue): raw store and
 estimate queues on the west edge, the whitening unit in their channels and in
 the band west of the partition, the whitened-sample macros over the
 partition's north and south sides, the soft-value macros in the east corners,
-and `soft_tx` in the east band. The base revision gives SIGNOFF PASS at
-both levels, and every own script passes (see below). The ECO revision gives
-SIGNOFF PASS at both levels too, in runs started by hand. Release 1.0 is not
-made yet.
+and `soft_tx` in the east band.
+
+This is release 1.0. Both revisions, the base and the soft-value rounding
+ECO, give SIGNOFF PASS at both levels in release mode, and every own script
+passes, in one `make signoff SIGNOFF_MODE=--release` from a clean checkout of
+b3c6d53 ([record](runs/signoff_b3c6d53.rst)). The commits after b3c6d53
+change no input of a stage or a check of that run: only documents, the
+hand-off's check of the ECO top's GDS and the ECO's layout picture.
 
 ## Targets and results
 
-Figures come from one `make signoff` run on a clean checkout, at 8 threads,
-recorded in [runs/signoff_03cc23e.rst](runs/signoff_03cc23e.rst) and
-runs/signoff.csv. It built both levels from their RTL to GDS and ran both
-sign-off runs, flat timing, the shift simulation, the four-state check and
-the targets. The checkout was made at 0cbc2a8 and brought to 03cc23e before
-the partition's repair, so every stage was built on the inputs of 03cc23e.
+Figures come from the release run of b3c6d53, `make signoff NUM_CORES=8
+SIGNOFF_MODE=--release` on a clean checkout, recorded in
+[runs/signoff_b3c6d53.rst](runs/signoff_b3c6d53.rst). It built both levels
+and the ECO from their RTL to GDS and ran all four sign-off runs and every own
+script. Release mode writes no figures, so runs/signoff.csv holds those of
+the runs of 03cc23e and of the ECO. The release run's record checks compared
+every figure with it, and each is equal to the six digits that it keeps. The
+table gives the base revision, and the ECO section below gives both.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,14 +47,14 @@ the partition's repair, so every stage was built on the inputs of 03cc23e.
 | Die area at RTL freeze | at most 3,074,700 um2 | 3,074,700 um2 | sign-off goals |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | sign-off routing |
 | Static IR drop | 3% (1% top, 2% partition) | top 0.17% (2.0 mV), partition 0.07% (0.83 mV) | sign-off ir |
-| DRC and LVS | clean, no waiver | both levels clean (top DRC 1,816 s) | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | both levels clean (top DRC 433 s in release mode, 1,816 s with the kit's extra rules on 03cc23e) | sign-off drc, lvs |
 | Power, sustained workload | (reported) | 62.0 mW, of which the partition 23.9 mW | sign-off power |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `make signoff` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make signoff` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode, 28 checks | `make signoff` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode, 31 checks | `make signoff` |
 | Four-state check, final netlists | no unknown control output after reset | no unknown value in 1,047 `clk` and 191 `reg_clk` cycles, all 116 soft words equal the model | `make signoff` (xcheck-netlist) |
 | Scan shift, final netlists | every chain | all nine chains shift their length | `make signoff` (scan-sim-final) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (top run); 100% and 100% (partition run) | signoff coverage, CI |
-| Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 19 of 20 control with one set aside by the tool; partition 30 of 30 and 20 of 20, with its own testbench | signoff mutants, CI |
+| Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 19 of 20 control with one set aside by the tool; partition 29 of 30 and 19 of 20 with the design's testbench alone, as a release counts it, and 30 of 30 and 20 of 20 with its own testbench in the runs of 03cc23e | signoff mutants, CI |
 
 The statement of work's 33,000 cells was an estimate made before synthesis.
 At the smallest legal `NUM_STATES` the synthesized logic, flops and clock
@@ -61,7 +67,8 @@ feedback register to a branch error register (its first cycle), in the
 partition's sign-off and in flat timing. Its second cycle, from the branch
 error to the candidate metric, has +0.302 ns, and its third, from the
 candidate metrics to the next state's feedback, +0.098 ns
-(`recursion_slack.txt` of the hand-off).
+(`recursion_slack.txt` of the hand-off of the release run). In the ECO
+revision the three cycles have +0.049, +0.303 and +0.091 ns.
 
 ## Status
 
@@ -96,26 +103,50 @@ Closed:
   balanced against the partition's latency from its views, which are written
   from sign-off's parasitics ([record](runs/clock_tree_edge_eq.rst),
   [record](runs/clock_views_edge_eq.rst)); review findings C1 to C6
-- hand-off views of the base revision (`make handoff-base`) and the chip
-  integration guide (doc/integration.rst)
+- the soft-value rounding ECO on the frozen partition, within 172 of the 250
+  cells, proved equivalent to its patched RTL (see below)
+- release 1.0: both revisions signed off at both levels in release mode, with
+  flat timing, the shift simulation and the four-state check of each, in one
+  `make signoff` from a clean checkout
+- hand-off views of both revisions (`make handoff`) and the chip integration
+  guide (doc/integration.rst)
+- the design review of the cell plan and of the ECO's rule and budget (D1 to
+  D6 in doc/design_review.rst)
 
 Open:
 
-- the ECO revision (see below) passes sign-off at both levels in runs started
-  by hand, but no single `make signoff` from a clean checkout has run both
-  revisions in release mode, so release 1.0 is not made.
 - after the views were corrected, the partition's boundary registers are
   clocked 0.135 ns (slow) and 0.077 ns (fast) after the top's in flat timing,
   because the trunk's balance matches feed means and not the boundary
   registers ([record](runs/clock_views_edge_eq.rst)). Both levels pass.
 - the partition's timing views read the partition's outputs up to 27 ps early
-  at the slow corner against its netlist in place; flat timing covers it.
+  at the slow corner against its netlist in place, because they are written
+  with an ideal clock slew at `clk`. A trial with the flat slew set as the
+  input transition read +5 ps (slow) and +2 ps (fast). Flat timing covers it,
+  and the change is left for a later revision, since it changes the top's
+  build ([record](runs/clock_views_edge_eq.rst)).
 - one tie cell holds each unused flop reset and SRAM pin (6,661 cells,
-  48,343 um2). That is the flow's default and area to recover later.
-- `make signoff` now runs the ECO revision's steps after the base's, but it
-  has not been run whole with them. Both base sign-off runs also pass in
-  release mode (`--release`, 27 and 30 checks, on the clean checkout's build),
-  run by hand and not through `make signoff SIGNOFF_MODE=--release`.
+  48,343 um2). That is the flow's default and area to recover later. Counted
+  with them, the starting utilization is 54.36% against 53% (review finding
+  D3). Sharing them changes the floorplan of both frozen levels.
+- the statement of work estimated about 33,000 cells. The design has 82,931
+  as placed at the smallest legal `NUM_STATES`. Sign-off's size check passes
+  against its locked limits, which plan 46,000 and 20,000 synthesized cells
+  and allow 1.5 times those (48,429 and 16,953 synthesized). The plan in the specification replaces the estimate (review finding
+  D1).
+- the ECO's patch step estimates the soft values' timing 1.36 ns more
+  optimistically than sign-off, so its sizing and buffering did not act.
+  The sizes that passed were chosen by an OpenSTA trial on the sign-off
+  parasitics of an earlier ECO build ([record](runs/eco_trellis_core.rst)).
+- `duplicates` lists repeated library reading (tests/flat/boundary_arcs.tcl
+  and tests/flat/flat_timing.tcl) and abstract writing (flow/handoff.tcl and
+  flow/views.tcl). One side of each pair is a script of the release run, so
+  both were left as they are.
+- sign-off's check of levels matches the partition by its GDS digest and does
+  not compare the RTL that the partition was signed off on. It passed once
+  with the patched RTL at the top and a partition run on the base RTL. The
+  four-state check against each revision's model and the trace comparison
+  separate the revisions.
 
 ## ECO revision
 
@@ -133,7 +164,7 @@ restructured RTL of f66cf30 reproduced it at four states, and the trace was
 then recorded again at two states from that commit, since `NUM_STATES`
 changes the soft values. Every later RTL of the base revision reproduces it
 in every port bit (`make trace-check`, in CI), and the ECO revision in every
-bit but the soft values (`make eco-trace`, in CI).
+bit but the soft values (`make eco-trace`, in CI and in `make signoff`).
 
 The database patch (flow/eco/functional_eco.tcl, with flow/eco/cones.py)
 writes the rounding as gates that read the frozen quantizers' truncated bits
@@ -142,23 +173,33 @@ the bits below it, the increment and the final selection are new (142
 gates). The repair sizes up 11 frozen drivers of the rounding paths, named
 in the [frozen] table with their reason, and shields 20 frozen nets with a
 buffer at their driver. On the frozen partition of 8241889 that adds 162
-cells, removes 32 and moves 10 (172 of the 250 allowed). The detailed route
-ends with no violation in 34 minutes.
+cells, removes 32 and moves 10 (172 of the 250 allowed, and 174 with the two
+antenna diodes of the antenna repair, which sign-off does not count). The top
+of the ECO revision is the base top's database with the ECO partition's GDS
+merged in.
+
+![ECO partition](runs/pictures/trellis_core_eco_routed.png)
+
+The picture shows the routed ECO partition with the 164 new cells in orange,
+in and around the area reserved beside the soft-value formation in the
+north-east corner (`make eco-picture`).
 
 | Figure | Base | ECO revision |
 |---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with equivalence to the patched synthesis and RTL proved complete and the [frozen] table passing |
-| Partition setup, slow corner | +0.047 ns | +0.049 ns (worst soft value +0.241 ns) |
+| Partition sign-off, release mode | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks, with equivalence to the patched synthesis and RTL proved complete and the [frozen] table passing |
+| Partition setup, slow corner | +0.047 ns | +0.049 ns (worst soft value +0.241 ns, from the ECO record) |
 | Partition hold, fast corner | +0.034 ns | +0.034 ns |
-| Partition power, workload | 23.9 mW | 24.0 mW |
+| Partition power, workload | 23.89 mW | 23.95 mW |
+| Top sign-off, release mode | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| Top power, workload | 62.03 mW | 62.08 mW |
 | Flat timing of both levels | +0.047 ns setup, +0.028 ns hold | +0.049 ns setup, +0.028 ns hold |
-| Shift simulation, four-state check | pass | pass, soft words equal the ECO model |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the base top's database with the ECO partition merged |
+| Shift simulation, nine chains | pass | pass |
+| Four-state check | pass, soft words equal the base model | pass, soft words equal the ECO model |
+| Recursion slack, three cycles | +0.047, +0.302, +0.098 ns | +0.049, +0.303, +0.091 ns |
 
-Both ECO sign-off runs were started by hand in the project's build folder
-(`build/eco`), on the partition's final database and the top's of 03cc23e,
-and not by one `make signoff` from a clean checkout
-([record](runs/eco_trellis_core.rst)). Release 1.0 therefore is not made.
+All figures are from the release run of b3c6d53
+([record](runs/signoff_b3c6d53.rst)) and its hand-off
+([ECO record](runs/eco_trellis_core.rst)).
 
 ## Using it
 
@@ -177,14 +218,15 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make edge_eq-grt` | the top through its clock tree and global route |
 | `make edge_eq-closure` | the top to GDS, with the timing repair of its routed database |
 | `make flat-timing` | timing of both final netlists together, every corner and mode, from the sign-off runs |
-| `make signoff` | both levels to GDS, `signoff run` on both, flat timing, the shift simulation, the four-state check and the targets, then the same for the ECO revision (`SIGNOFF_MODE=--release` for release mode) |
+| `make signoff` | both levels and the ECO to GDS, `signoff run` on all four configurations, and flat timing, the shift simulation and the four-state check of both revisions, with the targets, in two branches after the partition's views (`SIGNOFF_MODE=--release` for release mode, about 2 hours at `NUM_CORES=8`) |
 | `make scan-sim` | stitch both levels and shift a pattern through every chain |
 | `make targets` | the targets that `signoff` does not measure |
 | `make handoff-base` | GDS, netlist, LEF, Liberty and SPEF of each corner, and stand-alone SDC of each mode, for both levels, from their sign-off runs, in build/handoff/base |
-| `make handoff` | the same for both revisions (the ECO revision's needs its sign-off runs) |
+| `make handoff` | the same for both revisions, in build/handoff/base and build/handoff/eco, after `make signoff` |
 | `make pictures` | the routed layout pictures of both levels, in runs/pictures |
 | `make eco-trace eco-bench` | the ECO revision's patched RTL against its trace and bench |
 | `make eco` | the ECO on the routed partition and its sign-off |
 | `make eco-views eco-top-signoff` | the ECO partition's views, the top's GDS with it merged, and the top's sign-off of the revision |
+| `make eco-picture` | the routed ECO partition with the patch's cells marked, in runs/pictures |
 
 CI runs `.ci/run`, which calls `make ci`.
