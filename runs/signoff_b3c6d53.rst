@@ -133,10 +133,53 @@ bars (85% and 70%) are met without it.
      - pass, 82,931 cells as placed against the plan of 82,785
      -
 
+Hand-off
+--------
+
+``make -j2 handoff`` then ran in the same clone, in 9 minutes. It found each
+of the four final databases and GDS files among the digests of its sign-off
+run, and wrote 22 views and a recursion note for each revision::
+
+    handoff: base trellis_core as signed off in build/signoff/trellis_core, verdict PASS
+    handoff: base edge_eq as signed off in build/signoff/edge_eq, verdict PASS
+    handoff: eco trellis_core as signed off in .../build/eco/signoff, verdict PASS
+    handoff: eco edge_eq as signed off in .../build/eco/top/signoff, verdict PASS
+    handoff: PASS trellis_core func, worst slacks of 3 corners and of 146 ports agree
+    handoff: PASS edge_eq func, worst slacks of 3 corners and of 233 ports agree
+    handoff: PASS trellis_core shift, worst slacks of 3 corners and of 146 ports agree
+    handoff: PASS edge_eq shift, worst slacks of 3 corners and of 233 ports agree
+
+The four constraint checks passed for each revision. The recursion notes
+give the worst path of each of the loop's three cycles at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Path
+     - Base (ns)
+     - ECO (ns)
+   * - 1
+     - state feedback to branch error
+     - +0.047
+     - +0.049
+   * - 2
+     - branch error to branch metric
+     - +0.302
+     - +0.303
+   * - 3
+     - candidate metrics to next feedback
+     - +0.098
+     - +0.091
+
+In both revisions the worst paths start and end at the same registers, for
+example ``next_state[0].u_acs.state_feedback[50]`` to
+``state[0].symbol[5].u_branch.error_q[29]`` in the first cycle.
+
 Not checked
 -----------
 
 The clock slew check of ``make targets`` has nothing to measure, because no
-constraint limits the slew on clock paths. The hand-off views were written
-after the run (``make -j2 handoff``, see the hand-off section of the
-README) and are not judged by sign-off.
+constraint limits the slew on clock paths. The hand-off views are not judged
+by sign-off, and the kit's extra DRC rules were not run in this run (see
+above).
