@@ -380,7 +380,10 @@ a whole. The partition's output arcs read up to 27 ps early at the slow corner
 against its netlist in place, because the views are written with an ideal
 clock slew at ``clk`` (run record *Partition views from sign-off's parasitics, and the top
 balanced on them*).
-DRC and LVS are not run again. Every GDS is the file that sign-off judged, and
+DRC and LVS are not run again. Two of the top's gates that the partition
+drives break the antenna rule when the nets across the partition's edge are
+judged whole, which sign-off does not do (run record *Antenna ratios across
+the partition's edge, b3c6d53*). Both are open in this release. Every GDS is the file that sign-off judged, and
 every netlist was written by the flow from the database that sign-off
 judged. The written SDC is checked against the original
 constraints on the same database, and not on your chip.

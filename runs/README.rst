@@ -337,6 +337,16 @@ tool's own lines, the cause and the fix.
      - 0 (DRC and LVS passed, four runs)
      - 57,971 and 24,960 cells as placed
      - signoff_b3c6d53.rst
+   * - antenna ratios across the partition's edge, b3c6d53
+     - edge_eq, both revisions
+     - check fails: two gates over 220
+     - 
+     - 
+     - 
+     - 
+     - ratio 477.2 and 335.1 (477.2 and 319.4 ECO)
+     - 
+     - antenna_edge_eq.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid

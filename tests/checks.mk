@@ -63,8 +63,8 @@ targets:
 # if any did. SIGNOFF_MODE=--release runs every sign-off run in release mode, which compares the figures with
 # runs/signoff.csv in place of writing them.
 SIGNOFF_STEPS = trellis_core-views eco-trace signoff-trellis_core edge_eq-closure signoff-edge_eq flat-timing \
-                scan-sim-final xcheck-netlist targets signoff-trellis_core_eco eco-views signoff-edge_eq_eco \
-                eco-flat-timing eco-scan-sim eco-xcheck-netlist
+                scan-sim-final xcheck-netlist targets antenna-boundary signoff-trellis_core_eco eco-views \
+                signoff-edge_eq_eco eco-flat-timing eco-scan-sim eco-xcheck-netlist eco-antenna-boundary
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_STATUS = $(SIGNOFF_LOGS)/steps
 SIGNOFF_MODE ?=
@@ -104,9 +104,11 @@ signoff-step-targets: signoff-step-xcheck-netlist
 signoff-step-signoff-trellis_core_eco: signoff-step-signoff-trellis_core signoff-step-eco-trace
 signoff-step-eco-views: signoff-step-signoff-trellis_core_eco
 signoff-step-signoff-edge_eq_eco: signoff-step-eco-views signoff-step-signoff-edge_eq
+signoff-step-antenna-boundary: signoff-step-targets
 signoff-step-eco-flat-timing: signoff-step-signoff-edge_eq_eco signoff-step-targets
 signoff-step-eco-scan-sim: signoff-step-eco-flat-timing
 signoff-step-eco-xcheck-netlist: signoff-step-eco-scan-sim
+signoff-step-eco-antenna-boundary: signoff-step-eco-xcheck-netlist signoff-step-antenna-boundary
 
 signoff-trellis_core: trellis_core-closure
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -125,6 +127,12 @@ signoff-trellis_core_eco:
 
 signoff-edge_eq_eco:
 	$(MAKE) --no-print-directory eco-top-signoff ECO_TOP_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# Antenna ratios of the merged top GDS, with nets across the partition's edge judged whole
+.PHONY: antenna-boundary
+antenna-boundary: edge_eq-closure
+	$(PYTHON) tests/antenna/boundary.py --gds $(TOP_CLOSURE)/6_final.gds --top edge_eq --work $(CHECK_OUT)/antenna \
+	  --threads $(NUM_CORES)
 
 # Flat timing across both levels, from the netlists and parasitics that sign-off extracted, in every mode and corner
 FLAT_MODES = func shift

@@ -67,6 +67,11 @@ eco-scan-sim: $(TOP_CLOSURE)/6_final.odb $(ECO_PARTITION)/6_final.odb
 	  --chains $(call results,edge_eq)/scan_chains.txt --cell-lib $(SCAN_CELL_LIB) --sram-dir $(SCAN_SRAM_DIR) \
 	  --work $(ECO_TOP_DIR)/scan/shift --jobs $(or $(NUM_CORES),4)
 
+# Antenna ratios of the ECO revision's merged top GDS
+.PHONY: eco-antenna-boundary
+eco-antenna-boundary: $(ECO_TOP_RESULTS)/6_final.gds
+	$(PYTHON) tests/antenna/boundary.py --gds $< --top edge_eq --work $(ECO_TOP_DIR)/antenna --threads $(NUM_CORES)
+
 # Four-state simulation against the model's ECO revision
 # SOFT_SHIFT is set to 10, because at 0 rounding and truncation give the same words in the case that the check sends.
 ECO_XCHECK = --revision eco --soft-shift 10

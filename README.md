@@ -18,10 +18,21 @@ and `soft_tx` in the east band.
 
 This is release 1.0. Both revisions, the base and the soft-value rounding
 ECO, give SIGNOFF PASS at both levels in release mode, and every own script
-passes, in one `make signoff SIGNOFF_MODE=--release` from a clean checkout of
+of that run passes, in one `make signoff SIGNOFF_MODE=--release` from a clean checkout of
 b3c6d53 ([record](runs/signoff_b3c6d53.rst)). The commits after b3c6d53
-change no input of a stage or a check of that run: only documents, the
-hand-off's check of the ECO top's GDS and the ECO's layout picture.
+change no input of a stage or a check of that run. They add documents, the
+hand-off's check of the ECO top's GDS, the ECO's layout picture and one
+check.
+
+That check, `make antenna-boundary`, came after the release. It judges the
+antenna rule on nets that cross the partition's edge, which sign-off does not
+see, and it fails on the layouts of both revisions: two of the top's gates
+that the partition drives have antenna ratios of 477 and 335 against the
+rule's 200 ([record](runs/antenna_edge_eq.rst)). The miss stands in
+signoff/pending, and `make signoff` now fails at that step until the top's
+layout is fixed. Until then a `make signoff` of this commit does not pass,
+so the design is not signed off at its current commit. Release 1.0 stands as
+the run of b3c6d53, with this miss listed.
 
 ## Targets and results
 
@@ -48,6 +59,7 @@ table gives the base revision, and the ECO section below gives both.
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | sign-off routing |
 | Static IR drop | 3% (1% top, 2% partition) | top 0.17% (2.0 mV), partition 0.07% (0.83 mV) | sign-off ir |
 | DRC and LVS | clean, no waiver | both levels clean (top DRC 433 s in release mode, 1,816 s with the kit's extra rules on 03cc23e) | sign-off drc, lvs |
+| Antennas across the partition's edge | ratio 200 (220 may stand) | 477.2 and 335.1 at two of the top's gates (477.2 and 319.4 in the ECO revision), open | `make antenna-boundary`, after the release run |
 | Power, sustained workload | (reported) | 62.0 mW, of which the partition 23.9 mW | sign-off power |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode, 28 checks | `make signoff` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS in release mode, 31 checks | `make signoff` |
@@ -115,6 +127,16 @@ Closed:
 
 Open:
 
+- two of the top's gates that the partition drives break the antenna rule
+  when the nets across the partition's edge are judged whole: ratios of 477.2
+  at `_31015_/A1` (`sv_data[10]`) and 335.1 at `_31013_/A1` (`sv_data[12]`)
+  against 200, with up to 220 allowed to stand. In the ECO revision the
+  second is 319.4 at `_31017_/A1` (`sv_data[8]`).
+  Sign-off's antenna and DRC checks pass, because they judge each level alone
+  and count a driver that only a higher metal joins. The fix is antenna
+  diodes beside those gates and beside the partition's inputs, placed before
+  the top's global route, and it changes the top's layout in both revisions
+  ([record](runs/antenna_edge_eq.rst)).
 - after the views were corrected, the partition's boundary registers are
   clocked 0.135 ns (slow) and 0.077 ns (fast) after the top's in flat timing,
   because the trunk's balance matches feed means and not the boundary
@@ -221,6 +243,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make signoff` | both levels and the ECO to GDS, `signoff run` on all four configurations, and flat timing, the shift simulation and the four-state check of both revisions, with the targets, in two branches after the partition's views (`SIGNOFF_MODE=--release` for release mode, about 2 hours at `NUM_CORES=8`) |
 | `make scan-sim` | stitch both levels and shift a pattern through every chain |
 | `make targets` | the targets that `signoff` does not measure |
+| `make antenna-boundary` | the kit's antenna deck, made stricter, on the merged top GDS, which judges nets across the partition's edge whole (about 16 minutes); `make eco-antenna-boundary` for the ECO revision |
 | `make handoff-base` | GDS, netlist, LEF, Liberty and SPEF of each corner, and stand-alone SDC of each mode, for both levels, from their sign-off runs, in build/handoff/base |
 | `make handoff` | the same for both revisions, in build/handoff/base and build/handoff/eco, after `make signoff` |
 | `make pictures` | the routed layout pictures of both levels, in runs/pictures |
