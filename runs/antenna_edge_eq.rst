@@ -72,6 +72,10 @@ rises to 319.4. The ECO revision's report ends in the same way::
     antenna: over   ratio  319.4  Ant.b_Metal4     gate at (1980.82, 758.45) um
     antenna: FAIL, 4 gate polygons over 220, worst ratio 477.2
 
+On the partition's own GDS the same check passes with no gate over 200
+(``antenna: PASS, worst ratio 0.0``, 494 s), so the ratios above arise only
+once the top's wires join the partition's nets.
+
 The fix is the one that the notes give: an ``sg13g2_antennanp`` beside each
 gate that the partition drives and beside each of the partition's inputs,
 placed before the top's global route. It changes the top's layout in both
