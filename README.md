@@ -18,8 +18,8 @@ and `soft_tx` in the east band.
 
 This is release 1.0. Both revisions, the base and the soft-value rounding
 ECO, give SIGNOFF PASS at both levels in release mode, and every own script
-of that run passes, in one `make signoff SIGNOFF_MODE=--release` from a clean checkout of
-b3c6d53 ([record](runs/signoff_b3c6d53.rst)). The commits after b3c6d53
+of that run passes, in one `make signoff SIGNOFF_MODE=--release` from a
+clean checkout of b3c6d53 ([record](runs/signoff_b3c6d53.rst)). The commits after b3c6d53
 change no input of a stage or a check of that run. They add documents, the
 hand-off's check of the ECO top's GDS, the ECO's layout picture and one
 check.
@@ -29,10 +29,9 @@ antenna rule on nets that cross the partition's edge, which sign-off does not
 see, and it fails on the layouts of both revisions: two of the top's gates
 that the partition drives have antenna ratios of 477 and 335 against the
 rule's 200 ([record](runs/antenna_edge_eq.rst)). The miss stands in
-signoff/pending, and `make signoff` now fails at that step until the top's
-layout is fixed. Until then a `make signoff` of this commit does not pass,
-so the design is not signed off at its current commit. Release 1.0 stands as
-the run of b3c6d53, with this miss listed.
+signoff/pending. Until the top's layout is fixed, `make signoff` fails at that
+step, so the design is not signed off at its current commit. Release 1.0
+stands as the run of b3c6d53, with this miss listed.
 
 ## Targets and results
 
