@@ -29,7 +29,7 @@ sign-off and views. The ECO revision's top waited for both. The base run of
 partition's timing repair on.
 
 In release mode a run compares its figures with runs/signoff.csv and writes
-none. Each of the four record checks passed (14 to 17 items), and every
+none. Each of the four record checks passed (16 or 17 items), and every
 recorded figure equals the one in runs/signoff.csv to the six digits that it
 keeps. The lock check passed in all four runs, since the clone sat beside the
 locked files. Release mode counts only the design's own testbench for
