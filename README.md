@@ -239,7 +239,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make edge_eq-grt` | the top through its clock tree and global route |
 | `make edge_eq-closure` | the top to GDS, with the timing repair of its routed database |
 | `make flat-timing` | timing of both final netlists together, every corner and mode, from the sign-off runs |
-| `make signoff` | both levels and the ECO to GDS, `signoff run` on all four configurations, and flat timing, the shift simulation and the four-state check of both revisions, with the targets, in two branches after the partition's views (`SIGNOFF_MODE=--release` for release mode, about 2 hours at `NUM_CORES=8`) |
+| `make signoff` | both levels and the ECO to GDS, `signoff run` on all four configurations, and flat timing, the shift simulation and the four-state check of both revisions, with the targets, in two branches after the partition's views (`SIGNOFF_MODE=--release` for release mode, about 2 hours at `NUM_CORES=8` before the two antenna checks were added, which take about 16 minutes each) |
 | `make scan-sim` | stitch both levels and shift a pattern through every chain |
 | `make targets` | the targets that `signoff` does not measure |
 | `make antenna-boundary` | the kit's antenna deck, made stricter, on the merged top GDS, which judges nets across the partition's edge whole (about 16 minutes); `make eco-antenna-boundary` for the ECO revision |
