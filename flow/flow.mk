@@ -188,18 +188,18 @@ VIEW_STAGE ?= closure
 VIEW_RESULTS = $(if $(filter closure,$(VIEW_STAGE)),$(CLOSURE),$(call results,trellis_core))
 VIEW_DIR = $(FLOW_BUILD)/trellis_core/views
 VIEW_EXTRACT = $(FLOW_BUILD)/trellis_core/extract
-# The top's clock trunk ends in this buffer beside the partition's clock pin (CLOCK_TRUNK_BUFFER of the top).
-VIEW_CLOCK_DRIVER = sg13g2_buf_16
+VIEW_SETTINGS = flow/trellis_core/views.mk
+include $(VIEW_SETTINGS)
 TRELLIS_VIEWS = $(VIEW_DIR)/trellis_core.lef $(VIEW_DIR)/trellis_core_slow.lib $(VIEW_DIR)/trellis_core_typ.lib \
                 $(VIEW_DIR)/trellis_core_fast.lib $(VIEW_DIR)/trellis_core_slow.latency \
                 $(VIEW_DIR)/trellis_core_fast.latency $(VIEW_DIR)/cell_area.txt
 view = $(call orfs,trellis_core) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
        VIEW_DB=$(VIEW_RESULTS)/$(VIEW_SOURCE).odb VIEW_DIR=$(VIEW_DIR) \
-       VIEW_SPEF=$$(ls $(VIEW_EXTRACT)/parasitics/$(1)_*.spef 2>/dev/null | head -1) VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER)
+       VIEW_SPEF=$$(ls $(VIEW_EXTRACT)/parasitics/$(1)_*.spef 2>/dev/null | head -1)
 
 $(VIEW_RESULTS)/$(VIEW_SOURCE).odb: $(call stamps,trellis_core)/$(VIEW_STAGE).done
 $(call stamps,trellis_core)/views.hash: $(VIEW_RESULTS)/$(VIEW_SOURCE).odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/views.tcl flow/abstract.tcl $(TRELLIS_SDC)
+	@$(PYTHON) flow/stamp.py $@ $< flow/views.tcl flow/abstract.tcl $(VIEW_SETTINGS) $(TRELLIS_SDC)
 
 # Extract the routed partition as sign-off does, with sign-off's own run of that one check
 $(call stamps,trellis_core)/views.done: $(call stamps,trellis_core)/views.hash
@@ -230,7 +230,7 @@ $(eval $(call floorplan,edge_eq))
 $(eval $(call stage,edge_eq,macros,$(call stamps,edge_eq)/floorplan.hash,$(EDGE_MACROS),do-2_2_floorplan_macro))
 $(eval $(call stage,edge_eq,grid,$(call stamps,edge_eq)/macros.hash,$(EDGE_GRID),do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,edge_eq,place,$(call stamps,edge_eq)/grid.hash,flow/connect.tcl flow/stitch.tcl $(SCAN_BLOCK_CHAINS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call stage,edge_eq,detail,$(call stamps,edge_eq)/place.hash,flow/connect.tcl flow/repair_place.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,edge_eq,detail,$(call stamps,edge_eq)/place.hash,flow/connect.tcl flow/repair_place.tcl flow/edge_eq/share_ties.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(call stamps,edge_eq)/macros.hash: $(call stamps,edge_eq)/floorplan.done
 $(call stamps,edge_eq)/grid.hash: $(call stamps,edge_eq)/macros.done

@@ -45,7 +45,7 @@ handoff_signed = grep -q "\"$$$$(sha256sum $(1) | cut -c1-64)\"" $(2)/report.jso
 # The same for a level's GDS
 handoff_signed_gds = $(call handoff_signed,$(handoff_gds.$(1).$(2)),$(handoff_signoff.$(1).$(2)))
 
-HANDOFF_SCRIPTS = flow/handoff_timing.tcl flow/handoff.tcl flow/abstract.tcl flow/write_sdc.tcl flow/check_sdc.tcl
+HANDOFF_SCRIPTS = flow/handoff_timing.tcl flow/handoff.tcl flow/abstract.tcl flow/write_sdc.tcl flow/check_sdc.tcl $(VIEW_SETTINGS)
 
 # $(1) revision, $(2) level
 define handoff_level

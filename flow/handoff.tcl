@@ -15,6 +15,12 @@ read_sdc constraints/${level}_flow.sdc
 read_parasitics
 check_parasitics
 
+# Give the partition's clock pin the slew that the top delivers, as its views in the flow have
+if {$level eq "trellis_core"} {
+  set_input_transition $::env(VIEW_CLOCK_SLEW_$corner) [get_ports clk]
+  puts "handoff: clock pin slew $::env(VIEW_CLOCK_SLEW_$corner) ns"
+}
+
 # Write the timing view of the one corner loaded
 # Each corner has a session of its own, because with several corners loaded every view gets the slow delays.
 write_timing_model -scene $corner -library_name ${level}_$corner $out/${level}_$corner.lib

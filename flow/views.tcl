@@ -24,10 +24,27 @@ if {$routed} {
 }
 puts "views: clock tree [expr {$::clock_tree_built ? {built} : {ideal}}], wires [expr {$routed ? "from [file tail $::env(VIEW_SPEF)]" : {estimated}}]"
 
+# Give the clock pin the slew that the top delivers
+# The view's arcs are indexed by output load alone, so each arc from clk keeps this session's clock slew.
+set corner [lindex $::env(CORNERS) 0]
+set clock_slew $::env(VIEW_CLOCK_SLEW_$corner)
+set_input_transition $clock_slew [get_ports clk]
+
+# Record the slew at each load of the clock pin, which flat timing compares with the top as built
+file mkdir $::env(VIEW_DIR)
+set handle [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.clock_slew w]
+puts $handle "pin clk [format %.4f $clock_slew]"
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+foreach pin [get_pins -of_objects [get_nets [$clock_net getName]]] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max_rise]
+  puts $handle "load [get_full_name $pin] [format %.4f $slew]"
+  puts [format "views: clock slew %.3f ns at %s with %.3f ns at the pin" $slew [get_full_name $pin] $clock_slew]
+}
+close $handle
+
 # Write the timing view of the one corner loaded
 # Each corner has a session of its own, because with several corners loaded every view gets the slow clock-to-output.
-set corner [lindex $::env(CORNERS) 0]
-file mkdir $::env(VIEW_DIR)
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 puts "views: timing of $corner from [file tail $::env(VIEW_DB)]"
 

@@ -56,6 +56,13 @@ xcheck-netlist:
 targets:
 	$(PYTHON) tests/targets/check_targets.py
 
+# Tie rule on the final databases of the top and of both partition revisions
+# Sign-off's fanout check skips pins held at a constant, so this is the only bound on a tie net.
+.PHONY: ties
+ties:
+	$(PYTHON) tests/ties/check_ties.py --db edge_eq=$(TOP_CLOSURE)/6_final.odb --db trellis_core=$(CLOSURE)/6_final.odb \
+	  --db trellis_core_eco=$(ECO_RESULTS)/6_final.odb
+
 # Sign-off of every level
 # The steps run as two branches once the partition and its views are built: the top's layout, sign-off and own
 # checks, and beside them the partition's sign-off and the ECO revision, whose layout starts from that sign-off's
@@ -64,7 +71,7 @@ targets:
 # if any did. SIGNOFF_MODE=--release runs every sign-off run in release mode, which compares the figures with
 # runs/signoff.csv in place of writing them.
 SIGNOFF_STEPS = trellis_core-views eco-trace signoff-trellis_core edge_eq-closure signoff-edge_eq flat-timing \
-                scan-sim-final xcheck-netlist targets antenna-boundary signoff-trellis_core_eco eco-views \
+                scan-sim-final xcheck-netlist targets ties antenna-boundary signoff-trellis_core_eco eco-views \
                 signoff-edge_eq_eco eco-flat-timing eco-scan-sim eco-xcheck-netlist eco-antenna-boundary
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_STATUS = $(SIGNOFF_LOGS)/steps
@@ -102,11 +109,12 @@ signoff-step-flat-timing: signoff-step-signoff-edge_eq
 signoff-step-scan-sim-final: signoff-step-flat-timing
 signoff-step-xcheck-netlist: signoff-step-scan-sim-final
 signoff-step-targets: signoff-step-xcheck-netlist
+signoff-step-ties: signoff-step-targets signoff-step-signoff-trellis_core_eco
 signoff-step-signoff-trellis_core_eco: signoff-step-signoff-trellis_core signoff-step-eco-trace
 signoff-step-eco-views: signoff-step-signoff-trellis_core_eco
 signoff-step-signoff-edge_eq_eco: signoff-step-eco-views signoff-step-signoff-edge_eq
 signoff-step-antenna-boundary: signoff-step-edge_eq-closure
-signoff-step-eco-flat-timing: signoff-step-signoff-edge_eq_eco signoff-step-targets
+signoff-step-eco-flat-timing: signoff-step-signoff-edge_eq_eco signoff-step-ties
 signoff-step-eco-scan-sim: signoff-step-eco-flat-timing
 signoff-step-eco-xcheck-netlist: signoff-step-eco-scan-sim
 signoff-step-eco-antenna-boundary: signoff-step-signoff-edge_eq_eco
@@ -144,9 +152,10 @@ flat-timing:
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(SIGNOFF_LOGS)/flat_$${mode}_$${corner}.log; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=build/signoff/edge_eq FLAT_PARTITION_OUT=build/signoff/trellis_core \
+	    FLAT_VIEWS=$(VIEW_DIR) \
 	    PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit tests/flat/flat_timing.tcl > $$log 2>&1 \
 	    || failed="$$failed $$mode/$$corner"; \
-	  grep -E "^flat: (PASS|FAIL)|^flat: .* setup" $$log || echo "flat: FAIL $$mode $$corner, no verdict in $$log"; \
+	  grep -E "^flat: (PASS|FAIL)|^flat: .* setup|^flat: partition clock pin" $$log || echo "flat: FAIL $$mode $$corner, no verdict in $$log"; \
 	  grep -q "^flat: PASS" $$log || failed="$$failed $$mode/$$corner"; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi

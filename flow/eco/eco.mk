@@ -20,6 +20,11 @@ ECO_BASE_FLOW ?= $(CURDIR)/build/flow
 ECO_BASE_SYNTH ?= $(ECO_BASE_FLOW)/trellis_core/results/ihp-sg13g2/trellis_core/base/1_2_yosys.v
 ECO_BASE ?= $(ECO_BASE_FLOW)/trellis_core/results/ihp-sg13g2/trellis_core/closure
 
+# Stamps of each step's inputs
+# A step runs when the hash of its input files or settings changes, as the levels' stages do, so that a new checkout
+# with the build folder of the same commit rebuilds nothing.
+ECO_STAMPS = $(ECO_DIR)/stamps
+
 # ORFS on the partition, in the ECO's own build folder and variant
 eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/trellis_core/config.mk \
            FLOW_BUILD=$(ECO_FLOW) FLOW_VARIANT=eco
@@ -35,7 +40,10 @@ $(ECO_DIR)/source.txt: eco-force
 	@mkdir -p $(dir $@)
 	@new=$@.$$$$; echo "$(abspath $(ECO_SOURCE))" > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(ECO_RTL)/.patched: $(ECO_DIR)/source.txt $(wildcard $(ECO_SOURCE)/*.sv) eco/soft_rounding.patch
+$(ECO_STAMPS)/patch.hash: $(ECO_DIR)/source.txt FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(sort $(wildcard $(ECO_SOURCE)/*.sv)) eco/soft_rounding.patch
+
+$(ECO_RTL)/.patched: $(ECO_STAMPS)/patch.hash
 	@echo "== trellis_core eco: patching a copy of the RTL"
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_RTL)
@@ -55,7 +63,7 @@ eco-trace: $(ECO_RTL)/.patched
 # Synthesis of the patched RTL with the partition's own settings
 ECO_RTL_FILES = $(ECO_RTL)/eq_pkg.sv $(filter-out $(ECO_RTL)/eq_pkg.sv,$(sort $(wildcard $(ECO_RTL)/*.sv)))
 
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_RTL)/.patched
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_RTL)/.patched $(call stamps,trellis_core)/synth.settings
 	@echo "== trellis_core eco: synthesis of the patched RTL"
 	$(eco_orfs) RTL_FILES="$(ECO_RTL_FILES)" do-yosys-canonicalize do-yosys
 
@@ -74,11 +82,14 @@ $(ECO_RESULTS)/6_0_base.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(E
 # them, the saturation flags that stand for frozen nets and the shift's mask.
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO_RESULTS)/soft_rounding_gates.v: eco/soft_rounding_gates.sv
+$(ECO_STAMPS)/gates.hash: FORCE
+	@$(PYTHON) flow/stamp.py $@ eco/soft_rounding_gates.sv
+
+$(ECO_RESULTS)/soft_rounding_gates.v: $(ECO_STAMPS)/gates.hash
 	@echo "== trellis_core eco: mapping the patch gates"
 	mkdir -p $(ECO_RESULTS)
 	$(YOSYS) -q -l $(ECO_RESULTS)/soft_rounding_gates.log -p "read_liberty -lib $(ECO_LIBERTY); \
-	  read_slang $< --top soft_rounding_gates; synth -top soft_rounding_gates -flatten; abc -liberty $(ECO_LIBERTY); \
+	  read_slang eco/soft_rounding_gates.sv --top soft_rounding_gates; synth -top soft_rounding_gates -flatten; abc -liberty $(ECO_LIBERTY); \
 	  opt_clean -purge; write_verilog -noattr -noexpr $@"
 
 # Registers whose fan-in changed, the gates that the change costs, and the gates that patch the database
@@ -86,8 +97,11 @@ $(ECO_RESULTS)/soft_rounding_gates.v: eco/soft_rounding_gates.sv
 # quantizers read, and the soft-value registers that they load.
 ECO_BIND = difference=u_soft.difference_q shift=shift_select value=sv_data
 
+$(ECO_STAMPS)/cones.hash: FORCE
+	@$(PYTHON) flow/stamp.py $@ flow/eco/cones.py
+
 $(ECO_RESULTS)/eco_cones.txt: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_SYNTH) $(ECO_RESULTS)/6_0_base.odb \
-                              $(ECO_RESULTS)/soft_rounding_gates.v flow/eco/cones.py
+                              $(ECO_RESULTS)/soft_rounding_gates.v $(ECO_STAMPS)/cones.hash
 	@echo "== trellis_core eco: changed cones"
 	$(PYTHON) flow/eco/cones.py --base $(ECO_BASE_SYNTH) --final $(ECO_RESULTS)/6_0_base.v --eco $(ECO_RESULTS)/1_2_yosys.v \
 	  --patch $(ECO_RESULTS)/soft_rounding_gates.v --bind $(ECO_BIND) --liberty $(ECO_LIBERTY) --out $@.new \
@@ -123,11 +137,22 @@ ECO_RESIZE ?= _186234_=sg13g2_inv_2 _186962_=sg13g2_a21oi_2 \
               place12583=sg13g2_buf_2 place12584=sg13g2_buf_2 \
               place14035=sg13g2_buf_2 place14036=sg13g2_buf_2 place14037=sg13g2_buf_2
 
-$(ECO_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/eco_cones.txt $(ECO_SPEF) flow/eco/functional_eco.tcl flow/connect.tcl
+# The settings are hashed by value, and the parasitics by content, since every sign-off run of the partition writes
+# them again.
+ECO_PATCH_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ISOLATE_SLACK=$(ECO_ISOLATE_SLACK) \
+                     ECO_SHIELD_SLACK=$(ECO_SHIELD_SLACK) ECO_RESIZE="$(ECO_RESIZE)"
+
+$(ECO_STAMPS)/patch_settings.txt: FORCE
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$; echo '$(ECO_PATCH_SETTINGS)' > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_STAMPS)/functional.hash: $(ECO_STAMPS)/patch_settings.txt $(ECO_SPEF) FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(ECO_SPEF) flow/eco/functional_eco.tcl flow/connect.tcl
+
+$(ECO_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/eco_cones.txt $(ECO_STAMPS)/functional.hash
 	@echo "== trellis_core eco: patching the routed database"
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_0_functional_eco \
-	  ECO_CONES=$(ECO_RESULTS)/eco_cones.txt ECO_SPEF=$(ECO_SPEF) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_ISOLATE_SLACK=$(ECO_ISOLATE_SLACK) ECO_SHIELD_SLACK=$(ECO_SHIELD_SLACK) ECO_RESIZE="$(ECO_RESIZE)"
+	  ECO_CONES=$(ECO_RESULTS)/eco_cones.txt ECO_SPEF=$(ECO_SPEF) $(ECO_PATCH_SETTINGS)
 	test -s $@
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/5_1_grt.sdc
 
@@ -166,23 +191,29 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_swept.txt
 
 # Views of the ECO partition for the top, from the parasitics of its sign-off run
 # Each corner has a session of its own. The top's outline was sized from the frozen partition's synthesized area,
-# which the abstract carries on.
-# The clock pin is driven as in the base partition's views, whose setting flow/flow.mk holds.
+# which the abstract carries on. The clock pin is driven as in the base partition's views, with the same settings.
 ECO_VIEWS = $(ECO_FLOW)/trellis_core/views
 ECO_EXTRACT = $(ECO_DIR)/signoff/parasitics
-VIEW_CLOCK_DRIVER ?= sg13g2_buf_16
 eco_view = $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
-           VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(ECO_VIEWS) VIEW_CLOCK_DRIVER=$(VIEW_CLOCK_DRIVER) \
-           VIEW_SPEF=$$(ls $(ECO_EXTRACT)/$(1)_*.spef | head -1)
+           VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(ECO_VIEWS) VIEW_SPEF=$$(ls $(ECO_EXTRACT)/$(1)_*.spef | head -1)
 
-eco-views: $(ECO_RESULTS)/6_final.odb
-	@echo "== trellis_core eco: views"
+$(ECO_STAMPS)/views.hash: $(ECO_RESULTS)/6_final.odb FORCE
 	@ls $(ECO_EXTRACT)/slow_*.spef $(ECO_EXTRACT)/typ_*.spef $(ECO_EXTRACT)/fast_*.spef > /dev/null || \
 	  { echo "trellis_core eco: no sign-off parasitics in $(ECO_EXTRACT), run make eco-signoff first"; exit 1; }
+	@$(PYTHON) flow/stamp.py $@ $< $(dir $(ECO_BASE_SYNTH))cell_area.txt $(sort $(wildcard $(ECO_EXTRACT)/*.spef)) \
+	  flow/views.tcl flow/abstract.tcl $(VIEW_SETTINGS) $(TRELLIS_SDC)
+
+$(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.hash
+	@echo "== trellis_core eco: views"
 	cp $(dir $(ECO_BASE_SYNTH))cell_area.txt $(ECO_RESULTS)/cell_area.txt
 	$(call eco_view,slow)
 	$(call eco_view,typ)
 	$(call eco_view,fast)
+	touch $@
+
+$(ECO_VIEWS)/trellis_core.lef: $(ECO_STAMPS)/views.done
+
+eco-views: $(ECO_STAMPS)/views.done
 
 # Layout picture of the ECO partition, with the cells that the patch added marked
 .PHONY: eco-picture

@@ -54,8 +54,9 @@ eco-flat-timing:
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(ECO_TOP_LOGS)/flat_$${mode}_$${corner}.log; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(ECO_TOP_SIGNOFF) FLAT_PARTITION_OUT=$(ECO_PARTITION_SIGNOFF) \
+	    FLAT_VIEWS=$(ECO_VIEWS) \
 	    PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit tests/flat/flat_timing.tcl > $$log 2>&1; \
-	  grep -E "^flat: (PASS|FAIL)|^flat: .* setup" $$log || echo "flat: FAIL $$mode $$corner, no verdict in $$log"; \
+	  grep -E "^flat: (PASS|FAIL)|^flat: .* setup|^flat: partition clock pin" $$log || echo "flat: FAIL $$mode $$corner, no verdict in $$log"; \
 	  grep -q "^flat: PASS" $$log || failed="$$failed $$mode/$$corner"; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "ECO flat timing failed:$$failed"; exit 1; fi

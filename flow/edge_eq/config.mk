@@ -47,6 +47,18 @@ export POST_PDN_TCL = $(FLOW_DIR)/edge_eq/partition_supply.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Shared tie cells after detailed placement
+# The floorplan's per-pin tie cells stay through placement, so that global placement sees them as before. Afterwards
+# up to TIE_FANOUT loads of one polarity share one of their tie cells, each within TIE_REACH um (x + y) of it, and an
+# SRAM's pins are tied for each macro and pin edge. The reach is half of the tie rule's bound, so that the shared nets
+# add little wire to the crowded bands.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/edge_eq/share_ties.tcl
+export TIE_FANOUT = 8
+export TIE_REACH = 50
+# The placement steps erase the platform's tie settings, so the stage gets the cells under names of its own.
+export TIE_HIGH_CELL = $(firstword $(TIEHI_CELL_AND_PORT))
+export TIE_LOW_CELL = $(firstword $(TIELO_CELL_AND_PORT))
+
 # Global routing
 export FASTROUTE_TCL = $(FLOW_DIR)/edge_eq/fastroute.tcl
 

@@ -120,6 +120,41 @@ set inside_mean [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
 puts [format "flat: partition clock driver %s at %.3f ns, its %d registers at %.3f ns, latency in place %.3f ns" \
   [get_full_name $clock_driver] $pin_arrival [llength $inside] $inside_mean [expr {$inside_mean - $pin_arrival}]]
 
+# Compare the slew at the partition's clock pin with the setting that its views were written with
+# The pin is hierarchical in the linked netlists, so the partition's tree root stands for it. The root's slew here,
+# less the share of the partition's own wire from the pin as the views' session timed it, is the slew at the pin.
+set record $::env(FLAT_VIEWS)/trellis_core_$corner.clock_slew
+set setting $::env(VIEW_CLOCK_SLEW_$corner)
+set tolerance $::env(VIEW_CLOCK_SLEW_TOLERANCE)
+if {![file exists $record]} {
+  puts "flat: FAIL no clock slew record $record"
+  exit 1
+}
+set view_setting ""
+set root ""
+set handle [open $record]
+while {[gets $handle line] >= 0} {
+  switch -- [lindex $line 0] {
+    pin { set view_setting [lindex $line 2] }
+    load {
+      if {[string match clkbuf_0_* [lindex $line 1]]} {
+        lassign $line _ root view_root
+      }
+    }
+  }
+}
+close $handle
+if {$view_setting eq "" || $root eq ""} {
+  puts "flat: FAIL no pin setting or tree root in $record"
+  exit 1
+}
+set flat_root [get_property [get_pins u_trellis/$root] slew_max_rise]
+set pin_slew [expr {$flat_root - ($view_root - $view_setting)}]
+set slew_ok [expr {abs($view_setting - $setting) < 1e-6 && abs($pin_slew - $setting) <= $tolerance}]
+puts [format "flat: partition clock slew at %s %.3f ns, in the views %.3f ns" $root $flat_root $view_root]
+puts [format "flat: partition clock pin slew %.3f ns, setting %.3f ns (views written with %.3f), tolerance %.3f ns, %s" \
+  $pin_slew $setting $view_setting $tolerance [expr {$slew_ok ? "met" : "missed"}]]
+
 # Report setup and hold with the worst paths
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
@@ -129,7 +164,7 @@ report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 report_tns
 puts [format "flat: %s %s setup %.3f ns hold %.3f ns" $mode $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || !$slew_ok} {
   puts "flat: FAIL $mode $corner"
   exit 1
 }

@@ -118,9 +118,9 @@ def verdict(ok, text):
 
 
 # Starting utilization
-# Both levels' synthesized cells at their floorplans, with scan flops, and the SRAMs, over the top's core. The outline
-# is sized from the synthesized netlist before the floorplan gives each held pin a tie cell of its own, so those tie
-# cells are left out, and the figure with them is printed beside it.
+# Every cell of both levels' floorplans, with scan flops, and the SRAMs, over the top's core. The floorplan gives each
+# held pin a tie cell of its own and the top later shares them, so the final databases' tie cells stand in place of
+# the floorplans'. The figure without any tie cell, to which the outline was sized, is printed beside it.
 def check_utilization():
     top = figures(floorplans[TOP])
     partition = figures(floorplans[PARTITION])
@@ -129,15 +129,19 @@ def check_utilization():
         raise Unreadable("%d SRAM macros in %s, expected %d" % (len(srams), shown(top["path"]), MACROS))
     sram_area = sum(macro["area_um2"] for macro in srams)
     core_area = top["core_um"][0] * top["core_um"][1]
-    counted = top["cell_area_um2"] - top["tie_area_um2"] + partition["cell_area_um2"] - partition["tie_area_um2"] + sram_area
-    utilization = counted / core_area
-    with_ties = (counted + top["tie_area_um2"] + partition["tie_area_um2"]) / core_area
+    untied = top["cell_area_um2"] - top["tie_area_um2"] + partition["cell_area_um2"] - partition["tie_area_um2"] + sram_area
+    final = {level: figures(database(level)) for level in LEVELS}
+    final_ties = sum(final[level]["tie_area_um2"] for level in LEVELS)
+    utilization = (untied + final_ties) / core_area
     print("      %s cells %.0f um2, %s cells %.0f um2, %d SRAMs %.0f um2, core %.2f x %.2f um" % (
         TOP, top["cell_area_um2"], PARTITION, partition["cell_area_um2"], len(srams), sram_area,
         top["core_um"][0], top["core_um"][1]))
-    print("      tie cells left out: %d in %s (%.0f um2), %d in %s (%.0f um2), %.2f%% of the core with them" % (
-        top["tie_cells"], TOP, top["tie_area_um2"], partition["tie_cells"], PARTITION, partition["tie_area_um2"],
-        100 * with_ties))
+    print("      tie cells at the floorplans: %d in %s, %d in %s (%.0f um2)" % (
+        top["tie_cells"], TOP, partition["tie_cells"], PARTITION, top["tie_area_um2"] + partition["tie_area_um2"]))
+    print("      tie cells counted, from the final databases: %d in %s, %d in %s (%.0f um2)" % (
+        final[TOP]["tie_cells"], TOP, final[PARTITION]["tie_cells"], PARTITION, final_ties))
+    print("      without tie cells %.2f%% of the core, with the floorplans' %.2f%%" % (
+        100 * untied / core_area, 100 * (untied + top["tie_area_um2"] + partition["tie_area_um2"]) / core_area))
 
     # Show the flow's own sizing beside the measurement
     outline = os.path.join(os.path.dirname(floorplans[TOP]), "outline.json")
@@ -147,8 +151,8 @@ def check_utilization():
         print("      the flow sized the core from %.0f um2, %.2f%% of it (%s)" % (
             sized["counted_um2"], 100 * sized["counted_um2"] / core_area, shown(outline)))
     low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
-    return verdict(low <= utilization <= high, "starting utilization %.2f%%, target %.0f%% (%.0f%% to %.0f%%)" % (
-        100 * utilization, 100 * UTILIZATION, 100 * low, 100 * high))
+    return verdict(low <= utilization <= high, "starting utilization %.2f%% with every cell counted, target %.0f%% "
+                   "(%.0f%% to %.0f%%)" % (100 * utilization, 100 * UTILIZATION, 100 * low, 100 * high))
 
 
 # Outline aspect

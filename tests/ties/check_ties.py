@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+# Tie rule on the final databases
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+# The tie rule of the specification
+# A tie cell drives at most the library's default max fanout, and each load lies within the reach at which the tie
+# net's whole wire, charged to its smallest gate, stays under the antenna ratio. The reach holds for held gates of at
+# least GATE_UM2, as the library or the flow's SRAM antenna model gives them.
+FANOUT = 8
+REACH_UM = 100.0
+GATE_UM2 = 0.10
+SHOWN = 10
+
+# Tie cells of the frozen partition that exceed the reach, in both of its revisions
+# Placement drew these per-pin tie cells away from their flops, and the partition is not rebuilt in this release.
+# Each holds one RESET_B gate of 0.3276 um2, for which even their distance gives an antenna ratio under 80.
+FROZEN = ("trellis_core", "trellis_core_eco")
+EXCEPTIONS = {
+    r"u_soft.winner_q\[13\]$_DFF_P__1914": "frozen partition, 123.5 um in release 1.0.1",
+    r"u_soft.winner_q\[11\]$_DFF_P__1912": "frozen partition, 111.6 um in release 1.0.1",
+}
+
+
+def read(path):
+    if not os.path.isfile(path):
+        raise RuntimeError("missing database " + path)
+    print("ties: reading %s" % path, flush=True)
+    result = subprocess.run(["openroad", "-python", "-no_init", "-no_splash", "-exit", os.path.join(HERE, "tie_nets.py"),
+                             path], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=900)
+    lines = [line for line in result.stdout.splitlines() if line.startswith("TIES ")]
+    if result.returncode != 0 or len(lines) != 1:
+        tail = "\n".join(result.stdout.splitlines()[-5:])
+        raise RuntimeError("cannot read %s (exit %d)\n%s" % (path, result.returncode, tail))
+    return json.loads(lines[0][len("TIES "):])
+
+
+def excepted(level, name):
+    return level in FROZEN and name in EXCEPTIONS
+
+
+def judge(level, figures):
+    faults = []
+    seen = set()
+    ties = figures["ties"]
+    if not ties:
+        faults.append("no tie cell")
+
+    # Each tie net on its own
+    for tie in ties:
+        name = tie["name"]
+        loads = tie["loads"]
+        if not tie["placed"]:
+            faults.append("%s is not placed" % name)
+        if not loads:
+            faults.append("%s drives nothing" % name)
+        if len(loads) > FANOUT:
+            faults.append("%s drives %d pins, more than %d" % (name, len(loads), FANOUT))
+        for load in loads:
+            if load["distance"] > REACH_UM and excepted(level, name):
+                print("      excepted: %s reaches %s at %.1f um (%s)" % (name, load["pin"], load["distance"], EXCEPTIONS[name]))
+                seen.add(name)
+            elif load["distance"] > REACH_UM:
+                faults.append("%s reaches %s at %.1f um, more than %.0f" % (name, load["pin"], load["distance"], REACH_UM))
+            if load["pin"].startswith("port "):
+                continue
+            if load.get("gate_um2") is None:
+                faults.append("%s holds %s, whose gate area the library does not give" % (name, load["pin"]))
+            elif load["gate_um2"] < GATE_UM2 - 1e-6:
+                faults.append("%s holds %s, a gate of %.4f um2 below the %.5f that the reach allows for" % (
+                    name, load["pin"], load["gate_um2"], GATE_UM2))
+        for driver in tie["other_drivers"]:
+            faults.append("%s shares its net with the driver %s" % (name, driver))
+        for pin in tie["pass_through"]:
+            faults.append("%s holds %s, which hands the constant on" % (name, pin))
+        macros = {tuple(entry) for entry in tie["macros"]}
+        if len(macros) > 1 or (macros and len(tie["macros"]) != len(loads)):
+            faults.append("%s ties %s beside other loads" % (name, ", ".join(" ".join(entry) for entry in sorted(macros))))
+
+    # Exceptions that no longer apply
+    if level in FROZEN:
+        for name in sorted(set(EXCEPTIONS) - seen):
+            faults.append("the exception for %s no longer applies" % name)
+
+    # Held pins that no tie cell drives
+    for pin in figures["supply_inputs"]:
+        faults.append("%s is held by a supply net" % pin)
+    for pin in figures["undriven"]:
+        faults.append("%s has no driver" % pin)
+
+    # Report the level
+    loads = sum(len(tie["loads"]) for tie in ties)
+    widest = max((len(tie["loads"]) for tie in ties), default=0)
+    farthest = max((load["distance"] for tie in ties for load in tie["loads"]), default=0.0)
+    macro_pins = sum(len(tie["macros"]) for tie in ties)
+    gates = [load["gate_um2"] for tie in ties for load in tie["loads"] if load.get("gate_um2") is not None]
+    print("ties: %s, %d tie cells holding %d pins (%d on macros), largest fanout %d of %d, farthest %.1f um of %.0f (x + y), "
+          "smallest gate %.4f um2" % (level, len(ties), loads, macro_pins, widest, FANOUT, farthest, REACH_UM,
+                                      min(gates, default=0.0)))
+    for fault in faults[:SHOWN]:
+        print("      " + fault)
+    if len(faults) > SHOWN:
+        print("      and %d more" % (len(faults) - SHOWN))
+    print("%s  %s: %d faults" % ("PASS" if not faults else "FAIL", level, len(faults)))
+    return not faults
+
+
+parser = argparse.ArgumentParser(description="Tie rule on the final databases")
+parser.add_argument("--db", action="append", required=True, metavar="LEVEL=FILE", help="final database of a level")
+args = parser.parse_args()
+
+failed = []
+for pair in args.db:
+    level, _, path = pair.partition("=")
+    if not level or not path:
+        raise SystemExit("ties: --db takes LEVEL=FILE")
+    try:
+        ok = judge(level, read(os.path.abspath(path)))
+    except (RuntimeError, OSError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
+        print("FAIL  %s could not be measured: %s" % (level, error))
+        ok = False
+    if not ok:
+        failed.append(level)
+
+if failed:
+    print("ties: FAIL (%s)" % ", ".join(failed))
+    sys.exit(1)
+print("ties: PASS")
