@@ -60,9 +60,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Buffer each pin over its slew or capacitance limit
 # repair_design reads no extracted wires (EST-0027), so a load over its slew limit gets a buffer of its own beside it,
-# and a driver over its capacitance limit gets one beside it that takes all its loads. On the first routed top, seven
-# SRAM inputs at the end of nets of 500 um and one SRAM output were over their limits at sign-off. After its detailed
-# route two more were over by 0.2% and 0.05%, so pins within 5% of their limit are buffered as well.
+# and a driver over its capacitance limit gets one beside it that takes its loads, or one for each eight of them when
+# it has more. On the first routed top, seven SRAM inputs at the end of nets of 500 um and one SRAM output were over
+# their limits at sign-off. After its detailed route two more were over by 0.2% and 0.05%, so pins within 5% of their
+# limit are buffered as well.
 proc electrical_misses {margin} {
   set report $::env(REPORTS_DIR)/eco_electrical.rpt
   report_check_types -max_slew -max_capacitance -max_count 1000 -digits 4 > $report
@@ -78,25 +79,59 @@ proc electrical_misses {margin} {
   return $names
 }
 
+# Loads of a net, from west to east
+proc net_loads {net} {
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend loads [list $pin [$box xMin]]
+  }
+  return [lmap entry [lsort -integer -index 1 $loads] {lindex $entry 0}]
+}
+
+# The buffers beside a driver keep to the library's max fanout (default_max_fanout 8). On the top of release 1.1 a
+# buffer's ten loads were each buffered for slew first, and one buffer that then took all ten failed sign-off's fanout
+# check.
 set buffer_cell sg13g2_buf_4
+set fanout_limit 8
 set buffered 0
 set index 0
 foreach name [electrical_misses 0.05] {
-  while {[$block findInst eco_electrical_$index] ne "NULL"} {
-    incr index
-  }
   set pin [get_pins $name]
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   set net [get_nets -of_objects $pin]
   if {[get_property $pin direction] eq "input"} {
-    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $pin -location $location \
-      -buffer_name eco_electrical_$index
+    set groups [list $pin]
   } else {
-    insert_buffer -buffer_cell $buffer_cell -net $net -location $location -buffer_name eco_electrical_$index
+    set loads [net_loads $net]
+    if {[llength $loads] <= $fanout_limit} {
+      set groups [list {}]
+    } else {
+      set groups {}
+      for {set first 0} {$first < [llength $loads]} {incr first $fanout_limit} {
+        lappend groups [lrange $loads $first [expr {$first + $fanout_limit - 1}]]
+      }
+    }
   }
-  puts "eco: buffered $name"
+  foreach group $groups {
+    while {[$block findInst eco_electrical_$index] ne "NULL"} {
+      incr index
+    }
+    if {$group eq ""} {
+      insert_buffer -buffer_cell $buffer_cell -net $net -location $location -buffer_name eco_electrical_$index
+    } else {
+      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $group -location $location \
+        -buffer_name eco_electrical_$index
+    }
+  }
+  if {[llength $groups] > 1} {
+    puts "eco: buffered $name with [llength $groups] buffers of at most $fanout_limit loads"
+  } else {
+    puts "eco: buffered $name"
+  }
   incr buffered
 }
 puts "eco: $buffered pins within 5% of their slew or capacitance limit buffered"

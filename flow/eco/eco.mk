@@ -70,7 +70,11 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_RTL)/.patched $(call stamps,trellis_core)/synt
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 
 # Copy of the frozen database
-$(ECO_RESULTS)/6_0_base.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(ECO_BASE)/6_final.v
+# It follows the content of the partition's final files, whose dates move whenever the partition's stamps are renewed.
+$(ECO_STAMPS)/base.hash: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(ECO_BASE)/6_final.v FORCE
+	@$(PYTHON) flow/stamp.py $@ $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc $(ECO_BASE)/6_final.v
+
+$(ECO_RESULTS)/6_0_base.odb: $(ECO_STAMPS)/base.hash
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
 	cp $(ECO_BASE)/6_final.v $(ECO_RESULTS)/6_0_base.v
