@@ -1,34 +1,34 @@
 name,figure,value
 edge_eq,bench_burst_cycles,348
 edge_eq,bench_latency_cycles,398
-edge_eq,cell_area_um2,360391
+edge_eq,cell_area_um2,343225
 edge_eq,core_area_um2,2.99828e+06
 edge_eq,die_area_um2,3.07467e+06
 edge_eq,excepted_endpoints,184
 edge_eq,exceptions,12
-edge_eq,hold_slack_ns,0.02838
+edge_eq,hold_slack_ns,0.019949
 edge_eq,max_delays_ns,6
 edge_eq,period_ns,7.3
-edge_eq,power_mw,61.9695
-edge_eq,setup_slack_ns,0.180605
+edge_eq,power_mw,62.0538
+edge_eq,setup_slack_ns,0.182418
 edge_eq,synth_cells,18238
 edge_eq,timed_endpoints,9698
-edge_eq,wire_length_um,1.90815e+06
+edge_eq,wire_length_um,1.88073e+06
 edge_eq_eco,bench_burst_cycles,348
 edge_eq_eco,bench_latency_cycles,398
-edge_eq_eco,cell_area_um2,360391
+edge_eq_eco,cell_area_um2,343225
 edge_eq_eco,core_area_um2,2.99828e+06
 edge_eq_eco,die_area_um2,3.07467e+06
 edge_eq_eco,excepted_endpoints,184
 edge_eq_eco,exceptions,12
-edge_eq_eco,hold_slack_ns,0.02838
+edge_eq_eco,hold_slack_ns,0.019949
 edge_eq_eco,max_delays_ns,6
 edge_eq_eco,period_ns,7.3
-edge_eq_eco,power_mw,62.0266
-edge_eq_eco,setup_slack_ns,0.180605
+edge_eq_eco,power_mw,62.1111
+edge_eq_eco,setup_slack_ns,0.182418
 edge_eq_eco,synth_cells,18238
 edge_eq_eco,timed_endpoints,9698
-edge_eq_eco,wire_length_um,1.90815e+06
+edge_eq_eco,wire_length_um,1.88073e+06
 trellis_core,bench_burst_cycles,348
 trellis_core,bench_latency_cycles,398
 trellis_core,cell_area_um2,789150
