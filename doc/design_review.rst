@@ -14,7 +14,12 @@ partition), and the changed floorplan was reviewed once more in the same way
 around the partition, and that clock plan was reviewed in the same way (C1 to
 C6). The cell plan, which replaced the first estimate of the cell count by
 counts per kind, and the ECO's rounding rule and cell budget were then
-reviewed in the same way (D1 to D6). Every finding below was checked against the plan, and the table gives the fix, or the reason for none,
+reviewed in the same way (D1 to D6). The plan for release 1.1, which shares
+the top's tie cells and writes the partition's views with a clock slew, was
+read once for faults before the work began (T1 to T8). The specification
+that it changed (the tie rule, the starting utilization, the cell plan and the
+views' clock slew) was then reviewed in the same way (U1 to U5). Every finding below was
+checked against the plan, and the table gives the fix, or the reason for none,
 and the test or run that covers it.
 
 Bench runs are named as in the testbench guide (tb/README.rst).
@@ -315,12 +320,11 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - Counted with the 6,686 tie cells that the floorplan adds (48,525 um2),
        the starting utilization is 54.37% from the plan's figures (54.36% as
        ``make targets`` measures it), over 53%.
-     - Open. The specification leaves the flow's tie cells out of the starting
-       utilization and gives its reasons, and ``make targets`` prints both
-       figures. Sharing a tie cell among up to eight pins would give about
-       845 tie cells and 52.95%, but it changes the floorplan of both frozen
-       levels, and with it the database that the ECO patches.
-     - ``make targets`` (both figures printed)
+     - Release 1.1 shares the top's tie cells after detailed placement and
+       counts every cell, with the final databases' tie cells in place of the
+       floorplans' (T4). The partition keeps one tie cell per pin until its
+       next base change (T2, T5).
+     - ``make targets``
    * - D4
      - minor
      - The bands beside the partition were given as 265 and 132 um, which
@@ -352,3 +356,120 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        diodes of the antenna repair.
      - sign-off frozen check and goal ``eco_cells`` of the ECO partition; the
        ECO's layout picture
+   * - T1
+     - serious
+     - Views written with the slew that the top delivers cannot be built
+       from that top: the top's synthesis and floorplan hash the views, so no
+       top clock tree exists when they are written, and a slew fed back from
+       each top build changes the views and starts the top again. The ECO
+       partition's views and the hand-off's Liberty would keep the ideal slew.
+     - The slew is a setting for each corner in flow/trellis_core/views.mk,
+       hashed with the views and used by all three writers. Flat timing fails
+       where the built top's slew at the partition's clock pin is more than
+       0.010 ns off the setting.
+     - flat timing's clock slew item, seen failing once (runs/checks.rst)
+   * - T2
+     - serious
+     - A new partition base renumbers the placement-repair buffers, and the
+       ECO resizes nine of them by name (``place12576`` and others) and its
+       frozen check excepts ten cells by name. The patch would stop with no
+       cell to resize, or upsize the wrong buffer and miss setup in the first
+       quantizer by about 0.57 ns as before the resizes.
+     - The partition is not rebuilt in 1.1. Its tie cells are shared at its
+       next base change, when the ECO's cells are found by function and its
+       excepted list is generated.
+     - partition and ECO layouts equal to release 1.0.1's in the release run
+   * - T3
+     - serious
+     - Turning off the stock tie repair hands global placement one tie net of
+       about 3,600 loads in place of 3,600 small cells, so every cell moves
+       and the loop's +0.047 ns, reached after a routed repair round, is
+       drawn again.
+     - The stock repair stays through global placement, and the sharing
+       stage runs after detailed placement. It keeps tie cells where they
+       stand and moves no cell.
+     - the top's placement compared with release 1.0.1 in the run record
+   * - T4
+     - moderate
+     - A starting utilization with every cell counted, measured on the
+       floorplan database, holds the per-pin tie cells whatever is shared
+       later, so the figure would not move and the README would state it
+       wrongly.
+     - The specification defines it as the floorplans' cells with the final
+       databases' tie cells in place of the floorplans'.
+     - ``make targets``
+   * - T5
+     - moderate
+     - Rebuilding the frozen partition changes its placement, clock tree and
+       routing, so the 1.1 ECO would be within 250 cells of a base that was
+       never handed off.
+     - Release 1.1 rebuilds the top alone. The partition and its ECO stay as
+       released, and the partition's tie cells stay open with that reason.
+     - release run, partition and ECO digests
+   * - T6
+     - minor
+     - The ECO's own tie cell ``u_zero`` drives three quantizer pins spread
+       over the reserve and may exceed the rule's distance.
+     - Measured by the tie check. It drives 3 pins, the farthest 44.8 um
+       away, within the rule.
+     - the tie check on the ECO partition
+   * - T7
+     - minor
+     - Sign-off's fanout check skips constant pins and the resizer skips tie
+       nets, so nothing but the project's check bounds a shared tie net.
+     - The tie check bounds every tie net at the library's default max
+       fanout of 8.
+     - the tie check, seen failing once (runs/checks.rst)
+   * - T8
+     - minor
+     - The plan called 54.36% the core as built. It is the starting
+       utilization with the floorplans' 6,686 per-pin tie cells counted.
+     - Wording fixed in the plan.
+     - none needed
+   * - U1
+     - moderate
+     - The new starting utilization reads 53.74%, 0.74 points over 53%, and
+       the plan stated no band, so the check would either fail the design or
+       pass any figure. It also depends on the tie sharing, not only on the
+       outline fixed at RTL freeze.
+     - The specification states the band of 52% to 54% that ``make targets``
+       applies, and gives the figure without tie cells (52.74%) beside it.
+       The outline stays as fixed.
+     - ``make targets``
+   * - U2
+     - minor
+     - The distance rule takes a load's x plus y distance for its wire
+       length. A flop data input of 0.1092 um2 at 98 um, with a 12 um detour
+       round a macro halo, has 22 um2 of wire, a ratio of 201, and the tie
+       check passes it.
+     - The specification now calls the antenna bound an estimate and leaves
+       the drawn nets to sign-off's antenna check and the stricter check on
+       the merged GDS.
+     - sign-off antenna, ``make antenna-boundary``
+   * - U3
+     - minor
+     - The two exceptions of the frozen partition were listed by name with no
+       bound, so an ECO that moved either tie cell to 300 um would still
+       pass.
+     - Each exception carries its measured distance as a ceiling, and the
+       check fails above it.
+     - ``make ties``, seen failing with a ceiling of 120.0 um on the
+       123.5 um tie cell
+   * - U4
+     - minor
+     - Sharing the partition's 3,605 tie cells at the top's rate leaves about
+       538, 5.3% fewer cells, and the cell check's 5% band fails a good
+       change. The plan's table also called the partition's tie cells shared.
+     - The table says the tie cells are shared in the top, and the plan is
+       derived again when the partition's tie cells are shared.
+     - ``make targets``
+   * - U5
+     - minor
+     - The 6,686 floorplan tie cells less the partition's 3,605 leave 3,081
+       for the top, against its 3,056 held pins, and the 29,851 um2 read as
+       the partition's alone.
+     - The specification splits the floorplans' tie cells by level, names
+       the 25 that scan stitching removes, and gives 29,851 um2 for all
+       4,113 tie cells.
+     - ``make targets`` (tie cells at the floorplans and in the final
+       databases)

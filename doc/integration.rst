@@ -41,10 +41,12 @@ with the revision's own partition views in place.
 
 Both revisions passed sign-off at both levels, in release mode, in one
 ``make signoff`` run from a clean checkout, with every own check of that run
-passing (run record *Release sign-off of both revisions from a clean checkout,
-6d8c7e1*). That is release 1.0.1. It differs from release 1.0 (b3c6d53) only in
-the top's antenna protection (run record *Antenna protection at the
-partition's edge and the SRAM inputs*). Each
+passing (run record *Release 1.1 sign-off from a clean checkout, 72a99d3*).
+That is release 1.1. Its top was built again with shared tie cells and on
+partition views that carry the clock slew of the top, and its partition and
+ECO partition are those of release 1.0.1 (6d8c7e1, run record *Release
+sign-off of both revisions from a clean checkout, 6d8c7e1*), which differs
+from release 1.0 (b3c6d53) only in the top's antenna protection. Each
 revision's ``recursion_slack.txt`` states the verdict of the partition's
 sign-off run that its views come from.
 
@@ -193,7 +195,7 @@ The statement of work limits static IR drop to 3% of the supply for each
 rail, inside the block, from its TopMetal1 pins. The architecture shares it
 as 1% for the top and 2% for the partition. The drop of your own grid to the
 block's pins comes on top of it. Sign-off measured these figures at 1.2 V with
-ideal supplies at the pins, on the power of the sustained workload (62.0 mW
+ideal supplies at the pins, on the power of the sustained workload (62.1 mW
 for the block, 23.9 mW of it in the partition):
 
 .. list-table::
@@ -206,14 +208,14 @@ for the block, 23.9 mW of it in the partition):
    * - ``edge_eq``, top level
      - 1%
      - 0.160% (1.92 mV)
-     - 0.137% (1.65 mV)
+     - 0.121% (1.45 mV)
    * - ``trellis_core``
      - 2%
      - 0.063% (0.75 mV)
      - 0.069% (0.83 mV)
 
 The figures come from both levels' sign-off runs of the layouts of release
-1.0.1, and the eco revision's are the same. The top's run draws
+1.1, and the eco revision's are the same. The top's run draws
 the partition's power through the partition's pins, so the two drops add up to
 at most 0.23% of the supply anywhere in the block.
 
@@ -241,10 +243,10 @@ Clocks and resets
 
 Both clocks have their own trees inside the block. Every port budget counts
 from the mean clock arrival at the block's registers, so balance your tree to
-that arrival behind each clock pin. In the top's sign-off of release 1.0.1 it was
-2.257 ns (slow), 1.438 ns (typical) and 0.992 ns (fast) for ``clk``, and
-0.334 ns, 0.211 ns and 0.142 ns for ``reg_clk``, and the port registers
-stood at most 0.266 ns from it (README, *Targets and results*). The tree of
+that arrival behind each clock pin. In the top's sign-off of release 1.1 it was
+2.240 ns (slow), 1.426 ns (typical) and 0.983 ns (fast) for ``clk``, and
+0.335 ns, 0.212 ns and 0.143 ns for ``reg_clk``, and the port registers
+stood at most 0.250 ns from it (README, *Targets and results*). The tree of
 the top changes when the partition's views change, so take the figures of
 your delivery from its constraint logs (``logs/edge_eq_func_write.log``),
 which print the mean at each corner.
@@ -281,7 +283,7 @@ ports like any other chain.
 Chains 0 to 7 run through the partition. To shift, hold ``test_mode`` and
 ``scan_en`` at 1 and both resets at 1, and run both clocks at 20 MHz. The
 chain lengths come from the shift simulation of the final netlists (run record
-*Release sign-off of both revisions from a clean checkout, 6d8c7e1*).
+*Release 1.1 sign-off from a clean checkout, 72a99d3*).
 
 Port budgets
 ------------
@@ -345,8 +347,8 @@ The partition in the top
 ------------------------
 
 ``u_trellis`` measures 1054.08 x 1065.96 um and is placed in R0 at
-(901.92, 211.68) um in the top's final databases of 03cc23e, b3c6d53 and
-6d8c7e1. The SRAM rows
+(901.92, 211.68) um in the top's final databases of 03cc23e, b3c6d53,
+6d8c7e1 and 72a99d3. The SRAM rows
 stand north and south of it, and bands of about 82 um between them carry the
 capture registers (specification, *Floorplan*). Every data and control
 signal across its boundary is registered on both sides, and only ``clk``,
@@ -355,7 +357,10 @@ the top crosses the partition, and the top's TopMetal1 stripes run on through
 its own supply pins.
 
 You need the partition's views only to time the block flat or to rebuild the
-top. To time both netlists flat, read the standard-cell and SRAM libraries
+top. The partition's Liberty views are written with the slew that the top's
+clock trunk gives its clock pin (0.046 ns slow, 0.030 ns typical and
+0.021 ns fast, specification *Clocking*), since every arc from ``clk`` keeps
+the clock slew of the session that wrote it. To time both netlists flat, read the standard-cell and SRAM libraries
 of one corner, link ``edge_eq.v`` with ``trellis_core.v``, read
 ``edge_eq_CORNER.spef`` and then ``trellis_core_CORNER.spef`` with
 ``-path u_trellis``, and read ``edge_eq_func.sdc`` or ``edge_eq_shift.sdc``.
@@ -380,11 +385,12 @@ partition's sign-off and flat timing read at the slow corner.
 What the hand-off does not check
 --------------------------------
 
-The timing views have not been compared with flat timing of the netlists as
-a whole. The partition's output arcs read up to 27 ps early at the slow corner
-against its netlist in place, because the views are written with an ideal
-clock slew at ``clk`` (run record *Partition views from sign-off's parasitics, and the top
-balanced on them*).
+The top's timing views have not been compared with flat timing of the
+netlists as a whole. The partition's views were, on the top of release 1.0.1:
+with the clock slew set, their output arcs read from 1 to 24 ps late at the
+slow corner against the partition's netlist in place, and up to 8 ps late at
+the fast corner (run record *Release 1.1: the top's tie cells shared, and the
+partition's views with a clock slew*).
 DRC and LVS are not run again. Sign-off judges the antenna rule on each level
 alone, so the nets across the partition's edge are judged whole only by the
 project's stricter check on the merged top GDS, which passes in both

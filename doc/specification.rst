@@ -595,8 +595,9 @@ Cells as placed
 The statement of work estimated about 33,000 cells as placed. The estimate
 came before any synthesis, and the smallest legal trellis already exceeds it,
 so the plan below replaces it. The plan is derived from the synthesized
-netlists and from the signed-off databases of both levels (commit 7ec5ec5),
-counted by kind.
+netlists and from the final databases of both levels, counted by kind: the
+partition's as signed off on 7ec5ec5, and the top's as built for release 1.1
+(commit 49fb7a0), with its tie cells shared.
 
 The flow's own synthesis maps with ABC's area script and gave 46,476 partition
 cells on the RTL of the trial, against 36,550 from the trial's script. Taking
@@ -611,10 +612,11 @@ of them (see the trial synthesis record, "Trial synthesis and the trellis
 size").
 
 The flow then adds cells at each stage. The floorplan turns every flop into its
-scan twin and gives every pin held at a constant a tie cell of its own.
-Placement buffers the ports and repairs slew, capacitance, fanout and wire
-length. The clock tree follows, and setup and hold are repaired after the
-tree, after global routing and in the timing repair of the routed database.
+scan twin and gives every pin held at a constant a tie cell of its own, which
+the top shares after detailed placement. Placement buffers the ports and
+repairs slew, capacitance, fanout and wire length. The clock tree follows, and
+setup and hold are repaired after the tree, after global routing and in the
+timing repair of the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -640,17 +642,17 @@ tree, after global routing and in the timing repair of the routed database.
      - 4
      - 56
    * - tie cells on flop resets
-     - floorplan
+     - floorplan, shared in the top
      - 3,605
-     - 1,417
-     - 5,022
+     - 211
+     - 3,816
    * - tie cells on SRAM pins
-     - floorplan
+     - floorplan, shared in the top
      - 0
-     - 1,626
-     - 1,626
+     - 284
+     - 284
    * - other tie cells
-     - floorplan
+     - floorplan, shared in the top
      - 0
      - 13
      - 13
@@ -662,67 +664,117 @@ tree, after global routing and in the timing repair of the routed database.
    * - slew, capacitance, fanout and wire buffers
      - placement, global route, routed repair
      - 4,297
-     - 3,729
-     - 8,026
+     - 3,816
+     - 8,113
    * - setup repair buffers
      - clock tree, global route
      - 277
-     - 3
-     - 280
+     - 12
+     - 289
    * - clock-tree cells
      - clock tree
      - 1,120
-     - 664
-     - 1,784
+     - 694
+     - 1,814
    * - hold buffers
      - clock tree, global route, routed repair
      - 99
-     - 217
-     - 316
+     - 290
+     - 389
    * - cells as placed
      -
      - 57,971
-     - 24,814
-     - 82,785
+     - 22,465
+     - 80,436
 
 The clock-tree cells are every buffer and inverter on a clock net, found from
 the clock pins of the flops, clock gates and macros. They include the tree
-builder's dummy loads (178 in the partition and 136 in the top) and, in the
-top, the 75 buffers of the trunk and its balancing delays. The other tie cells
-of the top hold the data input of three flops high (the first stages of both
-reset synchronizers and a ready flag) and ten ``reg_rdata`` bits that are 0 in
-every register of the map.
+builder's dummy loads (178 in the partition and 136 in the top of release
+1.0.1) and, in the top, the buffers of the trunk and its balancing delays. The
+top's other tie cells hold ten ``reg_rdata`` bits that are 0 in every register
+of the map, and the data input of three flops high (the first stages of both
+reset synchronizers and a ready flag). Two of those three tie cells also hold
+flop resets.
 
 The kit has no flop without a reset pin, so each of the 5,022 flops that the
 RTL leaves without a reset holds ``RESET_B`` high through a tie cell. Every
 unused SRAM input (``A_DLY``, the bit masks, the BIST inputs and the unused
-address and data bits) has a tie cell as well. One tie cell per held pin is
-the flow's default, set by its tie repair at the floorplan, and not a choice of
-this design. The 6,661 tie cells take 48,343 um2 and are area to be recovered
-later, for example by letting one tie cell hold several neighbouring pins. They
-are left as they are for now and the plan counts them, so a recovery will need
-the plan to be written again.
+address and data bits) is held by a tie cell as well. The floorplan gives each
+held pin a tie cell of its own, and the top shares them after detailed
+placement, 3,056 pins on 508 tie cells (see `Tie cells`_). The partition keeps
+one per pin until its next base change.
 
-The plan is 57,971 cells for the partition and 24,814 for the top, 82,785 in
+The plan is 57,971 cells for the partition and 22,465 for the top, 80,436 in
 all. Each level's count and the total may differ from it by 5%. This covers
 the functional ECO (at most 250 cells, 0.4% of the partition) and the repair
 buffers, clock-tree cells and hold buffers that a rebuild or a changed repair
-margin moves, which are 10% of the partition and 19% of the top. It is
-narrower than either level's share of tie cells (6.2% and 12.3%), so a recovery
-of tie cells fails the check until the plan is updated. ``make targets`` counts
-both final databases by kind against the plan, which it reads from
-``tests/targets/cell_plan.toml``.
+margin moves, which are 10% of the partition and 22% of the top. Sharing the
+partition's tie cells at its next base change removes more than 5% of its
+cells, so the plan is derived again with it. ``make targets`` counts both final databases by kind against the plan, which
+it reads from ``tests/targets/cell_plan.toml``.
 
 ``make targets`` counts every instance of a level's final database except the
 macros and the physical-only cells, which it knows by LEF class or name (fill,
 decap, well tap, endcap and antenna diodes). The kit has no well-tap cell and
 the flow fills with filler cells only, so of these the final databases hold
-fill (91,543 in the partition and 158,445 in the top) and antenna diodes (59
-and 115). Sign-off counts in two other ways. Its size check reads the
+fill (91,543 in the partition and 162,110 in the top) and antenna diodes (59
+and 267). Sign-off counts in two other ways. Its size check reads the
 synthesized netlist with buffers and tie cells left out (48,429 and 16,953,
 against the 46,000 and 20,000 planned in its limits and at most 1.5 times
 those). Its figure of placed cells counts every instance but the macros and
-fill, so it includes the antenna diodes (58,030 and 24,929).
+fill, so it includes the antenna diodes (58,030 and 22,732).
+
+Tie cells
+~~~~~~~~~
+
+A pin that the design holds at a constant is driven by a tie cell,
+``sg13g2_tiehi`` for 1 and ``sg13g2_tielo`` for 0. The cell's output is a
+transistor held on (Liberty ``driver_type`` of open drain and open source),
+with no timing arc and no limit of its own, so the library's defaults bind
+it: a max fanout of 8 (``default_max_fanout``) and 0.3 pF. Its output
+diffusion (``ANTENNADIFFAREA`` 0.39 and 0.30 um2) protects the net's gates
+only on the layers through which the tie cell is already joined, so the rule
+counts a tie net's wire against its gates alone. Every level keeps to this
+rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - fanout
+     - at most 8 pins on one tie cell, all held at its value
+   * - distance
+     - every load within 100 um (x plus y) of the tie cell's output pin
+   * - drivers
+     - no held pin is driven by a supply net, by nothing or through a cell
+       that passes the constant on, and no tie cell is left without a load
+   * - SRAMs
+     - one tie net holds pins of one macro's pin edge only, never pins of two
+       macros or of a macro and a cell
+
+The distance keeps a tie net short enough for the antenna rule with no help
+from the tie cell's diffusion. A load within 100 um needs about 100 um of
+wire, 20 um2 at the 0.2 um width of Metal2 to Metal5, so a gate of 0.10 um2
+reaches a ratio of about 200. The router's detours and via pads can add to
+the wire, so the bound is an estimate, and sign-off's antenna check and the
+project's stricter check on the merged GDS judge the drawn nets. The kit's
+smallest flop data input is 0.1092 um2. For an SRAM input the flow
+counts the macro's own metal behind the pin by lowering its gate area to where
+the ratio of 200 stands for 190 with that metal. The smallest such area of a
+held pin is 0.1201 um2, a BIST address input of a 64 x 64 macro, which reaches
+167. ``make ties`` fails where a held gate is smaller than 0.10 um2.
+
+Sign-off's fanout check skips pins held at a constant, so ``make ties`` is
+the only bound on a tie net. It measures the rule on the final databases of
+the top and of both partition revisions, and it runs in ``make signoff``
+beside ``make targets``. The frozen partition keeps one tie cell per pin until
+its next base change, and two of them stand farther than 100 um from their
+flops (123.5 and 111.6 um on ``u_soft.winner_q[13]`` and ``[11]``), where
+global placement drew them. Each holds one ``RESET_B`` gate of 0.3276 um2, at
+a ratio under 80, and the check lists them as the two exceptions of both
+partition revisions. The ECO's own tie cell holds three quantizer pins of
+its patch, the farthest 44.8 um away.
 
 Floorplan
 ---------
@@ -748,18 +800,20 @@ every flop counted as its scan twin and ABC's buffers left out.
 
 At the starting utilization of 53% the top's core is 2044.32 x 1466.64 um
 (1.39:1), and the die 2064.48 x 1489.32 um. This outline is fixed at RTL
-freeze (8241889), and ``make targets`` measures a starting utilization of
-52.74% on it.
+freeze (8241889).
 
-The starting utilization leaves out the 6,686 tie cells that the floorplan
-adds (48,525 um2, 1.62% of the core), for two reasons. The outline is sized in
-the floorplan's first step from the synthesized netlist, which holds one tie
-cell of each kind per level, and the tie repair that gives every held pin a
-cell of its own runs after it. One tie cell per pin is also the flow's default
-and area to be recovered (see `Cells as placed`_), so the outline is not made
-larger for it. Counted with them the core reads 54.36%, and ``make targets``
-prints that figure beside the target. Scan stitching later removes 25 of them,
-and the remaining 6,661 are counted in the cells as placed.
+The outline is sized in the floorplan's first step from the synthesized
+netlist, before the tie repair gives every held pin a tie cell of its own
+(6,686 cells, 3,073 in the top and 3,613 in the partition, 48,525 um2, 1.62%
+of the core). Scan stitching later removes 17 and 8 of them, and the top
+shares the rest after detailed placement, so the floorplan's tie cells do not
+stand for the design's. The starting utilization therefore counts every cell
+of both levels' floorplans, with scan flops, with the final databases' tie
+cells in place of the floorplans', and the 12 macros, over the top's core. It
+must lie between 52% and 54%, and ``make targets`` measures it. With the
+4,113 tie cells of the final databases (508 in the top and 3,605 in the
+partition, 29,851 um2 in all) it is 53.74%. Without any tie cell the same
+count reads 52.74%, and with the floorplans' tie cells 54.36%.
 
 The partition's own core is
 1045.44 x 1050.84 um at 62% cell density, in a die of 1054.08 x 1065.96 um. Counted with the partition's whole outline
@@ -845,6 +899,21 @@ subtree behind each clock gate. Its views record the mean clock arrival of its
 registers behind the clock pin at each corner (1.70 ns slow, 1.13 ns typical
 and 0.80 ns fast on the closure database of 1f464ad), and the top's tree clocks
 the partition's pin that much ahead of its own registers.
+
+Every arc of a view from ``clk`` holds the clock slew of the session that
+wrote it, since the view's tables are indexed by output load alone. The views
+therefore give the clock pin the slew that the top delivers, as a setting for
+each corner, because the top that delivers it is built from the views. A
+setting is the slew at the pin that gives the partition's tree root
+(``clkbuf_0_clk``) the slew that flat timing of both levels gives it. On
+release 1.0.1 that was 0.095, 0.076 and 0.065 ns at the root, of which the
+partition's own wire from the pin adds 0.049, 0.046 and 0.044 ns, so the
+settings are 0.046 ns slow, 0.030 ns typical and 0.021 ns fast. The
+partition's views in the flow, the ECO partition's views and the hand-off's
+Liberty all use them. Flat timing fails where the built top's slew at the pin
+(the root's slew less that wire's share) is more than 0.010 ns off the
+setting. A slew of 0.010 ns at the pin moves the views' output arcs by about
+6 ps.
 
 The top's registers lie in a ring around the partition, which no top net
 crosses. A tree built over the whole ring had its branch points on the

@@ -377,6 +377,26 @@ tool's own lines, the cause and the fix.
      - 0 (DRC and LVS passed, four runs), no antenna ratio over 200
      - 57,971 and 24,946 cells as placed
      - signoff_6d8c7e1.rst
+   * - top with shared tie cells and views with the clock slew, first build, a85fb65
+     - edge_eq
+     - sign-off fails: fanout 10 of 8 on one routed-repair buffer
+     - +0.236 (slow, func)
+     - 0.0
+     - +0.017 (fast)
+     - 0
+     - 0 (DRC and LVS passed)
+     - 22,463 cells as placed
+     - ties_views_edge_eq.rst
+   * - the same with the routed repair's buffers kept to fanout 8, 49fb7a0
+     - edge_eq, both revisions
+     - sign-off with ``--record``, SIGNOFF PASS (30 checks); strict antenna check passes
+     - +0.182 (slow, func), flat +0.047
+     - 0.0
+     - +0.020 (fast), flat +0.020
+     - 0
+     - 0, one gate at an antenna ratio of 200.5
+     - 22,465 cells as placed, 508 tie cells
+     - ties_views_edge_eq.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid
@@ -478,6 +498,19 @@ and every own check passed, the two antenna checks included, which now run
 beside the two branches. runs/signoff.csv holds the figures of the recorded
 runs of the new tops, which the release run's record checks compared with.
 
+Release 1.1
+-----------
+
+Release 1.1 is one ``make signoff NUM_CORES=8 SIGNOFF_MODE=--release`` run
+from a clean checkout of 72a99d3 (*Release 1.1 sign-off from a clean
+checkout, 72a99d3*). Its top was built again from its synthesis with the tie
+cells shared after detailed placement, on partition views that carry the
+clock slew that the top delivers (*Release 1.1: the top's tie cells shared,
+and the partition's views with a clock slew*). The partition and the ECO
+partition are those of release 1.0.1. runs/signoff.csv holds the figures of
+the recorded runs of the new tops and of the ECO partition, which the release
+run's record checks compared with.
+
 Cell count
 ----------
 
@@ -486,16 +519,17 @@ At the smallest legal ``NUM_STATES`` the synthesized logic, flops and clock
 gates alone are 65,382 cells, so the plan in the specification (*Size*,
 "Cells as placed"), derived by kind from the netlists and the signed-off
 databases, replaces it (*Cell plan from the signed-off databases*). The
-design has 82,931 cells as placed. Sign-off's size check passes against its
-locked limits, which plan 46,000 and 20,000 synthesized cells and allow 1.5
-times those (48,429 and 16,953 synthesized). The difference to the estimate
-stays listed as open (review finding D1).
+design has 80,436 cells as placed in release 1.1. Sign-off's size check
+passes against its locked limits, which plan 46,000 and 20,000 synthesized
+cells and allow 1.5 times those (48,429 and 16,953 synthesized). The
+difference to the estimate stays listed as open (review finding D1).
 
-One tie cell holds each unused flop reset and SRAM pin (6,661 cells,
-48,343 um2). That is the flow's default and area to recover later. Counted
-with them, the starting utilization is 54.36% against 53% (review finding
-D3). Sharing them changes the floorplan of both frozen levels, so it is left
-open.
+The top shares its tie cells since release 1.1, 3,056 held pins on 508 tie
+cells. The partition keeps one tie cell for each of its 3,605 held flop
+resets until its next base change, since a new base would renumber the cells
+that the ECO resizes by name (review findings T2 and T5). The starting
+utilization with every cell counted, the final databases' tie cells in place
+of the floorplans', is 53.74% (review findings D3 and T4).
 
 Port trace
 ----------
@@ -553,24 +587,29 @@ corners, and ``soft_tx`` in the east band.
 Open items
 ----------
 
-These items stand open after release 1.0.1. The README lists each of them
-with its record. The antenna miss of release 1.0 is closed by the top's
-antenna stage (*Antenna protection at the partition's edge and the SRAM
-inputs*), and the repeated library reading and abstract writing that
-``duplicates`` listed are now shared (tests/flat/corner_libraries.tcl and
-flow/abstract.tcl).
+These items stand open after release 1.1. The README lists each of them
+with its record. Release 1.1 closed the ideal clock slew of the partition's
+views, the per-pin tie cells of the top and the ECO stages' file dates
+(*Release 1.1: the top's tie cells shared, and the partition's views with a
+clock slew*).
 
-- After the views were corrected, the partition's boundary registers are
-  clocked 0.122 ns (slow) and 0.070 ns (fast) after the top's in flat timing
-  of release 1.0.1 (0.135 ns and 0.077 ns in release 1.0), because the trunk's balance matches feed means and not the boundary
-  registers. Both levels pass (*Partition views from sign-off's parasitics,
-  and the top balanced on them*).
-- The partition's timing views read the partition's outputs up to 27 ps
-  early at the slow corner against its netlist in place, because they are
-  written with an ideal clock slew at ``clk``. A trial with the flat slew set
-  as the input transition read +5 ps (slow) and +2 ps (fast). Flat timing
-  covers it, and the change is left for a later revision, since it changes
-  the top's build (same record).
+- The partition keeps one tie cell for each of its 3,605 held flop resets,
+  and two of them stand 123.5 and 111.6 um from their flops, beyond the tie
+  rule's 100 um. They are shared at its next base change, since a new base
+  renumbers the cells that the ECO resizes by name (review findings T2 and
+  T5).
+- One gate of the top reads an antenna ratio of 200.5 in the strict check of
+  both revisions. The check passes, since up to 220 may stand, but release
+  1.0.1 had no gate over 200. The flow judges ordinary gates at the rule's
+  200 with no margin.
+- Hold at the fast corner fell from +0.028 to +0.020 ns, on an SRAM data
+  input that the flow's repair holds to its margin of 0.03 ns on its own
+  extraction.
+- The trunk's balance aims at the feeds' mean arrivals and not at the
+  boundary registers. In release 1.1 the boundary skew came out at -0.029 ns
+  (slow) and +0.009 ns (fast) in flat timing, because the partition's feed
+  fell under the balance's step and got no delay buffer (0.122 ns and
+  0.070 ns in release 1.0.1).
 - The tie cells and the cell count against the statement of work's estimate
   are described under *Cell count* above.
 - The ECO's patch step estimates the soft values' timing 1.36 ns more
@@ -583,8 +622,3 @@ flow/abstract.tcl).
   with the patched RTL at the top and a partition run on the base RTL. The
   four-state check against each revision's model and the trace comparison
   separate the revisions.
-- The ECO's stages (flow/eco/eco.mk) follow the dates of their input files,
-  where the main flow's stages follow content. A new checkout therefore
-  builds the ECO partition again even when nothing in it changed. It did so
-  in the build of 5296241 and gave the same databases, netlists and views
-  (*Antenna protection at the partition's edge and the SRAM inputs*).

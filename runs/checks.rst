@@ -42,3 +42,18 @@ repository.
        ``raw_1`` turned R180 and ``soft_0`` moved
      - FAIL on the pin side, and five FAILs on orientation, core, flush edge
        and a pin edge 44.5 um from a macro
+   * - ``tests/ties/check_ties.py`` (``make ties``)
+     - a copy of the top's detailed placement of release 1.0.1 with its tie
+       cells shared, in which one flop's ``RESET_B`` was moved from its own
+       tie cell onto a tie cell that already held 8 pins, about 1.5 mm away
+     - ``drives 9 pins, more than 8``, ``reaches ... at 1499.8 um, more than
+       100`` and ``drives nothing`` for the tie cell left behind, FAIL with
+       exit 1. With the ceiling of the exception for ``u_soft.winner_q[13]``
+       lowered to 120.0 um in a copy of the check, the partition's final
+       database failed with ``at 123.5 um, more than its exception's 120.0``
+   * - flat timing's clock slew item (``tests/flat/flat_timing.tcl``)
+     - the slow views' record of the slew at the partition's tree root edited
+       from 0.095 to 0.080 ns, against the top of release 1.0.1
+     - ``partition clock pin slew 0.061 ns, setting 0.046 ns ... missed`` and
+       ``flat: FAIL func slow``, where the same run on the written record
+       gave 0.046 ns and PASS

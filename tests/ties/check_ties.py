@@ -18,13 +18,14 @@ REACH_UM = 100.0
 GATE_UM2 = 0.10
 SHOWN = 10
 
-# Tie cells of the frozen partition that exceed the reach, in both of its revisions
+# Tie cells of the frozen partition that exceed the reach, in both of its revisions, each with the distance that it
+# may not exceed either
 # Placement drew these per-pin tie cells away from their flops, and the partition is not rebuilt in this release.
 # Each holds one RESET_B gate of 0.3276 um2, for which even their distance gives an antenna ratio under 80.
 FROZEN = ("trellis_core", "trellis_core_eco")
 EXCEPTIONS = {
-    r"u_soft.winner_q\[13\]$_DFF_P__1914": "frozen partition, 123.5 um in release 1.0.1",
-    r"u_soft.winner_q\[11\]$_DFF_P__1912": "frozen partition, 111.6 um in release 1.0.1",
+    r"u_soft.winner_q\[13\]$_DFF_P__1914": (123.5, "frozen partition, 123.5 um in release 1.0.1"),
+    r"u_soft.winner_q\[11\]$_DFF_P__1912": (111.6, "frozen partition, 111.6 um in release 1.0.1"),
 }
 
 
@@ -64,8 +65,12 @@ def judge(level, figures):
             faults.append("%s drives %d pins, more than %d" % (name, len(loads), FANOUT))
         for load in loads:
             if load["distance"] > REACH_UM and excepted(level, name):
-                print("      excepted: %s reaches %s at %.1f um (%s)" % (name, load["pin"], load["distance"], EXCEPTIONS[name]))
+                ceiling, reason = EXCEPTIONS[name]
+                print("      excepted: %s reaches %s at %.1f um (%s)" % (name, load["pin"], load["distance"], reason))
                 seen.add(name)
+                if load["distance"] > ceiling + 0.05:
+                    faults.append("%s reaches %s at %.1f um, more than its exception's %.1f" % (
+                        name, load["pin"], load["distance"], ceiling))
             elif load["distance"] > REACH_UM:
                 faults.append("%s reaches %s at %.1f um, more than %.0f" % (name, load["pin"], load["distance"], REACH_UM))
             if load["pin"].startswith("port "):
