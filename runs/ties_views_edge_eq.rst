@@ -90,9 +90,9 @@ root the slew that flat timing of release 1.0.1 gave it::
 The mean clock arrival that the views record for the top's trunk, written
 with the trunk's buffer driving the pin, is unchanged (1.770 ns slow), and so
 are the abstract and the area file. ``tests/flat/boundary_arcs.tcl`` linked
-the top of release 1.0.1 with the partition's view or with its netlist in
-place and compared the late arrival at the first top load of each of the 24
-partition outputs (view minus netlist):
+the top of release 1.0.1, and then the rebuilt top, with the partition's view
+or with its netlist in place and compared the late arrival at the first top
+load of each of the 24 partition outputs (view minus netlist):
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,9 @@ partition outputs (view minus netlist):
    * - release 1.1, slew set
      - +0.005 (+0.001 to +0.024)
      - +0.002 (+0.001 to +0.008)
+   * - release 1.1, slew set, on the rebuilt top
+     - +0.005 (+0.001 to +0.023)
+     - +0.002 (+0.000 to +0.008)
 
 The views now read the outputs slightly late, which is pessimistic for the
 top's setup and optimistic for its hold by up to 8 ps at the fast corner.
@@ -317,4 +320,6 @@ files, settings, the partition's sign-off parasitics or the frozen partition's
 final files changes, as the levels' stages do. The first build after the
 change built the ECO once more. Its final database, netlist and list of
 changed cells are byte for byte those of release 1.0.1, and its GDS differs
-only in the stream's dates. A second ``make eco-layout`` ran no step.
+only in the stream's dates. A second ``make eco-layout`` ran no step, and
+neither did ``make eco-layout eco-views eco-top-gds`` after every file of the
+checkout had been given a new date, as a new checkout gives them.
