@@ -397,6 +397,16 @@ tool's own lines, the cause and the fix.
      - 0, one gate at an antenna ratio of 200.5
      - 22,465 cells as placed, 508 tie cells
      - ties_views_edge_eq.rst
+   * - release 1.1 ``make signoff`` from a clean checkout, 72a99d3
+     - both, both revisions
+     - every step passes in release mode, exit 0
+     - flat +0.047 base, +0.049 ECO (slow, func)
+     - 0.0
+     - flat +0.020 (fast)
+     - 0
+     - 0 (DRC and LVS passed, four runs), one gate at an antenna ratio of 200.5
+     - 57,971 and 22,465 cells as placed
+     - signoff_72a99d3.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid

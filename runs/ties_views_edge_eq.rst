@@ -269,6 +269,47 @@ repeated.
      - none over 200
      - 200.5, in both revisions
 
+The run time of each stage of the top comes from the stage stamps of the two
+release runs, in which the ECO partition's build and sign-off ran beside the
+top at 8 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 1.0.1 (min)
+     - 1.1 (min)
+   * - reading and synthesis
+     - 0.6
+     - 0.6
+   * - floorplan, macros and grid
+     - 0.8
+     - 0.8
+   * - global placement
+     - 2.9
+     - 2.9
+   * - detailed placement (and tie sharing in 1.1)
+     - 0.6
+     - 0.7
+   * - clock tree
+     - 0.6
+     - 0.7
+   * - global route with antenna repair
+     - 2.5
+     - 5.1
+   * - detailed route and fill
+     - 11.3
+     - 12.3
+   * - final report
+     - 1.2
+     - 1.5
+   * - timing repair of the routed database, two rounds, and GDS
+     - 27.9
+     - 31.0
+
+The global route took twice as long in 1.1 because the ECO partition's
+detailed route ran beside it at that time.
+
 Three figures got worse. Hold at the fast corner fell from +0.028 to
 +0.020 ns, in the top's sign-off and in flat timing alike. Both releases end
 on an SRAM data input that the flow's repair holds to its margin of 0.03 ns

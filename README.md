@@ -13,39 +13,42 @@ register port. The trellis runs in the hardened partition `trellis_core`.
 The picture shows the routed top with its cell density in blue. The partition
 is the large block, and the SRAM macros stand along the west, north and south edges.
 
-This is release 1.0.1, signed off from a clean checkout of commit 6d8c7e1
-([record](runs/signoff_6d8c7e1.rst)). Two revisions are delivered, the base
+This is release 1.1, signed off from a clean checkout of commit 72a99d3
+([record](runs/signoff_72a99d3.rst)). Two revisions are delivered, the base
 and the ECO with rounded soft values. Both gave SIGNOFF PASS at both levels in
-release mode, and every own check of that run passed, the antenna check
-across the partition's edge included. Release 1.0.1 differs from release 1.0
-([record](runs/signoff_b3c6d53.rst)) only in the top's antenna protection
-([record](runs/antenna_repair_edge_eq.rst)).
+release mode, every own check of that run passed, and `make handoff` wrote
+every view of both revisions in the same clone. Release 1.1 built the
+top again with its tie cells shared and on partition views that carry the
+clock slew of the top ([record](runs/ties_views_edge_eq.rst)). Its partition
+and ECO partition are those of release 1.0.1, commit 6d8c7e1
+([record](runs/signoff_6d8c7e1.rst)).
 
 ## Targets and results
 
-Every figure comes from the release run of 6d8c7e1 and its hand-off, or from
+Every figure comes from the release run of 72a99d3 and its hand-off, or from
 the recorded sign-off runs of the same layouts that the release run compared
 with, unless its row names another run. Where the ECO revision measured the
 same as the base, its column says so.
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition +0.047 ns (the loop), top +0.181 ns, flat timing of both levels +0.047 ns | partition +0.049 ns (worst soft value +0.241 ns), top +0.181 ns, flat +0.049 ns | sign-off slack, flat timing |
+| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition +0.047 ns (the loop), top +0.182 ns, flat timing of both levels +0.047 ns | partition +0.049 ns (worst soft value +0.241 ns), top +0.182 ns, flat +0.049 ns | sign-off slack, flat timing |
 | Recursion, three cycles, slow corner | slack >= 0 | +0.047, +0.302, +0.098 ns | +0.049, +0.303, +0.091 ns | hand-off `recursion_slack.txt` |
-| Hold, fast corner | slack >= 0 | partition +0.034 ns, top +0.028 ns, flat +0.028 ns, in func and shift | same | sign-off slack, flat timing |
-| Skew at port registers | 3% of the period or 500 ps from the mean | top 0.266 ns, partition 0.074 ns | top 0.266 ns, partition 0.075 ns | sign-off clocks |
+| Hold, fast corner | slack >= 0 | partition +0.034 ns, top +0.020 ns, flat +0.020 ns, in func and shift | same | sign-off slack, flat timing |
+| Skew at port registers | 3% of the period or 500 ps from the mean | top 0.250 ns, partition 0.074 ns | top 0.250 ns, partition 0.075 ns | sign-off clocks |
 | Sustained burst interval | at most 400 cycles | 348 cycles | same | signoff bench, `+test=workload` |
 | Latency, last sample to last soft word | at most 560 cycles | 398 cycles | same | signoff bench, `+test=latency` |
 | Port trace of the sustained workload | port behavior unchanged by the loop restructuring | every port bit in all 8,689 cycles | every port bit but `soft_data[14:0]` | `make trace-check`, `make eco-trace` |
-| Cells as placed | plan 82,785 within 5% (partition 57,971, top 24,814), in place of about 33,000 in the statement of work | 82,917 (partition 57,971, top 24,946), 6,661 of them tie cells, antenna and fill cells left out | not counted | `make targets` |
+| Cells as placed | plan 80,436 within 5% (partition 57,971, top 22,465), in place of about 33,000 in the statement of work | 80,436 (partition 57,971, top 22,465), antenna and fill cells left out | not counted | `make targets` |
+| Tie cells | at most 8 pins each, within 100 um | top 508 for 3,056 pins, farthest 60.0 um; partition 3,605, one a pin, two of them 111.6 and 123.5 um away (listed exceptions) | partition 3,606, the ECO's own holds 3 pins within 44.8 um | `make ties` |
 | ECO cells added or moved | at most 250 | no ECO | 172 (162 added, 10 moved), 174 with two antenna diodes | sign-off goals |
-| Starting utilization | 53% | 52.74% of the top's core (2044.32 x 1466.64 um), tie cells left out, 54.36% with them | same | `make targets` |
+| Starting utilization | 53% | 53.74% of the top's core (2044.32 x 1466.64 um) with every cell counted, 52.74% without tie cells | same | `make targets` |
 | Outline, fixed at RTL freeze | about 1.4:1, at most 3,074,700 um2 | 1.39:1, die 2064.48 x 1489.32 um (3,074,700 um2) | same | `make targets`, sign-off goals |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | same | sign-off routing |
 | Static IR drop | 3% (1% top, 2% partition) | top 0.16% (1.9 mV), partition 0.07% (0.83 mV) | same | sign-off ir |
-| DRC and LVS | clean, no waiver | both levels clean (top DRC 428 s in release mode) | both levels clean | sign-off drc, lvs |
-| Antennas across the partition's edge | ratio 200 (220 may stand) | no gate over 200 (477.2 and 335.1 in release 1.0) | no gate over 200 (477.2 and 319.4 in release 1.0) | `make antenna-boundary`, `make eco-antenna-boundary` |
-| Power, sustained workload | (reported) | 61.97 mW, of which the partition 23.89 mW | 62.03 mW, of which the partition 23.95 mW | sign-off power |
+| DRC and LVS | clean, no waiver | both levels clean | both levels clean | sign-off drc, lvs |
+| Antennas across the partition's edge | ratio 200 (220 may stand) | one gate at 200.5, which stands | the same gate at 200.5 | `make antenna-boundary`, `make eco-antenna-boundary` |
+| Power, sustained workload | (reported) | 62.05 mW, of which the partition 23.89 mW | 62.11 mW, of which the partition 23.95 mW | sign-off power |
 | Sign-off in release mode | SIGNOFF PASS | partition SIGNOFF PASS with 28 checks, top SIGNOFF PASS with 31 | partition SIGNOFF PASS with 30 checks, equivalence to the patched synthesis and RTL proved complete and the [frozen] table passing, top SIGNOFF PASS with 31 | `make signoff` |
 | Four-state check, final netlists | no unknown control output after reset | no unknown value in 1,047 `clk` and 191 `reg_clk` cycles, all 116 soft words equal the base model | pass, soft words equal the ECO model | `make signoff` (xcheck-netlist) |
 | Scan shift, final netlists | every chain | all nine chains shift their length | same | `make signoff` (scan-sim-final) |
@@ -63,23 +66,21 @@ Closed:
 - placement, routing and timing repair of the top ([record](runs/closure_edge_eq.rst))
 - the four-state check of the final netlists ([record](runs/xcheck_netlist.rst))
 - the cell plan from the measured databases, review findings D1 to D6 ([record](runs/cell_plan.rst))
-- the base revision's sign-off from a clean checkout ([record](runs/signoff_03cc23e.rst))
 - the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst))
-- release 1.0, both revisions signed off in release mode, and their hand-off views ([record](runs/signoff_b3c6d53.rst))
-- release 1.0.1, the same with the top's antenna protection ([record](runs/signoff_6d8c7e1.rst))
+- releases 1.0 ([record](runs/signoff_b3c6d53.rst)) and 1.0.1 ([record](runs/signoff_6d8c7e1.rst)), with the top's antenna protection ([record](runs/antenna_repair_edge_eq.rst))
+- release 1.1: the top's tie cells shared under a stated tie rule, the partition's views written with the top's clock slew, the starting utilization with every cell counted, review findings T1 to T8 ([record](runs/ties_views_edge_eq.rst))
+- the ECO's stages on content stamps, so that a new checkout with its build folder builds nothing again ([record](runs/ties_views_edge_eq.rst))
 - every project check seen failing on a bad input ([record](runs/checks.rst))
-- antenna protection of the nets across the partition's edge and into the SRAMs, both revisions under the rule's ratio of 200 ([record](runs/antenna_repair_edge_eq.rst))
-- shared library reading of the flat timing scripts and shared abstract writing of the views and the hand-off
 
 Open:
 
-- boundary skew of 0.122 ns (slow) between the partition and the top in flat timing ([record](runs/antenna_repair_edge_eq.rst))
-- partition views that read its outputs up to 27 ps early at the slow corner ([record](runs/clock_views_edge_eq.rst))
-- one tie cell for each held flop reset and SRAM pin, which the starting utilization leaves out ([record](runs/cell_plan.rst))
+- the partition's tie cells, one for each of its 3,605 held flop resets and two of them beyond the rule's 100 um, until its next base change, since a new base renumbers the cells that the ECO resizes by name ([record](runs/ties_views_edge_eq.rst))
+- one gate of the top at an antenna ratio of 200.5 in the strict check, where release 1.0.1 had none over 200 ([record](runs/ties_views_edge_eq.rst))
+- hold at the fast corner down from +0.028 to +0.020 ns, on an SRAM data input that the flow repairs to its own margin ([record](runs/ties_views_edge_eq.rst))
+- the trunk's balance, which aims at the feeds' mean arrivals; the boundary skew came out at -0.029 ns (slow) and +0.009 ns (fast) because the partition's feed lost a delay buffer ([record](runs/ties_views_edge_eq.rst))
 - the cells as placed, against the statement of work's estimate ([record](runs/cell_plan.rst))
 - the ECO patch step's timing estimate, 1.36 ns more optimistic than sign-off ([record](runs/eco_trellis_core.rst))
 - sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
-- the ECO's stages, which follow file dates, so a new checkout builds the ECO again, with the same databases ([record](runs/antenna_repair_edge_eq.rst))
 
 ## Using it
 
@@ -98,9 +99,10 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make edge_eq-grt` | the top through its clock tree, antenna stage and global route |
 | `make edge_eq-closure` | the top to GDS, with the timing repair of its routed database |
 | `make flat-timing` | timing of both final netlists together, every corner and mode |
-| `make signoff` | both levels and the ECO to GDS, every sign-off run and own check of both revisions (`SIGNOFF_MODE=--release` for release mode, 2 h 15 min at `NUM_CORES=8`) |
+| `make signoff` | both levels and the ECO to GDS, every sign-off run and own check of both revisions (`SIGNOFF_MODE=--release` for release mode, 2 h 36 min at `NUM_CORES=8`) |
 | `make scan-sim` | both levels stitched and a pattern shifted through every chain |
 | `make targets` | the targets that `signoff` does not measure |
+| `make ties` | the tie rule on the final databases of the top and both partition revisions |
 | `make antenna-boundary` | the antenna rule on the merged top GDS across the partition's edge, `make eco-antenna-boundary` for the ECO |
 | `make handoff` | GDS, netlist, LEF, Liberty, SPEF and SDC of both levels and revisions in build/handoff, after `make signoff` (`make handoff-base` for the base alone) |
 | `make pictures` | the routed layout pictures of both levels in runs/pictures |
