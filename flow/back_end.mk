@@ -16,6 +16,12 @@ export HOLD_SLACK_MARGIN = 0.03
 # each pin's capacitance limit in hand. Without it, a 1,000 um scan net read 273 fF here and 305.5 fF of 300 at sign-off.
 export CAP_MARGIN = 15
 
+# Antenna repair
+# Every standard-cell gate is judged at 190 against the rule's 200, since the flow's wire areas differ a little from
+# the drawn ones. Release 1.1's top, repaired at 200, left one gate at 200.5 in the kit's deck.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_margin.tcl
+export ANTENNA_GATE_RATIO = 190
+
 # Routing and fill
 # Fill takes filler cells only. Decap cells added after routing can break the spacing to wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

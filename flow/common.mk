@@ -54,9 +54,31 @@ export SKIP_REPORT_METRICS = 1
 # by location once the flops are placed.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PLACE_REPAIR_PASSES = 10
+
+# Spare cells
+# Clusters of spare gates, flops and diodes for a later metal-only change, created after the chains are stitched.
+# Every row point lies within SPARE_REACH um (x + y) of a cluster's centre, less SPARE_MARGIN um for the spacing of
+# the row points that the stage measures. A cluster moves up to SPARE_SEARCH um from its point onto free sites.
+export SPARE_CELLS = nand2=sg13g2_nand2_2 nor2=sg13g2_nor2_2 inv1=sg13g2_inv_2 inv2=sg13g2_inv_2 \
+                     aoi=sg13g2_a21oi_2 oai=sg13g2_o21ai_1 xor=sg13g2_xor2_1 mux=sg13g2_mux2_2 buf=sg13g2_buf_2 \
+                     flop=sg13g2_sdfrbpq_1 diode1=sg13g2_antennanp diode2=sg13g2_antennanp
+export SPARE_REACH = 150
+export SPARE_MARGIN = 10
+export SPARE_SEARCH = 15
+
+# Repair and shared tie cells after detailed placement
+# The floorplan's per-pin tie cells stay through placement, so that global placement sees them as before. After the
+# setup repair, up to TIE_FANOUT loads of one polarity share one of their tie cells, each within TIE_REACH um (x + y)
+# of it, and an SRAM's pins are tied for each macro and pin edge. The reach is half of the tie rule's bound, so that
+# the shared nets add little wire.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+export TIE_FANOUT = 8
+export TIE_REACH = 50
+# The placement steps erase the platform's tie settings, so the stages get the cells under names of their own.
+export TIE_HIGH_CELL = $(firstword $(TIEHI_CELL_AND_PORT))
+export TIE_LOW_CELL = $(firstword $(TIELO_CELL_AND_PORT))
 
 # Power grid
 # TopMetal1 stripes every 75.6 um, twenty rows, in both levels, so that the top's stripes run on through the partition.

@@ -99,8 +99,8 @@ $(call stamps,trellis_core)/floorplan.hash: $(call results,trellis_core)/1_2_yos
 	@$(PYTHON) flow/stamp.py $@ $< $(TRELLIS_SDC) $(COMMON_INPUTS) $(CHECK_INPUTS) $(TRELLIS_HOOKS)
 $(eval $(call floorplan,trellis_core))
 $(eval $(call stage,trellis_core,grid,$(call stamps,trellis_core)/floorplan.hash,$(TRELLIS_GRID),do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,trellis_core,place,$(call stamps,trellis_core)/grid.hash,flow/connect.tcl flow/stitch.tcl flow/trellis_core/reserve.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call stage,trellis_core,detail,$(call stamps,trellis_core)/place.hash,flow/connect.tcl flow/repair_place.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,trellis_core,place,$(call stamps,trellis_core)/grid.hash,flow/connect.tcl flow/stitch.tcl flow/trellis_core/reserve.tcl flow/spares.tcl flow/trellis_core/spare_grid.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,trellis_core,detail,$(call stamps,trellis_core)/place.hash,flow/connect.tcl flow/post_detail_place.tcl flow/repair_place.tcl flow/share_ties.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(call stamps,trellis_core)/grid.hash: $(call stamps,trellis_core)/floorplan.done
 $(call stamps,trellis_core)/place.hash: $(call stamps,trellis_core)/grid.done
@@ -136,7 +136,7 @@ $(1)-final: $(call stamps,$(1))/final.done
 $(1)-gds: $(call stamps,$(1))/gds.done
 endef
 
-$(eval $(call back_end,trellis_core,detail))
+$(eval $(call back_end,trellis_core,detail,,,flow/antenna_margin.tcl))
 
 # Timing repair of a routed level
 # It buffers and resizes on the flow's extraction, and the flow's detailed route, fill and final stages then run
@@ -229,15 +229,15 @@ $(call stamps,edge_eq)/floorplan.hash: $(call results,edge_eq)/1_2_yosys.v FORCE
 $(eval $(call floorplan,edge_eq))
 $(eval $(call stage,edge_eq,macros,$(call stamps,edge_eq)/floorplan.hash,$(EDGE_MACROS),do-2_2_floorplan_macro))
 $(eval $(call stage,edge_eq,grid,$(call stamps,edge_eq)/macros.hash,$(EDGE_GRID),do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,edge_eq,place,$(call stamps,edge_eq)/grid.hash,flow/connect.tcl flow/stitch.tcl $(SCAN_BLOCK_CHAINS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call stage,edge_eq,detail,$(call stamps,edge_eq)/place.hash,flow/connect.tcl flow/repair_place.tcl flow/edge_eq/share_ties.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,edge_eq,place,$(call stamps,edge_eq)/grid.hash,flow/connect.tcl flow/global_place.tcl flow/stitch.tcl flow/spares.tcl flow/edge_eq/spare_cover.tcl flow/edge_eq/spare_cover.py $(SCAN_BLOCK_CHAINS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,edge_eq,detail,$(call stamps,edge_eq)/place.hash,flow/connect.tcl flow/post_detail_place.tcl flow/repair_place.tcl flow/share_ties.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(call stamps,edge_eq)/macros.hash: $(call stamps,edge_eq)/floorplan.done
 $(call stamps,edge_eq)/grid.hash: $(call stamps,edge_eq)/macros.done
 $(call stamps,edge_eq)/place.hash: $(call stamps,edge_eq)/grid.done $(SCAN_BLOCK_CHAINS)
 $(SCAN_BLOCK_CHAINS): $(call stamps,trellis_core)/place.done
 $(call stamps,edge_eq)/detail.hash: $(call stamps,edge_eq)/place.done
-$(eval $(call back_end,edge_eq,detail,$(CLOSURE)/6_final.gds,flow/edge_eq/back_end.mk flow/edge_eq/clock_trunk.tcl flow/edge_eq/clock_balance.tcl,flow/edge_eq/boundary_antennas.tcl))
+$(eval $(call back_end,edge_eq,detail,$(CLOSURE)/6_final.gds,flow/edge_eq/back_end.mk flow/edge_eq/clock_trunk.tcl flow/edge_eq/clock_balance.tcl,flow/edge_eq/boundary_antennas.tcl flow/antenna_margin.tcl))
 TOP_CLOSURE = $(call closure_dir,edge_eq)
 # The top's incremental route may end with some overflow, which its detailed route clears.
 $(eval $(call closure,edge_eq,0.25,2,ECO_ALLOW_CONGESTION=1))

@@ -105,37 +105,6 @@ proc place_boundary_diodes {} {
   puts [format "boundary antennas: farthest diode %.1f um (x + y) from its pin %s" $far $far_name]
 }
 
-# Read each pin's gate area and partial metal area from a macro LEF
-proc lef_pin_antennas {lef} {
-  set handle [open $lef]
-  set result {}
-  set macro ""
-  set pin ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*MACRO (\S+)} $line _ macro]} continue
-    if {[regexp {^\s*PIN (\S+)} $line _ pin]} {
-      set gate 0.0
-      set metal 0.0
-      continue
-    }
-    if {$pin eq ""} continue
-    if {[regexp {ANTENNAPARTIALMETALAREA ([0-9.eE+-]+)} $line _ area]} {
-      set metal [expr {$metal + $area}]
-    }
-    if {[regexp {ANTENNAGATEAREA ([0-9.eE+-]+)} $line _ area]} {
-      set gate [expr {$gate + $area}]
-    }
-    if {[lindex $line 0] eq "END" && [lindex $line 1] eq $pin} {
-      if {$gate > 0} {
-        dict set result $macro $pin [list $gate $metal]
-      }
-      set pin ""
-    }
-  }
-  close $handle
-  return $result
-}
-
 # Count the SRAMs' own metal behind each input
 # The flow's check counts only the top's metal over an SRAM input's gate, while the deck adds the metal inside the
 # macro (ANTENNAPARTIALMETALAREA), up to 44 of the ratio on an address pin. Each input gets the gate area at which
@@ -176,5 +145,6 @@ proc count_sram_pin_metal {} {
     $pins $::env(SRAM_ANTENNA_RATIO) $least $least_pin]
 }
 
+source $::env(FLOW_DIR)/antenna_margin.tcl
 place_boundary_diodes
 count_sram_pin_metal

@@ -46,18 +46,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/edge_eq/partition_supply.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
-
-# Shared tie cells after detailed placement
-# The floorplan's per-pin tie cells stay through placement, so that global placement sees them as before. Afterwards
-# up to TIE_FANOUT loads of one polarity share one of their tie cells, each within TIE_REACH um (x + y) of it, and an
-# SRAM's pins are tied for each macro and pin edge. The reach is half of the tie rule's bound, so that the shared nets
-# add little wire to the crowded bands.
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/edge_eq/share_ties.tcl
-export TIE_FANOUT = 8
-export TIE_REACH = 50
-# The placement steps erase the platform's tie settings, so the stage gets the cells under names of its own.
-export TIE_HIGH_CELL = $(firstword $(TIEHI_CELL_AND_PORT))
-export TIE_LOW_CELL = $(firstword $(TIELO_CELL_AND_PORT))
+# The top's spare clusters start beside these units, whose registers the bands and channels hold.
+export SPARE_POINTS_TCL = $(FLOW_DIR)/edge_eq/spare_cover.tcl
+export SPARE_UNITS = u_reg_port u_burst_rx u_est_rx u_soft_tx u_burst_seq
+# A cluster takes the free window nearest its point, within 5 um, because the cover leaves little reach to spare.
+export SPARE_SEARCH = 5
 
 # Global routing
 export FASTROUTE_TCL = $(FLOW_DIR)/edge_eq/fastroute.tcl

@@ -22,3 +22,4 @@ export PDN_TCL = $(FLOW_DIR)/trellis_core/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/trellis_core/reserve.tcl
+export SPARE_POINTS_TCL = $(FLOW_DIR)/trellis_core/spare_grid.tcl

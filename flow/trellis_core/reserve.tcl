@@ -38,3 +38,7 @@ odb::dbBlockage_create $block [ord::microns_to_dbu $x_low] [ord::microns_to_dbu 
   [ord::microns_to_dbu [expr {$x_low + $side}]] [ord::microns_to_dbu [expr {$y_low + $side}]]
 puts [format "reserve: %.0f um2 for 250 cells of %.1f um2 at half density, centred on %d soft-value cells at (%.1f, %.1f)" \
   [expr {$side * $side}] $mean $soft_cells [expr {$x_low + $side / 2}] [expr {$y_low + $side / 2}]]
+
+# Create the spares, which keep out of the reserve
+# ORFS sources this hook inside a procedure, and the spare stage's procedures share its variables at the global level.
+uplevel #0 [list source $::env(FLOW_DIR)/spares.tcl]
