@@ -82,6 +82,9 @@ Every OpenROAD session of the hand-off is single-threaded, and
      - the parasitics that sign-off extracted and timed at that corner
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode, stand-alone
+   * - ``LEVEL_spares.csv``
+     - every spare cell of the level with its cell, the place of its lower
+       left corner in um and its orientation
    * - ``recursion_slack.txt``
      - the worst path of each of the loop's three cycles at the slow corner,
        generated from the partition's sign-off
@@ -381,6 +384,45 @@ and +0.098 ns in the third. The eco revision gives +0.049 ns, +0.303 ns and
 +0.091 ns. In the base revision the first cycle's +0.047 ns, from a state's
 feedback register to a branch error register, is also the slack that the
 partition's sign-off and flat timing read at the slow corner.
+
+Spare cells
+-----------
+
+Both levels contain clusters of spare cells for a later change in metal
+only. A cluster holds two-input NAND and NOR gates, inverters, an a21oi, an
+o21ai, an XOR, a two-input multiplexer, a buffer, a scan flop with reset
+(``sg13g2_sdfrbpq_1``) and two antenna diodes (``sg13g2_antennanp``), as the
+specification lists them (*Spare cells*). Every standard cell of a level
+lies within 150 um (x plus y) of a cluster's centre. A spare's name begins
+with ``spare_`` and then names its cluster (``spare_c07_nand2``).
+``LEVEL_spares.csv`` in each level's folder of the hand-off lists every spare
+of the level. The partition's list is in the partition's own coordinates, so
+you add the partition's place in the top (see *The partition in the top*) to
+find a partition spare in the top's layout.
+
+As delivered, the gate inputs and the flop's ``D``, ``SCD`` and ``SCE`` are
+tied low and its ``RESET_B`` high through shared tie cells. Every output is
+open and every diode is unconnected. A metal-only change on these layouts
+must keep to these rules:
+
+- It connects a spare's pins by metal and vias alone, and it leaves every
+  base layer as it is.
+- It cuts each spare input that it uses from its tie net, which frees that
+  pin of the tie cell. An inverter or buffer whose output gets a load must
+  not keep its input on a tie net, because it would then hand the constant
+  on, which the tie rule forbids.
+- It leaves every FIRM cell where it stands, the spares included, because
+  their places are those of the list and of the base layers.
+- It protects the gates of its rerouted nets with the clusters' diodes. A
+  metal-only change cannot add a diode, and fill takes the free sites.
+- It can use the spare flop as a register on ``clk``, whose tree already
+  clocks it. The flop is outside the scan chains, so such a register is not
+  scanned, and the chain lengths stay as given under *Scan*.
+
+The gates and diodes carry dont_touch in the databases and the flops carry
+none. The database refuses to reconnect a dont_touch cell, so a change made
+with OpenROAD clears dont_touch on each spare that it uses before it
+reconnects it.
 
 What the hand-off does not check
 --------------------------------

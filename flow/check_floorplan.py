@@ -339,7 +339,11 @@ if level == "edge_eq":
                 covered, len(pins), term.getMTerm().getName(), inst.getName(), term.getNet().getName()))
 
 # Scan: no flop without scan, every scan enable driven
+# Spare flops are created after stitching and stay off the chains, so the scan items leave out every spare_ name.
 flops = [inst for inst in cells if inst.getMaster().isSequential()]
+spare_flops = [inst for inst in flops if inst.getName().startswith("spare_")]
+flops = [inst for inst in flops if not inst.getName().startswith("spare_")]
+print("      %d spare flops left out of the scan items" % len(spare_flops))
 plain = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("sg13g2_dfrbp")]
 check(not plain, "no flop without scan (%d sequential cells%s)" % (len(flops), (", first " + plain[0]) if plain else ""))
 scan = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf")]

@@ -81,6 +81,10 @@ $(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(HANDOFF)/$(1)/logs/$(2).signed $(HANDOFF_SCRI
 $(HANDOFF)/$(1)/$(2)/$(2).lef: $(HANDOFF)/$(1)/$(2)/$(2)_slow.lib
 	test -s $$@
 
+# Spare cells of the level, listed by the slow session, which fails on a database without spares
+$(HANDOFF)/$(1)/$(2)/$(2)_spares.csv: $(HANDOFF)/$(1)/$(2)/$(2)_slow.lib
+	test $$$$(wc -l < $$@) -gt 1
+
 # Constraints of one mode, written out and then read back in a fresh session
 # Only constraints whose every slack agrees with the original ones are handed off.
 $(HANDOFF)/$(1)/logs/$(2)_%.sdc: $(HANDOFF)/$(1)/logs/$(2).signed $(HANDOFF_SCRIPTS) $(wildcard constraints/*.sdc) \
@@ -102,7 +106,7 @@ $(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(HANDOFF)/$(1)/logs/$(2)_%.sdc
 
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/logs/$(2)_$(mode).sdc)
 
-HANDOFF_FILES.$(1) += $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .v .lef \
+HANDOFF_FILES.$(1) += $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .v .lef _spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 endef
 

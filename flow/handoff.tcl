@@ -34,3 +34,26 @@ if {$corner eq "slow"} {
   write_level_abstract $out/$level.lef [expr {$level eq "trellis_core"}]
   puts "handoff: wrote $level.lef"
 }
+
+# List the spare cells once, for a metal-only change
+# Each place is the cell's lower left corner in the level's own coordinates, so the partition's list does not include
+# the partition's offset in the top.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend spares [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient]]
+  }
+  if {![llength $spares]} {
+    error "no spare cell in $level"
+  }
+  set handle [open $out/${level}_spares.csv w]
+  puts $handle "instance,cell,x_um,y_um,orientation"
+  puts $handle [join [lsort $spares] \n]
+  close $handle
+  puts "handoff: wrote ${level}_spares.csv, [llength $spares] spares"
+}

@@ -48,9 +48,49 @@ repository.
        tie cell onto a tie cell that already held 8 pins, about 1.5 mm away
      - ``drives 9 pins, more than 8``, ``reaches ... at 1499.8 um, more than
        100`` and ``drives nothing`` for the tie cell left behind, FAIL with
-       exit 1. With the ceiling of the exception for ``u_soft.winner_q[13]``
-       lowered to 120.0 um in a copy of the check, the partition's final
-       database failed with ``at 123.5 um, more than its exception's 120.0``
+       exit 1
+   * - ``tests/ties/check_ties.py``, pass-through
+     - a copy of the partition's first placed database with spares
+       (``3_place.odb``, 50 clusters), in which the spare buffer
+       ``spare_c05_buf`` got a load on its output, the input of a new buffer
+     - ``tie_spare_c05_low1 holds spare_c05_buf/A, which hands the constant
+       on to 1 load`` and FAIL with exit 1. The same database unchanged
+       passed, where the check of release 1.1 gave 150 faults on its open
+       spare inverters and buffers
+   * - ``flow/check_floorplan.py``, spare flops
+     - a copy of the partition's first globally placed database with spares
+       (``3_3_place_gp.odb``), with the spare flop ``spare_c05_flop`` renamed
+       ``reserve_flop``
+     - ``FAIL  every scan flop is on a chain (3743 of 3744, first missing
+       reserve_flop)``, exit 1. The same database unchanged passed with ``50
+       spare flops left out of the scan items``, and the check of release 1.1
+       failed it at 3743 of 3793 (``first missing spare_c26_flop``)
+   * - ``tests/spares/check_spares.py`` (``make spares``)
+     - copies of the final databases of release 1.1 with spare clusters and a
+       matching record added (top 117 clusters, partition and ECO partition 65
+       each), spoiled one way in each copy of the partition: a spare moved by
+       0.96 um, turned from MX to MY, swapped for ``sg13g2_nand2_1``, set
+       PLACED, its dont_touch cleared, its output loaded, removed, a mux
+       select moved onto a flop's output, a ``RESET_B`` tied low, a flop clock
+       on a tie net, a diode connected, a spare left out of the record, one
+       cell moved 20 um farther out, five clusters removed; a missing record,
+       a record of its header alone, a record line with x of 12.5; the
+       database of release 1.1 without spares
+     - one fault for each single spoil, FAIL with exit 1: ``moved from (65.28,
+       721.98) to (66.24, 721.98) um``, ``turned from MX to MY``, ``is
+       sg13g2_nand2_1, recorded as sg13g2_nand2_2``, ``is PLACED, not FIRM``,
+       ``lost dont_touch``, ``spare_c05_nand2/Y drives 1 load``, ``is
+       missing``, ``spare_c05_mux/S is driven by cell bank_q$_DFF_P_
+       (sg13g2_sdfrbpq_1), not a tie cell``, ``is tied low, not high``, ``CLK
+       is driven by tie low, not a clock buffer or port``, ``spare_c05_diode1/A
+       is connected to tie_spare_c05_low1``, ``is not in the record`` and
+       ``input3659 (sg13g2_buf_1) lies 159.3 um from the nearest cluster``.
+       The five missing clusters left 1,491 cells beyond the reach, the
+       farthest at 257.0 um. The records gave ``could not be measured``
+       (``missing record``, ``lists no spare``, ``no place in database
+       units``), and the database without spares ``the database holds no
+       spare`` among 846 faults. The unspoiled copies passed, farthest
+       129.2 um (top) and 139.3 um (both partitions)
    * - flat timing's clock slew item (``tests/flat/flat_timing.tcl``)
      - the slow views' record of the slew at the partition's tree root edited
        from 0.095 to 0.080 ns, against the top of release 1.0.1

@@ -63,6 +63,14 @@ ties:
 	$(PYTHON) tests/ties/check_ties.py --db edge_eq=$(TOP_CLOSURE)/6_final.odb --db trellis_core=$(CLOSURE)/6_final.odb \
 	  --db trellis_core_eco=$(ECO_RESULTS)/6_final.odb
 
+# Spare cells on the same three databases, against the record that each level's placement wrote
+# The ECO revision keeps the partition's spares where its placement put them, so it is held to the partition's record.
+.PHONY: spares
+spares:
+	$(PYTHON) tests/spares/check_spares.py --level edge_eq $(TOP_CLOSURE)/6_final.odb $(call results,edge_eq)/spares.csv \
+	  --level trellis_core $(CLOSURE)/6_final.odb $(call results,trellis_core)/spares.csv \
+	  --level trellis_core_eco $(ECO_RESULTS)/6_final.odb $(dir $(ECO_BASE_SYNTH))spares.csv
+
 # Sign-off of every level
 # The steps run as two branches once the partition and its views are built: the top's layout, sign-off and own
 # checks, and beside them the partition's sign-off and the ECO revision, whose layout starts from that sign-off's
@@ -71,7 +79,7 @@ ties:
 # if any did. SIGNOFF_MODE=--release runs every sign-off run in release mode, which compares the figures with
 # runs/signoff.csv in place of writing them.
 SIGNOFF_STEPS = trellis_core-views eco-trace signoff-trellis_core edge_eq-closure signoff-edge_eq flat-timing \
-                scan-sim-final xcheck-netlist targets ties antenna-boundary signoff-trellis_core_eco eco-views \
+                scan-sim-final xcheck-netlist targets ties spares antenna-boundary signoff-trellis_core_eco eco-views \
                 signoff-edge_eq_eco eco-flat-timing eco-scan-sim eco-xcheck-netlist eco-antenna-boundary
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_STATUS = $(SIGNOFF_LOGS)/steps
@@ -110,11 +118,12 @@ signoff-step-scan-sim-final: signoff-step-flat-timing
 signoff-step-xcheck-netlist: signoff-step-scan-sim-final
 signoff-step-targets: signoff-step-xcheck-netlist
 signoff-step-ties: signoff-step-targets signoff-step-signoff-trellis_core_eco
+signoff-step-spares: signoff-step-ties
 signoff-step-signoff-trellis_core_eco: signoff-step-signoff-trellis_core signoff-step-eco-trace
 signoff-step-eco-views: signoff-step-signoff-trellis_core_eco
 signoff-step-signoff-edge_eq_eco: signoff-step-eco-views signoff-step-signoff-edge_eq
 signoff-step-antenna-boundary: signoff-step-edge_eq-closure
-signoff-step-eco-flat-timing: signoff-step-signoff-edge_eq_eco signoff-step-ties
+signoff-step-eco-flat-timing: signoff-step-signoff-edge_eq_eco signoff-step-spares
 signoff-step-eco-scan-sim: signoff-step-eco-flat-timing
 signoff-step-eco-xcheck-netlist: signoff-step-eco-scan-sim
 signoff-step-eco-antenna-boundary: signoff-step-signoff-edge_eq_eco

@@ -143,7 +143,9 @@ for inst in block.getInsts():
     if inst.isPlaced():
         placed += 1
 
-    if REGISTER.match(name):
+    if inst.getName().startswith("spare_"):
+        kind = "spares"
+    elif REGISTER.match(name):
         kind = "registers"
     elif CLOCK_GATE.match(name):
         kind = "clock_gates"

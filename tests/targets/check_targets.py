@@ -22,7 +22,7 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT_RANGE = (1.3, 1.5)
 MACROS = 12
 PLAN = os.path.join(HERE, "cell_plan.toml")
-KINDS = ["logic", "registers", "clock_gates", "tie_cells", "timing_buffers", "clock_tree", "hold_buffers"]
+KINDS = ["logic", "registers", "clock_gates", "tie_cells", "timing_buffers", "clock_tree", "hold_buffers", "spares"]
 
 # Stages from the last back, for the database of the cell count and the clock slew
 # A level that is not placed yet is counted at its floorplan, and the count then fails.
@@ -119,8 +119,9 @@ def verdict(ok, text):
 
 # Starting utilization
 # Every cell of both levels' floorplans, with scan flops, and the SRAMs, over the top's core. The floorplan gives each
-# held pin a tie cell of its own and the top later shares them, so the final databases' tie cells stand in place of
-# the floorplans'. The figure without any tie cell, to which the outline was sized, is printed beside it.
+# held pin a tie cell of its own and both levels later share them, so the final databases' tie cells stand in place
+# of the floorplans'. The spares come after the floorplan and are counted from the final databases, diodes included.
+# The figure without any tie cell or spare, to which the outline was sized, is printed beside it.
 def check_utilization():
     top = figures(floorplans[TOP])
     partition = figures(floorplans[PARTITION])
@@ -132,7 +133,8 @@ def check_utilization():
     untied = top["cell_area_um2"] - top["tie_area_um2"] + partition["cell_area_um2"] - partition["tie_area_um2"] + sram_area
     final = {level: figures(database(level)) for level in LEVELS}
     final_ties = sum(final[level]["tie_area_um2"] for level in LEVELS)
-    utilization = (untied + final_ties) / core_area
+    spares = sum(final[level]["spare_area_um2"] for level in LEVELS)
+    utilization = (untied + final_ties + spares) / core_area
     print("      %s cells %.0f um2, %s cells %.0f um2, %d SRAMs %.0f um2, core %.2f x %.2f um" % (
         TOP, top["cell_area_um2"], PARTITION, partition["cell_area_um2"], len(srams), sram_area,
         top["core_um"][0], top["core_um"][1]))
@@ -140,7 +142,9 @@ def check_utilization():
         top["tie_cells"], TOP, partition["tie_cells"], PARTITION, top["tie_area_um2"] + partition["tie_area_um2"]))
     print("      tie cells counted, from the final databases: %d in %s, %d in %s (%.0f um2)" % (
         final[TOP]["tie_cells"], TOP, final[PARTITION]["tie_cells"], PARTITION, final_ties))
-    print("      without tie cells %.2f%% of the core, with the floorplans' %.2f%%" % (
+    print("      spares counted, from the final databases: %d in %s, %d in %s (%.0f um2)" % (
+        final[TOP]["spare_cells"], TOP, final[PARTITION]["spare_cells"], PARTITION, spares))
+    print("      without tie cells or spares %.2f%% of the core, with the floorplans' tie cells %.2f%%" % (
         100 * untied / core_area, 100 * (untied + top["tie_area_um2"] + partition["tie_area_um2"]) / core_area))
 
     # Show the flow's own sizing beside the measurement

@@ -44,6 +44,8 @@ physical = 0
 tree_buffers = 0
 tie_cells = 0
 tie_area = 0.0
+spare_cells = 0
+spare_area = 0.0
 macros = []
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -52,6 +54,10 @@ for inst in block.getInsts():
         macros.append({"name": inst.getName(), "master": name, "area_um2": master_area(master),
                        "placed": inst.isPlaced()})
         continue
+    # Spares count with their diodes, which stand in the rows like the rest
+    if inst.getName().startswith("spare_"):
+        spare_cells += 1
+        spare_area += master_area(master)
     if master.getType() in PHYSICAL_TYPES or name.startswith(PHYSICAL_NAMES):
         physical += 1
         continue
@@ -66,6 +72,7 @@ for inst in block.getInsts():
     if inst.getName().startswith("clkbuf_"):
         tree_buffers += 1
 figures.update({"cells": cells, "placed_cells": placed, "cell_area_um2": cell_area, "physical_cells": physical, "tie_cells": tie_cells, "tie_area_um2": tie_area,
+                "spare_cells": spare_cells, "spare_area_um2": spare_area,
                 "tree_buffers": tree_buffers, "macros": macros})
 
 # Routing

@@ -18,16 +18,6 @@ REACH_UM = 100.0
 GATE_UM2 = 0.10
 SHOWN = 10
 
-# Tie cells of the frozen partition that exceed the reach, in both of its revisions, each with the distance that it
-# may not exceed either
-# Placement drew these per-pin tie cells away from their flops, and the partition is not rebuilt in this release.
-# Each holds one RESET_B gate of 0.3276 um2, for which even their distance gives an antenna ratio under 80.
-FROZEN = ("trellis_core", "trellis_core_eco")
-EXCEPTIONS = {
-    r"u_soft.winner_q\[13\]$_DFF_P__1914": (123.5, "frozen partition, 123.5 um in release 1.0.1"),
-    r"u_soft.winner_q\[11\]$_DFF_P__1912": (111.6, "frozen partition, 111.6 um in release 1.0.1"),
-}
-
 
 def read(path):
     if not os.path.isfile(path):
@@ -42,13 +32,8 @@ def read(path):
     return json.loads(lines[0][len("TIES "):])
 
 
-def excepted(level, name):
-    return level in FROZEN and name in EXCEPTIONS
-
-
 def judge(level, figures):
     faults = []
-    seen = set()
     ties = figures["ties"]
     if not ties:
         faults.append("no tie cell")
@@ -64,14 +49,7 @@ def judge(level, figures):
         if len(loads) > FANOUT:
             faults.append("%s drives %d pins, more than %d" % (name, len(loads), FANOUT))
         for load in loads:
-            if load["distance"] > REACH_UM and excepted(level, name):
-                ceiling, reason = EXCEPTIONS[name]
-                print("      excepted: %s reaches %s at %.1f um (%s)" % (name, load["pin"], load["distance"], reason))
-                seen.add(name)
-                if load["distance"] > ceiling + 0.05:
-                    faults.append("%s reaches %s at %.1f um, more than its exception's %.1f" % (
-                        name, load["pin"], load["distance"], ceiling))
-            elif load["distance"] > REACH_UM:
+            if load["distance"] > REACH_UM:
                 faults.append("%s reaches %s at %.1f um, more than %.0f" % (name, load["pin"], load["distance"], REACH_UM))
             if load["pin"].startswith("port "):
                 continue
@@ -82,16 +60,11 @@ def judge(level, figures):
                     name, load["pin"], load["gate_um2"], GATE_UM2))
         for driver in tie["other_drivers"]:
             faults.append("%s shares its net with the driver %s" % (name, driver))
-        for pin in tie["pass_through"]:
-            faults.append("%s holds %s, which hands the constant on" % (name, pin))
+        for pin, count in tie["pass_through"]:
+            faults.append("%s holds %s, which hands the constant on to %d load%s" % (name, pin, count, "s" * (count > 1)))
         macros = {tuple(entry) for entry in tie["macros"]}
         if len(macros) > 1 or (macros and len(tie["macros"]) != len(loads)):
             faults.append("%s ties %s beside other loads" % (name, ", ".join(" ".join(entry) for entry in sorted(macros))))
-
-    # Exceptions that no longer apply
-    if level in FROZEN:
-        for name in sorted(set(EXCEPTIONS) - seen):
-            faults.append("the exception for %s no longer applies" % name)
 
     # Held pins that no tie cell drives
     for pin in figures["supply_inputs"]:

@@ -36,9 +36,24 @@ def signal_pins(master, direction):
     return [mterm for mterm in master.getMTerms() if mterm.getSigType() not in SUPPLY and mterm.getIoType() == direction]
 
 
-def pass_through(master):
-    # A cell with one signal input and one output only hands the constant on
-    return not master.isBlock() and len(signal_pins(master, "INPUT")) == 1 and len(signal_pins(master, "OUTPUT")) == 1
+def output_loads(inst):
+    # Input pins and ports on the nets of a cell's outputs
+    count = 0
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if not iterm.isOutputSignal() or net is None:
+            continue
+        count += sum(1 for other in net.getITerms() if other != iterm and other.getIoType() in ("INPUT", "INOUT"))
+        count += len(list(net.getBTerms()))
+    return count
+
+
+def pass_through(inst):
+    # A one-input, one-output cell hands the constant on only where its output has a load
+    # An unused spare inverter or buffer has its output open, so it ends the tie net like any other gate.
+    master = inst.getMaster()
+    single = len(signal_pins(master, "INPUT")) == 1 and len(signal_pins(master, "OUTPUT")) == 1
+    return not master.isBlock() and single and output_loads(inst) > 0
 
 
 def macro_edge(inst, point):
@@ -79,8 +94,8 @@ for inst in block.getInsts():
                                 "gate_um2": gates[0][0] if gates else None})
         if load.getMaster().isBlock():
             record["macros"].append([load.getName(), macro_edge(load, point)])
-        elif pass_through(load.getMaster()):
-            record["pass_through"].append(name)
+        elif pass_through(load):
+            record["pass_through"].append([name, output_loads(load)])
     for bterm in net.getBTerms():
         if bterm.getIoType() != "OUTPUT":
             record["other_drivers"].append("port " + bterm.getName())
