@@ -339,11 +339,13 @@ if level == "edge_eq":
                 covered, len(pins), term.getMTerm().getName(), inst.getName(), term.getNet().getName()))
 
 # Scan: no flop without scan, every scan enable driven
-# Spare flops are created after stitching and stay off the chains, so the scan items leave out every spare_ name.
+# Spare flops are created after stitching and stay off the chains, so the scan items leave out a spare_ flop while
+# its output is open. One that a change has put to use is judged like any other flop.
 flops = [inst for inst in cells if inst.getMaster().isSequential()]
-spare_flops = [inst for inst in flops if inst.getName().startswith("spare_")]
-flops = [inst for inst in flops if not inst.getName().startswith("spare_")]
-print("      %d spare flops left out of the scan items" % len(spare_flops))
+spare_flops = {inst.getName() for inst in flops if inst.getName().startswith("spare_")
+               and all(term.getNet() is None for term in inst.getITerms() if term.isOutputSignal())}
+flops = [inst for inst in flops if inst.getName() not in spare_flops]
+print("      %d unused spare flops left out of the scan items" % len(spare_flops))
 plain = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("sg13g2_dfrbp")]
 check(not plain, "no flop without scan (%d sequential cells%s)" % (len(flops), (", first " + plain[0]) if plain else ""))
 scan = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf")]
