@@ -235,7 +235,8 @@ proc tie_net {block name master x y orient} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # A net named as an instance reads back from SPEF as that instance's pins, so the net takes a name of its own
+  set net [odb::dbNet_create $block ${name}_net]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $net

@@ -137,7 +137,12 @@ foreach name [electrical_misses 0.05] {
 puts "eco: $buffered pins within 5% of their slew or capacitance limit buffered"
 
 # Repair setup, then hold
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# The rebuffering move can stop with RSZ-0074 on a net whose global route it cannot follow, as on one net of the
+# partition's first build with spares. The repair then goes on from where it stopped without new buffers.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp} message]} {
+  puts "eco: setup repair stopped ($message), repeated without buffering"
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize the resized and new cells
