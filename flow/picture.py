@@ -86,6 +86,24 @@ if os.environ.get("PICTURE_BASE"):
     print(f"picture: {len(added)} cells that {os.path.basename(os.environ['PICTURE_BASE'])} does not have are marked, "
           f"{antennas} of them antenna diodes")
 
+# Mark each spare cluster as a magenta square around its cells
+clusters = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith("spare_"):
+        rect = inst.getBBox()
+        cluster = name.split("_")[1]
+        low_x, low_y, high_x, high_y = clusters.get(cluster, (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+        clusters[cluster] = (min(low_x, rect.xMin()), min(low_y, rect.yMin()), max(high_x, rect.xMax()),
+                             max(high_y, rect.yMax()))
+for low_x, low_y, high_x, high_y in clusters.values():
+    rows, columns = box(odb.Rect(low_x, low_y, high_x, high_y))
+    rows = slice(max(rows.start - 3, 0), min(rows.stop + 3, height))
+    columns = slice(max(columns.start - 3, 0), min(columns.stop + 3, width))
+    picture[rows, columns] = (200, 0, 160)
+if clusters:
+    print(f"picture: {len(clusters)} spare clusters marked")
+
 # Outline the core
 core = block.getCoreArea()
 rows, columns = box(core)
