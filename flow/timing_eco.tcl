@@ -138,41 +138,36 @@ puts "eco: $buffered pins within 5% of their slew or capacitance limit buffered"
 
 # Repair setup, then hold
 # The repair can stop with RSZ-0074 on a net whose global route misses one of its pins, as on one net of the
-# partition's first build with spares. Such a net is then left alone (dont_touch on it and its cells until both
-# repairs end) and the repair goes on from where it stopped.
-set untouched {}
+# partition's first build with spares. Such a net is then routed again globally, by joining one of its pins anew,
+# which the incremental router takes as a change, and the repair goes on from where it stopped.
 proc repair_around_stale_routes {args} {
-  upvar untouched untouched
   set block [ord::get_db_block]
+  set stale_nets {}
   while 1 {
     utl::teeStringBegin
     set failed [catch {repair_timing {*}$args} message]
     set output [utl::teeStringEnd]
     if {!$failed} return
     if {![regexp {RSZ-0074} $message] || ![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output -> stale] ||
-        [llength $untouched] >= 100} {
+        $stale in $stale_nets || [llength $stale_nets] >= 20} {
       error $message
     }
+    lappend stale_nets $stale
+    puts "eco: repair stopped on $stale, whose global route misses a pin, which is routed again"
     set net [$block findNet $stale]
-    if {[$net isDoNotTouch]} {
-      error $message
-    }
-    puts "eco: repair stopped on $stale, whose global route misses a pin, and goes on without it"
-    $net setDoNotTouch 1
-    lappend untouched $net
     foreach iterm [$net getITerms] {
-      if {![[$iterm getInst] isDoNotTouch]} {
-        [$iterm getInst] setDoNotTouch 1
-        lappend untouched [$iterm getInst]
+      if {![[$iterm getInst] isDoNotTouch] && [$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
       }
     }
+    global_route -end_incremental
+    global_route -start_incremental
   }
 }
 repair_around_stale_routes -setup -setup_margin $setup_margin -skip_last_gasp
 repair_around_stale_routes -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-foreach object $untouched {
-  $object setDoNotTouch 0
-}
 
 # Legalize the resized and new cells
 detailed_placement
