@@ -422,20 +422,219 @@ file, and sign-off refuses a [frozen] start that is the final layout. Only
 the merged GDS differs, and drc and lvs check it. These two runs were started
 by hand in the project's build folder, not by ``make signoff``.
 
+Scripts for a renumbered base
+-----------------------------
+
+The next partition base is rebuilt with spare cells (instances named
+``spare_*``, FIRM, most with dont_touch) and numbers its cells afresh, so the
+ECO's scripts no longer name frozen cells and leave every spare alone. Each
+change was proved on the 1.1 base in a build folder of its own, from the
+partition's unchanged stamps (every stage hash of the partition read
+``unchanged``)::
+
+    make eco-signoff ECO_BUILD=<folder> NUM_CORES=4 ECO_CORES=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 1.1
+     - Now
+   * - frozen cells sized up
+     - named in ``ECO_RESIZE``
+     - found by ``cones.py`` from what they drive, and listed as ``resize``
+       lines in ``eco_cones.txt``
+   * - [frozen] except list
+     - typed into ``signoff/trellis_core_eco.toml``
+     - ``signoff/trellis_core_eco_frozen.toml``, which
+       ``flow/eco/frozen_except.py`` writes from ``eco_cones.txt``,
+       ``eco_swept.txt`` and ``eco_changed.txt``
+   * - dont_touch around the sizing
+     - cleared on every cell after it
+     - cleared only on the cells that the step set it on
+   * - placement status around legalization
+     - PLACED cells LOCKED, then PLACED
+     - every kept cell LOCKED, then given its own status back
+   * - table of equal nets
+     - tie nets included
+     - tie nets and nets of ``spare_*`` cells left out
+   * - timing of the nets that the patch touched
+     - pin loads only
+     - global-route estimate at sign-off's slow-corner scale
+   * - ``ECO_SETUP_MARGIN``
+     - 0.5 ns
+     - 0 ns
+
+Each entry of ``ECO_RESIZE`` names a net of the patch logic. A plain net
+stands for the gate that drives its equal net in the database. With
+``>difference[HIGH:LOW]`` it stands for the buffer or inverter on a net of
+that function, in either polarity, whose shifter gates read exactly those
+bits of ``u_soft.difference_q``. An entry that finds no cell or several stops
+the cones step. On the 1.1 base the entries find the eleven cells that were
+named before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Cell
+     - Size
+   * - ``quantize[0].below`` (first quantizer's low saturation flag)
+     - ``_186962_``
+     - ``a21oi_1`` to ``a21oi_2``
+   * - ``shift[0]>difference[50:45]`` (inverter at the select register)
+     - ``_186234_``
+     - ``inv_1`` to ``inv_2``
+   * - ``shift[0]>difference[34:29]``, ``[16:11]``, ``[11:9]``, ``[9:5]``,
+       ``[39:23]``, ``[40:23]``
+     - ``place12584``, ``place12583``, ``place12582``, ``place12581``,
+       ``place12578``, ``place12576``
+     - ``buf_1`` to ``buf_2``
+   * - ``shift[1]>difference[17:5]``, ``[27:12]``, ``[35:25]``
+     - ``place14035``, ``place14036``, ``place14037``
+     - ``buf_1`` to ``buf_2``
+
+No description by function alone could do this. The repeaters of one select
+tree all carry the same function, and the eleven were picked by a timing
+trial, so a rule by slack or load picks others too (``place12577``,
+``place14034``, ``place14038`` and ``place14039`` lie on the same worst
+paths). When the next base builds its select trees differently, an entry
+finds nothing, and you repeat the trial there.
+
+``make eco-signoff`` now writes the except list of the build and stops when
+the committed file differs. With ``place14037`` changed to ``place14038`` in
+the committed file, it stopped before sign-off::
+
+    trellis_core eco: signoff/trellis_core_eco_frozen.toml differs from the build's .../frozen_except.toml:
+    10c10
+    <   "place14036", "place14038"
+    ---
+    >   "place14036", "place14037"
+
+Sign-off reads the [frozen] table from both files, since included files add
+up (``note: placement: frozen.except allows 42 changes``).
+
+The 1.1 base has no spare, FIRM or dont_touch cell, so those parts were also
+run on copies. On a copy of the base with 337 kept cells around the reserve
+set FIRM, dont_touch or both, the patch step kept the status, dont_touch and
+place of all 337 and patched as before. The 1.1 step cleared dont_touch on
+all 224 that had it, and left their status alone, because it locked only
+PLACED cells. On a copy of the netlist with a tie-low spare added, the 1.1
+cones step dropped the patch's own ``tielo`` and took the spare's tie net for
+the half select's zero (``choice fn:20 pin:spare_tie_0:L_LO=5``). The new one
+keeps ``cell sg13g2_tielo L_LO=net:10`` and gives the 1.1 patch otherwise.
+
+Timing of the patch step
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The step read the worst soft value at +1.60 ns (``sv_data[2]``), and sign-off
+at +0.241 ns (``sv_data[6]``). Its timing setup is not the cause. Timed with
+the step's own setup (the flow's SDC with its derates and uncertainty, the
+slow and fast corners, propagated clocks) on the ECO's final database and
+sign-off's extracted parasitics, ``sv_data[6]`` has +0.241 ns, and on the
+step's own database with those parasitics it has +0.241 ns too. The whole
+difference lies in the parasitics of the 304 nets that the patch touched.
+
+The step estimated those nets and then read the frozen nets' sign-off
+parasitics with ``read_spef``, which sets aside every estimate made before
+it. The touched nets were therefore timed on their pin loads alone. The
+inverter ahead of the ``shift_select[0]`` repeaters drove 22 fF in the step
+and 32 fF at sign-off, and ``place12583`` drove 19 fF against 47 fF. The
+step now writes the estimate to a file with ``estimate_parasitics
+-spef_file`` and reads it after the frozen nets, in the capacitance unit of
+the sign-off file, which holds sign-off's slow-corner scale of 1.12. The
+global route's estimate replaces the placement estimate, which reads the
+rerouted nets short: over the 272 touched nets that carry wires it gave
+4,066 fF of wire against 6,304 fF extracted, and 39 and 65 fF for the nets of
+``_186706_`` and ``eco_soft_117`` against 91 and 124 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Touched nets timed on
+     - Worst soft value (ns)
+     - ``sv_data[6]`` (ns)
+   * - pin loads only (1.1)
+     - +1.605 (``sv_data[2]``)
+     - +3.072
+   * - placement estimate
+     - +0.471 (``sv_data[4]``)
+     - +1.757
+   * - placement estimate, slow-corner scale
+     - +0.336 (``sv_data[4]``)
+     - +1.60
+   * - global-route estimate, slow-corner scale (now)
+     - +0.115 (``sv_data[4]``)
+     - +0.68
+   * - sign-off
+     - +0.241 (``sv_data[6]``)
+     - +0.241
+
+The first two rows were timed in sessions of their own on the step's
+database, the last two in the patch step. The step now reads the worst soft
+value 0.13 ns below sign-off, and every soft value within 0.45 ns of it
+(``sv_data[6]`` is read 0.44 ns high). At the old margin of 0.5 ns it would
+now size and buffer the 1.1 patch, which signs off unchanged. The margin is
+therefore 0, and the step acts only where its estimate has a soft value
+missing setup.
+
+Result on the 1.1 base
+^^^^^^^^^^^^^^^^^^^^^^
+
+The patch step printed ``eco: worst soft value +0.115 ns`` and ``eco: cells
+added 162, removed 32, resized 11, moved 10``, the detailed route ended at 0
+violations in 7 iterations and the antenna repair's in 4, and ``make
+eco-signoff`` took 56 min 52 s after the patched synthesis::
+
+    PASS  frozen       12 of 12 items passed, 176 s
+            note: placement: frozen.except allows 42 changes
+    SIGNOFF PASS trellis_core_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - Now
+   * - cells added, removed, resized, moved
+     - 162, 32, 11, 10
+     - 162, 32, 11, 10
+   * - goal ``eco_cells``
+     - 172
+     - 172
+   * - worst soft value, patch step
+     - +1.60 ns
+     - +0.115 ns
+   * - worst soft value, sign-off (``sv_data[6]``)
+     - +0.241562 ns
+     - +0.241562 ns
+   * - setup, hold (sign-off)
+     - +0.049, +0.034 ns
+     - +0.049, +0.034 ns
+   * - equiv, rtl, frozen
+     - pass
+     - pass
+   * - [frozen] except list
+     - typed
+     - generated, equal to the typed one
+
+Every figure of sign-off's report but the RTL simulation's run time is as in
+1.1, and the final netlist, DEF and ``eco_changed.txt`` are the same files
+as those of 1.1. ``tests/ties/check_ties.py`` passes on the new final
+database, with 3,606 tie cells, one of them the patch's own. The trace, the
+views and the ECO revision's top were not run again, and no base with spares
+was at hand, so the spare cells themselves were not seen.
+
 Open
 ----
 
-- The patch step's timing estimate read the worst soft value 1.36 ns faster
-  than sign-off, even with the sign-off parasitics read for the untouched
-  nets. The sizing and long-wire buffering therefore did nothing in this
-  build. The 0.24 ns margin on ``sv_data[6]`` rests on sign-off alone.
 - ``eco_soft_117`` (``inv_1`` driving 124 fF) and the frozen ``_186706_``
   (91 fF) are the next place to gain time on the second quantizer.
-- The swept gates' and moved cells' names in the configuration are typed from
-  ``eco_swept.txt`` and ``eco_changed.txt``, since an included file cannot
-  name the build folder. The comparison in ``make eco-signoff`` was run by
-  hand on copies of the lists and stopped when ``place12583`` was marked as
-  moved.
+- The patch step's estimate still reads single soft values up to 0.44 ns
+  high (``sv_data[6]``), so its sizing and buffering can miss a near path.
+- The resize entries describe the 1.1 select trees. On a base that builds
+  them differently they stop the cones step, and the sizes must be found
+  again by a timing trial.
 
 First trial (lesson)
 --------------------

@@ -1,7 +1,7 @@
 # Sign-off of the trellis partition's soft-value rounding ECO
 # The patched RTL and the ECO's databases are in the folder that the environment variable ECO_BUILD names, which
 # flow/eco/eco.mk sets (build/eco unless given).
-include = "signoff/trellis_core.limits.toml"
+include = ["signoff/trellis_core.limits.toml", "signoff/trellis_core_eco_frozen.toml"]
 design = "designs/trellis_core_eco.json"
 patience = 2
 
@@ -13,23 +13,13 @@ gds = "$ECO_BUILD/flow/trellis_core/results/ihp-sg13g2/trellis_core/eco/6_final.
 # Frozen partition
 # The start is the copy of the frozen partition's final database that the patch was applied to. The clock tree,
 # ports, pins, outline and every kept cell's place are frozen, and so are the layers above Metal5, which carry only
-# the power grid. The names after sv_data* are the gates that the patch swept, as make lists them in eco_swept.txt
-# of the ECO's results, and the frozen cells that it resized and moved, as eco_changed.txt lists them. make eco-signoff
-# stops when these lists differ.
+# the power grid. The cells that the patch changed are excepted in signoff/trellis_core_eco_frozen.toml, which
+# flow/eco/frozen_except.py writes from the patch's lists of changed registers, swept gates and resized or moved
+# cells, and make eco-signoff stops when the committed file differs from the one that the build gives.
 [frozen]
 start = "$ECO_BUILD/flow/trellis_core/results/ihp-sg13g2/trellis_core/eco/6_0_base.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = [
-  "sv_data*",
-  "_186480_", "_186501_", "_186520_", "_186522_", "_186524_", "_186526_", "_186527_", "_186529_", "_186531_",
-  "_186532_", "_186533_", "_186535_", "_186553_", "_186555_", "_186724_", "_186741_", "_186758_", "_186760_",
-  "_186775_", "_186777_", "_186793_", "_186795_", "_186981_", "_186989_", "_186990_", "_186992_", "_186994_",
-  "_186995_", "_186997_", "_187012_", "_187026_", "_187038_",
-  "_186234_", "_186962_", "place12576", "place12578", "place12581", "place12582", "place12584", "place14035",
-  "place14036", "place14037"
-]
-reason = "the soft-value registers sv_data take the rounded value, which is the change itself. The names from _186480_ to _187038_ are the gates of the old final selection of the soft values, which nothing reads once the patch drives the registers, so they are swept from the placement. The last ten are frozen cells on the rounding path that the patch sizes up and that legalization moved to the nearest free sites: the select repeaters of shift_select[0] and [1] (buf_1 to buf_2) and the inverter ahead of them (inv_1 to inv_2), which feed every quantizer's shifter, and the first quantizer's low saturation flag _186962_ (a21oi_1 to a21oi_2), which drives the new final selection. Without them the first quantizer's soft values miss setup at the slow corner by 0.573 ns. The eleventh resized repeater, place12583, kept its place"
 
 # At most 250 cells added or moved
 [[goal]]

@@ -162,6 +162,24 @@ class Netlist:
             stack.extend(self.inputs_of(instance).values())
         return found
 
+    # Registers whose outputs reach the given nets through gates
+    def registers_before(self, nets):
+        found, seen, stack = set(), set(), list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in self.assigned:
+                stack.append(self.assigned[net])
+            elif net in self.driver:
+                instance = self.driver[net][0]
+                if self.is_state(instance):
+                    found.add(self.state_name(instance))
+                else:
+                    stack.extend(self.inputs_of(instance).values())
+        return found
+
     # Cells of a cone that feed nothing but the given pins and the cone itself
     def dead(self, cone, pins, kept=()):
         loads = set(self.outputs) | set(kept)
@@ -255,6 +273,10 @@ def main():
     parser.add_argument('--bind', nargs='*', default=[], metavar='PORT=REGISTER',
                         help='a port of the patch logic and the registers whose outputs (input port) or data pins '
                              '(output port) it stands for, bit by bit')
+    parser.add_argument('--resize', nargs='*', default=[], metavar='NET=MASTER',
+                        help='a frozen cell to size up, by a net of the patch logic whose equal net it drives, '
+                             'NET>BUS[HIGH:LOW] for the repeater of NET whose gates read those bits of a bound bus, or '
+                             'NET>*=DRIVE for every repeater of drive 1 in the tree of NET, to that drive')
     parser.add_argument('--words', type=int, default=4096, help='random patterns for each register and port')
     arguments = parser.parse_args()
 
@@ -339,10 +361,10 @@ def main():
     new_nets = {(register, pin): eco.cells[eco.registers[register]][1][pin] for register, pins in changed.items()
                 for pin in pins}
     logic_source = eco
+    bindings = dict(binding.split('=', 1) for binding in arguments.bind)
     if arguments.patch:
         logic_source = Netlist(arguments.patch, library)
         say(f'{logic_source.path.name}: {len(logic_source.cells)} cells of patch logic')
-        bindings = dict(binding.split('=', 1) for binding in arguments.bind)
         bound_pins = {}
         for port in sorted(logic_source.inputs | logic_source.outputs):
             name, bit = re.fullmatch(r'(.+?)((?:\[\d+\])?)', port).groups()
@@ -372,12 +394,72 @@ def main():
             loads[net] += 1
     for name, pin in changed_pins(final):
         loads[final.cells[name][1][pin]] -= 1
+
+    # Tie nets and the nets of spare cells stay out of the table, so that no patch pin joins a tie net elsewhere in the
+    # core or takes a spare. A constant of the patch keeps a tie cell of its own.
     functions = defaultdict(list)
     for net, (instance, pin) in final.driver.items():
+        if final.cells[instance][0].startswith('sg13g2_tie') or instance.startswith('spare_'):
+            continue
         functions[final.value(net, sources, ones)].append((f'pin:{instance}:{pin}', net))
     for port in final.inputs:
         functions[final.value(port, sources, ones)].append((f'port:{port}', port))
     kept = set()
+
+    # Find the frozen cells that the patch sizes up by what they drive
+    # A plain net of the patch logic stands for the gate that drives its equal net. With >BUS[HIGH:LOW] it stands for
+    # the buffer or inverter on a net of that function, in either polarity, whose gates read exactly those bits of the
+    # registers bound to the bus. The repeaters of one select tree all carry the same function, so only the shifter
+    # gates that each drives tell them apart.
+    readers = defaultdict(list)
+    for name in final.cells:
+        for net in final.inputs_of(name).values():
+            readers[net].append(name)
+
+    def repeater(master):
+        return master.startswith(('sg13g2_buf_', 'sg13g2_inv_'))
+
+    resized = []
+    for entry in arguments.resize:
+        description, master = entry.rsplit('=', 1)
+        net, _, reach = description.partition('>')
+        if net not in logic_source.driver and net not in logic_source.inputs:
+            say(f'{net} of --resize is no net of {logic_source.path.name}')
+            return 1
+        value = logic_source.value(net, sources, ones)
+        if reach == '*':
+            # Every repeater of drive 1 in the net's tree, in either polarity, to the drive that the entry gives
+            found = sorted({final.driver[candidate][0] for _, candidate in functions[value] + functions[value ^ ones]
+                            if candidate in final.driver
+                            and repeater(final.cells[final.driver[candidate][0]][0])
+                            and final.cells[final.driver[candidate][0]][0].endswith('_1')})
+            if not found:
+                say(f'{description} of --resize finds no repeater of drive 1 in {final.path.name}')
+                return 1
+            for instance in found:
+                size = re.sub(r'_1$', '_' + master, final.cells[instance][0])
+                say(f'{description} takes {instance} ({final.cells[instance][0]}), sized up to {size}')
+                resized.append((instance, size))
+            continue
+        if reach:
+            bus, high, low = re.fullmatch(r'(\w+)\[(\d+):(\d+)\]', reach).groups()
+            found = []
+            for _, candidate in functions[value] + functions[value ^ ones]:
+                if candidate not in final.driver or not repeater(final.cells[final.driver[candidate][0]][0]):
+                    continue
+                gates = [name for name in readers[candidate] if not repeater(final.cells[name][0])]
+                bits = sorted(int(register[len(bindings[bus]) + 1:-1]) for register in
+                              final.registers_before(other for name in gates for other in final.inputs_of(name).values())
+                              if register.startswith(f'{bindings[bus]}['))
+                if bits and (bits[-1], bits[0]) == (int(high), int(low)):
+                    found.append(final.driver[candidate][0])
+        else:
+            found = [final.driver[candidate][0] for _, candidate in functions[value] if candidate in final.driver]
+        if len(found) != 1:
+            say(f'{description} of --resize finds {len(found)} cells in {final.path.name}: {" ".join(sorted(found))}')
+            return 1
+        say(f'{description} is {found[0]} ({final.cells[found[0]][0]}), sized up to {master}')
+        resized.append((found[0], master))
 
     # A new load goes to the equal net nearest its root driver, counted in buffers, that has room for it. A function
     # whose nets are all at the limit takes a new inverter from its complement, which then serves its further loads.
@@ -601,6 +683,8 @@ def main():
     for token, candidates in choices.items():
         if candidates:
             lines.append(' '.join(['choice', token] + [f'{candidate}={room}' for candidate, room in candidates]))
+    for instance, master in resized:
+        lines.append(f'resize {instance} {master}')
     Path(arguments.out).write_text('\n'.join(lines) + '\n')
     say(f'wrote {arguments.out}')
     return 0

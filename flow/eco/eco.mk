@@ -101,14 +101,28 @@ $(ECO_RESULTS)/soft_rounding_gates.v: $(ECO_STAMPS)/gates.hash
 # quantizers read, and the soft-value registers that they load.
 ECO_BIND = difference=u_soft.difference_q shift=shift_select value=sv_data
 
-$(ECO_STAMPS)/cones.hash: FORCE
-	@$(PYTHON) flow/stamp.py $@ flow/eco/cones.py
+# Frozen cells on the soft-value paths that the patch sizes up
+# Each is found by what it drives, since every base numbers its cells afresh. The first quantizer's low saturation
+# flag is named by the patch net that stands for it. Every repeater of drive 1 in the trees of shift_select[0] and
+# [1], which feed every quantizer's shifter, goes to drive 2. On release 1.1, an OpenSTA trial on the first ECO
+# build's sign-off parasitics gave nine of those repeaters and the flag +0.17 ns on the worst soft value, from
+# -0.573 ns. A description can also pick one repeater, by the span of difference bits that its shifter gates read
+# (shift[0]>difference[50:45]), which found exactly that trial's cells on the 1.1 base.
+ECO_RESIZE ?= quantize[0].below=sg13g2_a21oi_2 shift[0]>*=2 shift[1]>*=2
+
+$(ECO_STAMPS)/cones_settings.txt: FORCE
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$; echo '$(ECO_RESIZE)' > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(ECO_STAMPS)/cones.hash: $(ECO_STAMPS)/cones_settings.txt FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/eco/cones.py
 
 $(ECO_RESULTS)/eco_cones.txt: $(ECO_RESULTS)/1_2_yosys.v $(ECO_BASE_SYNTH) $(ECO_RESULTS)/6_0_base.odb \
                               $(ECO_RESULTS)/soft_rounding_gates.v $(ECO_STAMPS)/cones.hash
 	@echo "== trellis_core eco: changed cones"
 	$(PYTHON) flow/eco/cones.py --base $(ECO_BASE_SYNTH) --final $(ECO_RESULTS)/6_0_base.v --eco $(ECO_RESULTS)/1_2_yosys.v \
-	  --patch $(ECO_RESULTS)/soft_rounding_gates.v --bind $(ECO_BIND) --liberty $(ECO_LIBERTY) --out $@.new \
+	  --patch $(ECO_RESULTS)/soft_rounding_gates.v --bind $(ECO_BIND) --liberty $(ECO_LIBERTY) \
+	  --resize $(foreach entry,$(ECO_RESIZE),'$(entry)') --out $@.new \
 	  > $(ECO_RESULTS)/eco_cones.log 2>&1; status=$$?; cat $(ECO_RESULTS)/eco_cones.log; exit $$status
 	mv $@.new $@
 
@@ -121,10 +135,11 @@ ECO_SPEF ?= $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 # Patch of the routed database
 # The gates go into the copy of the frozen database, and the flow's own detailed route, fill, final report and GDS
 # then run on it in the ECO's variant.
-# The patch is timed on the frozen partition's sign-off parasitics for the nets that it leaves alone and on placement
-# estimates for the rest. The new gates are sized, and their long wires buffered, to this setup margin in ns. Note that
-# this estimate still read the worst soft value 1.36 ns faster than sign-off on the last build, so neither step acted.
-ECO_SETUP_MARGIN ?= 0.5
+# The patch is timed on the frozen partition's sign-off parasitics for the nets that it leaves alone and on the global
+# route's estimate for the rest. The new gates are sized, and their long wires buffered, where a soft value has less
+# setup slack than this margin in ns. On the 1.1 base the step reads the worst soft value at +0.115 ns, and sign-off
+# at +0.241 ns, so a margin of 0 leaves that patch as it signed off.
+ECO_SETUP_MARGIN ?= 0.0
 
 # Frozen nets under this setup slack in ns at sign-off pull the gates that load the changed registers towards them
 ECO_ISOLATE_SLACK ?= 1.0
@@ -132,19 +147,10 @@ ECO_ISOLATE_SLACK ?= 1.0
 # Frozen nets under this setup slack in ns at sign-off drive the patch's far loads through a buffer of their own
 ECO_SHIELD_SLACK ?= 2.0
 
-# Frozen cells on the soft-value paths that the patch sizes up
-# The select repeaters of shift_select[0] and [1] (buf_1) and the inverter ahead of them feed every quantizer's shifter,
-# and the low saturation flag _186962_ of the first quantizer drives the new final selection. An OpenSTA trial on the
-# first ECO build's sign-off parasitics gave these sizes +0.17 ns on the worst soft value, from -0.573 ns.
-ECO_RESIZE ?= _186234_=sg13g2_inv_2 _186962_=sg13g2_a21oi_2 \
-              place12576=sg13g2_buf_2 place12578=sg13g2_buf_2 place12581=sg13g2_buf_2 place12582=sg13g2_buf_2 \
-              place12583=sg13g2_buf_2 place12584=sg13g2_buf_2 \
-              place14035=sg13g2_buf_2 place14036=sg13g2_buf_2 place14037=sg13g2_buf_2
-
 # The settings are hashed by value, and the parasitics by content, since every sign-off run of the partition writes
 # them again.
 ECO_PATCH_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ISOLATE_SLACK=$(ECO_ISOLATE_SLACK) \
-                     ECO_SHIELD_SLACK=$(ECO_SHIELD_SLACK) ECO_RESIZE="$(ECO_RESIZE)"
+                     ECO_SHIELD_SLACK=$(ECO_SHIELD_SLACK)
 
 $(ECO_STAMPS)/patch_settings.txt: FORCE
 	@mkdir -p $(dir $@)
@@ -179,18 +185,19 @@ $(ECO_RESULTS)/eco_swept.txt: $(ECO_RESULTS)/6_final.odb
 	rm $@.base $@.final
 
 # Sign-off of the ECO, with --record in ECO_SIGNOFF_FLAGS to renew its rows of the run record
-# The cells that the configuration excepts from the frozen placement must be the ones that the patch removed or moved,
-# so a stale list stops the run here. The patch step lists the frozen cells that it resized in eco_changed.txt, with
-# moved for those that legalization shifted.
+# The configuration excepts the cells that the patch changed in signoff/trellis_core_eco_frozen.toml, which
+# flow/eco/frozen_except.py writes from the changed registers of the cones, the swept gates and the cells that the
+# patch step resized or moved. The run stops here when the committed file differs from the one that this build gives,
+# and the build's file can then be reviewed and committed.
 ECO_SIGNOFF_FLAGS ?=
+ECO_FROZEN = signoff/trellis_core_eco_frozen.toml
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_swept.txt
-	@sed -n '/^except = \[/,/^\]/p' signoff/trellis_core_eco.toml | grep -o '"[^"*]*"' | tr -d '"' | sort > $(ECO_DIR)/excepted.txt
-	@test -f $(ECO_RESULTS)/eco_changed.txt || { echo "trellis_core eco: no eco_changed.txt from the patch step"; exit 1; }
-	@{ cat $(ECO_RESULTS)/eco_swept.txt; awk '$$4 == "moved" {print $$1}' $(ECO_RESULTS)/eco_changed.txt; } | sort | \
-	  diff - $(ECO_DIR)/excepted.txt > $(ECO_DIR)/excepted.diff || \
-	  { echo "trellis_core eco: the cells excepted in signoff/trellis_core_eco.toml differ from eco_swept.txt" \
-	    "and the moved cells of eco_changed.txt:"; cat $(ECO_DIR)/excepted.diff; exit 1; }
+	$(PYTHON) flow/eco/frozen_except.py --cones $(ECO_RESULTS)/eco_cones.txt --swept $(ECO_RESULTS)/eco_swept.txt \
+	  --changed $(ECO_RESULTS)/eco_changed.txt --out $(ECO_DIR)/frozen_except.toml
+	@diff $(ECO_FROZEN) $(ECO_DIR)/frozen_except.toml > $(ECO_DIR)/frozen_except.diff || \
+	  { echo "trellis_core eco: $(ECO_FROZEN) differs from the build's $(ECO_DIR)/frozen_except.toml:"; \
+	    cat $(ECO_DIR)/frozen_except.diff; exit 1; }
 	$(SIGNOFF) run signoff/trellis_core_eco.toml -j $(ECO_CORES) --out $(ECO_DIR)/signoff $(ECO_SIGNOFF_FLAGS)
 
 # Views of the ECO partition for the top, from the parasitics of its sign-off run

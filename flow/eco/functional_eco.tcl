@@ -35,12 +35,14 @@ foreach inst [$block getInsts] {
 set patch_cells {}
 set targets {}
 set choices [dict create]
+set resizes {}
 set handle [open $::env(ECO_CONES)]
 foreach line [split [read $handle] "\n"] {
   switch -- [lindex $line 0] {
     cell {lappend patch_cells [lrange $line 1 end]}
     register {lappend targets [lrange $line 1 end]}
     choice {dict set choices [lindex $line 1] [lrange $line 2 end]}
+    resize {lappend resizes [lrange $line 1 end]}
   }
 }
 close $handle
@@ -217,11 +219,12 @@ while {$sweeping} {
 puts "eco: [llength $removed] cells swept"
 
 # Size up the frozen drivers of the rounding path
-# These cells keep their connections and only take a stronger master. They stay free in the legalization below, so a
-# wider one moves to the nearest free sites, and every net on them is routed again.
+# The changed cones list them, found by what they drive. These cells keep their connections and only take a stronger
+# master. They stay free in the legalization below, so a wider one moves to the nearest free sites, and every net on
+# them is routed again.
 set resized_frozen [dict create]
-foreach entry $::env(ECO_RESIZE) {
-  regexp {^(.+)=(\w+)$} $entry -> name master_name
+foreach entry $resizes {
+  lassign $entry name master_name
   if {![dict exists $instances $name]} {
     utl::error FLW 974 "eco: no cell $name to resize"
   }
@@ -406,20 +409,20 @@ remove_fillers
 # detailed router did not clear in ten iterations.
 set_placement_padding -instances [get_cells eco_soft_*] -left 1 -right 1
 
+# Legalize with every kept cell locked, and give each its own status back after, so that FIRM cells stay FIRM
 proc legalize_new_cells {} {
   global block cells_before resized_frozen
-  set held {}
+  set held [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && ![dict exists $resized_frozen $name]} {
+    if {[dict exists $cells_before $name] && ![dict exists $resized_frozen $name]} {
+      dict set held $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
-      lappend held $inst
     }
   }
   detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+  dict for {inst status} $held {
+    $inst setPlacementStatus $status
   }
 }
 
@@ -438,12 +441,15 @@ puts "eco: wires of $destroyed nets destroyed, [dict size $touched] nets touched
 global_route -end_incremental
 
 # Time the patch on sign-off parasitics for the frozen nets
-# Every net first takes a placement estimate, and the frozen partition's sign-off parasitics then replace it on each
-# net that the patch left alone. The global-route estimate of the earlier builds had no wires for those nets in this
-# session and read the soft-value paths 1 to 3 ns faster than sign-off.
+# The frozen partition's sign-off parasitics time each net that the patch left alone, and the global route's estimate
+# each net that it touched. A read_spef sets aside every estimate made before it, which left the touched nets of 1.1
+# with their pin loads alone and the soft values 1.36 ns faster than sign-off. The estimate is therefore written to a
+# file and read after the frozen nets, in the sign-off file's capacitance unit, which holds sign-off's scale of 1.12
+# for the slow corner.
 set frozen_spef $::env(RESULTS_DIR)/5_0_frozen_nets.spef
+set touched_spef $::env(RESULTS_DIR)/5_0_touched_nets.spef
 proc time_on_frozen_parasitics {} {
-  global touched frozen_spef
+  global touched frozen_spef touched_spef
   set handle [open $frozen_spef.skip w]
   foreach name [dict keys $touched] {
     puts $handle [string map {\\ {}} $name]
@@ -458,8 +464,22 @@ proc time_on_frozen_parasitics {} {
     !in_net || keep { print }
     /^\*END/ { in_net = 0 }
   } $frozen_spef.skip $::env(ECO_SPEF) > $frozen_spef
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_0_estimate.spef
+  exec awk -v unit=[exec grep -m1 {^\*C_UNIT} $::env(ECO_SPEF)] {
+    FNR == NR { keep[$1] = 1; next }
+    /^\*C_UNIT/ { print unit; next }
+    /^\*D_NET/ { name = $2; gsub(/\\/, "", name); in_net = 1; take = (name in keep) }
+    !in_net || take { print }
+    /^\*END/ { in_net = 0 }
+  } $frozen_spef.skip $::env(RESULTS_DIR)/5_0_estimate_slow.spef > $touched_spef
   read_spef $frozen_spef
+  read_spef $touched_spef
+}
+
+proc worst_soft_value {} {
+  global endpoints
+  set worst [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_max}]]
+  puts [format "eco: worst soft value %+.3f ns" $worst]
 }
 
 set_propagated_clock [all_clocks]
@@ -467,6 +487,7 @@ time_on_frozen_parasitics
 set endpoints [lmap target $targets {get_pins "[[dict get $registers [lindex $target 0]] getName]/[lindex $target 1]"}]
 puts "eco: changed registers before sizing"
 report_checks -path_delay max -to $endpoints -format end -group_path_count 1000
+worst_soft_value
 
 # Buffer the long wires from the reserve
 # A new gate in the reserve whose output is under ECO_SETUP_MARGIN drives its loads beyond 25 um through a buffer of
@@ -510,17 +531,28 @@ global_connect
 puts "eco: $buffered long wires buffered"
 
 # Size the new gates
-# Only the gates of the patch may change size, and nothing more is buffered, so no frozen cell is touched.
+# Only the gates of the patch may change size, and nothing more is buffered, so no frozen cell is touched. The other
+# cells are held by dont_touch for the repair, and it is cleared after only on those that lacked it, so that the
+# spare cells keep theirs.
 set masters [dict create]
 foreach inst $added {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells [dict keys $masters]]
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![dict exists $masters [$inst getName]]} {
+    lappend held_cells $inst
+  }
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp
-unset_dont_touch [get_cells *]
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 set resized 0
 foreach inst $added {
   if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
@@ -565,16 +597,18 @@ foreach name $moved {
 
 # List the frozen cells that the patch resized or moved
 set handle [open $::env(RESULTS_DIR)/eco_changed.txt w]
-foreach name [lsort [dict keys $resized_frozen]] {
-  set state [dict get $cells_after $name]
+foreach name [lsort -unique [concat [dict keys $resized_frozen] $moved]] {
+  set before [lindex [dict get $cells_before $name] 0]
+  set after [lindex [dict get $cells_after $name] 0]
   set place [expr {[lsearch -exact $moved $name] >= 0 ? "moved" : "in_place"}]
-  puts $handle "[string map {\\ {}} $name] [dict get $resized_frozen $name] [lindex $state 0] $place"
+  puts $handle "[string map {\\ {}} $name] $before $after $place"
 }
 close $handle
 
 # Report the changed registers' paths
 time_on_frozen_parasitics
 report_checks -path_delay max -to $endpoints -format end -group_path_count 1000
+worst_soft_value
 report_checks -path_delay min -to $endpoints -format end -group_path_count 1000
 report_checks -path_delay max -to $endpoints -fields {fanout cap slew}
 
