@@ -18,7 +18,12 @@ reviewed in the same way (D1 to D6). The plan for release 1.1, which shares
 the top's tie cells and writes the partition's views with a clock slew, was
 read once for faults before the work began (T1 to T8). The specification
 that it changed (the tie rule, the starting utilization, the cell plan and the
-views' clock slew) was then reviewed in the same way (U1 to U5). Every finding below was
+views' clock slew) was then reviewed in the same way (U1 to U5). The plan
+for release 1.2, which rebuilds both levels with spare cells, shares the
+partition's tie cells and derives the ECO again on the new partition, was
+read once for faults before the work began (V1 to V10). The specification
+that it changed (the tie rule, the spare cells and the starting utilization)
+was then reviewed in the same way (W1 to W9). Every finding below was
 checked against the plan, and the table gives the fix, or the reason for none,
 and the test or run that covers it.
 
@@ -473,3 +478,162 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        4,113 tie cells.
      - ``make targets`` (tie cells at the floorplans and in the final
        databases)
+   * - V1
+     - serious
+     - The spare stage sets dont_touch, and the tie sharing after detailed
+       placement then disconnects and reconnects spare inputs on tie nets.
+       The database refuses that on a dont_touch cell, and the placement
+       stage stops in both levels.
+     - dont_touch is set on the spares only after the sharing, in the same
+       hook.
+     - the placed databases of both levels (``spares: dont_touch on 550
+       spares`` in the partition, 880 in the top)
+   * - V2
+     - serious
+     - dont_touch stops only the resizer. Detailed placement, the placement
+       repair, the clock tree, the boundary diodes, the antenna repair and
+       the routed repair still move cells, as they moved the 1.1 top's tie
+       loads from 50.0 to 60.0 um, so a spare would not stay where the plan
+       put it.
+     - Spares are placed on legal sites once and set FIRM. The spare check
+       compares every spare with the place recorded then.
+     - ``make spares`` on the final databases
+   * - V3
+     - serious
+     - The tie check flags any cell with one input and one output on a tie
+       net as a pass-through, so every tied spare inverter and buffer fails
+       ``make ties``.
+     - The tie rule and its check flag a pass-through only where its output
+       has loads.
+     - ``make ties``, seen failing on a loaded pass-through
+   * - V4
+     - serious
+     - The stitcher chains every scan flop, and the floorplan check fails a
+       scan flop off a chain, so spare flops fail CI's placement checks.
+     - Spares are created after stitching, under the prefix ``spare_``,
+       which the stitcher and the floorplan check's scan items skip. The
+       specification states them outside the chains.
+     - CI's placement checks, ``make scan-sim``
+   * - V5
+     - serious
+     - The patch's table of equal nets includes tie nets. With spares tied
+       low the partition has tie-low nets everywhere, so the patch's three
+       constant quantizer pins can join one across the core, over the tie
+       rule's 100 um.
+     - The patch keeps a tie cell of its own beside the reserve, and tie nets
+       are left out of the table.
+     - ``make ties`` on the ECO partition
+   * - V6
+     - moderate
+     - The top's rows lie in narrow bands and channels. Reaching every cell
+       within 150 um needs far more clusters than 1% of the top's cells.
+     - The top's count is derived band by band from the reach (70 clusters),
+       and the stage covers the rows with 80.
+     - ``make spares``, distance item
+   * - V7
+     - moderate
+     - The flow sources one POST_DETAIL_PLACE_TCL. Since 1.1 the top named
+       the sharing stage there in place of the placement repair, so it ran
+       no placement repair. Copied to the partition, that drops the repair
+       of the loop after placement.
+     - One hook for both levels runs the placement repair, then the sharing,
+       then the spares' dont_touch.
+     - the partition's placed timing in the run record
+   * - V8
+     - moderate
+     - Release 1.1 reused the partition. Here the recorded and release runs
+       each rebuild everything, so a repeat of the partition and ECO path
+       leaves no time for the release run in one working day.
+     - New stages are proved on placed databases first, the records come
+       from a build of the final commit, and the release run starts only
+       when it and the hand-off can end in time.
+     - the run record of this release
+   * - V9
+     - moderate
+     - The 1.1 ECO needed two antenna diodes after its reroute. A metal-only
+       change cannot add one, and fill takes the free sites.
+     - Two antenna diodes in every spare cluster.
+     - the spare plan in the specification, ``make spares``
+   * - V10
+     - minor
+     - The patch step ends its sizing with ``unset_dont_touch [get_cells *]``,
+       so the ECO revision's spares lose dont_touch.
+     - Only the patch's own cells are cleared.
+     - ``make spares`` on the ECO partition
+   * - W1
+     - serious
+     - Counted with 130 clusters of spares and their tie cells on top of
+       release 1.1's 53.74%, the starting utilization reads 54.63%, over the
+       band of 52% to 54%, and ``make targets`` does not count the spares,
+       which come after the floorplan.
+     - ``make targets`` counts the final databases' spares, diodes
+       included. The partition's tie cells are shared (3,605 held pins on
+       far fewer cells), and a cluster holds one flop, not two.
+     - ``make targets``
+   * - W2
+     - moderate
+     - The tie counts in the plan (508 and 3,605) are release 1.1's and hold
+       neither the spare clusters' tie pins (22 a cluster) nor the
+       partition's sharing.
+     - The counts are measured again on the final databases and stated per
+       level.
+     - ``make ties``, ``make targets``
+   * - W3
+     - moderate
+     - A flop input of 0.1092 um2 at the tie rule's 100 um has a ratio of 183
+       on 0.2 um wire, and a 4 um detour takes it over the 190 at which the
+       antenna stages now judge gates, while ``make ties`` passes it.
+     - None in the tie rule, whose distance is an estimate. The antenna
+       stages judge the routed nets at 190 and add diodes where a net needs
+       one, and sign-off's antenna check and the stricter check on the
+       merged GDS judge the drawn nets.
+     - sign-off antenna, ``make antenna-boundary``
+   * - W4
+     - moderate
+     - A metal-only change that uses a spare flop frees its ``RESET_B`` from
+       the cluster's tie-high cell, which is then left without a load and
+       cannot be removed, so ``make ties`` fails on the changed database.
+       The change must also clear the dont_touch of the spares that it
+       rewires.
+     - The integration notes give both steps of a metal-only change. The
+       tie rule for a revision made by such a change is open until that
+       change is planned.
+     - none yet (listed as open)
+   * - W5
+     - moderate
+     - A spare flop that a change puts to use keeps its ``spare_`` name, so
+       the floorplan check would skip a working flop outside every chain.
+     - The check skips a spare flop only while its output is open.
+     - CI's placement checks
+   * - W6
+     - moderate
+     - Shared by distance alone, an SRAM's held BIST pin and a cell input
+       within 50 um could take one tie cell, against the SRAM item of the
+       tie rule.
+     - The sharing groups an SRAM's pins by macro and pin edge, as the
+       specification now states.
+     - ``make ties`` (SRAM item)
+   * - W7
+     - minor
+     - The cluster's 18.2 um is no whole number of sites, and 177.9 um2 of
+       spares and four tie cells need 54.74 um of row.
+     - The cluster is 18.24 um (38 sites) in three rows, which holds
+       exactly those 54.72 um.
+     - the spare stage's log
+   * - W8
+     - minor
+     - The spares' shares of 1.0% and 4.2% read against the statement of
+       work's 33,000 cells would be 4.7%.
+     - The shares are of each level's cells as placed, which the cell plan
+       states in place of the estimate.
+     - ``make targets``
+   * - W9
+     - minor
+     - About two clusters lie within reach of any point, so a change of
+       about 70 gates, like the soft-value ECO, is beyond the spares, and
+       every spare flop is on ``clk``, so a change in the ``reg_clk`` domain
+       has none.
+     - The specification states that the spares serve small changes and
+       that a change of the ECO's size needs new cells. Every cluster's flop
+       takes the clock of its nearest register.
+     - the spare plan in the specification

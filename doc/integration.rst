@@ -410,7 +410,9 @@ must keep to these rules:
 - It cuts each spare input that it uses from its tie net, which frees that
   pin of the tie cell. An inverter or buffer whose output gets a load must
   not keep its input on a tie net, because it would then hand the constant
-  on, which the tie rule forbids.
+  on, which the tie rule forbids. A tie cell whose last load is freed stays
+  in place without a load, since the change cannot remove it, and the tie
+  check fails on it until the rule for such a revision is restated.
 - It leaves every FIRM cell where it stands, the spares included, because
   their places are those of the list and of the base layers.
 - It protects the gates of its rerouted nets with the clusters' diodes. A

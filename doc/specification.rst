@@ -560,6 +560,7 @@ domain, and chain lengths within a domain differ by at most 10%. No chain ends
 on a synchronizer's first stage. Clock gates are instantiated through
 ``clock_gate`` on banks that load rarely (tap tables, estimate registers) and
 on the trellis's three pipeline stages, which load once every three cycles.
+The spare flops (see `Spare cells`_) are outside the chains.
 
 Size
 ----
@@ -748,7 +749,8 @@ rule:
      - every load within 100 um (x plus y) of the tie cell's output pin
    * - drivers
      - no held pin is driven by a supply net, by nothing or through a cell
-       that passes the constant on, and no tie cell is left without a load
+       that passes the constant on to loads, and no tie cell is left without
+       a load
    * - SRAMs
      - one tie net holds pins of one macro's pin edge only, never pins of two
        macros or of a macro and a cell
@@ -763,18 +765,162 @@ smallest flop data input is 0.1092 um2. For an SRAM input the flow
 counts the macro's own metal behind the pin by lowering its gate area to where
 the ratio of 200 stands for 190 with that metal. The smallest such area of a
 held pin is 0.1201 um2, a BIST address input of a 64 x 64 macro, which reaches
-167. ``make ties`` fails where a held gate is smaller than 0.10 um2.
+167. Every standard-cell gate is judged at 190 as well, its gate area
+lowered to 95% for the flow's antenna repair, because the flow's wire areas
+differ a little from the drawn ones (release 1.1's top, repaired at 200, left
+one gate at 200.5 in the stricter check). ``make ties`` fails where a held
+gate is smaller than 0.10 um2.
 
 Sign-off's fanout check skips pins held at a constant, so ``make ties`` is
 the only bound on a tie net. It measures the rule on the final databases of
 the top and of both partition revisions, and it runs in ``make signoff``
-beside ``make targets``. The frozen partition keeps one tie cell per pin until
-its next base change, and two of them stand farther than 100 um from their
-flops (123.5 and 111.6 um on ``u_soft.winner_q[13]`` and ``[11]``), where
-global placement drew them. Each holds one ``RESET_B`` gate of 0.3276 um2, at
-a ratio under 80, and the check lists them as the two exceptions of both
-partition revisions. The ECO's own tie cell holds three quantizer pins of
-its patch, the farthest 44.8 um away.
+beside ``make targets``. The floorplan gives every held pin a tie cell of its
+own, and both levels share them after detailed placement, once the placement
+repair has run: up to eight loads of one value take the tie cell that reaches
+the most of them within 50 um, half the rule's bound, so that the shared nets
+add little wire. An SRAM's pins share only with pins of the same macro's pin
+edge. No other cell moves. A spare inverter or buffer on a tie net
+has its output open, so it passes nothing on and is no fault. The ECO's own
+tie cell holds the constant pins of its patch beside the reserve.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold clusters of spare cells, so that a late change can be made
+in metal alone. A metal-only change rewires spares that already stand in the
+base layers, and it cannot add a cell, not even an antenna diode. Every
+cluster holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - two-input NAND
+     - ``sg13g2_nand2_2``
+     - 1
+   * - two-input NOR
+     - ``sg13g2_nor2_2``
+     - 1
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+   * - AND-OR-invert (a21oi)
+     - ``sg13g2_a21oi_2``
+     - 1
+   * - OR-AND-invert (o21ai)
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+   * - two-input multiplexer
+     - ``sg13g2_mux2_2``
+     - 1
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+   * - scan flop with reset, as the design uses
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 2
+
+A spare's net in a change runs from its cluster to loads up to the reach
+below, which is longer than a typical net of either level. The median signal
+net of the release 1.1 databases has 2 loads over 11 um in the partition and
+13 um in the top, and one in ten has 4 loads or more and spans 78 um or more
+in the partition and 186 um or more in the top. At 0.17 fF/um and about 3 to
+5 fF a pin, a spare's net of 4 loads 150 um away is about 40 fF. The gates are
+therefore the kit's drive of 2 (0.6 pF limit), which drive such a net at half
+the output transition of the drive of 1. The kit has the o21ai and the XOR
+only in the drive of 1 (0.3 pF limit). The flop and the diodes are those that
+the design already uses. Each cluster holds two diodes, since a rerouted net
+may need one at each end. A cluster is 18.24 um (38 sites) wide in three
+rows, with its four tie cells, and holds 177.8 um2 of spares. The spares serve
+small changes of a few gates near a cluster. A change the size of the
+soft-value ECO (about 70 gates in one place) needs new cells, as the reserve
+beside the soft-value formation allows for.
+
+The spares are created after scan stitching, in the stage that follows global
+placement, under the name prefix ``spare_``, which the stitcher and the
+floorplan check's scan items skip. Gate inputs and the flop's ``D``, ``SCD``
+and ``SCE`` are tied low and its ``RESET_B`` high, through tie cells that the
+stage places in the cluster's own rows and that the tie sharing then shares
+under the tie rule. Every output is left open and the diodes unconnected. The
+flop's clock pin is on the clock of the nearest register (``clk`` in every
+cluster of both levels), so that the tree builder buffers it with the other
+registers and a change that uses the flop needs no new clock wiring and moves
+no clock arrival. The flop's data stays at 0, and it is outside the scan
+chains, because it holds no function until a change uses it. dont_touch on a
+flop would stop the tree builder from buffering its clock pin, so the flops
+carry none. Every gate and diode has dont_touch, set after the tie sharing,
+because the sharing reconnects the spares' tie pins, which the database
+refuses on a dont_touch cell.
+
+Each cluster is placed on legal sites and set FIRM at once, so that detailed
+placement, the clock tree, the antenna stages and the routed repairs cannot
+move it. A cluster tries windows of three rows around its point and takes the
+one over the fewest globally placed cells, the nearer on a tie, so that it
+keeps out of the loop's densest rows where a window nearby will do. The
+partition's reserve for the ECO and the macros' halos are never used.
+
+Every standard cell of a level must lie within 150 um (x plus y) of a
+cluster's centre, the mean of its spares' centres. The stage measures the
+rows' middle lines every 20 um, so it holds those points to 140 um, and a
+cell between two points is then within 150 um. The partition's core is
+1045.4 x 1050.8 um and filled with rows. The diamonds of an x plus y reach
+tile the plane on a checkerboard, so the clusters stand on every other point
+of a square grid. Its pitch is 140 um less the 15 um by which a cluster may
+move onto free sites, at most 125 um, which over the core gives a grid of 10
+by 10 points at 116 um and 50 clusters, 600 spares or 1.0% of the
+partition's cells. The farthest row point is then 135.7 um from a cluster.
+
+The top's rows lie in twelve bands and channels, so the count is derived
+band by band. A band of length L and height h needs L / (2 (140 - h / 2))
+clusters on its middle line, or fewer on two lines where it is tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Size (um)
+     - Clusters
+   * - south and north, beside the estimate queues (two)
+     - 804.5 x 52.9
+     - 4 each
+   * - south and north, under and over the partition (two)
+     - 2044.3 x 37.8
+     - 9 each
+   * - west, beside the raw store's outer channels (two)
+     - 871.7 x 124.7
+     - 6 each
+   * - west, between the partition and the raw store (two)
+     - 254.9 x 321.3
+     - 6 each
+   * - west, the middle channel
+     - 871.7 x 219.2
+     - 12
+   * - east, beside the soft-value pins
+     - 78.2 x 1111.3
+     - 6
+   * - between the soft and whitened macros (two)
+     - 69.6 x 139.9
+     - 1 each
+   * - all
+     - 0.92 mm2
+     - 70
+
+Neighbouring bands share some reach, so the stage covers the row points with
+a greedy cover instead, which starts with one cluster beside each of the
+register port, the burst and estimate receivers, ``soft_tx`` and the burst
+sequencer. It needs 67 points. A cluster moves up to 5 um onto free sites, and
+the stage adds a cluster wherever a row point is then out of reach, 13 more
+on the databases of this release, 80 in all, 960 spares or 4.2% of the top's
+cells. The top has more clusters per cell than the partition because its
+rows are spread thin over the die.
 
 Floorplan
 ---------
