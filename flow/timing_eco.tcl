@@ -139,7 +139,8 @@ puts "eco: $buffered pins within 5% of their slew or capacitance limit buffered"
 # Repair setup, then hold
 # The repair can stop with RSZ-0074 on a net whose global route misses one of its pins, as on one net of the
 # partition's first build with spares. Such a net is then routed again globally, by joining one of its pins anew,
-# which the incremental router takes as a change, and the repair goes on from where it stopped.
+# which the incremental router takes as a change, and the repair goes on from where it stopped, on the extraction
+# read again. On the estimates that the new route left, the repair saw no setup miss and sign-off read -0.061 ns.
 proc repair_around_stale_routes {args} {
   set block [ord::get_db_block]
   set stale_nets {}
@@ -164,6 +165,9 @@ proc repair_around_stale_routes {args} {
     }
     global_route -end_incremental
     global_route -start_incremental
+
+    # Read the extraction again, since the new global route leaves every net on its estimate
+    read_corner_spef $::env(RESULTS_DIR)/6_0_routed.spef
   }
 }
 repair_around_stale_routes -setup -setup_margin $setup_margin -skip_last_gasp

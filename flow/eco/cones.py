@@ -300,9 +300,11 @@ def main():
         return patterns[key]
 
     # Registers match by name, but of two equal registers synthesis may keep either
-    # A register of the patched netlist alone takes the name of the base's register with the same fan-in.
+    # A register of the patched netlist alone takes the name of the base's register with the same fan-in. The spare
+    # flops stand in the final netlist alone and hold no function, so they are left out.
     for other in (base, final):
-        other_only = sorted(other.registers.keys() - eco.registers.keys())
+        other_only = sorted(register for register in other.registers.keys() - eco.registers.keys()
+                            if not register.startswith('spare_'))
         eco_only = sorted(eco.registers.keys() - other.registers.keys() - eco.alias.keys())
         by_fan_in = {tuple(sorted(other.fan_in(register, sources, ones, ['D']).items())): register for register in other_only}
         for register in eco_only:
