@@ -55,6 +55,16 @@ set cells_before [cell_states]
 # without wires: buffering every net over 600 um put the partition's loop at -0.559 ns at sign-off.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 remove_fillers
+
+# Route every net globally again where the level asks for it
+# The partition's global routes, kept as guides from before the detailed route's antenna repair, missed a pin of one
+# net, and the repair stopped there (RSZ-0074) however that net was rerouted. Every wire is routed again after the
+# repair in any case, from these routes.
+if {[env_var_equals ECO_GLOBAL_ROUTE 1]} {
+  source $::env(FASTROUTE_TCL)
+  global_route
+  puts "eco: every net routed again globally"
+}
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
