@@ -176,7 +176,7 @@ $(1)-closure: $(call stamps,$(1))/closure.done
 endef
 
 CLOSURE = $(call closure_dir,trellis_core)
-$(eval $(call closure,trellis_core,0.05,1,ECO_GLOBAL_ROUTE=1))
+$(eval $(call closure,trellis_core,0.05,1))
 
 # Partition views for the top
 # The abstract and the timing views come from the partition's final database, whose clock tree gives the insertion

@@ -56,15 +56,6 @@ set cells_before [cell_states]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 remove_fillers
 
-# Route every net globally again where the level asks for it
-# The partition's global routes, kept as guides from before the detailed route's antenna repair, missed a pin of one
-# net, and the repair stopped there (RSZ-0074) however that net was rerouted. Every wire is routed again after the
-# repair in any case, from these routes.
-if {[env_var_equals ECO_GLOBAL_ROUTE 1]} {
-  source $::env(FASTROUTE_TCL)
-  global_route
-  puts "eco: every net routed again globally"
-}
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -147,41 +138,28 @@ foreach name [electrical_misses 0.05] {
 puts "eco: $buffered pins within 5% of their slew or capacitance limit buffered"
 
 # Repair setup, then hold
-# The repair can stop with RSZ-0074 on a net whose global route misses one of its pins, as on one net of the
-# partition's first build with spares. Such a net is then routed again globally, by joining one of its pins anew,
-# which the incremental router takes as a change, and the repair goes on from where it stopped, on the extraction
-# read again. On the estimates that the new route left, the repair saw no setup miss and sign-off read -0.061 ns.
-proc repair_around_stale_routes {args} {
-  set block [ord::get_db_block]
-  set stale_nets {}
+# The repair can stop with RSZ-0074 where it cannot build a net's tree from its global route, as on one net of the
+# partition's first build with spares, whose route reached one of its two loads. Rerouting that net globally, alone
+# or with every net, did not help. The repair then goes on from where it stopped with placement estimates for the
+# nets that it changes, and the extraction for the rest.
+proc repair_past_route_trees {args} {
   while 1 {
     utl::teeStringBegin
     set failed [catch {repair_timing {*}$args} message]
     set output [utl::teeStringEnd]
     if {!$failed} return
-    if {![regexp {RSZ-0074} $message] || ![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output -> stale] ||
-        $stale in $stale_nets || [llength $stale_nets] >= 20} {
+    if {![regexp {RSZ-0074} $message] || ![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output -> net] ||
+        $::parasitics_from_placement} {
       error $message
     }
-    lappend stale_nets $stale
-    puts "eco: repair stopped on $stale, whose global route misses a pin, which is routed again"
-    set net [$block findNet $stale]
-    foreach iterm [$net getITerms] {
-      if {![[$iterm getInst] isDoNotTouch] && [$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-    global_route -end_incremental
-    global_route -start_incremental
-
-    # Read the extraction again, since the new global route leaves every net on its estimate
-    read_corner_spef $::env(RESULTS_DIR)/6_0_routed.spef
+    puts "eco: repair stopped on $net, whose tree it cannot build from the global route, and goes on with placement estimates"
+    est::set_parasitics_src placement
+    set ::parasitics_from_placement 1
   }
 }
-repair_around_stale_routes -setup -setup_margin $setup_margin -skip_last_gasp
-repair_around_stale_routes -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set parasitics_from_placement 0
+repair_past_route_trees -setup -setup_margin $setup_margin -skip_last_gasp
+repair_past_route_trees -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize the resized and new cells
 detailed_placement
