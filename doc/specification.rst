@@ -875,7 +875,7 @@ cell between two points is then within 150 um. The partition's core is
 tile the plane on a checkerboard, so the clusters stand on every other point
 of a square grid. Its pitch is 140 um less the 15 um by which a cluster may
 move onto free sites, at most 125 um, which over the core gives a grid of 10
-by 10 points at 116 um and 50 clusters, 600 spares or 1.0% of the
+by 10 points at 116 um and 50 clusters, 600 spares, about 1% of the
 partition's cells. The farthest row point is then 135.7 um from a cluster.
 
 The top's rows lie in twelve bands and channels, so the count is derived
@@ -917,10 +917,9 @@ Neighbouring bands share some reach, so the stage covers the row points with
 a greedy cover instead, which starts with one cluster beside each of the
 register port, the burst and estimate receivers, ``soft_tx`` and the burst
 sequencer. It needs 67 points. A cluster moves up to 5 um onto free sites, and
-the stage adds a cluster wherever a row point is then out of reach, 13 more
-on the databases of this release, 80 in all, 960 spares or 4.2% of the top's
-cells. The top has more clusters per cell than the partition because its
-rows are spread thin over the die.
+the stage adds a cluster wherever a row point is then out of reach, 17 more
+on the top of release 1.2, 84 in all, 1,008 spares. The top has more clusters
+per cell than the partition because its rows are spread thin over the die.
 
 Floorplan
 ---------

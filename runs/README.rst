@@ -521,6 +521,19 @@ partition are those of release 1.0.1. runs/signoff.csv holds the figures of
 the recorded runs of the new tops and of the ECO partition, which the release
 run's record checks compared with.
 
+Release 1.2, in progress
+------------------------
+
+Release 1.2 builds both levels again from their synthesis with spare cells
+and with the partition's tie cells shared, judges every gate at an antenna
+ratio of 190, and derives the soft-value ECO again on the new partition
+(*Release 1.2: spare cells in both levels, the partition's tie cells shared,
+and the ECO derived again*). The records come from a build of f9fd560. Its
+partition missed setup at sign-off by 0.060 ns on three loop endpoints,
+because the routed repair stopped on a net whose tree it could not build from
+the global route and finished on placement estimates. That miss stands in
+signoff/pending, and no release run of 1.2 has been made.
+
 Cell count
 ----------
 

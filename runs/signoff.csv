@@ -31,18 +31,18 @@ edge_eq_eco,timed_endpoints,9698
 edge_eq_eco,wire_length_um,1.88073e+06
 trellis_core,bench_burst_cycles,348
 trellis_core,bench_latency_cycles,398
-trellis_core,cell_area_um2,789150
+trellis_core,cell_area_um2,777625
 trellis_core,core_area_um2,1.09859e+06
 trellis_core,die_area_um2,1.12361e+06
 trellis_core,excepted_endpoints,0
 trellis_core,exceptions,5
-trellis_core,hold_slack_ns,0.034285
+trellis_core,hold_slack_ns,0.040274
 trellis_core,period_ns,7.3
-trellis_core,power_mw,23.8902
-trellis_core,setup_slack_ns,0.047025
+trellis_core,power_mw,25.0646
+trellis_core,setup_slack_ns,-0.059992
 trellis_core,synth_cells,99309
 trellis_core,timed_endpoints,15262
-trellis_core,wire_length_um,2.09079e+06
+trellis_core,wire_length_um,2.1138e+06
 trellis_core_eco,bench_burst_cycles,348
 trellis_core_eco,bench_latency_cycles,398
 trellis_core_eco,cell_area_um2,790970

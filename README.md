@@ -23,6 +23,13 @@ clock slew of the top ([record](runs/ties_views_edge_eq.rst)). Its partition
 and ECO partition are those of release 1.0.1, commit 6d8c7e1
 ([record](runs/signoff_6d8c7e1.rst)).
 
+Release 1.2 is in progress. Both levels are built again with spare cells for
+a later metal-only change, the partition's tie cells are shared as the top's
+are, every gate is judged at an antenna ratio of 190, and the soft-value ECO
+finds its cells on any base ([record](runs/release12.rst)). The build of
+commit f9fd560 is not signed off: its partition misses setup by 0.060 ns
+(signoff/pending), so the table below still gives release 1.1.
+
 ## Targets and results
 
 Every figure comes from the release run of 72a99d3 and its hand-off, or from
@@ -71,8 +78,12 @@ Closed:
 - release 1.1: the top's tie cells shared under a stated tie rule, the partition's views written with the top's clock slew, the starting utilization with every cell counted, review findings T1 to T8 ([record](runs/ties_views_edge_eq.rst))
 - the ECO's stages on content stamps, so that a new checkout with its build folder builds nothing again ([record](runs/ties_views_edge_eq.rst))
 - every project check seen failing on a bad input ([record](runs/checks.rst))
+- spare clusters in both levels (50 in the partition, 84 in the top), FIRM and checked by `make spares`; the partition's tie cells shared (654 for 4,705 pins); the post-placement hook shared by both levels; the ECO's resized cells found by function and its [frozen] list generated ([record](runs/release12.rst))
 
 Open:
+
+- release 1.2: the partition's setup at sign-off, -0.060 ns on three loop endpoints in the build of f9fd560, since the routed repair finished on placement estimates after RSZ-0074; a second repair round is the fix ([record](runs/release12.rst))
+- release 1.2: the recorded runs of the rebuilt top and ECO, and the release run from a clean checkout ([record](runs/release12.rst))
 
 - the partition's tie cells, one for each of its 3,605 held flop resets and two of them beyond the rule's 100 um, until its next base change, since a new base renumbers the cells that the ECO resizes by name ([record](runs/ties_views_edge_eq.rst))
 - one gate of the top at an antenna ratio of 200.5 in the strict check, where release 1.0.1 had none over 200 ([record](runs/ties_views_edge_eq.rst))
@@ -103,6 +114,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make scan-sim` | both levels stitched and a pattern shifted through every chain |
 | `make targets` | the targets that `signoff` does not measure |
 | `make ties` | the tie rule on the final databases of the top and both partition revisions |
+| `make spares` | the spare cells on the final databases of the top and both partition revisions |
 | `make antenna-boundary` | the antenna rule on the merged top GDS across the partition's edge, `make eco-antenna-boundary` for the ECO |
 | `make handoff` | GDS, netlist, LEF, Liberty, SPEF and SDC of both levels and revisions in build/handoff, after `make signoff` (`make handoff-base` for the base alone) |
 | `make pictures` | the routed layout pictures of both levels in runs/pictures |
