@@ -487,7 +487,7 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - dont_touch is set on the spares only after the sharing, in the same
        hook.
      - the placed databases of both levels (``spares: dont_touch on 550
-       spares`` in the partition, 924 in the top)
+       spares`` in the partition, 946 in the top)
    * - V2
      - serious
      - dont_touch stops only the resizer. Detailed placement, the placement
@@ -528,7 +528,7 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - The top's rows lie in narrow bands and channels. Reaching every cell
        within 150 um needs far more clusters than 1% of the top's cells.
      - The top's count is derived band by band from the reach (70 clusters),
-       and the stage covers the rows with 84.
+       and the stage covers the rows with 86.
      - ``make spares``, distance item
    * - V7
      - moderate

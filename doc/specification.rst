@@ -597,8 +597,8 @@ The statement of work estimated about 33,000 cells as placed. The estimate
 came before any synthesis, and the smallest legal trellis already exceeds it,
 so the plan below replaces it. The plan is derived from the synthesized
 netlists and from the final databases of both levels, counted by kind: the
-partition's as signed off on 7ec5ec5, and the top's as built for release 1.1
-(commit 49fb7a0), with its tie cells shared.
+final databases of the release 1.2 build of f9fd560, with the spares and the
+tie cells shared in both levels.
 
 The flow's own synthesis maps with ABC's area script and gave 46,476 partition
 cells on the RTL of the trial, against 36,550 from the trial's script. Taking
@@ -614,7 +614,8 @@ size").
 
 The flow then adds cells at each stage. The floorplan turns every flop into its
 scan twin and gives every pin held at a constant a tie cell of its own, which
-the top shares after detailed placement. Placement buffers the ports and
+both levels share after detailed placement. The spare clusters come after
+global placement. Placement buffers the ports and
 repairs slew, capacitance, fanout and wire length. The clock tree follows, and
 setup and hold are repaired after the tree, after global routing and in the
 timing repair of the routed database.
@@ -642,88 +643,71 @@ timing repair of the routed database.
      - 52
      - 4
      - 56
-   * - tie cells on flop resets
-     - floorplan, shared in the top
-     - 3,605
-     - 211
-     - 3,816
-   * - tie cells on SRAM pins
-     - floorplan, shared in the top
-     - 0
-     - 284
-     - 284
-   * - other tie cells
-     - floorplan, shared in the top
-     - 0
-     - 13
-     - 13
-   * - port and scan-port buffers
-     - placement
-     - 144
-     - 192
-     - 336
-   * - slew, capacitance, fanout and wire buffers
-     - placement, global route, routed repair
-     - 4,297
-     - 3,816
-     - 8,113
-   * - setup repair buffers
-     - clock tree, global route
-     - 277
-     - 12
-     - 289
+   * - tie cells, shared
+     - floorplan, shared after detailed placement
+     - 654
+     - 801
+     - 1,455
+   * - timing buffers (ports, scan ports, slew, capacitance, fanout, wire
+       and setup repair)
+     - placement, clock tree, global route, routed repair
+     - 4,671
+     - 3,976
+     - 8,647
    * - clock-tree cells
      - clock tree
-     - 1,120
-     - 694
-     - 1,814
+     - 1,154
+     - 720
+     - 1,874
    * - hold buffers
      - clock tree, global route, routed repair
-     - 99
-     - 290
-     - 389
+     - 97
+     - 221
+     - 318
+   * - spares (diodes left out)
+     - after global placement
+     - 500
+     - 860
+     - 1,360
    * - cells as placed
      -
-     - 57,971
-     - 22,465
-     - 80,436
+     - 55,505
+     - 23,531
+     - 79,036
 
 The clock-tree cells are every buffer and inverter on a clock net, found from
 the clock pins of the flops, clock gates and macros. They include the tree
-builder's dummy loads (178 in the partition and 136 in the top of release
-1.0.1) and, in the top, the buffers of the trunk and its balancing delays. The
-top's other tie cells hold ten ``reg_rdata`` bits that are 0 in every register
-of the map, and the data input of three flops high (the first stages of both
-reset synchronizers and a ready flag). Two of those three tie cells also hold
-flop resets.
+builder's dummy loads and, in the top, the buffers of the trunk and its
+balancing delays. The spares' flops and gates count as spares, and their
+diodes, like every antenna diode, are left out.
 
 The kit has no flop without a reset pin, so each of the 5,022 flops that the
 RTL leaves without a reset holds ``RESET_B`` high through a tie cell. Every
 unused SRAM input (``A_DLY``, the bit masks, the BIST inputs and the unused
-address and data bits) is held by a tie cell as well. The floorplan gives each
-held pin a tie cell of its own, and the top shares them after detailed
-placement, 3,056 pins on 508 tie cells (see `Tie cells`_). The partition keeps
-one per pin until its next base change.
+address and data bits) is held by a tie cell as well, and so is every spare
+input. Both levels share the tie cells after detailed placement: 4,705 pins on
+654 tie cells in the partition and 4,948 pins on 801 in the top (see `Tie
+cells`_).
 
-The plan is 57,971 cells for the partition and 22,465 for the top, 80,436 in
-all. Each level's count and the total may differ from it by 5%. This covers
-the functional ECO (at most 250 cells, 0.4% of the partition) and the repair
-buffers, clock-tree cells and hold buffers that a rebuild or a changed repair
-margin moves, which are 10% of the partition and 22% of the top. Sharing the
-partition's tie cells at its next base change removes more than 5% of its
-cells, so the plan is derived again with it. ``make targets`` counts both final databases by kind against the plan, which
-it reads from ``tests/targets/cell_plan.toml``.
+The plan is 55,505 cells for the partition and 23,531 for the top, 79,036 in
+all, as measured on the release 1.2 build of f9fd560. Each level's count and
+the total may differ from it by 5%. This covers the functional ECO (at most
+250 cells, 0.5% of the partition) and the repair buffers, clock-tree cells
+and hold buffers that a rebuild or a changed repair margin moves, which are
+11% of the partition and 21% of the top. ``make targets`` counts both final
+databases by kind against the plan, which it reads from
+``tests/targets/cell_plan.toml``.
 
 ``make targets`` counts every instance of a level's final database except the
 macros and the physical-only cells, which it knows by LEF class or name (fill,
 decap, well tap, endcap and antenna diodes). The kit has no well-tap cell and
 the flow fills with filler cells only, so of these the final databases hold
-fill (91,543 in the partition and 162,110 in the top) and antenna diodes (59
-and 267). Sign-off counts in two other ways. Its size check reads the
+fill (94,500 in the partition and 157,434 in the top) and antenna diodes (176
+and 441, the spares' 100 and 172 among them). Sign-off counts in two other ways. Its size check reads the
 synthesized netlist with buffers and tie cells left out (48,429 and 16,953,
 against the 46,000 and 20,000 planned in its limits and at most 1.5 times
 those). Its figure of placed cells counts every instance but the macros and
-fill, so it includes the antenna diodes (58,030 and 22,732).
+fill, so it includes the antenna diodes.
 
 Tie cells
 ~~~~~~~~~
@@ -917,8 +901,8 @@ Neighbouring bands share some reach, so the stage covers the row points with
 a greedy cover instead, which starts with one cluster beside each of the
 register port, the burst and estimate receivers, ``soft_tx`` and the burst
 sequencer. It needs 67 points. A cluster moves up to 5 um onto free sites, and
-the stage adds a cluster wherever a row point is then out of reach, 17 more
-on the top of release 1.2, 84 in all, 1,008 spares. The top has more clusters
+the stage adds a cluster wherever a row point is then out of reach, 19 more
+on the top of release 1.2, 86 in all, 1,032 spares. The top has more clusters
 per cell than the partition because its rows are spread thin over the die.
 
 Floorplan
@@ -950,15 +934,17 @@ freeze (8241889).
 The outline is sized in the floorplan's first step from the synthesized
 netlist, before the tie repair gives every held pin a tie cell of its own
 (6,686 cells, 3,073 in the top and 3,613 in the partition, 48,525 um2, 1.62%
-of the core). Scan stitching later removes 17 and 8 of them, and the top
-shares the rest after detailed placement, so the floorplan's tie cells do not
-stand for the design's. The starting utilization therefore counts every cell
-of both levels' floorplans, with scan flops, with the final databases' tie
-cells in place of the floorplans', and the 12 macros, over the top's core. It
-must lie between 52% and 54%, and ``make targets`` measures it. With the
-4,113 tie cells of the final databases (508 in the top and 3,605 in the
-partition, 29,851 um2 in all) it is 53.74%. Without any tie cell the same
-count reads 52.74%, and with the floorplans' tie cells 54.36%.
+of the core). Scan stitching later removes 17 and 8 of them, and both levels
+share the rest after detailed placement, so the floorplan's tie cells do not
+stand for the design's. The spares come after the floorplan. The starting
+utilization therefore counts every cell of both levels' floorplans, with scan
+flops, with the final databases' tie cells in place of the floorplans', the
+final databases' spares with their diodes, and the 12 macros, over the top's
+core. It must lie between 52% and 54%, and ``make targets`` measures it. With
+the 1,455 tie cells (801 in the top and 654 in the partition, 10,560 um2) and
+the 1,632 spares (1,032 and 600, 24,182 um2) of the release 1.2 build of
+f9fd560 it is 53.90%. Without any tie cell or spare the same count reads
+52.74%.
 
 The partition's own core is
 1045.44 x 1050.84 um at 62% cell density, in a die of 1054.08 x 1065.96 um. Counted with the partition's whole outline

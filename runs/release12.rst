@@ -29,11 +29,11 @@ The top's::
     spare cover: 13056 row points, 5 seeds, reach 140000
     spare cover: 68 points by the greedy cover
     spare cover: 67 points once redundant ones are dropped
-    spares: 84 clusters of 12 cells and 4 tie cells, 1008 spares, cluster 18.2 um wide in 3 rows
-    spares: farthest row point 139.6 um from a cluster centre at (1410.1, 153.1) um, limit 140.0
+    spares: 86 clusters of 12 cells and 4 tie cells, 1032 spares, cluster 18.2 um wide in 3 rows
+    spares: farthest row point 139.5 um from a cluster centre at (490.1, 1177.5) um, limit 140.0
 
 A cluster moves up to 5 um in the top onto the window over the fewest placed
-cells, so 17 row points fell out of reach of the cover's 67 points, and the
+cells, so 19 row points fell out of reach of the cover's 67 points, and the
 stage added a cluster for each. The first version of the stage put two flops
 in each cluster and 130 clusters in all. The review of the changed plan (W1)
 showed that this took the starting utilization over the band, so a cluster
@@ -123,7 +123,7 @@ The partition's floorplan gave its 3,605 held flop resets a tie cell each,
 and the spare clusters added 200 tie cells. The sharing in both levels::
 
     share ties: 3805 tie cells before, 654 after (654 shared, 0 on ports), 3151 removed
-    share ties: 3392 tie cells before, 792 after (782 shared, 10 on ports), 2600 removed
+    share ties: 3400 tie cells before, 801 after (791 shared, 10 on ports), 2599 removed
 
 ``make ties`` on the partition's final database::
 

@@ -78,7 +78,7 @@ Closed:
 - release 1.1: the top's tie cells shared under a stated tie rule, the partition's views written with the top's clock slew, the starting utilization with every cell counted, review findings T1 to T8 ([record](runs/ties_views_edge_eq.rst))
 - the ECO's stages on content stamps, so that a new checkout with its build folder builds nothing again ([record](runs/ties_views_edge_eq.rst))
 - every project check seen failing on a bad input ([record](runs/checks.rst))
-- spare clusters in both levels (50 in the partition, 84 in the top), FIRM and checked by `make spares`; the partition's tie cells shared (654 for 4,705 pins); the post-placement hook shared by both levels; the ECO's resized cells found by function and its [frozen] list generated ([record](runs/release12.rst))
+- spare clusters in both levels (50 in the partition, 86 in the top), FIRM and checked by `make spares`; the partition's tie cells shared (654 for 4,705 pins); the post-placement hook shared by both levels; the ECO's resized cells found by function and its [frozen] list generated ([record](runs/release12.rst))
 
 Open:
 
