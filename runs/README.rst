@@ -531,8 +531,10 @@ ratio of 190, and derives the soft-value ECO again on the new partition
 and the ECO derived again*). The records come from a build of f9fd560. Its
 partition missed setup at sign-off by 0.060 ns on three loop endpoints,
 because the routed repair stopped on a net whose tree it could not build from
-the global route and finished on placement estimates. That miss stands in
-signoff/pending, and no release run of 1.2 has been made.
+the global route and finished on placement estimates. The ECO partition missed
+by 1.694 ns on the soft values, and the top's sign-off failed on one spare tie
+net's partial parasitics and on the partition's check of levels. These stand
+in signoff/pending, and no release run of 1.2 has been made.
 
 Cell count
 ----------

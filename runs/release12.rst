@@ -164,3 +164,171 @@ miss by 1.69 ns where the step saw +0.090 ns, so the step's estimate is still
 wrong on this base, and the sizing of the whole select tree, whose moved
 repeaters the step timed on estimates, is the first suspect. The cause was
 not found in this session, and the miss stands in signoff/pending.
+
+The ECO partition's tie and spare checks pass::
+
+    ties: trellis_core_eco, 655 tie cells holding 4708 pins (0 on macros), largest fanout 8 of 8, farthest 60.8 um of 100 (x + y), smallest gate 0.2025 um2
+    spares: PASS (every spare in place, FIRM, with its dont_touch and unused)
+
+The patch kept its own tie cell, and no spare lost its dont_touch.
+
+Antennas
+--------
+
+flow/antenna_margin.tcl lowers the gate area of every standard-cell input to
+95%, before the global route of both levels, so that the flow's repair leaves
+every gate at 190 or under on its own wire areas::
+
+    antenna margin: 198 standard-cell inputs judged at 190
+
+The partition's global route inserted 8 and then 1 diode, its detailed route
+none more, and sign-off's antenna check passed on both partition revisions.
+
+Spares by kind
+--------------
+
+Every cluster holds the same twelve spares (the specification, *Spare cells*)
+and four tie cells. ``make spares`` on the final databases::
+
+    spares: trellis_core, 600 spares in 50 clusters, 8890.6 um2; farthest of 55681 standard cells: place15163 at 135.7 um of 150 (x + y) from cluster spare_c11
+    spares: edge_eq, 1032 spares in 86 clusters, 15291.8 um2; farthest of 23972 standard cells: u_estq_1.u_macro_1484 at 146.3 um of 150 (x + y) from cluster spare_c61
+
+The spares' leakage from the kit's Liberty is 2.3 nW a cluster at the typical
+corner and 10.5 nW at the slow corner, 0.12 and 0.20 uW for the partition and
+the top at the typical corner. Each spare flop is clocked, so the trees carry
+50 and 86 more clock pins.
+
+The top
+-------
+
+The top was built from its synthesis on the new partition's views, with its
+spares, its shared tie cells and the placement repair back in its hook. Its
+placed setup slack was +0.03 ns after the repair, -0.22 ns after the tree and
++0.17 ns after the tree's repair, and its two routed repair rounds ran as in
+release 1.1. The top's recorded sign-off::
+
+    FAIL  parasitics   0 of 3 items passed, 76 s
+            fail slow_1p08V_125C: 1 of 23153 loaded nets have no or partial parasitics (unrouted or open?): tie_spare_c29_low0_net
+    PASS  slack        36 of 36 items passed, 78 s
+    PASS  lvs          14 of 14 items passed, 437 s
+    SIGNOFF FAIL edge_eq (not signed off): 28 passed; failed: parasitics, levels; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.030 ns and hold +0.024 ns. The check of levels fails because the
+partition has no passing run. The one net without whole parasitics is a spare
+cluster's tie-low net inside the cluster: in sign-off's SPEF the tie cell's
+pin node connects to no other node of the net, while the routing check finds
+no open and LVS passes on the same layout, so the net is whole and the fault
+lies in the extraction. It stands in signoff/pending as a fault of the tool.
+``make antenna-boundary`` on the merged GDS ran the strict deck in 1,003 s and
+reported no gate over 200 (release 1.1 had one at 200.5)::
+
+    antenna: PASS, worst ratio 0.0, at most 220
+
+Flat timing of both final netlists, from sign-off's parasitics::
+
+    flat: func slow setup -0.060 ns hold 0.103 ns
+    flat: func typ setup 1.097 ns hold 0.060 ns
+    flat: func fast setup 1.504 ns hold 0.027 ns
+    flat: shift slow setup 3.130 ns hold 0.103 ns
+    flat: boundary skew, partition minus top, 0.118 ns   (slow)
+    flat: boundary skew, partition minus top, 0.071 ns   (fast)
+    flat: partition clock pin slew 0.046 ns, setting 0.046 ns (views written with 0.046), tolerance 0.010 ns, met
+
+The only miss is the partition's loop. The clock slew at the partition's pin
+meets the views' setting at all three corners, so the setting stands. The
+boundary skew is back near release 1.0.1's +0.122 ns and +0.070 ns, since the
+partition's feed fell 0.163 ns early in the balance and got a delay buffer
+again (0.146 ns and none in release 1.1). The scan shift simulation and the
+four-state check of the final netlists passed.
+
+Figures
+-------
+
+Release 1.1 from its release run of 72a99d3; release 1.2 from the recorded
+runs and own checks of the build of f9fd560. The ECO revision's top, its flat
+timing and its antenna check were not run for 1.2, nor the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - spares, partition
+     - none
+     - 50 clusters, 500 cells and 100 diodes, 8,891 um2, farthest cell 135.7 um
+   * - spares, top
+     - none
+     - 86 clusters, 860 cells and 172 diodes, 15,292 um2, farthest cell 146.3 um
+   * - tie cells, partition / ECO / top
+     - 3,605 (fanout 1, 123.5 um) / 3,606 / 508 (8, 60.0 um)
+     - 654 (8, 60.8 um) / 655 (8, 60.8 um) / 801 (8, 60.9 um)
+   * - cells as placed, partition / top
+     - 57,971 / 22,465
+     - 55,505 / 23,531
+   * - standard-cell area (sign-off), partition / top
+     - 789,150 / 343,225 um2
+     - 777,620 / 360,403 um2
+   * - starting utilization, every cell counted
+     - 53.74%
+     - 53.90%
+   * - power, sustained workload, partition / top
+     - 23.89 / 62.05 mW
+     - 25.06 / 64.39 mW
+   * - leakage, partition / top
+     - 0.0062 mW (top)
+     - 0.0112 / 0.0064 mW
+   * - partition setup / hold
+     - +0.047 / +0.034 ns
+     - -0.060 / +0.040 ns
+   * - ECO partition setup / hold
+     - +0.049 / +0.034 ns
+     - -1.694 / +0.041 ns
+   * - top setup / hold
+     - +0.182 / +0.020 ns
+     - +0.030 / +0.024 ns
+   * - flat timing, func slow setup / fast hold
+     - +0.047 / +0.020 ns
+     - -0.060 / +0.027 ns
+   * - recursion, three cycles
+     - +0.047, +0.302, +0.098 ns
+     - not measured (the hand-off was not run)
+   * - port skew, partition / top
+     - 0.074 / 0.250 ns
+     - 0.115 / 0.065 ns
+   * - boundary skew, slow / fast
+     - -0.029 / +0.009 ns
+     - +0.118 / +0.071 ns
+   * - IR drop, partition / top
+     - 0.07% / 0.16%
+     - 0.073% / 0.213%
+   * - worst antenna ratio across the partition's edge
+     - 200.5
+     - none over 200
+   * - ECO cells added or moved
+     - 172
+     - 189 (30 resized, 27 of them moved)
+   * - ECO patch step's worst soft value / sign-off
+     - +1.605 / +0.241 ns
+     - +0.090 / -1.694 ns
+
+Run times
+---------
+
+At 8 threads, with other runs beside them: the partition from its floorplan
+to its views took about 56 minutes in its last build (routed repair and views
+25 minutes), its sign-off 18 minutes, the top from its synthesis to GDS 50
+minutes and its sign-off 30 minutes, the ECO's layout 27 minutes and its
+sign-off 24 minutes at 4 threads, the strict antenna deck 17 minutes. No
+release run was started: a full rebuild with its recorded runs took the day.
+
+Still open
+----------
+
+- the partition's setup miss (a second round of the routed repair), and with
+  it the top's check of levels and flat timing's slow setup;
+- the ECO partition's setup miss of 1.69 ns, whose cause was not found;
+- the extraction's partial parasitics on one spare tie net;
+- the ECO revision's top, the hand-off with the spare lists and the
+  recursion's slack, and the release run of 1.2;
+- a tie rule for a revision made by a metal-only change (review W4).

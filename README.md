@@ -27,8 +27,13 @@ Release 1.2 is in progress. Both levels are built again with spare cells for
 a later metal-only change, the partition's tie cells are shared as the top's
 are, every gate is judged at an antenna ratio of 190, and the soft-value ECO
 finds its cells on any base ([record](runs/release12.rst)). The build of
-commit f9fd560 is not signed off: its partition misses setup by 0.060 ns
-(signoff/pending), so the table below still gives release 1.1.
+commit f9fd560 is not signed off (signoff/pending): its partition misses setup
+by 0.060 ns and its ECO partition by 1.694 ns, and one spare tie net of the top
+reads partial parasitics in sign-off's extraction though routing and LVS pass.
+Its top meets setup (+0.030 ns) and hold (+0.024 ns), no gate across the
+partition's edge is over an antenna ratio of 200, the starting utilization is
+53.90% with the spares counted, and `make ties` and `make spares` pass on all
+three final databases. The table below still gives release 1.1.
 
 ## Targets and results
 
@@ -83,7 +88,7 @@ Closed:
 Open:
 
 - release 1.2: the partition's setup at sign-off, -0.060 ns on three loop endpoints in the build of f9fd560, since the routed repair finished on placement estimates after RSZ-0074; a second repair round is the fix ([record](runs/release12.rst))
-- release 1.2: the recorded runs of the rebuilt top and ECO, and the release run from a clean checkout ([record](runs/release12.rst))
+- release 1.2: the ECO partition's setup (-1.694 ns, cause not found), the spare tie net's partial parasitics (a fault of the extraction), the ECO revision's top, the hand-off and the release run ([record](runs/release12.rst))
 
 - the partition's tie cells, one for each of its 3,605 held flop resets and two of them beyond the rule's 100 um, until its next base change, since a new base renumbers the cells that the ECO resizes by name ([record](runs/ties_views_edge_eq.rst))
 - one gate of the top at an antenna ratio of 200.5 in the strict check, where release 1.0.1 had none over 200 ([record](runs/ties_views_edge_eq.rst))
