@@ -71,32 +71,18 @@ same as the base, its column says so.
 
 Closed:
 
-- the specification, interface, design review and chip integration guide ([doc/](doc/))
-- RTL of both levels at full size with `NUM_STATES` = 2, frozen at 8241889 ([record](runs/README.rst))
-- placement, routing and timing repair of the partition ([record](runs/closure_trellis_core.rst))
-- the top's clock trunk, balanced on the partition's views, review findings C1 to C6 ([record](runs/clock_tree_edge_eq.rst))
-- placement, routing and timing repair of the top ([record](runs/closure_edge_eq.rst))
-- the four-state check of the final netlists ([record](runs/xcheck_netlist.rst))
-- the cell plan from the measured databases, review findings D1 to D6 ([record](runs/cell_plan.rst))
+- the specification, interface, design review and chip integration guide ([doc/](doc/)), RTL of both levels frozen at 8241889 ([record](runs/README.rst))
+- placement, routing, clock trunk and timing repair of both levels ([partition](runs/closure_trellis_core.rst), [top](runs/closure_edge_eq.rst), [trunk](runs/clock_tree_edge_eq.rst)), the four-state check ([record](runs/xcheck_netlist.rst)) and the cell plan ([record](runs/cell_plan.rst))
 - the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst))
-- releases 1.0 ([record](runs/signoff_b3c6d53.rst)) and 1.0.1 ([record](runs/signoff_6d8c7e1.rst)), with the top's antenna protection ([record](runs/antenna_repair_edge_eq.rst))
-- release 1.1: the top's tie cells shared under a stated tie rule, the partition's views written with the top's clock slew, the starting utilization with every cell counted, review findings T1 to T8 ([record](runs/ties_views_edge_eq.rst))
-- the ECO's stages on content stamps, so that a new checkout with its build folder builds nothing again ([record](runs/ties_views_edge_eq.rst))
-- every project check seen failing on a bad input ([record](runs/checks.rst))
-- spare clusters in both levels (50 in the partition, 86 in the top), FIRM and checked by `make spares`; the partition's tie cells shared (654 for 4,705 pins); the post-placement hook shared by both levels; the ECO's resized cells found by function and its [frozen] list generated ([record](runs/release12.rst))
+- releases 1.0 ([record](runs/signoff_b3c6d53.rst)), 1.0.1 ([record](runs/signoff_6d8c7e1.rst)) and 1.1 ([record](runs/ties_views_edge_eq.rst)), every project check seen failing on a bad input ([record](runs/checks.rst))
+- for release 1.2: spare clusters in both levels (50 in the partition, 86 in the top), FIRM and checked by `make spares`; both levels' tie cells shared (654 in the partition for 4,705 pins); one post-placement hook for both levels; every gate judged at an antenna ratio of 190; the ECO's resized cells found by function, its [frozen] list generated and its patch step's 1.36 ns explained ([record](runs/release12.rst))
 
 Open:
 
 - release 1.2: the partition's setup at sign-off, -0.060 ns on three loop endpoints in the build of f9fd560, since the routed repair finished on placement estimates after RSZ-0074; a second repair round is the fix ([record](runs/release12.rst))
 - release 1.2: the ECO partition's setup (-1.694 ns, cause not found), the spare tie net's partial parasitics (a fault of the extraction), the ECO revision's top, the hand-off and the release run ([record](runs/release12.rst))
-
-- the partition's tie cells, one for each of its 3,605 held flop resets and two of them beyond the rule's 100 um, until its next base change, since a new base renumbers the cells that the ECO resizes by name ([record](runs/ties_views_edge_eq.rst))
-- one gate of the top at an antenna ratio of 200.5 in the strict check, where release 1.0.1 had none over 200 ([record](runs/ties_views_edge_eq.rst))
-- hold at the fast corner down from +0.028 to +0.020 ns, on an SRAM data input that the flow repairs to its own margin ([record](runs/ties_views_edge_eq.rst))
-- the trunk's balance, which aims at the feeds' mean arrivals; the boundary skew came out at -0.029 ns (slow) and +0.009 ns (fast) because the partition's feed lost a delay buffer ([record](runs/ties_views_edge_eq.rst))
-- the cells as placed, against the statement of work's estimate ([record](runs/cell_plan.rst))
-- the ECO patch step's timing estimate, 1.36 ns more optimistic than sign-off ([record](runs/eco_trellis_core.rst))
-- sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
+- release 1.1 as released: the partition's per-pin tie cells and the gate at an antenna ratio of 200.5 (both closed in the 1.2 build), hold down to +0.020 ns, the trunk's balance aimed at feed means ([record](runs/ties_views_edge_eq.rst))
+- the cells as placed against the statement of work's estimate ([record](runs/cell_plan.rst)), and sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
 
 ## Using it
 
