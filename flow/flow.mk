@@ -146,8 +146,14 @@ closure_dir = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/closure
 
 # $(1) level, $(2) setup margin of the repair in ns, $(3) rounds, each on the last one's routed database, $(4) settings
 define closure
-$(call stamps,$(1))/closure.hash: $(call stamps,$(1))/final.done FORCE
-	@$(PYTHON) flow/stamp.py $$@ $(call stamps,$(1))/final.hash flow/timing_eco.tcl flow/connect.tcl
+# The margin, rounds and settings are hashed by value, so that a change in them repeats the repair.
+$(call stamps,$(1))/closure.settings: FORCE
+	@mkdir -p $$(dir $$@)
+	@new=$$@.$$$$$$$$; echo '$(2) $(3) $(4)' > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+
+$(call stamps,$(1))/closure.hash: $(call stamps,$(1))/final.done $(call stamps,$(1))/closure.settings FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(call stamps,$(1))/final.hash $(call stamps,$(1))/closure.settings flow/timing_eco.tcl \
+	  flow/connect.tcl
 
 $(call stamps,$(1))/closure.done: $(call stamps,$(1))/closure.hash
 	mkdir -p $(call closure_dir,$(1))
@@ -176,7 +182,7 @@ $(1)-closure: $(call stamps,$(1))/closure.done
 endef
 
 CLOSURE = $(call closure_dir,trellis_core)
-$(eval $(call closure,trellis_core,0.05,1))
+$(eval $(call closure,trellis_core,0.05,2))
 
 # Partition views for the top
 # The abstract and the timing views come from the partition's final database, whose clock tree gives the insertion

@@ -147,10 +147,14 @@ ECO_ISOLATE_SLACK ?= 1.0
 # Frozen nets under this setup slack in ns at sign-off drive the patch's far loads through a buffer of their own
 ECO_SHIELD_SLACK ?= 2.0
 
+# Frozen paths under this setup slack in ns on the patch step's timing get their cells sized up in place where that
+# helps, since the patch's wires slow them by coupling (11 ps on the loop of the release 1.2 base)
+ECO_FROZEN_GUARD ?= 0.03
+
 # The settings are hashed by value, and the parasitics by content, since every sign-off run of the partition writes
 # them again.
 ECO_PATCH_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ISOLATE_SLACK=$(ECO_ISOLATE_SLACK) \
-                     ECO_SHIELD_SLACK=$(ECO_SHIELD_SLACK)
+                     ECO_SHIELD_SLACK=$(ECO_SHIELD_SLACK) ECO_FROZEN_GUARD=$(ECO_FROZEN_GUARD)
 
 $(ECO_STAMPS)/patch_settings.txt: FORCE
 	@mkdir -p $(dir $@)

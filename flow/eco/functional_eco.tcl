@@ -73,6 +73,55 @@ dict for {token candidates} $choices {
   dict set ranked $token [lsort -real -decreasing -index 2 [lsort -integer -decreasing -index 1 $list]]
 }
 
+# Record the global route's guides of every net
+# Where the patch's new nets overflow a gcell, the incremental global route routes every net across it again, frozen
+# nets too, and the detailed router follows their new guides. On the release 1.2 base that took frozen nets of the
+# soft-value paths that the patch never touched on detours: the shifter output _093096_ went from 212 to 500 um (35
+# to 87 fF at sign-off), and the worst soft value to -0.83 ns at sign-off where the step read +0.043 ns on the base's
+# parasitics. Every untouched net therefore gets the guides of the base back after each incremental route, so that
+# the detailed router keeps it where sign-off timed it, and the overflow that is left is the detailed router's to
+# clear beside the patch.
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  return $guides
+}
+
+set base_guides [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set base_guides [$net getName] [net_guides $net]
+  }
+}
+
+proc restore_guides {} {
+  global block base_guides touched
+  set tech [ord::get_db_tech]
+  set restored 0
+  dict for {name guides} $base_guides {
+    if {[dict exists $touched $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_guides $net] eq $guides} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via x_low y_low x_high y_high congested
+      set box [odb::Rect]
+      $box init $x_low $y_low $x_high $y_high
+      odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] $box \
+        $congested
+    }
+    incr restored
+  }
+  puts "eco: guides of $restored untouched nets restored to the base's"
+}
+
 # Start the incremental global route
 global_route -start_incremental
 
@@ -219,10 +268,99 @@ while {$sweeping} {
 puts "eco: [llength $removed] cells swept"
 
 # Size up the frozen drivers of the rounding path
-# The changed cones list them, found by what they drive. These cells keep their connections and only take a stronger
-# master. They stay free in the legalization below, so a wider one moves to the nearest free sites, and every net on
-# them is routed again.
+# The changed cones list them, found by what they drive. These cells keep their connections and their place, and only
+# take a stronger master where it fits on free sites beside them, filler sites counting as free, and they stay locked
+# in the legalization below. On the release 1.2 base, with the resized cells left free there, legalization moved 27 of
+# 30 repeaters in the dense rows beside the reserve by up to 52 um, and the detailed router's repair around their new
+# wires rerouted frozen nets of the soft-value paths: the shifter output _093096_ went from 212 to 500 um (35 to 87 fF
+# at sign-off), and the worst soft value from the step's +0.090 ns to -1.694 ns at sign-off. A cell that does not fit
+# keeps its master and its place.
+proc free_sites_box {inst master} {
+  global block row_span row_cells
+  set box [$inst getBBox]
+  set grow [expr {[$master getWidth] - [$box getDX]}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set y [$box yMin]
+  if {![dict exists $row_span $y]} {
+    return {}
+  }
+  lassign [dict get $row_span $y] row_low row_high
+  # The wider cell keeps its left edge where the sites to its right are free, else it grows leftwards by whole sites
+  for {set shift 0} {$shift <= $grow} {incr shift $site} {
+    set x_low [expr {[$box xMin] - $shift}]
+    set x_high [expr {$x_low + [$master getWidth]}]
+    if {$x_low < $row_low || $x_high > $row_high} continue
+    set clear 1
+    foreach other [dict get $row_cells $y] {
+      lassign $other name other_low other_high
+      if {$name eq [$inst getName]} continue
+      if {$other_high > $x_low && $other_low < $x_high} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $x_low
+    }
+  }
+  return {}
+}
+
 set resized_frozen [dict create]
+# Index the rows and the cells in them, fillers left out, since the patch removes them before legalization
+proc index_rows {} {
+  global block row_span row_cells
+  set row_span [dict create]
+  set row_cells [dict create]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    dict set row_span [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+    dict set row_cells [$row_box yMin] {}
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      if {[dict exists $row_cells $y]} {
+        dict lappend row_cells $y [list [$inst getName] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Give a frozen cell a stronger master on the free sites beside it, or return 0 where it does not fit
+proc resize_in_place {inst master} {
+  global row_cells touched resized_frozen
+  set new_x [free_sites_box $inst $master]
+  if {$new_x eq ""} {
+    return 0
+  }
+  set row_y [[$inst getBBox] yMin]
+  if {![dict exists $resized_frozen [$inst getName]]} {
+    dict set resized_frozen [$inst getName] [[$inst getMaster] getName]
+  }
+  $inst swapMaster $master
+  $inst setLocation $new_x $row_y
+  # Record the wider cell in its row, so that a neighbour resized after it does not take the same sites
+  set row [dict get $row_cells $row_y]
+  set index [lsearch -index 0 -exact $row [$inst getName]]
+  dict set row_cells $row_y [lreplace $row $index $index [list [$inst getName] $new_x \
+    [expr {$new_x + [$master getWidth]}]]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  return 1
+}
+
+set kept_masters 0
+index_rows
 foreach entry $resizes {
   lassign $entry name master_name
   if {![dict exists $instances $name]} {
@@ -234,16 +372,14 @@ foreach entry $resizes {
     utl::error FLW 975 "eco: no master $master_name for $name"
   }
   set old_master [[$inst getMaster] getName]
-  $inst swapMaster $master
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
+  if {![resize_in_place $inst $master]} {
+    puts "eco: $name kept as $old_master, since $master_name finds no free sites beside it"
+    incr kept_masters
+    continue
   }
-  dict set resized_frozen [$inst getName] $old_master
-  puts "eco: $name resized from $old_master to $master_name"
+  puts "eco: $name resized from $old_master to $master_name in place"
 }
+puts "eco: [dict size $resized_frozen] frozen cells resized in place, $kept_masters kept their master for want of free sites"
 
 # Open the reserved area beside soft-value formation
 set blockages [$block getBlockages]
@@ -411,11 +547,11 @@ set_placement_padding -instances [get_cells eco_soft_*] -left 1 -right 1
 
 # Legalize with every kept cell locked, and give each its own status back after, so that FIRM cells stay FIRM
 proc legalize_new_cells {} {
-  global block cells_before resized_frozen
+  global block cells_before
   set held [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && ![dict exists $resized_frozen $name]} {
+    if {[dict exists $cells_before $name]} {
       dict set held $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
@@ -439,6 +575,7 @@ foreach name [dict keys $touched] {
 }
 puts "eco: wires of $destroyed nets destroyed, [dict size $touched] nets touched"
 global_route -end_incremental
+restore_guides
 
 # Time the patch on sign-off parasitics for the frozen nets
 # The frozen partition's sign-off parasitics time each net that the patch left alone, and the global route's estimate
@@ -561,8 +698,101 @@ foreach inst $added {
 }
 puts "eco: $resized new gates resized"
 
+# Guard the frozen paths that the patch's wires may slow
+# The patch's detailed route moves wires beside frozen nets, and their coupling slows frozen paths a little. On the
+# release 1.2 base the loop, at +0.011 ns in the base, read -0.0004 ns at sign-off after the patch: its net _006167_
+# kept its route and gained 0.7 fF. Each path whose setup slack on the step's timing is under ECO_FROZEN_GUARD
+# therefore has its cells sized up in place, from its endpoint back to its startpoint, where a stronger master of the
+# same kind fits on the free sites beside the cell and raises the path's slack. A cell that does not help keeps its
+# master.
+proc larger_master {master} {
+  global db
+  if {![regexp {^(.+)_(\d+)$} [$master getName] -> kind drive]} {
+    return NULL
+  }
+  set best NULL
+  foreach lib [$db getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp {^(.+)_(\d+)$} [$other getName] -> other_kind other_drive] || $other_kind ne $kind ||
+          $other_drive <= $drive} continue
+      if {$best ne "NULL" && $other_drive >= $best_drive} continue
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$other getName]]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# Each path is taken as odb objects before any change, since a change of master leaves the timer's path objects stale
+proc guard_paths {} {
+  global cells_before
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_FROZEN_GUARD) -group_path_count 100 \
+                      -endpoint_path_count 1] {
+    set end [sta::sta_to_db_pin [$path_end pin]]
+    if {$end eq "NULL"} continue
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      if {[catch {[sta::sta_to_db_pin $pin] getInst} inst] || $inst eq "NULL" || [[$inst getMaster] isSequential]} break
+      if {[$inst isDoNotTouch] || ![dict exists $cells_before [$inst getName]]} continue
+      lappend cells $inst
+    }
+    lappend paths [list "[[$end getInst] getName]/[[$end getMTerm] getName]" $cells]
+  }
+  return $paths
+}
+
+proc guard_path {end_name cells} {
+  global resized_frozen
+  set slack [get_property [get_pins $end_name] slack_max]
+  set grown 0
+  foreach inst $cells {
+    if {$slack >= $::env(ECO_FROZEN_GUARD)} break
+    set master [$inst getMaster]
+    set larger [larger_master $master]
+    if {$larger eq "NULL"} continue
+    set location [$inst getLocation]
+    set was_resized [dict exists $resized_frozen [$inst getName]]
+    if {![resize_in_place $inst $larger]} continue
+    set new_slack [get_property [get_pins $end_name] slack_max]
+    if {$new_slack > $slack + 0.001} {
+      puts [format "eco: guard %s: %s from %s to %s, %+.3f to %+.3f ns" $end_name [$inst getName] [$master getName] \
+        [$larger getName] $slack $new_slack]
+      set slack $new_slack
+      incr grown
+    } else {
+      $inst swapMaster $master
+      $inst setLocation {*}$location
+      if {!$was_resized} {
+        dict unset resized_frozen [$inst getName]
+      }
+      index_rows
+    }
+  }
+  return $grown
+}
+
+index_rows
+set guarded 0
+set guard_cells 0
+foreach path [guard_paths] {
+  incr guarded
+  incr guard_cells [guard_path {*}$path]
+}
+puts "eco: $guarded paths under the guard of $::env(ECO_FROZEN_GUARD) ns, $guard_cells frozen cells sized up in place"
+
 legalize_new_cells
 global_route -end_incremental
+restore_guides
 check_placement
 
 # Count the added, removed, resized and moved cells
