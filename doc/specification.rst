@@ -901,8 +901,10 @@ Neighbouring bands share some reach, so the stage covers the row points with
 a greedy cover instead, which starts with one cluster beside each of the
 register port, the burst and estimate receivers, ``soft_tx`` and the burst
 sequencer. It needs 67 points. A cluster moves up to 5 um onto free sites, and
-the stage adds a cluster wherever a row point is then out of reach, 19 more
-on the top of release 1.2, 86 in all, 1,032 spares. The top has more clusters
+the stage adds a cluster wherever a row point is then out of reach: 19 more
+in the first build of release 1.2 and 17 in its final build (6ef8763), whose
+placement differs with the partition's new views, so 84 in all, 1,008
+spares. The top has more clusters
 per cell than the partition because its rows are spread thin over the die.
 
 Floorplan
@@ -943,7 +945,8 @@ final databases' spares with their diodes, and the 12 macros, over the top's
 core. It must lie between 52% and 54%, and ``make targets`` measures it. With
 the 1,455 tie cells (801 in the top and 654 in the partition, 10,560 um2) and
 the 1,632 spares (1,032 and 600, 24,182 um2) of the release 1.2 build of
-f9fd560 it is 53.90%. Without any tie cell or spare the same count reads
+f9fd560 it is 53.90%, and 53.89% in the final build of 6ef8763, with 84
+clusters in the top. Without any tie cell or spare the same count reads
 52.74%.
 
 The partition's own core is
@@ -998,8 +1001,14 @@ The ECO's 250 cells are counted as sign-off's frozen check counts them: cells
 added plus kept cells moved. Removed and resized cells are reported beside
 them, and fill and antenna diodes are left out, as in the cell count. The
 ECO's record also gives the count with the antenna diodes that its antenna
-repair adds. Every kept cell but a resized one is locked while the new cells
-are legalized, so only new and resized cells can move.
+repair adds. Every kept cell is locked while the new cells are legalized, so
+only new cells can move. A kept cell that the ECO sizes up takes its stronger
+master only where that fits on the free sites beside it, and may shift within
+its row onto them; one that does not fit keeps its master. The ECO's global
+route leaves every net that it did not touch on the base's guides, so that
+the detailed route keeps it where the base was signed off. Kept paths whose
+setup slack the ECO's own timing puts under 0.03 ns have cells sized up in
+place so, since the ECO's wires slow neighbouring kept nets by coupling.
 
 Power grid
 ----------

@@ -528,13 +528,15 @@ Release 1.2 builds both levels again from their synthesis with spare cells
 and with the partition's tie cells shared, judges every gate at an antenna
 ratio of 190, and derives the soft-value ECO again on the new partition
 (*Release 1.2: spare cells in both levels, the partition's tie cells shared,
-and the ECO derived again*). The records come from a build of f9fd560. Its
-partition missed setup at sign-off by 0.060 ns on three loop endpoints,
-because the routed repair stopped on a net whose tree it could not build from
-the global route and finished on placement estimates. The ECO partition missed
-by 1.694 ns on the soft values, and the top's sign-off failed on one spare tie
-net's partial parasitics and on the partition's check of levels. These stand
-in signoff/pending, and no release run of 1.2 has been made.
+and the ECO derived again*). A first build, of f9fd560, left the partition
+0.060 ns short on its loop, since the routed repair stopped on a net whose tree
+it could not build from the global route, and the ECO partition 1.694 ns short
+on its soft values. The build of 6ef8763 runs the partition's routed repair
+in two rounds, sizes the ECO's frozen cells only in place, keeps the base's
+global-route guides on every net that the patch does not touch and guards
+the frozen paths near zero slack. It gave SIGNOFF PASS at both levels of both
+revisions in recorded runs, with every own check passing and signoff/pending
+empty. No release run of 1.2 has been made.
 
 Cell count
 ----------

@@ -1,5 +1,5 @@
 Release 1.2: spare cells in both levels, the partition's tie cells shared, and the ECO derived again
-===================================================================================================
+====================================================================================================
 
 Release 1.1 had no spare cells, and its partition gave each of its 3,605 held
 flop resets a tie cell of its own. This release builds both levels again from
@@ -7,6 +7,16 @@ their synthesis with spare clusters and shared tie cells, judges every gate at
 an antenna ratio of 190, and derives the soft-value ECO again on the new
 partition. RTL (8241889), outline, macro and pin placement, power grid and
 the clock structure are unchanged.
+
+Two builds are recorded here. The first, of commit f9fd560, left the partition
+0.060 ns short on its loop and the ECO 1.69 ns short on its soft values. The
+second, of commit 6ef8763, ran the partition's routed repair in two rounds and
+the ECO with the fixes found below, rebuilt the partition from its routed
+database, the top from its synthesis and the ECO from its patch, and gave
+SIGNOFF PASS at both levels of both revisions in recorded runs, with every own
+check passing, and again in release mode on the same layouts. Figures are the
+second build's unless they name the first. The release run from a clean
+checkout was not made.
 
 Spare cells
 -----------
@@ -29,12 +39,13 @@ The top's::
     spare cover: 13056 row points, 5 seeds, reach 140000
     spare cover: 68 points by the greedy cover
     spare cover: 67 points once redundant ones are dropped
-    spares: 86 clusters of 12 cells and 4 tie cells, 1032 spares, cluster 18.2 um wide in 3 rows
-    spares: farthest row point 139.5 um from a cluster centre at (490.1, 1177.5) um, limit 140.0
+    spares: 84 clusters of 12 cells and 4 tie cells, 1008 spares, cluster 18.2 um wide in 3 rows
+    spares: farthest row point 139.7 um from a cluster centre at (470.1, 100.2) um, limit 140.0
 
 A cluster moves up to 5 um in the top onto the window over the fewest placed
-cells, so 19 row points fell out of reach of the cover's 67 points, and the
-stage added a cluster for each. The first version of the stage put two flops
+cells, so 17 row points fell out of reach of the cover's 67 points, and the
+stage added a cluster for each (19 in the build of f9fd560, whose placement
+differed, 86 clusters in all). The first version of the stage put two flops
 in each cluster and 130 clusters in all. The review of the changed plan (W1)
 showed that this took the starting utilization over the band, so a cluster
 holds one flop.
@@ -94,36 +105,50 @@ The repair's first pass, on the global route, had reached +0.044 ns on its
 estimate when it stopped, and the rest, with placement estimates, +0.056 ns
 with one more cell sized up.
 
-A second round of the repair, run by hand on the routed database of the
-first (``FLOW_VARIANT=closure2``, 4 threads), found the loop at -0.060 ns on
-the flow's extraction, the figure that sign-off gave, and reached +0.025 ns
-on its own estimate with one cell sized up and one pin swap, with no RSZ-0074.
-That round's detailed route was stopped to free the machine for the top, so
-its sign-off figure is not known.
+The flow now runs two rounds of the routed repair on the partition
+(flow/flow.mk, the closure's rounds, margin and settings hashed with its
+inputs). In the build of the final commit the first round repeated the first
+build's: -0.15 ns on the flow's extraction, RSZ-0074 on the same net, the rest
+on placement estimates, six cells changed. The second round, on that round's
+routed database and extraction::
+
+    eco: before repair
+    worst slack max -0.06
+    worst slack min 0.04
+        final |       0 |       1 |        0 |      0 |     1 |    +0.0% |    0.025 |        0.0 |        0.0 |      1 | next_state\[1\].u_acs.state_feedback\[0\]$_DFF_P_/D
+    eco: 1 cells changed or moved, 54938 wires destroyed
+
+It met no RSZ-0074. Both rounds, with their detailed routes, fill and GDS,
+took 41 minutes at 8 threads.
 
 Partition sign-off
 ------------------
 
-The recorded sign-off of the partition (``make signoff-trellis_core``)::
+The first recorded sign-off of the partition, on the one-round build of
+f9fd560::
 
     FAIL  slack        35 of 36 items passed, 82 s
             fail setup/func/slow_1p08V_125C: -0.059992 ns (at least 0), state[1].symbol[1].u_branch.candidate[1]$_DFF_P_/Q to next_state[1].u_acs.state_feedback[0]$_DFF_P_/D; 3 of 7538 endpoints miss, by 0.08974 ns in all
-    SIGNOFF FAIL trellis_core (not signed off): 26 passed; failed: slack; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
-Every other check passed: equivalence, the RTL proof, structure and
-gate-level simulation with the spares in place, DRC and LVS with the unused
-diodes, the antenna check with every gate judged at 190, IR drop 0.073%
-(0.87 mV), hold +0.040 ns at the fast corner. The miss stands in
-signoff/pending.
+The recorded sign-off of the two-round build (``make signoff-trellis_core``)::
+
+    PASS  slack        36 of 36 items passed, 76 s
+    SIGNOFF PASS trellis_core: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+Setup +0.011 ns on the same loop endpoint, hold +0.042 ns at the fast corner,
+port skew 0.118 ns at the slow corner, IR drop 0.073% (0.87 mV), 25.07 mW on
+the sustained workload, DRC, LVS and the antenna check with every gate judged
+at 190 clean. Its pending row is removed.
 
 Tie cells
 ---------
 
 The partition's floorplan gave its 3,605 held flop resets a tie cell each,
-and the spare clusters added 200 tie cells. The sharing in both levels::
+and the spare clusters added 200 tie cells. The sharing in both levels (the
+top's with its 84 clusters)::
 
     share ties: 3805 tie cells before, 654 after (654 shared, 0 on ports), 3151 removed
-    share ties: 3400 tie cells before, 801 after (791 shared, 10 on ports), 2599 removed
+    share ties: 3392 tie cells before, 790 after (780 shared, 10 on ports), 2602 removed
 
 ``make ties`` on the partition's final database::
 
@@ -154,23 +179,111 @@ saturation flag and every repeater of drive 1 in the trees of
 
     frozen_except: 1 changed register groups, 32 swept gates, 27 of 30 changed cells moved
 
-The patch step read the worst soft value at +0.090 ns. Its sign-off::
+On the one-round partition of f9fd560 the patch step read the worst soft
+value at +0.090 ns. Its sign-off::
 
     FAIL  slack        35 of 36 items passed, 158 s
             fail setup/func/slow_1p08V_125C: -1.6938 ns (at least 0), shift_select[0]$_DFF_P_/Q to sv_data[1]$_SDFF_PP1_/D; 7 of 7538 endpoints miss, by 6.483 ns in all
 
-Equivalence, the RTL proof and the [frozen] table passed. The soft values
-miss by 1.69 ns where the step saw +0.090 ns, so the step's estimate is still
-wrong on this base, and the sizing of the whole select tree, whose moved
-repeaters the step timed on estimates, is the first suspect. The cause was
-not found in this session, and the miss stands in signoff/pending.
+Cause of the 1.69 ns
+~~~~~~~~~~~~~~~~~~~~
 
-The ECO partition's tie and spare checks pass::
+The worst path runs from ``shift_select[0]`` through the select repeaters
+into a quantizer's shifter, whose frozen drive-1 gates drive long nets: the
+shifter output ``_093096_`` (an o21ai_1) drove 102 fF at sign-off with a
+1.54 ns slew. The same net is 212 um long in the base, 35 fF of wire in the
+base's sign-off parasitics, and 500 um in the ECO (87 fF), though the patch
+never touched it. Comparing every net's routed length in the two DEFs found
+533 nets changed, 118 touched by the patch and the rest not, and the frozen
+nets' guides in the patch's database changed too (``_093096_``: 15 guides
+before, 18 after). Two causes stood behind that:
 
-    ties: trellis_core_eco, 655 tie cells holding 4708 pins (0 on macros), largest fanout 8 of 8, farthest 60.8 um of 100 (x + y), smallest gate 0.2025 um2
-    spares: PASS (every spare in place, FIRM, with its dont_touch and unused)
+- legalization, with the resized repeaters left free, moved 27 of the 30 by up
+  to 52 um, since their rows beside the reserve hold no free site (the row of
+  ``place12584`` is packed from 979.7 to 1014.2 um); their new wires and the
+  detailed router's repair around them crowded the area;
+- the incremental global route, wherever the patch's nets overflow a gcell,
+  routes every net across it again, frozen nets too, and the detailed router
+  follows the new guides.
 
-The patch kept its own tie cell, and no spare lost its dont_touch.
+The patch step timed every untouched net on the base's parasitics, so it saw
+neither. Both are fixed in flow/eco/functional_eco.tcl: a frozen cell is
+sized up only where the stronger master fits on the free sites beside it
+(shifting it within its row), and stays locked in legalization; every
+untouched net gets its base guides back after each incremental route
+(``eco: guides of 133 untouched nets restored to the base's``). Trials on the
+same f9fd560 base, each timed by sign-off's slack check alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Step
+     - Sign-off
+   * - as built (30 resized, 27 moved)
+     - +0.090 ns
+     - -1.694 ns
+   * - resized in place only (14 fit, 16 keep drive 1)
+     - +0.043 ns
+     - -0.830 ns
+   * - and the base guides restored (``_093096_`` 209 um)
+     - +0.043 ns
+     - -0.617 ns
+   * - and the incremental route ended with congestion allowed, in place of
+       the guides
+     - -1.841 ns
+     - stopped (EST-0104 in the sizing)
+   * - and the new gates sized up greedily at a margin of 0.7 ns
+     - -0.062 ns
+     - stopped before routing
+
+The rest of the gap on that base came from coupling: with its route kept, the
+shifter net ``_093099_`` read 49.7 fF in the base and 62.5 fF beside the
+patch's wires. The last two rows were dropped.
+
+On the two-round partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the partition of the final build the patch step read +0.430 ns, and sign-off
+put the soft values at +0.050 ns, but one loop endpoint missed::
+
+    fail setup/func/slow_1p08V_125C: -0.000357 ns (at least 0), state[1].symbol[1].u_branch.candidate[1]$_DFF_P_/Q to next_state[1].u_acs.state_feedback[0]$_DFF_P_/D; 1 of 7538 endpoints miss, by 0.000357 ns in all
+
+The path is the base's worst (+0.011 ns there). Every stage matched the base's
+to the picosecond up to ``_102061_``, whose net ``_006167_`` kept its route
+(156.7 um) but read 29.10 fF against 28.39 fF, 7.8 ps later at its output. The
+patch therefore guards the frozen paths: each path under ECO_FROZEN_GUARD
+(0.03 ns) on the step's timing has its cells sized up in place, from its
+endpoint back, where that raises its slack::
+
+    eco: guard next_state\[1\].u_acs.state_feedback\[0\]$_DFF_P_/D: _102196_ from sg13g2_inv_2 to sg13g2_inv_4, +0.011 to +0.067 ns
+    eco: guard next_state\[1\].u_acs.state_feedback\[16\]$_DFF_P_/D: _109765_ from sg13g2_a21oi_1 to sg13g2_a21oi_2, -0.052 to -0.047 ns
+    eco: guard next_state\[1\].u_acs.state_feedback\[16\]$_DFF_P_/D: place12287 from sg13g2_buf_1 to sg13g2_buf_2, -0.047 to +0.032 ns
+    eco: 2 paths under the guard of 0.03 ns, 3 frozen cells sized up in place
+
+The second endpoint fell under the guard after the first change, on the
+step's estimate of the changed cells' nets. The patch of the final build::
+
+    eco: 14 frozen cells resized in place, 16 kept their master for want of free sites
+    eco: guides of 117 untouched nets restored to the base's
+    eco: worst soft value +0.430 ns
+    eco: cells added 161, removed 32, resized 17, moved 8; 45 added cells off the reserve
+    frozen_except: 1 changed register groups, 32 swept gates, 8 of 17 changed cells moved
+
+Its recorded sign-off (``make eco-signoff ECO_SIGNOFF_FLAGS=--record``)::
+
+    PASS  slack        36 of 36 items passed, 161 s
+    PASS  frozen       12 of 12 items passed, 163 s
+    SIGNOFF PASS trellis_core_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+
+Setup +0.029 ns (a soft value the worst; the loop +0.044 ns), hold
++0.042 ns, 169 cells added or moved (161 added, 8 of the 17 sized-up frozen
+cells shifted), equivalence with the patched synthesis and the RTL proved
+complete, the [frozen] table passing with the committed except list, IR drop
+0.073%, 25.14 mW. The patch step read the worst soft value at +0.430 ns and
+sign-off at +0.029 ns: the step still does not see the coupling of its own
+wires to the frozen nets, and the guard covers only paths that the step
+already reads under 0.03 ns.
 
 Antennas
 --------
@@ -190,63 +303,80 @@ Spares by kind
 Every cluster holds the same twelve spares (the specification, *Spare cells*)
 and four tie cells. ``make spares`` on the final databases::
 
-    spares: trellis_core, 600 spares in 50 clusters, 8890.6 um2; farthest of 55681 standard cells: place15163 at 135.7 um of 150 (x + y) from cluster spare_c11
-    spares: edge_eq, 1032 spares in 86 clusters, 15291.8 um2; farthest of 23972 standard cells: u_estq_1.u_macro_1484 at 146.3 um of 150 (x + y) from cluster spare_c61
+    spares: trellis_core, 600 spares in 50 clusters, 8890.6 um2
+          farthest of 55682 standard cells: place15163 at 135.7 um of 150 (x + y) from cluster spare_c11
+    spares: trellis_core_eco, 600 spares in 50 clusters, 8890.6 um2
+          farthest of 55814 standard cells: place15163 at 135.7 um of 150 (x + y) from cluster spare_c11
+    spares: edge_eq, 1008 spares in 84 clusters, 14936.1 um2
+          farthest of 23982 standard cells: u_estq_1.u_macro_1466 at 146.3 um of 150 (x + y) from cluster spare_c22
+    spares: PASS
 
 The spares' leakage from the kit's Liberty is 2.3 nW a cluster at the typical
-corner and 10.5 nW at the slow corner, 0.12 and 0.20 uW for the partition and
+corner and 10.5 nW at the slow corner, 0.12 and 0.19 uW for the partition and
 the top at the typical corner. Each spare flop is clocked, so the trees carry
-50 and 86 more clock pins.
+50 and 84 more clock pins. The hand-off's spare lists hold 600 and 1,008
+spares (``handoff: wrote edge_eq_spares.csv, 1008 spares``).
 
 The top
 -------
 
-The top was built from its synthesis on the new partition's views, with its
-spares, its shared tie cells and the placement repair back in its hook. Its
-placed setup slack was +0.03 ns after the repair, -0.22 ns after the tree and
-+0.17 ns after the tree's repair, and its two routed repair rounds ran as in
-release 1.1. The top's recorded sign-off::
+The top was built from its synthesis on the two-round partition's views, with
+its spares, its shared tie cells and the placement repair back in its hook,
+in 45 minutes at 8 threads. Its routed repair ran its two rounds as in
+release 1.1: the first found -0.48 ns on the flow's extraction and changed
+381 cells, the second found -0.00 ns and changed 54.
 
-    FAIL  parasitics   0 of 3 items passed, 76 s
-            fail slow_1p08V_125C: 1 of 23153 loaded nets have no or partial parasitics (unrouted or open?): tie_spare_c29_low0_net
-    PASS  slack        36 of 36 items passed, 78 s
-    PASS  lvs          14 of 14 items passed, 437 s
-    SIGNOFF FAIL edge_eq (not signed off): 28 passed; failed: parasitics, levels; not applicable: frozen, rebuilt, faults, record
+The first recorded sign-off of this top failed only on stale pending rows
+(``nothing fails under the pending row edge_eq:levels: remove the row``): the
+partition now passes, and the one spare tie net whose parasitics sign-off's
+extraction had left partial in the build of f9fd560 (``tie_spare_c29_low0_net``)
+read whole in this layout. A run of sign-off 1.6d on the f9fd560 top, made
+before the rebuild, still found that net partial, so the fault followed that
+layout's wiring of the net. The rows were removed and the recorded run
+repeated::
 
-Setup is +0.030 ns and hold +0.024 ns. The check of levels fails because the
-partition has no passing run. The one net without whole parasitics is a spare
-cluster's tie-low net inside the cluster: in sign-off's SPEF the tie cell's
-pin node connects to no other node of the net, while the routing check finds
-no open and LVS passes on the same layout, so the net is whole and the fault
-lies in the extraction. It stands in signoff/pending as a fault of the tool.
-``make antenna-boundary`` on the merged GDS ran the strict deck in 1,003 s and
-reported no gate over 200 (release 1.1 had one at 200.5)::
+    SIGNOFF PASS edge_eq: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.210 ns, hold +0.025 ns, port skew 0.174 ns at the slow corner (clk;
+reg_clk 0.003 ns), IR drop 0.14% (1.67 mV), 64.56 mW on the sustained
+workload, of which 0.0065 mW leakage. ``make antenna-boundary`` on the merged
+GDS ran the strict deck in 936 s and reported no gate over 200::
 
     antenna: PASS, worst ratio 0.0, at most 220
 
 Flat timing of both final netlists, from sign-off's parasitics::
 
-    flat: func slow setup -0.060 ns hold 0.103 ns
-    flat: func typ setup 1.097 ns hold 0.060 ns
-    flat: func fast setup 1.504 ns hold 0.027 ns
-    flat: shift slow setup 3.130 ns hold 0.103 ns
-    flat: boundary skew, partition minus top, 0.118 ns   (slow)
-    flat: boundary skew, partition minus top, 0.071 ns   (fast)
+    flat: func slow setup 0.011 ns hold 0.089 ns
+    flat: func typ setup 1.044 ns hold 0.053 ns
+    flat: func fast setup 1.466 ns hold 0.025 ns
+    flat: shift slow setup 2.831 ns hold 0.089 ns
+    flat: boundary skew, partition minus top, 0.025 ns   (func slow)
+    flat: boundary skew, partition minus top, 0.031 ns   (func fast)
     flat: partition clock pin slew 0.046 ns, setting 0.046 ns (views written with 0.046), tolerance 0.010 ns, met
 
-The only miss is the partition's loop. The clock slew at the partition's pin
-meets the views' setting at all three corners, so the setting stands. The
-boundary skew is back near release 1.0.1's +0.122 ns and +0.070 ns, since the
-partition's feed fell 0.163 ns early in the balance and got a delay buffer
-again (0.146 ns and none in release 1.1). The scan shift simulation and the
-four-state check of the final netlists passed.
+Every mode and corner passes, and the clock slew at the partition's pin meets
+the views' setting at all three corners, so the setting stands. The boundary
+skew is well under release 1.0.1's +0.122 ns: the trunk's balance found the
+partition's feed early by less than a delay buffer, and gave it none. The
+scan shift simulation (nine chains) and the four-state check of the final
+netlists passed (``xcheck: 1047 clk and 191 reg_clk cycles sampled, 0
+unknown control values``, 116 soft words equal to the model), and ``make
+targets``::
+
+    PASS  starting utilization 53.89% with every cell counted, target 53% (52% to 54%)
+    PASS  edge_eq: 23558 cells as placed, plan 23531 (22354 to 24708)
+    PASS  trellis_core: 55505 cells as placed, plan 55505 (52730 to 58280)
+    PASS  79063 cells as placed in all, plan 79036 (75084 to 82988); the statement of work estimated about 33000
+
+The cell plan stays as the build of f9fd560 measured it; the top's count
+differs from it by 27 cells.
 
 Figures
 -------
 
 Release 1.1 from its release run of 72a99d3; release 1.2 from the recorded
-runs and own checks of the build of f9fd560. The ECO revision's top, its flat
-timing and its antenna check were not run for 1.2, nor the hand-off.
+runs and own checks of the build of 6ef8763 (the ECO's [frozen] list as
+committed in 4b3092e, generated from that build).
 
 .. list-table::
    :header-rows: 1
@@ -259,76 +389,104 @@ timing and its antenna check were not run for 1.2, nor the hand-off.
      - 50 clusters, 500 cells and 100 diodes, 8,891 um2, farthest cell 135.7 um
    * - spares, top
      - none
-     - 86 clusters, 860 cells and 172 diodes, 15,292 um2, farthest cell 146.3 um
+     - 84 clusters, 840 cells and 168 diodes, 14,936 um2, farthest cell 146.3 um
+   * - spares' leakage, typical corner, partition / top
+     - none
+     - 0.12 / 0.19 uW
    * - tie cells, partition / ECO / top
      - 3,605 (fanout 1, 123.5 um) / 3,606 / 508 (8, 60.0 um)
-     - 654 (8, 60.8 um) / 655 (8, 60.8 um) / 801 (8, 60.9 um)
+     - 654 (8, 60.8 um) / 655 (8, 60.8 um) / 790 (8, 66.4 um), no listed exception
    * - cells as placed, partition / top
      - 57,971 / 22,465
-     - 55,505 / 23,531
-   * - standard-cell area (sign-off), partition / top
-     - 789,150 / 343,225 um2
-     - 777,620 / 360,403 um2
+     - 55,505 / 23,558 (79,063; plan 79,036)
+   * - standard-cell area (sign-off), partition / ECO / top
+     - 789,150 / - / 343,225 um2
+     - 777,634 / 779,466 / 360,866 um2
    * - starting utilization, every cell counted
      - 53.74%
-     - 53.90%
-   * - power, sustained workload, partition / top
-     - 23.89 / 62.05 mW
-     - 25.06 / 64.39 mW
+     - 53.89%
+   * - power, sustained workload, partition / ECO / top
+     - 23.89 / 23.95 / 62.05 mW
+     - 25.07 / 25.14 / 64.56 mW
    * - leakage, partition / top
      - 0.0062 mW (top)
-     - 0.0112 / 0.0064 mW
-   * - partition setup / hold
+     - 0.0112 / 0.0065 mW
+   * - partition setup / hold (slow func / fast)
      - +0.047 / +0.034 ns
-     - -0.060 / +0.040 ns
+     - +0.011 / +0.042 ns
    * - ECO partition setup / hold
      - +0.049 / +0.034 ns
-     - -1.694 / +0.041 ns
-   * - top setup / hold
-     - +0.182 / +0.020 ns
-     - +0.030 / +0.024 ns
-   * - flat timing, func slow setup / fast hold
-     - +0.047 / +0.020 ns
-     - -0.060 / +0.027 ns
-   * - recursion, three cycles
-     - +0.047, +0.302, +0.098 ns
-     - not measured (the hand-off was not run)
-   * - port skew, partition / top
-     - 0.074 / 0.250 ns
-     - 0.115 / 0.065 ns
-   * - boundary skew, slow / fast
+     - +0.029 / +0.042 ns
+   * - top setup / hold, base / ECO revision
+     - +0.182 / +0.020 ns, same
+     - +0.210 / +0.025 ns, +0.210 / +0.025 ns
+   * - flat timing, func slow setup / fast hold, base / ECO revision
+     - +0.047 / +0.020 ns, +0.049 / +0.020 ns
+     - +0.011 / +0.025 ns, +0.029 / +0.025 ns
+   * - every other mode and corner of sign-off and flat timing
+     - met
+     - met (typical and shift corners in the sign-off reports)
+   * - recursion, three cycles, base / ECO revision
+     - +0.047, +0.302, +0.098 ns / +0.049, +0.303, +0.091 ns
+     - +0.146, +0.307, +0.011 ns / +0.140, +0.304, +0.044 ns
+   * - port skew, slow corner, partition / ECO / top
+     - 0.074 / 0.075 / 0.250 ns
+     - 0.118 / 0.120 / 0.174 ns
+   * - boundary skew, slow / fast, base / ECO revision
      - -0.029 / +0.009 ns
-     - +0.118 / +0.071 ns
-   * - IR drop, partition / top
-     - 0.07% / 0.16%
-     - 0.073% / 0.213%
-   * - worst antenna ratio across the partition's edge
-     - 200.5
-     - none over 200
+     - +0.025 / +0.031 ns, +0.029 / +0.032 ns
+   * - IR drop, partition / ECO / top
+     - 0.07% / 0.07% / 0.16%
+     - 0.073% / 0.073% / 0.14%
+   * - worst antenna ratio across the partition's edge, base / ECO revision
+     - 200.5 / 200.5
+     - none over 200 / none over 200
    * - ECO cells added or moved
      - 172
-     - 189 (30 resized, 27 of them moved)
+     - 169 (161 added, 8 of 17 sized-up frozen cells shifted)
    * - ECO patch step's worst soft value / sign-off
      - +1.605 / +0.241 ns
-     - +0.090 / -1.694 ns
+     - +0.430 / +0.029 ns (f9fd560: +0.090 / -1.694 ns)
 
 Run times
 ---------
 
-At 8 threads, with other runs beside them: the partition from its floorplan
-to its views took about 56 minutes in its last build (routed repair and views
-25 minutes), its sign-off 18 minutes, the top from its synthesis to GDS 50
-minutes and its sign-off 30 minutes, the ECO's layout 27 minutes and its
-sign-off 24 minutes at 4 threads, the strict antenna deck 17 minutes. No
-release run was started: a full rebuild with its recorded runs took the day.
+The build of 6ef8763, at 8 threads (the ECO at 4) with other runs beside them:
+the partition's two routed repair rounds with their detailed routes, fill and
+GDS 41 minutes, its views 3 minutes, its sign-off 17 minutes; the top from its
+synthesis to GDS 46 minutes and its sign-off 25 to 27 minutes, of which the
+DRC deck 26 minutes; the strict antenna deck 16 minutes; the ECO's patch,
+route and GDS 33 minutes in its first run on this partition and 9 minutes in
+the run with the guard, and its sign-off 20 minutes; the ECO partition's views
+2 minutes and the revision's top sign-off 28 minutes with the merge of its
+GDS; the hand-off of both revisions (``make handoff``, every view and both
+spare lists) 6 minutes at 4 jobs. The first build of f9fd560 had taken about
+56 minutes for the partition from its floorplan to its views. The trials of
+the ECO on the f9fd560 base took about 20 minutes each. A release run from a
+clean checkout rebuilds everything and would take about three hours; it was
+not started, since it could not end with its hand-off two hours before work
+had to land.
+
+Release mode on the build's layouts
+-----------------------------------
+
+The four sign-off runs were repeated in release mode on the same layouts,
+each in a folder of its own (``signoff run ... --release -j 3``), not from a
+clean checkout::
+
+    SIGNOFF PASS trellis_core: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS trellis_core_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS edge_eq: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS edge_eq_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make eco-antenna-boundary`` on the ECO revision's merged GDS ran the strict
+deck in 1,146 s: ``antenna: PASS, worst ratio 0.0, at most 220``.
 
 Still open
 ----------
 
-- the partition's setup miss (a second round of the routed repair), and with
-  it the top's check of levels and flat timing's slow setup;
-- the ECO partition's setup miss of 1.69 ns, whose cause was not found;
-- the extraction's partial parasitics on one spare tie net;
-- the ECO revision's top, the hand-off with the spare lists and the
-  recursion's slack, and the release run of 1.2;
-- a tie rule for a revision made by a metal-only change (review W4).
+- the release run of 1.2 from a clean checkout, in release mode, and the
+  hand-off from it (the hand-off above comes from the build's recorded runs);
+- a tie rule for a revision made by a metal-only change (review W4);
+- the patch step's estimate, which does not see the coupling of the patch's
+  wires to frozen nets (+0.430 ns read, +0.029 ns at sign-off).

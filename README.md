@@ -10,62 +10,48 @@ register port. The trellis runs in the hardened partition `trellis_core`.
 
 ![Routed edge_eq](runs/pictures/edge_eq_routed.png)
 
-The picture shows the routed top with its cell density in blue. The partition
-is the large block, and the SRAM macros stand along the west, north and south edges.
+The picture shows the routed top with its cell density in blue and its spare
+clusters in magenta. The partition is the large block, and the SRAM macros
+stand along the west, north and south edges.
 
-This is release 1.1, signed off from a clean checkout of commit 72a99d3
-([record](runs/signoff_72a99d3.rst)). Two revisions are delivered, the base
-and the ECO with rounded soft values. Both gave SIGNOFF PASS at both levels in
-release mode, every own check of that run passed, and `make handoff` wrote
-every view of both revisions in the same clone. Release 1.1 built the
-top again with its tie cells shared and on partition views that carry the
-clock slew of the top ([record](runs/ties_views_edge_eq.rst)). Its partition
-and ECO partition are those of release 1.0.1, commit 6d8c7e1
-([record](runs/signoff_6d8c7e1.rst)).
-
-Release 1.2 is in progress. Both levels are built again with spare cells for
-a later metal-only change, the partition's tie cells are shared as the top's
-are, every gate is judged at an antenna ratio of 190, and the soft-value ECO
-finds its cells on any base ([record](runs/release12.rst)). The build of
-commit f9fd560 is not signed off (signoff/pending): its partition misses setup
-by 0.060 ns and its ECO partition by 1.694 ns, and one spare tie net of the top
-reads partial parasitics in sign-off's extraction though routing and LVS pass.
-Its top meets setup (+0.030 ns) and hold (+0.024 ns), no gate across the
-partition's edge is over an antenna ratio of 200, the starting utilization is
-53.90% with the spares counted, and `make ties` and `make spares` pass on all
-three final databases. The table below still gives release 1.1.
+Release 1.2 builds both levels again with spare cells for a later metal-only
+change, shares the partition's tie cells as the top's are, judges every gate at
+an antenna ratio of 190, and derives the soft-value ECO again on the new
+partition ([record](runs/release12.rst)). Its build of commit 6ef8763 gave
+SIGNOFF PASS at both levels of both revisions in recorded runs, with every own
+check passing and signoff/pending empty, and again in release mode on the same
+layouts. The release run from a clean checkout, which rebuilds everything, has
+not been made, so 1.2 is not released. Release 1.1
+stays the last release, signed off from a clean checkout of commit 72a99d3
+([record](runs/signoff_72a99d3.rst), [tie cells and views](runs/ties_views_edge_eq.rst)).
 
 ## Targets and results
 
-Every figure comes from the release run of 72a99d3 and its hand-off, or from
-the recorded sign-off runs of the same layouts that the release run compared
-with, unless its row names another run. Where the ECO revision measured the
-same as the base, its column says so.
+Figures come from the recorded sign-off runs and own checks of the build of
+6ef8763, unless a row names another run.
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition +0.047 ns (the loop), top +0.182 ns, flat timing of both levels +0.047 ns | partition +0.049 ns (worst soft value +0.241 ns), top +0.182 ns, flat +0.049 ns | sign-off slack, flat timing |
-| Recursion, three cycles, slow corner | slack >= 0 | +0.047, +0.302, +0.098 ns | +0.049, +0.303, +0.091 ns | hand-off `recursion_slack.txt` |
-| Hold, fast corner | slack >= 0 | partition +0.034 ns, top +0.020 ns, flat +0.020 ns, in func and shift | same | sign-off slack, flat timing |
-| Skew at port registers | 3% of the period or 500 ps from the mean | top 0.250 ns, partition 0.074 ns | top 0.250 ns, partition 0.075 ns | sign-off clocks |
+| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition +0.011 ns (the loop), top +0.210 ns, flat timing +0.011 ns | partition +0.029 ns (worst soft value +0.029 ns; the loop +0.044 ns), top +0.210 ns, flat +0.029 ns | sign-off slack, flat timing |
+| Recursion, three cycles, slow corner | slack >= 0 | +0.146, +0.307, +0.011 ns | +0.140, +0.304, +0.044 ns | hand-off `recursion_slack.txt` |
+| Hold, fast corner | slack >= 0 | partition +0.042 ns, top +0.025 ns, flat +0.025 ns, in func and shift | partition +0.042 ns, top +0.025 ns, flat +0.025 ns | sign-off slack, flat timing |
+| Skew at port registers | 3% of the period or 500 ps from the mean | top 0.174 ns, partition 0.118 ns | top 0.174 ns, partition 0.120 ns | sign-off clocks |
+| Boundary skew, partition minus top | (reported) | +0.025 ns slow, +0.031 ns fast | +0.029 ns slow, +0.032 ns fast | flat timing |
 | Sustained burst interval | at most 400 cycles | 348 cycles | same | signoff bench, `+test=workload` |
 | Latency, last sample to last soft word | at most 560 cycles | 398 cycles | same | signoff bench, `+test=latency` |
-| Port trace of the sustained workload | port behavior unchanged by the loop restructuring | every port bit in all 8,689 cycles | every port bit but `soft_data[14:0]` | `make trace-check`, `make eco-trace` |
-| Cells as placed | plan 80,436 within 5% (partition 57,971, top 22,465), in place of about 33,000 in the statement of work | 80,436 (partition 57,971, top 22,465), antenna and fill cells left out | not counted | `make targets` |
-| Tie cells | at most 8 pins each, within 100 um | top 508 for 3,056 pins, farthest 60.0 um; partition 3,605, one a pin, two of them 111.6 and 123.5 um away (listed exceptions) | partition 3,606, the ECO's own holds 3 pins within 44.8 um | `make ties` |
-| ECO cells added or moved | at most 250 | no ECO | 172 (162 added, 10 moved), 174 with two antenna diodes | sign-off goals |
-| Starting utilization | 53% | 53.74% of the top's core (2044.32 x 1466.64 um) with every cell counted, 52.74% without tie cells | same | `make targets` |
+| Cells as placed | plan 79,036 within 5% (partition 55,505, top 23,531), in place of about 33,000 in the statement of work | 79,063 (partition 55,505, top 23,558), antenna and fill cells left out | not counted | `make targets` |
+| Spare cells | every cell within 150 um of a cluster | partition 600 in 50 clusters (farthest 135.7 um), top 1,008 in 84 (farthest 146.3 um) | the partition's 600 unused and in place | `make spares` |
+| Tie cells | at most 8 pins each, within 100 um | top 790 for 4,904 pins, farthest 66.4 um; partition 654 for 4,705 pins, farthest 60.8 um; no listed exception | partition 655 for 4,708 pins, farthest 60.8 um | `make ties` |
+| ECO cells added or moved | at most 250 | no ECO | 169 (161 added, 8 of 17 sized-up frozen cells shifted in their rows) | sign-off goals |
+| Starting utilization | 52 to 54% with every cell counted | 53.89% of the top's core (2044.32 x 1466.64 um) with every cell counted, spares included | same | `make targets` |
 | Outline, fixed at RTL freeze | about 1.4:1, at most 3,074,700 um2 | 1.39:1, die 2064.48 x 1489.32 um (3,074,700 um2) | same | `make targets`, sign-off goals |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | same | sign-off routing |
-| Static IR drop | 3% (1% top, 2% partition) | top 0.16% (1.9 mV), partition 0.07% (0.83 mV) | same | sign-off ir |
+| Static IR drop | 3% (1% top, 2% partition) | top 0.14% (1.67 mV), partition 0.073% (0.87 mV) | partition 0.073%, top 0.14% | sign-off ir |
 | DRC and LVS | clean, no waiver | both levels clean | both levels clean | sign-off drc, lvs |
-| Antennas across the partition's edge | ratio 200 (220 may stand) | one gate at 200.5, which stands | the same gate at 200.5 | `make antenna-boundary`, `make eco-antenna-boundary` |
-| Power, sustained workload | (reported) | 62.05 mW, of which the partition 23.89 mW | 62.11 mW, of which the partition 23.95 mW | sign-off power |
-| Sign-off in release mode | SIGNOFF PASS | partition SIGNOFF PASS with 28 checks, top SIGNOFF PASS with 31 | partition SIGNOFF PASS with 30 checks, equivalence to the patched synthesis and RTL proved complete and the [frozen] table passing, top SIGNOFF PASS with 31 | `make signoff` |
-| Four-state check, final netlists | no unknown control output after reset | no unknown value in 1,047 `clk` and 191 `reg_clk` cycles, all 116 soft words equal the base model | pass, soft words equal the ECO model | `make signoff` (xcheck-netlist) |
-| Scan shift, final netlists | every chain | all nine chains shift their length | same | `make signoff` (scan-sim-final) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (top run), 100% and 100% (partition run) | same | signoff coverage, CI |
-| Mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 19 of 20 control with one set aside by the tool, partition 29 of 30 and 19 of 20 with the design's testbench alone (30 of 30 and 20 of 20 with its own testbench on 03cc23e) | top 30 of 30 and 19 of 20, partition 29 of 30 and 19 of 20 | signoff mutants, CI |
+| Antennas across the partition's edge | ratio 200 (220 may stand) | no gate over 200 | no gate over 200 | `make antenna-boundary`, `make eco-antenna-boundary` |
+| Power, sustained workload | (reported) | 64.56 mW, of which the partition 25.07 mW; leakage 0.0065 and 0.0112 mW | 64.62 mW, of which the partition 25.14 mW | sign-off power |
+| Sign-off | SIGNOFF PASS in release mode | partition SIGNOFF PASS with 27 checks, top with 30, recorded runs; in release mode on the same layouts 28 and 31 | partition SIGNOFF PASS with 29 checks, equivalence to the patched synthesis and RTL proved complete and the [frozen] table passing; top SIGNOFF PASS with 30; recorded runs; in release mode on the same layouts 30 and 31 | `make signoff` |
+| Four-state check and scan shift, final netlists | no unknown control output after reset; every chain | no unknown value in 1,047 `clk` and 191 `reg_clk` cycles, 116 soft words equal the model; all nine chains shift | no unknown value in 1,156 `clk` and 211 `reg_clk` cycles, 116 soft words equal the ECO model; all nine chains shift | `make signoff` (xcheck-netlist, scan-sim-final) |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | partition 100% of lines and branches, 30 of 30 mutants and 20 of 20 control; top 100% of lines, 99.7% of branches, 30 of 30 and 19 of 20 control | partition 100% and 100%, 29 of 30 and 19 of 20 control; top as the base | signoff coverage, mutants |
 
 ## Status
 
@@ -73,15 +59,14 @@ Closed:
 
 - the specification, interface, design review and chip integration guide ([doc/](doc/)), RTL of both levels frozen at 8241889 ([record](runs/README.rst))
 - placement, routing, clock trunk and timing repair of both levels ([partition](runs/closure_trellis_core.rst), [top](runs/closure_edge_eq.rst), [trunk](runs/clock_tree_edge_eq.rst)), the four-state check ([record](runs/xcheck_netlist.rst)) and the cell plan ([record](runs/cell_plan.rst))
-- the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst))
+- the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst)), derived again on the 1.2 base with in-place sizing, the base's guides kept on untouched nets and a guard on frozen paths ([record](runs/release12.rst))
 - releases 1.0 ([record](runs/signoff_b3c6d53.rst)), 1.0.1 ([record](runs/signoff_6d8c7e1.rst)) and 1.1 ([record](runs/ties_views_edge_eq.rst)), every project check seen failing on a bad input ([record](runs/checks.rst))
-- for release 1.2: spare clusters in both levels (50 in the partition, 86 in the top), FIRM and checked by `make spares`; both levels' tie cells shared (654 in the partition for 4,705 pins); one post-placement hook for both levels; every gate judged at an antenna ratio of 190; the ECO's resized cells found by function, its [frozen] list generated and its patch step's 1.36 ns explained ([record](runs/release12.rst))
+- release 1.2's build: spare clusters in both levels, FIRM and checked by `make spares`; both levels' tie cells shared with no listed exception; one post-placement hook for both levels; every gate judged at an antenna ratio of 190; two routed repair rounds in the partition ([record](runs/release12.rst))
 
 Open:
 
-- release 1.2: the partition's setup at sign-off, -0.060 ns on three loop endpoints in the build of f9fd560, since the routed repair finished on placement estimates after RSZ-0074; a second repair round is the fix ([record](runs/release12.rst))
-- release 1.2: the ECO partition's setup (-1.694 ns, cause not found), the spare tie net's partial parasitics (a fault of the extraction), the ECO revision's top, the hand-off and the release run ([record](runs/release12.rst))
-- release 1.1 as released: the partition's per-pin tie cells and the gate at an antenna ratio of 200.5 (both closed in the 1.2 build), hold down to +0.020 ns, the trunk's balance aimed at feed means ([record](runs/ties_views_edge_eq.rst))
+- release 1.2: the release run from a clean checkout (`make signoff NUM_CORES=8 SIGNOFF_MODE=--release`), about three hours, which did not fit the working day after the rebuild, and its hand-off (`make handoff` wrote every view and spare list of both revisions from the build of 6ef8763, not from a release run)
+- a tie rule for a revision made by a metal-only change (review W4)
 - the cells as placed against the statement of work's estimate ([record](runs/cell_plan.rst)), and sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
 
 ## Using it
