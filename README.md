@@ -67,6 +67,7 @@ Open:
 
 - release 1.2: the release run from a clean checkout (`make signoff NUM_CORES=8 SIGNOFF_MODE=--release`), about three hours, which did not fit the working day after the rebuild, and its hand-off (`make handoff` wrote every view and spare list of both revisions from the build of 6ef8763, not from a release run)
 - a tie rule for a revision made by a metal-only change (review W4)
+- the ECO patch step's timing, which does not see the coupling of the patch's wires to frozen nets (+0.430 ns read, +0.029 ns at sign-off); its guard covers only paths that it already reads under 0.03 ns ([record](runs/release12.rst))
 - the cells as placed against the statement of work's estimate ([record](runs/cell_plan.rst)), and sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
 
 ## Using it
