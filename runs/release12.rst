@@ -432,6 +432,9 @@ committed in 4b3092e, generated from that build).
    * - port skew, slow corner, partition / ECO / top
      - 0.074 / 0.075 / 0.250 ns
      - 0.118 / 0.120 / 0.174 ns
+   * - port skew, fast corner, partition / ECO / top
+     - not in release 1.1's records
+     - 0.054 / 0.055 / 0.082 ns
    * - boundary skew, slow / fast, base / ECO revision
      - -0.029 / +0.009 ns
      - +0.025 / +0.031 ns, +0.029 / +0.032 ns
