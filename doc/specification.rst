@@ -121,7 +121,7 @@ not used.
 
 The four training symbols next to each half seed its survivors. The left half
 starts from ``a[61]`` to ``a[64]`` and the right half from ``a[86]`` down to
-``a[83]``. The estimate header carries them (see `Estimate format`_).
+``a[83]``. The estimate header carries them (see `Sample and estimate formats`_).
 
 Sample and estimate formats
 ---------------------------

@@ -281,9 +281,44 @@ Setup +0.029 ns (a soft value the worst; the loop +0.044 ns), hold
 cells shifted), equivalence with the patched synthesis and the RTL proved
 complete, the [frozen] table passing with the committed except list, IR drop
 0.073%, 25.14 mW. The patch step read the worst soft value at +0.430 ns and
-sign-off at +0.029 ns: the step still does not see the coupling of its own
-wires to the frozen nets, and the guard covers only paths that the step
-already reads under 0.03 ns.
+sign-off at +0.029 ns, and the guard covers only paths that the step already
+reads under 0.03 ns.
+
+Where the patch step's gap comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-parasitics`` (flow/eco/parasitics_split.tcl and
+flow/eco/parasitics_caps.py, a diagnosis and not a check, run after this
+build's ECO sign-off) times the soft-value registers on the ECO's final
+database with the flow's constraints, as the patch step does, in four
+sessions that differ only in the parasitics read::
+
+    parasitics: step worst soft value +0.430 ns
+    parasitics: signoff worst soft value +0.029 ns
+    parasitics: frozen worst soft value +0.432 ns
+    parasitics: touched worst soft value +0.088 ns
+
+With the ECO's own sign-off parasitics the step's timing gives sign-off's
++0.029 ns, so the constraints, derates and delay calculation agree and the
+whole gap lies in the parasitics. Taking sign-off's extraction for the 310
+nets that the patch touched, and keeping the base's for the rest, closes
+0.342 ns of the 0.401 ns; the frozen nets' extraction closes the other
+0.059 ns, and alone (with the touched nets still estimated) changes the worst
+by 0.002 ns. The step's estimate of the touched nets is the cause, not the
+coupling of its wires to frozen nets as this record first said::
+
+    parasitics: 310 touched nets, 224 of them estimated at 5 fF or more and extracted; extracted over estimated capacitance: median 1.050, lowest 0.320, highest 1.682
+    parasitics: 62 touched nets estimated at 30 fF or more: median 1.107
+    parasitics: 54794 frozen nets in both extractions, 135 changed by more than 2 fF (120 up)
+
+Sign-off's worst path runs through the frozen ``_186706_`` (o21ai_1), whose
+net the patch joined, and the new ``eco_soft_117`` (inv_1). The step puts
+66 fF and 97 fF on their outputs, sign-off 93 fF and 109 fF; at slews of 1.0
+to 1.4 ns these two drivers then take 0.54 ns longer, and the step reads
+that path at +0.937 ns against sign-off's +0.029 ns. The step sizes only
+gates under ECO_SETUP_MARGIN (0), so it left both at drive 1. Reading the
+estimate at sign-off's capacitance, or extracting the routed patch and
+sizing again, would close the gap; neither is built (listed as open).
 
 Antennas
 --------
@@ -491,5 +526,7 @@ Still open
 - the release run of 1.2 from a clean checkout, in release mode, and the
   hand-off from it (the hand-off above comes from the build's recorded runs);
 - a tie rule for a revision made by a metal-only change (review W4);
-- the patch step's estimate, which does not see the coupling of the patch's
-  wires to frozen nets (+0.430 ns read, +0.029 ns at sign-off).
+- the patch step's estimate of the nets that it touches, 5% under sign-off's
+  extraction at the median and 11% on nets of 30 fF or more, which puts its
+  worst soft value at +0.430 ns against sign-off's +0.029 ns (see *Where the
+  patch step's gap comes from*).

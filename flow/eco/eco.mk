@@ -230,6 +230,27 @@ $(ECO_VIEWS)/trellis_core.lef: $(ECO_STAMPS)/views.done
 
 eco-views: $(ECO_STAMPS)/views.done
 
+# Split of the gap between the patch step's soft-value slack and sign-off's, by which nets' parasitics change
+# A diagnosis, not a check: flow/eco/parasitics_split.tcl times the changed registers in four sessions on the final
+# database (its cases are listed there), and flow/eco/parasitics_caps.py compares the capacitances. Run after
+# eco-signoff, whose parasitics it reads; PARASITICS_THROUGH names a pin whose worst path is also reported.
+PARASITICS_DIR = $(ECO_DIR)/parasitics_split
+PARASITICS_CASES = step signoff frozen touched
+PARASITICS_THROUGH ?= eco_soft_117/Y
+.PHONY: eco-parasitics $(addprefix eco-parasitics-,$(PARASITICS_CASES))
+$(addprefix eco-parasitics-,$(PARASITICS_CASES)): eco-parasitics-%:
+	@mkdir -p $(PARASITICS_DIR)
+	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco/parasitics_split.tcl RUN_LOG_NAME_STEM=parasitics_$* NUM_CORES=1 \
+	  PARASITICS_CASE=$* PARASITICS_DIR=$(PARASITICS_DIR) PARASITICS_THROUGH='$(PARASITICS_THROUGH)' \
+	  PARASITICS_ECO_SPEF=$(ECO_DIR)/signoff/parasitics/slow_1p08V_125C.spef > $(PARASITICS_DIR)/$*.log 2>&1 || \
+	  { tail -20 $(PARASITICS_DIR)/$*.log; exit 1; }
+eco-parasitics: $(addprefix eco-parasitics-,$(PARASITICS_CASES))
+	$(PYTHON) flow/eco/parasitics_caps.py --estimate $(ECO_RESULTS)/5_0_touched_nets.spef \
+	  --base $(ECO_SPEF) --eco $(ECO_DIR)/signoff/parasitics/slow_1p08V_125C.spef \
+	  --touched $(ECO_RESULTS)/5_0_frozen_nets.spef.skip | tee $(PARASITICS_DIR)/caps.txt
+	@grep -h '^parasitics:' $(foreach case,$(PARASITICS_CASES),$(PARASITICS_DIR)/$(case).log) | tee $(PARASITICS_DIR)/slack.txt
+	@test $$(wc -l < $(PARASITICS_DIR)/slack.txt) -eq $(words $(PARASITICS_CASES))
+
 # Layout picture of the ECO partition, with the cells that the patch added marked
 .PHONY: eco-picture
 eco-picture: $(ECO_RESULTS)/6_final.odb

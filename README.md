@@ -67,7 +67,7 @@ Open:
 
 - release 1.2: the release run from a clean checkout (`make signoff NUM_CORES=8 SIGNOFF_MODE=--release`), about three hours, which did not fit the working day after the rebuild, and its hand-off (`make handoff` wrote every view and spare list of both revisions from the build of 6ef8763, not from a release run)
 - a tie rule for a revision made by a metal-only change (review W4)
-- the ECO patch step's timing, which does not see the coupling of the patch's wires to frozen nets (+0.430 ns read, +0.029 ns at sign-off); its guard covers only paths that it already reads under 0.03 ns ([record](runs/release12.rst))
+- the ECO patch step's estimate of the nets that it touches, 5% under sign-off's extraction at the median (11% on nets of 30 fF or more), which reads its worst soft value at +0.430 ns against sign-off's +0.029 ns; the split, from `make eco-parasitics` on the build of 6ef8763, is in the [record](runs/release12.rst)
 - the cells as placed against the statement of work's estimate ([record](runs/cell_plan.rst)), and sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
 
 ## Using it
@@ -98,6 +98,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make eco-trace eco-bench` | the ECO revision's patched RTL against its trace and bench |
 | `make eco` | the ECO on the routed partition and its sign-off |
 | `make eco-views eco-top-signoff` | the ECO partition's views, the merged top GDS and the top's sign-off of the revision |
+| `make eco-parasitics` | after `make eco`, the patch step's soft-value slack split by which nets' parasitics differ from sign-off's (a diagnosis) |
 | `make eco-picture` | the routed ECO partition with the patch's cells marked |
 
 CI runs `.ci/run`, which calls `make ci`.
