@@ -596,9 +596,12 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        The change must also clear the dont_touch of the spares that it
        rewires.
      - The integration notes give both steps of a metal-only change. The
-       tie rule for a revision made by such a change is open until that
-       change is planned.
-     - none yet (listed as open)
+       tie rule lets a revision made by such a change keep a tie cell
+       without a load where the base revision has it at the same place, and
+       the tie check takes the base revision's database for that
+       (``--base``).
+     - ``tests/ties/check_ties.py --base``, seen failing on a freed tie cell
+       without the base and on one whose base place differs
    * - W5
      - moderate
      - A spare flop that a change puts to use keeps its ``spare_`` name, so

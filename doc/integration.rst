@@ -411,8 +411,10 @@ must keep to these rules:
   pin of the tie cell. An inverter or buffer whose output gets a load must
   not keep its input on a tie net, because it would then hand the constant
   on, which the tie rule forbids. A tie cell whose last load is freed stays
-  in place without a load, since the change cannot remove it, and the tie
-  check fails on it until the rule for such a revision is restated.
+  in place without a load, since the change cannot remove it. The tie rule
+  allows that in a revision made by a metal-only change, and the tie check
+  then needs the base revision's database beside the changed one
+  (``--base``, see *Tie cells* in the specification).
 - It leaves every FIRM cell where it stands, the spares included, because
   their places are those of the list and of the base layers.
 - It protects the gates of its rerouted nets with the clusters' diodes. A

@@ -734,7 +734,7 @@ rule:
    * - drivers
      - no held pin is driven by a supply net, by nothing or through a cell
        that passes the constant on to loads, and no tie cell is left without
-       a load
+       a load, except in a revision made by a metal-only change (below)
    * - SRAMs
      - one tie net holds pins of one macro's pin edge only, never pins of two
        macros or of a macro and a cell
@@ -766,6 +766,14 @@ add little wire. An SRAM's pins share only with pins of the same macro's pin
 edge. No other cell moves. A spare inverter or buffer on a tie net
 has its output open, so it passes nothing on and is no fault. The ECO's own
 tie cell holds the constant pins of its patch beside the reserve.
+
+A metal-only change takes spare inputs off their tie nets, and it cannot
+remove a tie cell whose last load it takes. In a revision made by such a
+change, a tie cell without a load is therefore no fault where the base
+revision has the same cell, of the same master, at the same place and
+orientation. Every other item of the rule holds as in the base. ``make ties``
+judges such a revision with the base revision's final database beside its
+own (``tests/ties/check_ties.py --base LEVEL=FILE``).
 
 Spare cells
 ~~~~~~~~~~~

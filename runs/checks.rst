@@ -57,6 +57,18 @@ repository.
        on to 1 load`` and FAIL with exit 1. The same database unchanged
        passed, where the check of release 1.1 gave 150 faults on its open
        spare inverters and buffers
+   * - ``tests/ties/check_ties.py --base``, a revision made by a
+       metal-only change
+     - a copy of the partition's final database of 6ef8763 in which the
+       loads of the tie cell ``u_residual.residual\[175\]$_DFF_P__1349``
+       were moved onto a tie net of the same value 50.5 um away, as a
+       metal-only change frees a tie cell; and a second copy with that tie
+       cell shifted by one site and its loads kept
+     - without ``--base``, ``drives nothing`` and FAIL with exit 1; with the
+       final database as its base, ``1 tie cell left without a load where
+       the base has it`` and PASS; with the shifted copy as its base,
+       ``drives nothing`` and FAIL with exit 1. The final database alone
+       passed as before
    * - ``flow/check_floorplan.py``, spare flops
      - a copy of the partition's first globally placed database with spares
        (``3_3_place_gp.odb``), with the spare flop ``spare_c05_flop`` renamed

@@ -525,7 +525,6 @@ Still open
 
 - the release run of 1.2 from a clean checkout, in release mode, and the
   hand-off from it (the hand-off above comes from the build's recorded runs);
-- a tie rule for a revision made by a metal-only change (review W4);
 - the patch step's estimate of the nets that it touches, 5% under sign-off's
   extraction at the median and 11% on nets of 30 fF or more, which puts its
   worst soft value at +0.430 ns against sign-off's +0.029 ns (see *Where the

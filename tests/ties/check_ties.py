@@ -32,11 +32,19 @@ def read(path):
     return json.loads(lines[0][len("TIES "):])
 
 
-def judge(level, figures):
+def judge(level, figures, base=None):
     faults = []
     ties = figures["ties"]
     if not ties:
         faults.append("no tie cell")
+
+    # Tie cells of the base revision, where this one was made from it by a metal-only change
+    # Such a change cannot remove a tie cell whose last load it took, so that cell may stay without a load, exactly
+    # as the base revision has it.
+    kept = {}
+    if base is not None:
+        kept = {tie["name"]: (tie["master"], tie["place"]) for tie in base["ties"] if tie["placed"]}
+    left = []
 
     # Each tie net on its own
     for tie in ties:
@@ -44,7 +52,9 @@ def judge(level, figures):
         loads = tie["loads"]
         if not tie["placed"]:
             faults.append("%s is not placed" % name)
-        if not loads:
+        if not loads and kept.get(name) == (tie["master"], tie["place"]) and tie["placed"]:
+            left.append(name)
+        elif not loads:
             faults.append("%s drives nothing" % name)
         if len(loads) > FANOUT:
             faults.append("%s drives %d pins, more than %d" % (name, len(loads), FANOUT))
@@ -81,6 +91,9 @@ def judge(level, figures):
     print("ties: %s, %d tie cells holding %d pins (%d on macros), largest fanout %d of %d, farthest %.1f um of %.0f (x + y), "
           "smallest gate %.4f um2" % (level, len(ties), loads, macro_pins, widest, FANOUT, farthest, REACH_UM,
                                       min(gates, default=0.0)))
+    if base is not None:
+        print("ties: %s, made from %s by a metal-only change, %d tie cell%s left without a load where the base has %s" % (
+            level, base["path"], len(left), "s" * (len(left) != 1), "them" if len(left) != 1 else "it"))
     for fault in faults[:SHOWN]:
         print("      " + fault)
     if len(faults) > SHOWN:
@@ -91,15 +104,32 @@ def judge(level, figures):
 
 parser = argparse.ArgumentParser(description="Tie rule on the final databases")
 parser.add_argument("--db", action="append", required=True, metavar="LEVEL=FILE", help="final database of a level")
+parser.add_argument("--base", action="append", default=[], metavar="LEVEL=FILE",
+                    help="base revision's final database of a level that a metal-only change made")
 args = parser.parse_args()
 
+
+def pairs(values, option):
+    found = {}
+    for pair in values:
+        level, _, path = pair.partition("=")
+        if not level or not path:
+            raise SystemExit("ties: %s takes LEVEL=FILE" % option)
+        found[level] = path
+    return found
+
+
+databases = pairs(args.db, "--db")
+bases = pairs(args.base, "--base")
+for level in bases:
+    if level not in databases:
+        raise SystemExit("ties: --base names %s, which no --db gives" % level)
+
 failed = []
-for pair in args.db:
-    level, _, path = pair.partition("=")
-    if not level or not path:
-        raise SystemExit("ties: --db takes LEVEL=FILE")
+for level, path in databases.items():
     try:
-        ok = judge(level, read(os.path.abspath(path)))
+        base = read(os.path.abspath(bases[level])) if level in bases else None
+        ok = judge(level, read(os.path.abspath(path)), base)
     except (RuntimeError, OSError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
         print("FAIL  %s could not be measured: %s" % (level, error))
         ok = False

@@ -71,8 +71,10 @@ for inst in block.getInsts():
     if not is_tie(master):
         continue
     outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    x, y = inst.getLocation()
     record = {"name": inst.getName(), "master": master.getName(), "polarity": polarity(master),
-              "placed": inst.isPlaced(), "loads": [], "other_drivers": [], "pass_through": [], "macros": []}
+              "placed": inst.isPlaced(), "place": [x, y, inst.getOrient()],
+              "loads": [], "other_drivers": [], "pass_through": [], "macros": []}
     ties.append(record)
     if len(outputs) != 1 or outputs[0].getNet() is None:
         continue

@@ -62,11 +62,11 @@ Closed:
 - the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst)), derived again on the 1.2 base with in-place sizing, the base's guides kept on untouched nets and a guard on frozen paths ([record](runs/release12.rst))
 - releases 1.0 ([record](runs/signoff_b3c6d53.rst)), 1.0.1 ([record](runs/signoff_6d8c7e1.rst)) and 1.1 ([record](runs/ties_views_edge_eq.rst)), every project check seen failing on a bad input ([record](runs/checks.rst))
 - release 1.2's build: spare clusters in both levels, FIRM and checked by `make spares`; both levels' tie cells shared with no listed exception; one post-placement hook for both levels; every gate judged at an antenna ratio of 190; two routed repair rounds in the partition ([record](runs/release12.rst))
+- the tie rule for a revision made by a metal-only change: a tie cell freed of its last load may stay where the base has it, judged by `check_ties.py --base` (review W4, [record](runs/checks.rst))
 
 Open:
 
 - release 1.2: the release run from a clean checkout (`make signoff NUM_CORES=8 SIGNOFF_MODE=--release`), about three hours, which did not fit the working day after the rebuild, and its hand-off (`make handoff` wrote every view and spare list of both revisions from the build of 6ef8763, not from a release run)
-- a tie rule for a revision made by a metal-only change (review W4)
 - the ECO patch step's estimate of the nets that it touches, 5% under sign-off's extraction at the median (11% on nets of 30 fF or more), which reads its worst soft value at +0.430 ns against sign-off's +0.029 ns; the split, from `make eco-parasitics` on the build of 6ef8763, is in the [record](runs/release12.rst)
 - the cells as placed against the statement of work's estimate ([record](runs/cell_plan.rst)), and sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
 
