@@ -407,6 +407,26 @@ tool's own lines, the cause and the fix.
      - 0 (DRC and LVS passed, four runs), one gate at an antenna ratio of 200.5
      - 57,971 and 22,465 cells as placed
      - signoff_72a99d3.rst
+   * - release 1.2 build, recorded sign-off runs, 6ef8763
+     - both, both revisions
+     - SIGNOFF PASS at both levels of both revisions, every own check passes
+     - partition +0.011, ECO +0.029, top +0.210 (slow, func)
+     - 0.0
+     - partition +0.042, top +0.025 (fast)
+     - 0
+     - 0 (DRC and LVS passed), no gate over an antenna ratio of 200
+     - 777,634 / 779,466 / 360,866 (partition, ECO, top)
+     - release12.rst
+   * - release 1.2 ``make signoff`` from a clean checkout, 336ac4c
+     - both, both revisions
+     - every step passes in release mode, exit 0
+     - flat +0.011 base, +0.029 ECO (slow, func)
+     - 0.0
+     - flat +0.025 (fast)
+     - 0
+     - 0 (DRC and LVS passed, four runs), no gate over an antenna ratio of 200
+     - 55,505 and 23,558 cells as placed
+     - signoff_336ac4c.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid
@@ -521,8 +541,8 @@ partition are those of release 1.0.1. runs/signoff.csv holds the figures of
 the recorded runs of the new tops and of the ECO partition, which the release
 run's record checks compared with.
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
 Release 1.2 builds both levels again from their synthesis with spare cells
 and with the partition's tie cells shared, judges every gate at an antenna
@@ -536,7 +556,10 @@ in two rounds, sizes the ECO's frozen cells only in place, keeps the base's
 global-route guides on every net that the patch does not touch and guards
 the frozen paths near zero slack. It gave SIGNOFF PASS at both levels of both
 revisions in recorded runs, with every own check passing and signoff/pending
-empty. No release run of 1.2 has been made.
+empty, and runs/signoff.csv holds those runs. Release 1.2 is one ``make
+signoff NUM_CORES=8 SIGNOFF_MODE=--release`` run from a clean checkout of
+336ac4c (*Release 1.2 sign-off from a clean checkout, 336ac4c*), which
+rebuilt that build's databases and netlists byte for byte.
 
 Cell count
 ----------
@@ -546,17 +569,18 @@ At the smallest legal ``NUM_STATES`` the synthesized logic, flops and clock
 gates alone are 65,382 cells, so the plan in the specification (*Size*,
 "Cells as placed"), derived by kind from the netlists and the signed-off
 databases, replaces it (*Cell plan from the signed-off databases*). The
-design has 80,436 cells as placed in release 1.1. Sign-off's size check
+design has 79,063 cells as placed in release 1.2 (80,436 in release 1.1). Sign-off's size check
 passes against its locked limits, which plan 46,000 and 20,000 synthesized
 cells and allow 1.5 times those (48,429 and 16,953 synthesized). The
 difference to the estimate stays listed as open (review finding D1).
 
-The top shares its tie cells since release 1.1, 3,056 held pins on 508 tie
-cells. The partition keeps one tie cell for each of its 3,605 held flop
-resets until its next base change, since a new base would renumber the cells
-that the ECO resizes by name (review findings T2 and T5). The starting
-utilization with every cell counted, the final databases' tie cells in place
-of the floorplans', is 53.74% (review findings D3 and T4).
+The top shares its tie cells since release 1.1, and the partition since
+release 1.2, which could renumber the partition's cells once the ECO found the
+cells that it resizes by function (review findings T2, T5 and V5). The top
+has 790 tie cells for 4,904 held pins and the partition 654 for 4,705. The
+starting utilization with every cell counted, spares included and the final
+databases' tie cells in place of the floorplans', is 53.89% (review findings
+D3 and T4).
 
 Port trace
 ----------

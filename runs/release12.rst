@@ -16,7 +16,9 @@ database, the top from its synthesis and the ECO from its patch, and gave
 SIGNOFF PASS at both levels of both revisions in recorded runs, with every own
 check passing, and again in release mode on the same layouts. Figures are the
 second build's unless they name the first. The release run from a clean
-checkout was not made.
+checkout of 336ac4c rebuilt the second build's layouts byte for byte and gave
+SIGNOFF PASS in release mode at both levels of both revisions (*Release 1.2
+sign-off from a clean checkout, 336ac4c*).
 
 Spare cells
 -----------
@@ -501,9 +503,10 @@ GDS; the hand-off of both revisions (``make handoff``, every view and both
 spare lists) 6 minutes at 4 jobs. The first build of f9fd560 had taken about
 56 minutes for the partition from its floorplan to its views. The trials of
 the ECO on the f9fd560 base took about 20 minutes each. A release run from a
-clean checkout rebuilds everything and would take about three hours; it was
-not started, since it could not end with its hand-off two hours before work
-had to land.
+clean checkout rebuilds everything. It was made later from 336ac4c, in
+3 h 06 min with 5 minutes of hand-off after it, and rebuilt every database
+and netlist of this build byte for byte (*Release 1.2 sign-off from a clean
+checkout, 336ac4c*).
 
 Release mode on the build's layouts
 -----------------------------------
@@ -523,8 +526,6 @@ deck in 1,146 s: ``antenna: PASS, worst ratio 0.0, at most 220``.
 Still open
 ----------
 
-- the release run of 1.2 from a clean checkout, in release mode, and the
-  hand-off from it (the hand-off above comes from the build's recorded runs);
 - the patch step's estimate of the nets that it touches, 5% under sign-off's
   extraction at the median and 11% on nets of 30 fF or more, which puts its
   worst soft value at +0.430 ns against sign-off's +0.029 ns (see *Where the

@@ -17,13 +17,14 @@ stand along the west, north and south edges.
 Release 1.2 builds both levels again with spare cells for a later metal-only
 change, shares the partition's tie cells as the top's are, judges every gate at
 an antenna ratio of 190, and derives the soft-value ECO again on the new
-partition ([record](runs/release12.rst)). Its build of commit 6ef8763 gave
-SIGNOFF PASS at both levels of both revisions in recorded runs, with every own
-check passing and signoff/pending empty, and again in release mode on the same
-layouts. The release run from a clean checkout, which rebuilds everything, has
-not been made, so 1.2 is not released. Release 1.1
-stays the last release, signed off from a clean checkout of commit 72a99d3
-([record](runs/signoff_72a99d3.rst), [tie cells and views](runs/ties_views_edge_eq.rst)).
+partition ([record](runs/release12.rst)). It is released from commit 336ac4c,
+whose release run from a clean checkout gave SIGNOFF PASS in release mode at
+both levels of both revisions, with every own check passing and
+signoff/pending empty ([record](runs/signoff_336ac4c.rst)). That run rebuilt
+every database and netlist byte for byte as in the build of 6ef8763, from
+which the recorded figures below come. Release 1.1 (commit 72a99d3) stays
+named with its record ([record](runs/signoff_72a99d3.rst), [tie cells and
+views](runs/ties_views_edge_eq.rst)).
 
 ## Targets and results
 
@@ -49,9 +50,9 @@ Figures come from the recorded sign-off runs and own checks of the build of
 | DRC and LVS | clean, no waiver | both levels clean | both levels clean | sign-off drc, lvs |
 | Antennas across the partition's edge | ratio 200 (220 may stand) | no gate over 200 | no gate over 200 | `make antenna-boundary`, `make eco-antenna-boundary` |
 | Power, sustained workload | (reported) | 64.56 mW, of which the partition 25.07 mW; leakage 0.0065 and 0.0112 mW | 64.62 mW, of which the partition 25.14 mW | sign-off power |
-| Sign-off | SIGNOFF PASS in release mode | partition SIGNOFF PASS with 27 checks, top with 30, recorded runs; in release mode on the same layouts 28 and 31 | partition SIGNOFF PASS with 29 checks, equivalence to the patched synthesis and RTL proved complete and the [frozen] table passing; top SIGNOFF PASS with 30; recorded runs; in release mode on the same layouts 30 and 31 | `make signoff` |
+| Sign-off | SIGNOFF PASS in release mode | release run of 336ac4c: partition SIGNOFF PASS with 28 checks, top with 31; recorded runs of 6ef8763: 27 and 30 | release run of 336ac4c: partition SIGNOFF PASS with 30 checks, equivalence to the patched synthesis and RTL proved complete and the [frozen] table passing, top with 31; recorded runs: 29 and 30 | `make signoff` |
 | Four-state check and scan shift, final netlists | no unknown control output after reset; every chain | no unknown value in 1,047 `clk` and 191 `reg_clk` cycles, 116 soft words equal the model; all nine chains shift | no unknown value in 1,156 `clk` and 211 `reg_clk` cycles, 116 soft words equal the ECO model; all nine chains shift | `make signoff` (xcheck-netlist, scan-sim-final) |
-| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | partition 100% of lines and branches, 30 of 30 mutants and 20 of 20 control; top 100% of lines, 99.7% of branches, 30 of 30 and 19 of 20 control | partition 100% and 100%, 29 of 30 and 19 of 20 control; top as the base | signoff coverage, mutants |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | partition 100% of lines and branches, 30 of 30 mutants and 20 of 20 control (29 and 19 by the top-level bench alone, as a release counts them); top 100% of lines, 99.7% of branches, 30 of 30 and 19 of 20 control | partition 100% and 100%, 29 of 30 and 19 of 20 control; top as the base | signoff coverage, mutants |
 
 ## Status
 
@@ -62,11 +63,11 @@ Closed:
 - the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst)), derived again on the 1.2 base with in-place sizing, the base's guides kept on untouched nets and a guard on frozen paths ([record](runs/release12.rst))
 - releases 1.0 ([record](runs/signoff_b3c6d53.rst)), 1.0.1 ([record](runs/signoff_6d8c7e1.rst)) and 1.1 ([record](runs/ties_views_edge_eq.rst)), every project check seen failing on a bad input ([record](runs/checks.rst))
 - release 1.2's build: spare clusters in both levels, FIRM and checked by `make spares`; both levels' tie cells shared with no listed exception; one post-placement hook for both levels; every gate judged at an antenna ratio of 190; two routed repair rounds in the partition ([record](runs/release12.rst))
+- release 1.2 from a clean checkout of 336ac4c: `make signoff NUM_CORES=8 SIGNOFF_MODE=--release` in 3 h 06 min, and `make handoff` of both revisions with the spare lists ([record](runs/signoff_336ac4c.rst))
 - the tie rule for a revision made by a metal-only change: a tie cell freed of its last load may stay where the base has it, judged by `check_ties.py --base` (review W4, [record](runs/checks.rst))
 
 Open:
 
-- release 1.2: the release run from a clean checkout (`make signoff NUM_CORES=8 SIGNOFF_MODE=--release`), about three hours, which did not fit the working day after the rebuild, and its hand-off (`make handoff` wrote every view and spare list of both revisions from the build of 6ef8763, not from a release run)
 - the ECO patch step's estimate of the nets that it touches, 5% under sign-off's extraction at the median (11% on nets of 30 fF or more), which reads its worst soft value at +0.430 ns against sign-off's +0.029 ns; the split, from `make eco-parasitics` on the build of 6ef8763, is in the [record](runs/release12.rst)
 - the cells as placed against the statement of work's estimate ([record](runs/cell_plan.rst)), and sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
 
@@ -87,7 +88,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make edge_eq-grt` | the top through its clock tree, antenna stage and global route |
 | `make edge_eq-closure` | the top to GDS, with the timing repair of its routed database |
 | `make flat-timing` | timing of both final netlists together, every corner and mode |
-| `make signoff` | both levels and the ECO to GDS, every sign-off run and own check of both revisions (`SIGNOFF_MODE=--release` for release mode, 2 h 36 min at `NUM_CORES=8`) |
+| `make signoff` | both levels and the ECO to GDS, every sign-off run and own check of both revisions (`SIGNOFF_MODE=--release` for release mode, 3 h 06 min at `NUM_CORES=8`) |
 | `make scan-sim` | both levels stitched and a pattern shifted through every chain |
 | `make targets` | the targets that `signoff` does not measure |
 | `make ties` | the tie rule on the final databases of the top and both partition revisions |
