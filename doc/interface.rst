@@ -236,6 +236,15 @@ The port is a four-phase handshake on ``reg_clk``.
 
 Each access is made exactly once per handshake while both domains run.
 
+The access is made in one ``clk`` cycle, the access cycle, which lies between
+the rise of ``reg_req`` and the rise of ``reg_ack``. In simulation, when both
+domains have been out of reset for at least six ``reg_clk`` periods and
+``reg_req`` rises at least three ``reg_clk`` periods after ``reg_ack`` fell,
+the access cycle begins at the second rising edge of ``clk`` after the second
+rising edge of ``reg_clk`` that samples ``reg_req`` high. In silicon the
+request's synchronizer may take one more ``clk`` cycle, so the host cannot
+choose the ``clk`` cycle of an access.
+
 Registers
 ---------
 
@@ -252,8 +261,8 @@ Registers
      - ID
      - 31:16, 15:8, 7:0
      - read only
-     - 0x4551, 0x01, NUM_STATES
-     - block code, design version, trellis states
+     - 0x4551, version, NUM_STATES
+     - block code, design version (see `Revisions`_), trellis states
    * - 0x01
      - CONFIG
      - 3:0
@@ -278,6 +287,13 @@ Registers
      - read only
      - 0
      - BUSY: a frame, pair or burst is held in the block
+   * - 
+     - 
+     - 3
+     - read, write 1 to clear
+     - 0
+     - SOFT_STALL: the decoder held back a soft word (revision 1.3 only, reads
+       0 in release 1.2)
    * - 0x03
      - BURSTS
      - 15:0
@@ -293,6 +309,62 @@ Registers
 
 Unlisted bits and addresses read 0, and writes to them have no effect.
 
+Revisions
+~~~~~~~~~
+
+Four revisions of the block exist. Release 1.2 has a base revision, which
+truncates the soft values, and an ECO revision, which rounds them. Revision
+1.3 is a metal-only change of each, which adds SOFT_STALL and gives each its
+own design version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Soft values
+     - ID bits 15:8
+     - STATUS bit 3
+   * - 1.2 base
+     - truncated
+     - 0x01
+     - reads 0, writes ignored
+   * - 1.2 ECO
+     - rounded
+     - 0x01
+     - reads 0, writes ignored
+   * - 1.3 truncating
+     - truncated
+     - 0x02
+     - SOFT_STALL
+   * - 1.3 rounding
+     - rounded
+     - 0x03
+     - SOFT_STALL
+
+The host tells the revisions apart by the design version. Both revisions of
+release 1.2 read 0x01 and differ only in their soft values, so you can tell
+them apart only by sending a known burst at a SOFT_SHIFT of 1 or more and
+comparing its soft values with the model's.
+
+SOFT_STALL in revision 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SOFT_STALL is set by a stalled cycle, which is a ``clk`` cycle whose closing
+rising edge sees ``soft_valid`` at 1 and ``soft_ready`` at 0. A stall in cycle
+``t`` is seen by a read whose access cycle is ``t + 2`` or later. A read whose
+access cycle is ``t + 1`` or earlier does not see it. The bit is derived from
+the transmitter's own registers and not from ``soft_ready``, so ``soft_ready``
+still reaches only the enable of the soft-value output register.
+
+A write with bit 3 at 1 clears the bit in its access cycle ``c``. A stall in
+cycle ``c - 1`` or later leaves the bit set, so a set wins over a clear in the
+same cycle, as for the frame-error bits. A write with bit 3 at 0 leaves it.
+``rst_n`` clears the bit, and ``reg_rst_n`` leaves it as it is.
+
+The latency bound of 560 cycles holds only while the decoder applies no
+back-pressure. SOFT_STALL tells the host whether the decoder held any word
+since the bit was last cleared or ``rst_n`` was released.
+
 Where requests meet on one resource
 -----------------------------------
 
@@ -303,6 +375,13 @@ Where requests meet on one resource
      - Outcome
    * - A bad frame sets a STATUS bit in the cycle in which a write clears it
      - the bit stays set
+   * - A stall sets SOFT_STALL in the access cycle of a write that clears it
+       (the stall is in the cycle before the access cycle)
+     - the bit stays set
+   * - STATUS is read in the cycle in which SOFT_STALL is set (the access cycle
+       is the one after the stall)
+     - the read gives the value before the set (0 unless an earlier stall set
+       it), and a read with a later access cycle gives 1
    * - A counter register is read in the cycle in which it counts
      - the read gives the old or the new value; either is allowed
    * - CONFIG is written while bursts are in the block
@@ -327,18 +406,18 @@ clock.
   Every queue and buffer empties, partial frames are discarded, and an erased
   or good burst that was being sent is cut off. ``burst_ready``, ``est_ready``
   and ``soft_valid`` are low from the assertion until the domain has left
-  reset. CONFIG, STATUS and the counters return to their reset values. After the
-  reset the link partners start at a frame boundary: the next word on each input
-  link is the first word of a frame, pairing counts from there, and the decoder
-  takes the next soft word as the first word of a burst. A register access
-  whose handshake overlaps the reset, or that is raised while the ``clk``
-  domain is in reset, is made after the domain leaves reset and is then
-  acknowledged with valid read data. If it was also made before the reset, the
-  reset has already returned every register to its reset value, so only the
-  access after the reset has an effect. The register port sees ``rst_n``
-  through a two-stage synchronizer, so an acknowledge that rises less than
-  three ``reg_clk`` periods after ``rst_n`` falls may still carry the access
-  made before the reset. Its read data are those read then, and the reset
+  reset. CONFIG, STATUS (SOFT_STALL too) and the counters return to their
+  reset values. After the reset the link partners start at a frame boundary:
+  the next word on each input link is the first word of a frame, pairing
+  counts from there, and the decoder takes the next soft word as the first
+  word of a burst. A register access whose handshake overlaps the reset, or
+  that is raised while the ``clk`` domain is in reset, is made after the
+  domain leaves reset and is then acknowledged with valid read data. If it was
+  also made before the reset, the reset has already returned every register
+  to its reset value, so only the access after the reset has an effect. The
+  register port sees ``rst_n`` through a two-stage synchronizer, so an
+  acknowledge that rises less than three ``reg_clk`` periods after ``rst_n``
+  falls may still carry the access made before the reset. Its read data are those read then, and the reset
   undoes its write.
 
 ``reg_rst_n`` alone
@@ -346,7 +425,7 @@ clock.
   not at all. The host is in the same reset domain and holds ``reg_req`` low
   while ``reg_rst_n`` is low. A request raised in the first cycle after
   ``reg_rst_n`` rises is served normally. The ``clk`` domain, the links and the
-  registers are unaffected.
+  registers are unaffected, and SOFT_STALL keeps its value.
 
 Both together
   The outcomes of both cases above.

@@ -22,6 +22,7 @@ module edge_eq_tb;
   int set_bursts = 0;
   int burst_bad_mark = 0;
   int est_bad_mark = 0;
+  logic [31:0] id_expected = '0;
   logic [31:0] power_on_id = '0;
   bit power_on_done = 0;
 
@@ -255,6 +256,31 @@ module edge_eq_tb;
     if (value !== want) fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, want));
   endtask
 
+  // Expected SOFT_STALL of the last access, 0, 1 or EITHER
+  function automatic int stall_expected();
+    if (u_host.reset_during) return stall_model.present ? EITHER : 0;
+    return stall_model.predict(u_host.access_first, u_host.access_last);
+  endfunction
+
+  // Compare a STATUS value just read with the other bits given and SOFT_STALL from the model
+  function automatic bit status_matches(input logic [31:0] value, input logic [31:0] others);
+    int stall_bit = stall_expected();
+    if ((value & ~STATUS_SOFT_STALL) !== others) return 0;
+    return stall_bit == EITHER || value[3] == stall_bit[0];
+  endfunction
+
+  function automatic string status_wanted(input logic [31:0] others);
+    int stall_bit = stall_expected();
+    if (stall_bit == EITHER) return $sformatf("%h or %h", others, others | STATUS_SOFT_STALL);
+    return $sformatf("%h", stall_bit == 1 ? others | STATUS_SOFT_STALL : others);
+  endfunction
+
+  task automatic status_expect(input logic [31:0] others, input string what);
+    logic [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    if (!status_matches(value, others)) fail($sformatf("%s: STATUS reads %h, expected %s", what, value, status_wanted(others)));
+  endtask
+
   // Compare the counters with the scoreboard
   task automatic check_counters(input string what);
     reg_expect(ADDR_BURSTS, 32'(u_soft.good_count % 65536), {what, ", BURSTS"});
@@ -264,7 +290,7 @@ module edge_eq_tb;
   // Check registers once idle
   task automatic check_idle(input string what, input logic [31:0] status);
     wait_cycles(20);
-    reg_expect(ADDR_STATUS, status, {what, ", STATUS"});
+    status_expect(status, {what, ", STATUS"});
     check_counters(what);
   endtask
 
@@ -431,7 +457,8 @@ module edge_eq_tb;
     if (taken != 8 * EST_WORDS + 1) fail($sformatf("estimates ahead: %0d words taken with no burst, expected %0d", taken,
                                                    8 * EST_WORDS + 1));
     reg_read(ADDR_STATUS, status);
-    if (status != STATUS_BUSY) fail($sformatf("estimates ahead: STATUS %h, expected BUSY alone", status));
+    if (!status_matches(status, STATUS_BUSY)) fail($sformatf("estimates ahead: STATUS %h, expected %s", status,
+                                                            status_wanted(STATUS_BUSY)));
     note("ahead: estimate queue holds eight frames and one word");
 
     u_burst.set_gaps(20, 10);
@@ -449,7 +476,8 @@ module edge_eq_tb;
     if (taken != 4 * BURST_WORDS + 1) fail($sformatf("bursts ahead: %0d words taken with no estimate, expected %0d", taken,
                                                      4 * BURST_WORDS + 1));
     reg_read(ADDR_STATUS, status);
-    if (status != STATUS_BUSY) fail($sformatf("bursts ahead: STATUS %h, expected BUSY alone", status));
+    if (!status_matches(status, STATUS_BUSY)) fail($sformatf("bursts ahead: STATUS %h, expected %s", status,
+                                                            status_wanted(STATUS_BUSY)));
     note("ahead: raw store holds four frames and one word");
 
     u_est.set_gaps(40, 30);
@@ -488,7 +516,7 @@ module edge_eq_tb;
     check_idle(what, errors);
     if (errors != 0) begin
       reg_write(ADDR_STATUS, errors);
-      reg_expect(ADDR_STATUS, 32'h0, {what, ", STATUS after clearing"});
+      status_expect(32'h0, {what, ", STATUS after clearing"});
     end
   endtask
 
@@ -561,8 +589,8 @@ module edge_eq_tb;
     u_burst.push(next_case % set_bursts, 40);
     wait_frames(burst_done + 1, 0, 1000, "lone bad burst");
     reg_read(ADDR_STATUS, status);
-    if (status != (STATUS_BURST_ERR | STATUS_BUSY)) fail($sformatf("lone bad burst frame: STATUS %h, expected %h", status,
-                                                                   STATUS_BURST_ERR | STATUS_BUSY));
+    if (!status_matches(status, STATUS_BURST_ERR | STATUS_BUSY)) fail($sformatf("lone bad burst frame: STATUS %h, expected %s",
+                                                                               status, status_wanted(STATUS_BURST_ERR | STATUS_BUSY)));
     u_est.push(next_case % set_bursts, EST_WORDS);
     u_est.push((next_case + 1) % set_bursts, 3);
     wait_frames(0, est_done + 2, 1000, "lone bad estimate");
@@ -619,7 +647,7 @@ module edge_eq_tb;
     for (int address = 0; address < 64; address++) begin
       logic [31:0] want;
       case (6'(address))
-        ADDR_ID: want = ID_VALUE;
+        ADDR_ID: want = id_expected;
         ADDR_CONFIG: want = config_value;
         ADDR_STATUS: want = status;
         ADDR_BURSTS: want = 32'(u_soft.good_count % 65536);
@@ -627,7 +655,11 @@ module edge_eq_tb;
         default: want = 32'h0;
       endcase
       reg_read(6'(address), value);
-      if (value !== want) fail($sformatf("%s: address %h reads %h, expected %h", what, address, value, want));
+      if (6'(address) == ADDR_STATUS) begin
+        if (!status_matches(value, want)) fail($sformatf("%s: STATUS reads %h, expected %s", what, value, status_wanted(want)));
+      end else if (value !== want) begin
+        fail($sformatf("%s: address %h reads %h, expected %h", what, address, value, want));
+      end
     end
   endtask
 
@@ -677,15 +709,15 @@ module edge_eq_tb;
 
       // The bit is set in the cycle after the word is taken, and the write lands between request and acknowledge.
       if (int'(request_cycle - word_cycle) > 2) begin
-        if (status != 0) fail($sformatf("STATUS %h after a clear that followed the bad frame by %0d cycles", status,
-                                         int'(request_cycle - word_cycle)));
+        if (!status_matches(status, 32'h0)) fail($sformatf("STATUS %h after a clear that followed the bad frame by %0d cycles",
+                                                          status, int'(request_cycle - word_cycle)));
         cleared++;
       end else if (int'(word_cycle - ack_cycle) >= 0) begin
-        if (status != STATUS_BURST_ERR) fail($sformatf("STATUS %h: a clear lost a bad frame that ended %0d cycles after its acknowledge",
-                                                        status, int'(word_cycle - ack_cycle)));
+        if (!status_matches(status, STATUS_BURST_ERR)) fail($sformatf("STATUS %h: a clear lost a bad frame that ended %0d cycles after its acknowledge",
+                                                                      status, int'(word_cycle - ack_cycle)));
         kept++;
       end else begin
-        if (status != 0 && status != STATUS_BURST_ERR) fail($sformatf("STATUS %h after a set met a clear", status));
+        if (!status_matches(status, 32'h0) && !status_matches(status, STATUS_BURST_ERR)) fail($sformatf("STATUS %h after a set met a clear", status));
         either++;
       end
     end
@@ -758,7 +790,7 @@ module edge_eq_tb;
       reg_expect(ADDR_CONFIG, 32'h3, {what, ", CONFIG after the first write"});
     end else begin
       u_host.access(1'b0, ADDR_ID, '0, 1'b1, value, completed);
-      if (!completed || value != ID_VALUE) fail($sformatf("%s: first read gives ID %h", what, value));
+      if (!completed || value != id_expected) fail($sformatf("%s: first read gives ID %h", what, value));
     end
   endtask
 
@@ -785,26 +817,26 @@ module edge_eq_tb;
 
     // Clear error bits
     reg_write(ADDR_STATUS, STATUS_BURST_ERR);
-    reg_expect(ADDR_STATUS, STATUS_EST_ERR, "STATUS after clearing bit 0");
+    status_expect(STATUS_EST_ERR, "STATUS after clearing bit 0");
     reg_write(ADDR_STATUS, 32'h0);
     reg_write(ADDR_STATUS, STATUS_BUSY);
     reg_write(ADDR_STATUS, 32'hffff_fff8);
-    reg_expect(ADDR_STATUS, STATUS_EST_ERR, "STATUS after writes of zeros and read-only bits");
+    status_expect(STATUS_EST_ERR, "STATUS after writes of zeros and read-only bits");
     reg_write(ADDR_STATUS, STATUS_EST_ERR);
-    reg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing bit 1");
+    status_expect(32'h0, "STATUS after clearing bit 1");
     set_status_errors();
     reg_write(ADDR_STATUS, 32'hffff_ffff);
-    reg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing both");
+    status_expect(32'h0, "STATUS after clearing both");
     check_counters("after erased pairs");
     note("registers: CONFIG bits and STATUS write-one-to-clear checked");
 
     // Follow BUSY
     for (int i = 0; i < 3; i++) u_est.push(i, EST_WORDS);
     wait_frames(0, est_done + 3, 200, "estimates for BUSY");
-    reg_expect(ADDR_STATUS, STATUS_BUSY, "STATUS with estimates queued");
+    status_expect(STATUS_BUSY, "STATUS with estimates queued");
     for (int i = 0; i < 3; i++) u_burst.push(i, BURST_WORDS);
     drain(4000, "BUSY pairs");
-    reg_expect(ADDR_STATUS, 32'h0, "STATUS once drained");
+    status_expect(32'h0, "STATUS once drained");
 
     // Change SOFT_SHIFT between bursts
     for (int step = 0; step < 3; step++) begin
@@ -863,7 +895,8 @@ module edge_eq_tb;
     reg_expect(ADDR_BURSTS, 32'h0, {what, ", BURSTS after the reset"});
     reg_expect(ADDR_ERASED, 32'h0, {what, ", ERASED after the reset"});
     reg_read(ADDR_STATUS, value);
-    if ((value & ~STATUS_BUSY) != 0) fail($sformatf("%s: STATUS %h after the reset", what, value));
+    if (!status_matches(value, value & STATUS_BUSY)) fail($sformatf("%s: STATUS %h after the reset, expected %s", what, value,
+                                                                   status_wanted(value & STATUS_BUSY)));
     drain(40000, what);
     check_idle(what, 32'h0);
     write_shift(1);
@@ -969,7 +1002,7 @@ module edge_eq_tb;
     // Set a known state
     reg_write(ADDR_CONFIG, 32'h5);
     reg_read(ADDR_STATUS, status);
-    if (status != (STATUS_BURST_ERR | STATUS_EST_ERR)) set_status_errors();
+    if ((status & ~STATUS_SOFT_STALL) != (STATUS_BURST_ERR | STATUS_EST_ERR)) set_status_errors();
     if (write) begin
       address = variant % 2 == 0 ? ADDR_CONFIG : ADDR_STATUS;
       value = variant % 2 == 0 ? 32'hffff_fffb : STATUS_BURST_ERR;
@@ -997,7 +1030,7 @@ module edge_eq_tb;
 
     // Check what it left
     if (completed && !write) begin
-      if (address == ADDR_ID && data != ID_VALUE) fail($sformatf("%s: read of ID gives %h", what, data));
+      if (address == ADDR_ID && data != id_expected) fail($sformatf("%s: read of ID gives %h", what, data));
       if (address == ADDR_CONFIG && data != (before_ack ? 32'h0 : 32'h5) && !(in_window && data == 32'h5)) begin
         fail($sformatf("%s: read of CONFIG gives %h%s", what, data, choice(before_ack, ", made after the reset", "")));
       end
@@ -1019,16 +1052,18 @@ module edge_eq_tb;
       u_host.access(1'b0, address == ADDR_ID ? ADDR_CONFIG : ADDR_ID, '0, u_host.idle(), data, completed);
       if (!completed) fail({what, ": follow-up read did not complete"});
       if (address == ADDR_ID && data != config_now) fail($sformatf("%s: follow-up read of CONFIG gives %h", what, data));
-      if (address == ADDR_CONFIG && data != ID_VALUE) fail($sformatf("%s: follow-up read of ID gives %h", what, data));
+      if (address == ADDR_CONFIG && data != id_expected) fail($sformatf("%s: follow-up read of ID gives %h", what, data));
     end
 
     // Check every other register
     status_now = clk_domain ? 32'h0 : STATUS_BURST_ERR | STATUS_EST_ERR;
     reg_read(ADDR_STATUS, status);
-    if (write && address == ADDR_STATUS && !clk_domain && (status == STATUS_EST_ERR)) status_now = STATUS_EST_ERR;
-    if (status != status_now) fail($sformatf("%s: STATUS %h, expected %h", what, status, status_now));
+    if (write && address == ADDR_STATUS && !clk_domain && ((status & ~STATUS_SOFT_STALL) == STATUS_EST_ERR)) begin
+      status_now = STATUS_EST_ERR;
+    end
+    if (!status_matches(status, status_now)) fail($sformatf("%s: STATUS %h, expected %s", what, status, status_wanted(status_now)));
     reg_expect(ADDR_CONFIG, config_now, {what, ", CONFIG"});
-    reg_expect(ADDR_ID, ID_VALUE, {what, ", ID"});
+    reg_expect(ADDR_ID, id_expected, {what, ", ID"});
     check_counters(what);
     reg_expect(6'h3f, 32'h0, {what, ", unlisted address"});
   endtask
@@ -1102,7 +1137,7 @@ module edge_eq_tb;
               1: u_host.access(1'b0, ADDR_CONFIG, '0, 1'b0, value, completed);
               default: begin
                 u_host.access(1'b0, ADDR_ID, '0, 1'b0, value, completed);
-                if (completed && value != ID_VALUE) fail($sformatf("random state: ID reads %h", value));
+                if (completed && value != id_expected) fail($sformatf("random state: ID reads %h", value));
               end
             endcase
             wait_cycles(draw(100));
@@ -1192,6 +1227,238 @@ module edge_eq_tb;
     check_idle("directed", 32'h0);
   endtask
 
+  // Exercise STATUS.SOFT_STALL
+
+  // Offer an erased burst, whose words leave one a cycle while the decoder is ready
+  task automatic start_stream(input string what);
+    int waited = 0;
+    send_pair(0, 1, EST_WORDS);
+    while (!soft_valid) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) fail($sformatf("%s: no soft word offered %0d cycles after an erased pair", what, waited));
+    end
+  endtask
+
+  // Hold the word offered in a given cycle
+  task automatic hold_at(input logic [31:0] target);
+    u_soft.hold_cycle = target;
+    u_soft.hold_armed = 1;
+  endtask
+
+  // Wait until the held cycle has passed and report whether it held a word
+  task automatic hold_done(output bit held);
+    while (cycle <= u_soft.hold_cycle) begin
+      @(negedge clk);
+      #2;
+    end
+    u_soft.hold_armed = 0;
+    held = u_soft.last_hold == int'(u_soft.hold_cycle);
+  endtask
+
+  // Hold the next word offered
+  // soft_valid is read just after a rising edge, so that the decoder's ready for the same cycle is not yet driven.
+  task automatic hold_next_word(input string what);
+    bit held;
+    int waited = 0;
+    do begin
+      @(posedge clk);
+      #0.5;
+      waited++;
+      if (waited > 4000) fail($sformatf("%s: no soft word offered in %0d cycles", what, waited));
+    end while (!soft_valid);
+    hold_at(cycle);
+    hold_done(held);
+    if (!held) fail($sformatf("%s: the word offered in cycle %0d was not held", what, u_soft.hold_cycle));
+  endtask
+
+  // Hold one word of an erased burst and let the rest go
+  task automatic hold_one_word(input string what);
+    start_stream(what);
+    hold_next_word(what);
+    drain(2000, what);
+  endtask
+
+  // Read STATUS and hold the model to what the test means to show
+  task automatic soft_stall_expect(input logic [31:0] others, input bit want, input string what);
+    logic [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    if (stall_model.present && stall_expected() != int'(want)) begin
+      fail($sformatf("%s: bench error, the model gives SOFT_STALL %0d where the test expects %0d", what, stall_expected(), want));
+    end
+    if (!status_matches(value, others)) fail($sformatf("%s: STATUS reads %h, expected %s", what, value, status_wanted(others)));
+  endtask
+
+  // Predict the access cycle of a settled request raised now, from the clock edges
+  real clk_rise_time = 0.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  function automatic int expected_access();
+    real first_rise = reg_phase + REG_PERIOD / 2.0;
+    real sampled;
+    sampled = first_rise + REG_PERIOD * $ceil(($realtime - first_rise) / REG_PERIOD) + REG_PERIOD;
+    return int'(cycle) + int'($floor((sampled - clk_rise_time) / period_ns)) + 2;
+  endfunction
+
+  // Sweep one held word across a STATUS read or a clearing write
+  // The word is held from one cycle after the access cycle to four before it.
+  task automatic stall_sweep(input bit write);
+    logic [31:0] value;
+    bit completed;
+    bit held;
+    int distance;
+    bit access_timed;
+    int access_cycle;
+    int timed = 0;
+    int counts[5] = '{0, 0, 0, 0, 0};
+    string what = write ? "soft stall: clear swept across a held word" : "soft stall: read swept across a held word";
+
+    u_soft.set_ready(100, 0, 1);
+    set_gaps(0, 1);
+    for (int offset = 0; offset < 16; offset++) begin
+
+      // Start from a clear bit
+      reg_write(ADDR_STATUS, STATUS_BURST_ERR | STATUS_SOFT_STALL);
+      soft_stall_expect(32'h0, 1'b0, {what, ", STATUS cleared"});
+
+      // Request while the words stream, from a settled port
+      start_stream(what);
+      while ($realtime < u_host.quiet_from) @(negedge reg_clk);
+      @(negedge reg_clk);
+      #1;
+      hold_at(32'(expected_access() - offset % 6 + 1));
+      u_host.access(write, ADDR_STATUS, STATUS_SOFT_STALL, 1'b1, value, completed);
+      if (!completed) fail({what, ": access did not complete"});
+      access_timed = u_host.access_timed;
+      access_cycle = u_host.access_cycle;
+      if (!write && !status_matches(value, STATUS_BURST_ERR | (value & STATUS_BUSY))) begin
+        fail($sformatf("%s, word held for cycle %0d, access in cycle %0d: STATUS reads %h, expected %s", what,
+                       u_soft.hold_cycle, u_host.access_cycle, value, status_wanted(STATUS_BURST_ERR | (value & STATUS_BUSY))));
+      end
+      hold_done(held);
+      drain(2000, what);
+
+      // Read what a clear left once the words have gone
+      if (write) begin
+        wait_cycles(4);
+        reg_read(ADDR_STATUS, value);
+        if (!status_matches(value, STATUS_BURST_ERR)) begin
+          fail($sformatf("%s, word held for cycle %0d, access in cycle %0d: STATUS reads %h, expected %s", what,
+                         u_soft.hold_cycle, access_cycle, value, status_wanted(STATUS_BURST_ERR)));
+        end
+      end
+
+      // Count the cases next to the access
+      if (access_timed) timed++;
+      if (access_timed && held) begin
+        distance = access_cycle - int'(u_soft.hold_cycle);
+        if (distance >= 0 && distance <= 3) counts[distance]++;
+      end
+    end
+    note($sformatf("%s: %0d of 16 accesses timed, word held 0, 1, 2 and 3 cycles before the access in %0d, %0d, %0d and %0d",
+                   what, timed, counts[0], counts[1], counts[2], counts[3]));
+    if (stall_model.present && (counts[1] == 0 || counts[2] == 0)) begin
+      fail($sformatf("%s: no access came one and two cycles after a held word", what));
+    end
+  endtask
+
+  task automatic status_after_reset(input bit clk_domain, input bit reg_domain, input logic [31:0] others, input bit want,
+                                    input string what);
+    logic [31:0] value;
+    bit completed;
+    u_reset.pulse(clk_domain, reg_domain);
+    u_host.access(1'b0, ADDR_STATUS, '0, 1'b1, value, completed);
+    if (!completed) fail({what, ": read after the reset did not complete"});
+    if (stall_model.present && stall_expected() != int'(want)) begin
+      fail($sformatf("%s: bench error, the model gives SOFT_STALL %0d where the test expects %0d", what, stall_expected(), want));
+    end
+    if (!status_matches(value, others)) fail($sformatf("%s: first STATUS read after the reset gives %h, expected %s", what,
+                                                       value, status_wanted(others)));
+  endtask
+
+  // Hold a word in the middle of good bursts
+  task automatic hold_in_traffic(input int next_case, input string what);
+    for (int i = 0; i < 4; i++) send_pair((next_case + i) % set_bursts);
+    while (u_soft.pairs_out < 1) @(negedge clk);
+    hold_next_word(what);
+    wait_cycles(draw(200));
+  endtask
+
+  task automatic run_soft_stall();
+    logic [31:0] value;
+    bit completed;
+
+    load_set("mixed");
+    write_shift(1);
+    u_soft.set_ready(100, 0, 1);
+    set_gaps(0, 1);
+    reg_expect(ADDR_ID, id_expected, "ID");
+    soft_stall_expect(32'h0, 1'b0, "soft stall: after power-on");
+    note($sformatf("soft stall: design version %h, SOFT_STALL %s", id_expected[15:8],
+                   choice(stall_model.present, "present", "absent")));
+
+    // Set delay, and a set meeting a clear
+    stall_sweep(1'b0);
+    stall_sweep(1'b1);
+
+    // Clear with a one in bit 3 alone
+    hold_one_word("soft stall: word held for the clears");
+    reg_write(ADDR_STATUS, STATUS_BURST_ERR);
+    soft_stall_expect(32'h0, 1'b1, "soft stall: after a write of 0 to bit 3");
+    reg_write(ADDR_STATUS, 32'hffff_fff7);
+    soft_stall_expect(32'h0, 1'b1, "soft stall: after a write of every other bit");
+    reg_write(ADDR_STATUS, STATUS_SOFT_STALL);
+    soft_stall_expect(32'h0, 1'b0, "soft stall: after a write of 1 to bit 3");
+    note("soft stall: cleared by a one in bit 3 only");
+
+    // Read in the first cycle after each reset
+    hold_one_word("soft stall: word held before rst_n");
+    @(negedge reg_clk);
+    #(3.0 + draw(30));
+    status_after_reset(1'b1, 1'b0, 32'h0, 1'b0, "soft stall: rst_n alone");
+    write_shift(1);
+    hold_one_word("soft stall: word held before reg_rst_n");
+    @(negedge reg_clk);
+    #(3.0 + draw(30));
+    status_after_reset(1'b0, 1'b1, STATUS_BURST_ERR, 1'b1, "soft stall: reg_rst_n alone");
+    @(negedge reg_clk);
+    #(3.0 + draw(30));
+    status_after_reset(1'b1, 1'b1, 32'h0, 1'b0, "soft stall: both resets");
+    write_shift(1);
+    note("soft stall: first read after each reset checked");
+
+    // Reset the register port alone in traffic
+    hold_in_traffic(0, "soft stall: reg_rst_n in traffic");
+    u_reset.pulse(1'b0, 1'b1);
+    u_host.access(1'b0, ADDR_STATUS, '0, 1'b1, value, completed);
+    if (!completed) fail("soft stall: read after reg_rst_n in traffic did not complete");
+    if (stall_model.present && stall_expected() != 1) fail("soft stall: bench error, the model lost the held word");
+    if (!status_matches(value, value & STATUS_BUSY)) begin
+      fail($sformatf("soft stall: STATUS %h after reg_rst_n in traffic, expected %s", value, status_wanted(value & STATUS_BUSY)));
+    end
+    drain(20000, "soft stall: reg_rst_n in traffic");
+    check_idle("soft stall: reg_rst_n in traffic", 32'h0);
+    note("soft stall: kept through reg_rst_n in traffic");
+
+    // Reset the clk domain alone in traffic
+    hold_in_traffic(4, "soft stall: rst_n in traffic");
+    u_reset.assert_clk();
+    #(1.0);
+    for (int i = 0; i < 2; i++) send_pair((8 + i) % set_bursts);
+    #(199.0);
+    u_reset.release_clk();
+    u_host.access(1'b0, ADDR_STATUS, '0, 1'b1, value, completed);
+    if (!completed) fail("soft stall: read after rst_n in traffic did not complete");
+    if (stall_model.present && stall_expected() != 0) fail("soft stall: bench error, the model kept a word held before rst_n");
+    if (!status_matches(value, value & STATUS_BUSY)) begin
+      fail($sformatf("soft stall: STATUS %h after rst_n in traffic, expected %s", value, status_wanted(value & STATUS_BUSY)));
+    end
+    drain(20000, "soft stall: rst_n in traffic");
+    check_idle("soft stall: rst_n in traffic", 32'h0);
+    note("soft stall: cleared by rst_n in traffic");
+  endtask
+
   // Select and run a test
 
   initial begin
@@ -1200,8 +1467,10 @@ module edge_eq_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rev=%s", revision));
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (revision == "eco") soft_prefix = "round";
-    else if (revision != "base") fail($sformatf("unknown revision %s", revision));
+    if (!revision_known(revision)) fail($sformatf("unknown revision %s", revision));
+    if (revision_rounds(revision)) soft_prefix = "round";
+    id_expected = id_value(revision);
+    stall_model.present = has_soft_stall(revision);
     random_state = 32'(seed) * 32'h9e37_79b9 + 32'h7f4a_7c15;
     void'(next_random(random_state));
     u_burst.random_state = random_state ^ 32'h1111_1111;
@@ -1221,6 +1490,7 @@ module edge_eq_tb;
       "resets_port": watchdog = 3_000_000.0;
       "resets_random": watchdog = 1_500_000.0;
       "directed": watchdog = 400_000.0;
+      "soft_stall": watchdog = 400_000.0;
       default: begin
         watchdog = 0.0;
         fail($sformatf("unknown test '%s'", test));
@@ -1243,7 +1513,7 @@ module edge_eq_tb;
 
     u_reset.power_on();
     u_host.access(1'b0, ADDR_ID, '0, 1'b1, power_on_id, power_on_done);
-    if (!power_on_done || power_on_id != ID_VALUE) fail($sformatf("ID reads %h after power-on", power_on_id));
+    if (!power_on_done || power_on_id != id_expected) fail($sformatf("ID reads %h after power-on", power_on_id));
 
     case (test)
       "workload": run_workload();
@@ -1256,6 +1526,7 @@ module edge_eq_tb;
       "resets_port": run_resets_port();
       "resets_random": run_resets_random();
       "directed": run_directed();
+      "soft_stall": run_soft_stall();
       default: ;
     endcase
 

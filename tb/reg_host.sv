@@ -47,6 +47,18 @@ module reg_host
   real request_time = 0.0;
   real ack_time = 0.0;
 
+  // Access cycle of the last access on clk, exact when timed from a settled handshake
+  int access_first = 0;
+  int access_last = 0;
+  bit access_timed = 0;
+  int access_cycle = 0;
+  int request_edges = 0;
+  bit settled = 0;
+  real quiet_from = 0.0;
+  real reg_rise_time = 0.0;
+  real clk_rise_time = 0.0;
+  real clk_period = 0.0;
+
   initial begin
     reg_req = 1'b0;
     reg_we = 1'b0;
@@ -74,6 +86,10 @@ module reg_host
     reset_before_ack = !rst_n;
     reset_during = !rst_n;
     ack_in_window = 0;
+    access_timed = 0;
+    request_edges = 0;
+    settled = rst_n && reg_rst_n && $realtime >= quiet_from && $realtime - reg_rise_time > 0.5 &&
+              $realtime - reg_rise_time < REG_PERIOD - 0.5;
     launch_mask = shift_mask;
     if (command_write && command_address == ADDR_CONFIG) shift_mask |= shift_bit(command_value);
   endtask
@@ -108,10 +124,64 @@ module reg_host
     return phase == IDLE && !pending;
   endfunction
 
+  // Bound the access cycle
+  // A settled request is made in the clk cycle that starts at the second rising edge of clk after the second rising
+  // edge of reg_clk that samples reg_req high. Any other lies between the request and the acknowledge.
+  task automatic bound_access();
+    access_first = int'(request_cycle) + 1;
+    access_last = int'(ack_cycle) - 1;
+    if (!access_timed || reset_during) return;
+    if (access_cycle < access_first || access_cycle > access_last) begin
+      fail($sformatf("access to %h timed at cycle %0d, outside its handshake from cycle %0d to %0d", reg_addr,
+                     access_cycle, request_cycle, ack_cycle));
+    end
+    access_first = access_cycle;
+    access_last = access_cycle;
+  endtask
+
+  // Tell the SOFT_STALL model of a clear
+  task automatic model_clear(input bit made);
+    if (command_write && command_address == ADDR_STATUS && command_value[3]) stall_model.clear(access_first, access_last, made);
+  endtask
+
+  // Time the clocks for the access cycle
+  always @(cycle) begin
+    clk_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_rise_time = $realtime;
+    if (phase == REQUEST && reg_req) begin
+      request_edges++;
+      if (request_edges == 2 && settled && $realtime - clk_rise_time > 0.2 &&
+          $realtime - clk_rise_time < clk_period - 0.2) begin
+        access_timed = 1;
+        access_cycle = int'(cycle) + 2;
+      end
+    end
+  end
+
+  // A settled request comes three reg_clk periods after the last acknowledge and six after a reset
+  always @(posedge rst_n or posedge reg_rst_n) begin
+    if ($realtime + 6.0 * REG_PERIOD > quiet_from) quiet_from = $realtime + 6.0 * REG_PERIOD;
+  end
+
   // Follow the handshake
   always @(negedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_req = 1'b0;
+      if (phase == RELEASE) begin
+        bound_access();
+        model_clear(!reset_during || !ack_in_window);
+      end else if (phase == REQUEST) begin
+
+        // The clk side may still make the access until it sees the request fall
+        access_timed = 0;
+        access_first = int'(request_cycle) + 1;
+        access_last = int'(cycle) + 3;
+        model_clear(1'b0);
+      end
       if (phase != IDLE || pending) begin
         aborted = 1;
         done = 1;
@@ -149,6 +219,9 @@ module reg_host
         end
         RELEASE: begin
           if (!reg_ack) begin
+            bound_access();
+            model_clear(!reset_during || !ack_in_window);
+            if ($realtime + 3.0 * REG_PERIOD > quiet_from) quiet_from = $realtime + 3.0 * REG_PERIOD;
             phase = IDLE;
             done = 1;
           end else begin

@@ -34,6 +34,11 @@ module soft_monitor
   int stall = 0;
   int unsigned random_state = 32'h9e37_79b9;
 
+  // A single cycle of back-pressure that a test places
+  bit hold_armed = 0;
+  logic [31:0] hold_cycle = '0;
+  int last_hold = -1;
+
   int pairs_out = 0;
   int word = 0;
   int good_count = 0;
@@ -101,6 +106,7 @@ module soft_monitor
     last_offered = 0;
     held = 0;
     for (int i = 0; i < LOG_SIZE; i++) pair_shift[i] = '0;
+    stall_model.reset();
   endtask
 
   function automatic pair_kind_t pair_kind(input int pair);
@@ -190,6 +196,8 @@ module soft_monitor
     end
 
     if (!soft_ready) begin
+      stall_model.hold(int'(cycle));
+      last_hold = int'(cycle);
       held = 1;
       held_data = soft_data;
       return;
@@ -213,7 +221,9 @@ module soft_monitor
 
   // Draw the decoder's ready
   task automatic drive_ready();
-    if (stall > 0) begin
+    if (hold_armed && cycle == hold_cycle) begin
+      soft_ready = 1'b0;
+    end else if (stall > 0) begin
       stall--;
       soft_ready = 1'b0;
     end else if (stall_permille > 0 && pick(random_state, 1000) < stall_permille) begin

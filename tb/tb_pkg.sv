@@ -9,7 +9,6 @@ package tb_pkg;
   localparam int EST_WORDS = eq_pkg::EST_WORDS;
   localparam int SOFT_WORDS = eq_pkg::SOFT_WORDS;
   localparam int MAX_BURSTS = 24;
-  localparam logic [31:0] ID_VALUE = {16'h4551, 8'h01, 8'(eq_pkg::NUM_STATES)};
 
   // Frame logs are rings, so a scoreboard may trail the links by fewer than this many frames.
   localparam int LOG_SIZE = 64;
@@ -27,6 +26,79 @@ package tb_pkg;
   localparam logic [31:0] STATUS_BURST_ERR = 32'h1;
   localparam logic [31:0] STATUS_EST_ERR = 32'h2;
   localparam logic [31:0] STATUS_BUSY = 32'h4;
+  localparam logic [31:0] STATUS_SOFT_STALL = 32'h8;
+
+  // Revisions of the register map
+  // base and eco are release 1.2, base13 and eco13 release 1.3. The eco revisions round the soft values.
+  function automatic bit revision_known(input string revision);
+    return revision == "base" || revision == "eco" || revision == "base13" || revision == "eco13";
+  endfunction
+
+  function automatic bit revision_rounds(input string revision);
+    return revision == "eco" || revision == "eco13";
+  endfunction
+
+  function automatic bit has_soft_stall(input string revision);
+    return revision == "base13" || revision == "eco13";
+  endfunction
+
+  function automatic logic [7:0] design_version(input string revision);
+    return revision == "base13" ? 8'h02 : revision == "eco13" ? 8'h03 : 8'h01;
+  endfunction
+
+  function automatic logic [31:0] id_value(input string revision);
+    return {16'h4551, design_version(revision), 8'(eq_pkg::NUM_STATES)};
+  endfunction
+
+  // Model of STATUS.SOFT_STALL
+  // A word held in cycle t sets the bit for an access made in cycle t + 2 or later. A clear made in cycle c drops
+  // the words held before cycle c - 1, so one held in cycle c - 1 or c still sets the bit. Access cycles are known
+  // as a range, so the model answers 0, 1 or EITHER.
+  localparam int EITHER = 2;
+
+  class soft_stall_model;
+    bit present = 0;
+    int held [$];
+    int kept_from = 0;
+    int sure_from = 0;
+
+    function void reset();
+      held.delete();
+      kept_from = 0;
+      sure_from = 0;
+    endfunction
+
+    function void hold(input int cycle);
+      held.push_back(cycle);
+    endfunction
+
+    // A clear that may not have been made keeps what the clears before it kept
+    function void clear(input int first, input int last, input bit made);
+      if (made) kept_from = first - 1;
+      if (last - 1 > sure_from) sure_from = last - 1;
+      while (held.size() > 0 && held[0] < kept_from) void'(held.pop_front());
+    endfunction
+
+    function bit held_within(input int low, input int high);
+      foreach (held[i]) begin
+        if (held[i] > high) return 0;
+        if (held[i] >= low) return 1;
+      end
+      return 0;
+    endfunction
+
+    function int predict(input int first, input int last);
+      bit can_be_one;
+      bit can_be_zero;
+      if (!present) return 0;
+      can_be_one = held_within(kept_from, last - 2);
+      can_be_zero = !held_within(sure_from, first - 2);
+      if (!can_be_one) return 0;
+      return can_be_zero ? EITHER : 1;
+    endfunction
+  endclass
+
+  soft_stall_model stall_model = new();
 
   // SOFT_SHIFT values with expected files
   localparam logic [15:0] SHIFTS_WITH_DATA = 16'b0000_0100_0000_1011;

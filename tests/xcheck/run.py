@@ -43,12 +43,17 @@ parser.add_argument("--case", default=os.path.join(ROOT, "tests", "cases", "n2",
                     help="test case folder, of which the first burst is sent")
 parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "xcheck"), help="folder for the build and log")
 parser.add_argument("--timeout", type=float, default=600.0, help="seconds allowed for the simulation")
-parser.add_argument("--revision", choices=("base", "eco"), default="base",
-                    help="revision of the model that gives the expected soft words: truncation (base) or rounding (eco)")
+parser.add_argument("--revision", choices=("base", "eco", "base13", "eco13"), default="base",
+                    help="revision: truncation (base, base13) or rounding (eco, eco13), release 1.2 or 1.3")
 parser.add_argument("--soft-shift", type=int, choices=(0, 1, 3, 10), default=0,
                     help="SOFT_SHIFT written before the burst, one of the values that the cases give words for")
 args = parser.parse_args()
 started = time.time()
+
+# Design version in ID bits 15:8, and whether STATUS has SOFT_STALL
+VERSIONS = {"base": 0x01, "eco": 0x01, "base13": 0x02, "eco13": 0x03}
+rounding = args.revision in ("eco", "eco13")
+release13 = args.revision in ("base13", "eco13")
 
 # Kit models
 pdk = os.environ.get("PDK_ROOT")
@@ -101,7 +106,7 @@ else:
     design = [package] + others
     kind = "RTL of %d files in %s" % (len(design), shown(os.path.abspath(args.rtl)))
 case = os.path.abspath(args.case)
-expected = "%s_s%d.hex" % ("soft" if args.revision == "base" else "round", args.soft_shift)
+expected = "%s_s%d.hex" % ("round" if rounding else "soft", args.soft_shift)
 for name in ("bursts.hex", "estimates.hex", expected):
     require(os.path.join(case, name))
 
@@ -120,6 +125,11 @@ if args.revision != "base" or args.soft_shift != 0:
     if args.soft_shift != 0:
         options.append("+soft_shift=%d" % args.soft_shift)
     print("xcheck: %s revision at SOFT_SHIFT %d, soft words from %s" % (args.revision, args.soft_shift, expected))
+options.append("+version=%02x" % VERSIONS[args.revision])
+if release13:
+    options.append("+soft_stall")
+    print("xcheck: design version %02x, STATUS with SOFT_STALL read after reset and after the burst"
+          % VERSIONS[args.revision])
 
 # Build
 # The bench goes first, so that its timescale holds for the design files, which set none.

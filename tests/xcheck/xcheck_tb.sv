@@ -209,10 +209,29 @@ module xcheck_tb;
   // Sequence
   logic [31:0] id_value;
   bit id_done;
+  int version;
+  bit soft_stall;
+  bit clear_done;
   int soft_shift;
   logic [31:0] config_value;
   bit config_done;
   int failures = 0;
+
+  // Read STATUS and compare it with a known value
+  task automatic expect_status(input logic [31:0] want, input string when);
+    logic [31:0] value;
+    bit done;
+    read_register(6'h02, value, done);
+    if (!done) begin
+      $display("xcheck: reg_ack never rose for a read of STATUS %s", when);
+      failures++;
+    end else if (value !== want) begin
+      $display("xcheck: STATUS reads %h %s, expected %h", value, when, want);
+      failures++;
+    end else begin
+      $display("xcheck: %0.1f ns STATUS read as %h %s", $realtime, value, when);
+    end
+  endtask
 
   initial begin
 
@@ -244,6 +263,16 @@ module xcheck_tb;
       $display("xcheck: %0.1f ns ID read as %h", $realtime, id_value);
     end
 
+    // Check the design version when +version=N is given
+    if ($value$plusargs("version=%h", version) && id_done && id_value[15:8] !== 8'(version)) begin
+      $display("xcheck: ID gives design version %h, expected %h", id_value[15:8], 8'(version));
+      failures++;
+    end
+
+    // STATUS after reset, with SOFT_STALL when +soft_stall is given
+    soft_stall = $test$plusargs("soft_stall");
+    if (soft_stall) expect_status(32'h0, "after reset");
+
     // Set SOFT_SHIFT when +soft_shift=N is given, and read it back
     if ($value$plusargs("soft_shift=%d", soft_shift)) begin
       write_register(6'h01, soft_shift, config_done);
@@ -274,6 +303,17 @@ module xcheck_tb;
       failures++;
     end
     if (soft_mismatches != 0) failures++;
+
+    // The decoder held words back, so SOFT_STALL is set, and a write of 1 clears it
+    if (soft_stall) begin
+      expect_status(32'h8, "after the burst");
+      write_register(6'h02, 32'h8, clear_done);
+      if (!clear_done) begin
+        $display("xcheck: reg_ack never rose for a write of STATUS");
+        failures++;
+      end
+      expect_status(32'h0, "after clearing SOFT_STALL");
+    end
 
     // Verdict
     $display("xcheck: %0d clk and %0d reg_clk cycles sampled, %0d unknown control values", clk_samples, reg_samples, unknowns);
