@@ -23,7 +23,10 @@ for release 1.2, which rebuilds both levels with spare cells, shares the
 partition's tie cells and derives the ECO again on the new partition, was
 read once for faults before the work began (V1 to V10). The specification
 that it changed (the tie rule, the spare cells and the starting utilization)
-was then reviewed in the same way (W1 to W9). Every finding below was
+was then reviewed in the same way (W1 to W9). The plan for release 1.3, a
+metal-only revision of the top that adds a design version for each revision
+and a back-pressure status bit with spare cells, was read once for faults
+before the work began (P1 to P8). Every finding below was
 checked against the plan, and the table gives the fix, or the reason for none,
 and the test or run that covers it.
 
@@ -640,3 +643,79 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        that a change of the ECO's size needs new cells. Every cluster's flop
        takes the clock of its nearest register.
      - the spare plan in the specification
+   * - P1
+     - serious
+     - The ID is set in the top's register file and the rounding patch
+       changes only the partition, so one status patch would give both 1.3
+       revisions the same design version, and one bench or equivalence run
+       would check the wrong constant.
+     - Each 1.3 revision applies its own version patch (0x02 truncating,
+       0x03 rounding) after the status patch.
+     - the bench of each revision (``+rev=base13``, ``+rev=eco13``) and
+       sign-off's equivalence of each revision with its own synthesis
+   * - P2
+     - serious
+     - The rounding revision's merge, scan simulation, four-state check and
+       hand-off read the base top's database, and the hand-off's guard finds
+       a digest anywhere in the report, which also lists the [frozen] start,
+       so a 1.3 hand-off of the 1.2 database would pass it.
+     - Every rule of a 1.3 revision reads that revision's own files. The
+       guard matches the file against the run's own odb or gds entry alone.
+     - ``make handoff`` of both 1.3 revisions, and the guard
+       (``flow/signed_input.py``) seen failing on a report whose own odb
+       differs while its [frozen] start is the file
+   * - P3
+     - serious
+     - A release run from a clean checkout takes about 3 h 45 min, so a
+       recorded build beside it and a two-hour margin leave no working day in
+       which it can start.
+     - The 1.3 sign-off runs are recorded incrementally on the build that
+       holds 1.2, the 1.2 tops' sign-off is a target of its own
+       (``make signoff-12``), and the release run must end an hour before the
+       work lands.
+     - the landings of the work
+   * - P4
+     - moderate
+     - The bench compares STATUS exactly after runs with the decoder stalled,
+       and the partition's sign-off runs the same bench on the 1.2 top RTL,
+       so a bench that expects SOFT_STALL or version 0x02 fails the partition
+       and, through the check of levels, both tops.
+     - The bench takes ID and STATUS from its register model by revision,
+       with the 1.2 values by default. Existing checks keep their number.
+     - the bench of every revision, and the partition's sign-off bench on the
+       1.2 RTL
+   * - P5
+     - moderate
+     - Full scan is a target, and a used spare flop left off the chains gives
+       it up. The floorplan check ran only on placed databases, where the
+       spare flop is unused and skipped.
+     - The SOFT_STALL flop is stitched into the nearest ``clk`` chain in
+       metal, which grows by one flop. The floorplan check judges the final
+       databases with used spare flops as chain members.
+     - ``make rev13-floorplan-base rev13-floorplan-eco`` and the scan shift
+       of the final netlists, each seen failing on a used spare flop left
+       off its chain
+   * - P6
+     - moderate
+     - A SOFT_STALL set from ``soft_ready`` gives the one unregistered input
+       a second load and a new port register under the skew limit.
+     - The bit is set from the transmitter's registers, one cycle after the
+       stalled cycle, and reads 1 from the second cycle after it.
+     - the bench's ``+test=soft_stall`` run, and the reach of ``soft_ready``
+       in ``make rev13-change-timing-base rev13-change-timing-eco``
+   * - P7
+     - moderate
+     - Every net is held to the library's fanout of 8, and a metal-only
+       change cannot add a buffer, so a tap on a net at 8 loads fails
+       sign-off's electrical check.
+     - The mapping script taps a signal's buffer tree only on a net with
+       fewer than 8 loads, and prints each tapped net's fanout.
+     - the mapping log, and sign-off's electrical items on both 1.3
+       revisions
+   * - P8
+     - minor
+     - The 1.1 records hold the power totals alone, so the rise from 1.1 to
+       1.2 cannot be split by group.
+     - 1.2's power is split by group, and the sign-off folders of the 1.1
+       release run give the same split for 1.1 without a rebuild.
+     - the power record of release 1.2 (runs/power_12.rst)

@@ -351,6 +351,14 @@ Soft-value transmitter (``soft_tx``)
   ``soft_ready`` is high, so the unregistered ``soft_ready`` reaches only that
   enable.
 
+  In revision 1.3 the transmitter also gives ``stalled``, which is high in the
+  cycle after a stalled cycle (``soft_valid`` at 1 and ``soft_ready`` at 0 at
+  its closing edge). It is formed from the transmitter's own registers: the
+  output register was valid in the cycle before and is valid now, and its
+  queue read pointer has not moved. The output register moves on by at most
+  one queue entry a cycle, so the pointer's low bit shows a move. ``soft_ready``
+  therefore still reaches only the output register's enable.
+
 Register port (``reg_port`` on ``reg_clk``, ``reg_file`` on ``clk``)
   The request crosses into ``clk`` through a synchronizer, the access is made
   there, and the acknowledge returns through a synchronizer. The register map
@@ -517,6 +525,19 @@ returns a done level and the read data.
    * - ``busy``
      - in
      - any frame, pair or burst held in the block
+   * - ``stalled``
+     - in
+     - revision 1.3 only: the cycle after a stalled cycle of the soft-value
+       link, from ``soft_tx``
+
+In revision 1.3 the register file keeps STATUS.SOFT_STALL in one register on
+``clk``, reset by the synchronized ``rst_n`` alone. At the end of each cycle it
+takes ``(SOFT_STALL and not clear) or stalled``, where clear is a write to
+STATUS with bit 3 at 1 in its access cycle. A stall in cycle ``t`` raises
+``stalled`` in cycle ``t + 1``, so a read with its access in cycle ``t + 2`` or
+later sees it. The design version in ID bits 15:8 is 0x02 in the truncating
+revision and 0x03 in the rounding revision, against 0x01 in both revisions of
+release 1.2. The outcomes at the ports are in the interface specification.
 
 Clocks and resets
 -----------------
@@ -842,10 +863,11 @@ floorplan check's scan items skip. Gate inputs and the flop's ``D``, ``SCD``
 and ``SCE`` are tied low and its ``RESET_B`` high, through tie cells that the
 stage places in the cluster's own rows and that the tie sharing then shares
 under the tie rule. Every output is left open and the diodes unconnected. The
-flop's clock pin is on the clock of the nearest register (``clk`` in every
-cluster of both levels), so that the tree builder buffers it with the other
+flop's clock pin is on the clock of the nearest register, so that the tree builder buffers it with the other
 registers and a change that uses the flop needs no new clock wiring and moves
-no clock arrival. The flop's data stays at 0, and it is outside the scan
+no clock arrival. That clock is ``clk`` in every cluster of both levels but
+the top's ``spare_c00``, whose nearest registers are the register port's on
+``reg_clk``. The flop's data stays at 0, and it is outside the scan
 chains, because it holds no function until a change uses it. dont_touch on a
 flop would stop the tree builder from buffering its clock pin, so the flops
 carry none. Every gate and diode has dont_touch, set after the tie sharing,
@@ -914,6 +936,118 @@ in the first build of release 1.2 and 17 in its final build (6ef8763), whose
 placement differs with the partition's new views, so 84 in all, 1,008
 spares. The top has more clusters
 per cell than the partition because its rows are spread thin over the die.
+
+Revision 1.3 in metal
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.3 adds STATUS.SOFT_STALL and gives each revision its own design
+version (interface specification, Registers). It is made on the 1.2 top's
+final database with spare cells and metal alone: every cell, fill cell and
+base layer of 1.2 stays where it is, and the partition and its ECO stay as
+released. The RTL of each 1.3 revision is the frozen RTL with
+``eco/soft_stall.patch`` and its version patch (``design_version_02.patch``
+or ``design_version_03.patch``), and the rounding revision's also with
+``soft_rounding.patch``. ``flow/metal/map_change.py`` maps the change onto the
+spares, finding every net from register, port and pin names, and the patched
+RTL's own synthesis is the reference of sign-off's equivalence check.
+
+The change is written as terms of two-input gates on register outputs. The
+read data register of a bit takes its old next state with one term ORed in or
+masked out, only in the access cycle of a read at the term's address, so the
+register's hold path is left as it is. A read at address 0 sets bit 9 in both
+revisions and clears bit 8 in the truncating one, which turns 0x01 into 0x02
+or 0x03. SOFT_STALL's next state is ``set or (SOFT_STALL and not clear)``, as
+the patched RTL has it, with the set term ``previous_valid and soft_valid and
+read_pointer[0] == previous_pointer[0]`` formed at the transmitter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Logic
+     - Spare (cluster)
+   * - ``address_bits_1_0_zero``, ``_3_2_``, ``_5_4_``
+     - NOR of address bit pairs
+     - nor2 (c00, c47, c39)
+   * - ``address_high_nonzero``, ``address_high_zero``
+     - NAND of the upper pairs, and its inverse
+     - nand2, inverter (c39)
+   * - ``request_open``
+     - synchronized request and not done, a multiplexer with its other input
+       on its tie-low net
+     - mux (c00)
+   * - ``access_low_address_n``
+     - NAND of the open request and the upper bits' zero, an a21oi with B1 on
+       its tie-low net
+     - a21oi (c39)
+   * - ``read_low_address``, ``write_low_address``
+     - the access split by ``fwd_we``
+     - nor2 (c74), mux (c39)
+   * - ``read_data_9_n``, ``read_data_9``
+     - bit 9's old next state OR a read at address 0
+     - a21oi (c74 truncating, c00 rounding), inverter (c00)
+   * - ``read_data_8_kept_n``, ``read_data_8``
+     - bit 8's old next state AND NOT a read at address 0, truncating only
+     - inverter (c47), a21oi (c00)
+   * - ``address_bit_0_zero``, ``status_address_n``
+     - address 2 decoded from bits 1 and 0, inverted
+     - inverter, nand2 (c47)
+   * - ``status_stall``, ``read_data_3_n``, ``read_data_3``
+     - bit 3's old next state OR SOFT_STALL in a read at address 2
+     - mux, a21oi (c47), inverter (c00)
+   * - ``clear_write_n``, ``stall_kept_n``
+     - a write at address 2 with ``fwd_wdata[3]`` clears, else SOFT_STALL
+       holds
+     - nand2, o21ai (c00)
+   * - ``pointer_moved``, ``offered_twice_n``
+     - the set term's two halves, at the transmitter's registers
+     - xor, nand2 (c03)
+   * - ``stall_next``
+     - set OR held, SOFT_STALL's next state
+     - o21ai (c47)
+   * - SOFT_STALL
+     - the register
+     - flop (c47)
+
+The terms that load a register are placed first, each on the nearest free
+spare of its kind to that register, and the others on the nearest free spare
+to the mean of the pins that they connect. SOFT_STALL takes the flop of c47,
+the cluster nearest the register file's status logic whose flop is on
+``clk``. The nearer c00 stands among the register port's registers, and its
+flop is on ``reg_clk``. The set term's gates stand in c03 beside the
+transmitter's output registers, 750 um from c47, so two nets cross that
+distance. The truncating revision uses 24 spares in five clusters and the
+rounding revision 22.
+
+An input that a term holds at 0 stays on its cluster's tie-low net, so that
+the constant comes from a tie cell. Every other used input leaves its tie net,
+and a tie cell that loses its last load stays, under the tie rule's
+base-revision clause. Only the used spares lose dont_touch.
+
+Each signal is taken from the net of its buffer tree nearest the new pin that
+has fewer than 8 loads, so no net exceeds the library's fanout of 8. The
+mapping log gives each tapped net's fanout before and after. ``fwd_addr[0]``
+reaches 8, and no tap needed a spare buffer.
+
+SOFT_STALL's flop keeps its clock pin on the ``clk`` leaf that the tree gave
+it. Its ``RESET_B`` leaves the cluster's tie-high net for a leaf of the
+``clk`` domain's synchronized reset (``rst_sync_n``), the tree that resets the
+register file's own flops. It is stitched into chain 7 in metal, in front of
+its nearest element on ``clk`` (``u_reg_file.soft_shift[0]``, 16.6 um away):
+its ``SCD`` takes that element's scan input, that element's ``SCD`` takes its
+``Q``, and its ``SCE`` joins that element's ``scan_en`` leaf. Chain 7 grows
+from 701 to 702 flops, so every ``clk`` chain now holds 702.
+
+The changed nets are routed with every other net held, in a scratch session
+from the patched DEF in which the held nets are special wiring that the router
+only avoids (``flow/metal/route_change.py``). The routes are on Metal2 and
+Metal3 with Via1 and Via2 and go into the patched database as they are. Where
+the router can only end a route against a held neighbour, that neighbour is
+released and routed again with the changed nets, provided that it has no wire
+on a held layer. Both revisions released the same four nets (two signal nets,
+a tie net of c03 and the ``clk`` leaf of c47's flop), each routed before on
+Metal1 to Metal3 alone. Via4 and every layer above it stay as in 1.2, which
+sign-off's [frozen] layers check holds.
 
 Floorplan
 ---------
@@ -1127,3 +1261,10 @@ Cycle budgets
    * - whitening per burst
      - 116 samples x 2 antennas = 232 cycles, plus tables and lost cycles
      - below the trellis time
+
+The latency bound holds only without back-pressure from the decoder. A stalled
+cycle on the soft-value link delays every word behind it, and a long stall
+fills both soft-value buffers, so the trellis cannot start the next burst. In
+revision 1.3 STATUS.SOFT_STALL tells the host whether the decoder applied any
+back-pressure since the bit was last cleared, so a late burst can be told from
+a fault of the block.

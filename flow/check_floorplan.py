@@ -10,6 +10,7 @@ import odb
 HALO = 20.0
 CHANNEL = 80.0
 SIGNAL_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 # Pin sides by level, first match wins
 SIDES = {
@@ -122,6 +123,51 @@ def clock_port(net):
         else:
             return None
     return None
+
+
+def buffered_port(net):
+    # The input port behind a net, through buffers
+    while net is not None:
+        for term in net.getBTerms():
+            if term.getIoType() == "INPUT":
+                return term.getName()
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers or not is_buffer(drivers[0].getInst()):
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return None
+
+
+def tied(term):
+    net = term.getNet()
+    return net is not None and any(other.isOutputSignal() and other.getInst().getMaster().getName().startswith(TIE_CELLS)
+                                   for other in net.getITerms())
+
+
+def loaded(term):
+    net = term.getNet()
+    return net is not None and (len(net.getBTerms()) > 0 or any(not other.isOutputSignal() for other in net.getITerms()))
+
+
+def spare_in_use(inst):
+    # A spare flop is in use once its D or SCD leaves the tie nets or its Q drives a load
+    return loaded(inst.findITerm("Q")) or not all(tied(inst.findITerm(pin)) for pin in ("D", "SCD"))
+
+
+def read_chains(path):
+    # Clock and length of each chain, as the stitching or a metal change wrote them
+    chains = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 3 or not fields[0].isdigit() or not fields[2].isdigit():
+                raise ValueError("%s line %d cannot be read: %s" % (path, number, line.strip()))
+            chains[int(fields[0])] = (fields[1], int(fields[2]))
+    if not chains:
+        raise ValueError("%s lists no chain" % path)
+    return chains
 
 
 def scan_loads(net):
@@ -340,22 +386,38 @@ if level == "edge_eq":
 
 # Scan: no flop without scan, every scan enable driven
 # Spare flops are created after stitching and stay off the chains, so the scan items leave out a spare_ flop while
-# its output is open. One that a change has put to use is judged like any other flop.
+# it is unused. One that a metal change has put to use must join a chain, and is judged like any other flop.
 flops = [inst for inst in cells if inst.getMaster().isSequential()]
-spare_flops = {inst.getName() for inst in flops if inst.getName().startswith("spare_")
-               and all(term.getNet() is None for term in inst.getITerms() if term.isOutputSignal())}
+spare_flops = {inst.getName() for inst in flops if inst.getName().startswith("spare_") and not spare_in_use(inst)}
+used_spares = sorted(inst.getName() for inst in flops
+                     if inst.getName().startswith("spare_") and inst.getName() not in spare_flops)
 flops = [inst for inst in flops if inst.getName() not in spare_flops]
-print("      %d unused spare flops left out of the scan items" % len(spare_flops))
+print("      %d unused spare flops left out of the scan items, %d in use judged as scan flops%s" % (
+    len(spare_flops), len(used_spares), (" (" + ", ".join(used_spares) + ")") if used_spares else ""))
 plain = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("sg13g2_dfrbp")]
 check(not plain, "no flop without scan (%d sequential cells%s)" % (len(flops), (", first " + plain[0]) if plain else ""))
 scan = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf")]
 floating = [inst.getName() for inst in scan for pin in ("SCE", "SCD") if inst.findITerm(pin).getNet() is None]
 check(not floating, "every scan enable and scan input is driven (%d scan flops)" % len(scan))
+off_enable = [inst.getName() for inst in scan if buffered_port(inst.findITerm("SCE").getNet()) != "scan_en"]
+check(not off_enable, "every scan enable is on scan_en (%d of %d%s)" % (
+    len(scan) - len(off_enable), len(scan), (", first off " + off_enable[0]) if off_enable else ""))
 
-# Scan chains, stitched at global placement
-# Chains 0 to 7 run on clk through the partition's chain of the same number, and chain 8 on reg_clk.
+# Scan chains, stitched at global placement and lengthened by a metal change
+# Chains 0 to 7 run on clk through the partition's chain of the same number, and chain 8 on reg_clk. Each must have
+# the clock and length that the chains file gives.
 chain_count = sum(1 for term in block.getBTerms() if term.getName().startswith("scan_in["))
 if placed:
+    listed = {}
+    chains_file = os.environ.get("SCAN_CHAINS", "")
+    try:
+        listed = read_chains(chains_file)
+        print("      chains file %s, %d chains" % (chains_file, len(listed)))
+    except (OSError, ValueError) as error:
+        check(False, "chains file is readable (%s)" % (error if chains_file else "SCAN_CHAINS is not set"))
+    if listed:
+        check(sorted(listed) == list(range(chain_count)), "chains file lists chains 0 to %d (%s)" % (
+            chain_count - 1, ", ".join(str(chain) for chain in sorted(listed))))
     partition = next((inst for inst in macros if inst.getMaster().getName() == hard_block), None)
     partition_lengths = {}
     if partition:
@@ -387,6 +449,9 @@ if placed:
         synchronizer = last is not None and last[0] == "flop" and re.search(r"(^|\.)(meta|stage1)\$", last[1].getName())
         check(not synchronizer, "chain %d does not end on a synchronizer's first stage%s" % (
             chain, (" (" + last[1].getName() + ")") if synchronizer else ""))
+        if chain in listed:
+            check(listed[chain] == (wanted, length), "chain %d is %d flops on %s, as the chains file gives (%d on %s)" % (
+                chain, length, wanted, listed[chain][1], listed[chain][0]))
         lengths.setdefault(wanted, []).append(length)
         print("      chain %d: %d flops%s" % (chain, length, (", %d of them in the partition" % (length - len(flops_on))) if segments else ""))
     missing = [inst.getName() for inst in scan if inst.getName() not in on_chain]

@@ -257,8 +257,11 @@ edge_eq-place: $(call stamps,edge_eq)/place.done
 edge_eq-detail: $(call stamps,edge_eq)/detail.done
 
 # Floorplan and scan check of one level on one database
-check_floorplan = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan_$(basename $(2)) \
-                  CHECK_DB=$(call results,$(1))/$(2)
+# $(1) level, $(2) database in the level's results, or a path, $(3) chains file, if not the level's own
+check_floorplan = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.py \
+                  RUN_LOG_NAME_STEM=check_floorplan_$(basename $(notdir $(2))) \
+                  CHECK_DB=$(if $(filter /%,$(2)),$(2),$(call results,$(1))/$(2)) \
+                  SCAN_CHAINS=$(or $(3),$(call results,$(1))/scan_chains.txt)
 
 .PHONY: trellis_core-check edge_eq-check
 trellis_core-check: $(call stamps,trellis_core)/place.done

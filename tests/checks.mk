@@ -33,13 +33,13 @@ early-trellis_core: trellis_core-check
 early-edge_eq: edge_eq-check
 	$(SIGNOFF) run signoff/edge_eq.toml --early $(call results,edge_eq)/2_floorplan.odb --out $(CHECK_OUT)/early_edge_eq
 
-# The test command, with the ECO revision's bench and trace beside the base's
-test: model-test bench trace-check xcheck eco-bench eco-trace
+# The test command, with the ECO revision's bench and trace beside the base's, and those of both 1.3 revisions
+test: model-test bench trace-check xcheck eco-bench eco-trace rev13-tests
 
 # Continuous integration: the tests, mutants and coverage, and the flow through placement with its checks
 # The top's floorplan takes the partition's views from its global placement, so that CI does not route the partition.
 ci:
-	$(MAKE) --no-print-directory -k -j4 model-test bench trace-check xcheck eco-bench eco-trace mutants early \
+	$(MAKE) --no-print-directory -k -j4 model-test bench trace-check xcheck eco-bench eco-trace $(REV13_TESTS) mutants early \
 	  VIEW_SOURCE=3_3_place_gp VIEW_STAGE=place NUM_CORES=4
 
 # Four-state simulation after both resets, on the RTL
@@ -71,33 +71,52 @@ spares:
 	  --level trellis_core $(CLOSURE)/6_final.odb $(call results,trellis_core)/spares.csv \
 	  --level trellis_core_eco $(ECO_RESULTS)/6_final.odb $(dir $(ECO_BASE_SYNTH))spares.csv
 
-# Sign-off of every level
-# The steps run as two branches once the partition and its views are built: the top's layout, sign-off and own
-# checks, and beside them the partition's sign-off and the ECO revision, whose layout starts from that sign-off's
-# parasitics. The ECO revision's top joins both. Each antenna check reads only its revision's merged GDS and runs
-# on about one core, so it takes a third place beside the branches as soon as that GDS is written. Every step runs even when an earlier one fails, and the target fails
-# if any did. SIGNOFF_MODE=--release runs every sign-off run in release mode, which compares the figures with
-# runs/signoff.csv in place of writing them.
-SIGNOFF_STEPS = trellis_core-views eco-trace signoff-trellis_core edge_eq-closure signoff-edge_eq flat-timing \
-                scan-sim-final xcheck-netlist targets ties spares antenna-boundary signoff-trellis_core_eco eco-views \
-                signoff-edge_eq_eco eco-flat-timing eco-scan-sim eco-xcheck-netlist eco-antenna-boundary
+# Sign-off of what release 1.3 delivers
+# The partition and its ECO revision are signed off as in 1.2, and both 1.3 revisions of the top on the 1.2 top's final
+# database, which the build shows to be the 1.2 release's layout. The steps run as branches once the partition and its
+# views are built: the top's 1.2 layout with the 1.3 truncating revision, and beside it the partition's sign-off and
+# the ECO revision, whose layout starts from that sign-off's parasitics. The 1.3 rounding revision joins both. Each
+# antenna check reads only its revision's merged GDS and runs on about one core, so it runs beside the branches.
+# Every step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_MODE=--release runs every
+# sign-off run in release mode, which compares the figures with runs/signoff.csv in place of writing them.
+SIGNOFF_STEPS = trellis_core-views eco-trace rev13-trace-base rev13-trace-eco signoff-trellis_core edge_eq-closure \
+                signoff-trellis_core_eco eco-views release12-layout ties spares targets \
+                rev13-layout-base signoff-rev13-base rev13-flat-timing-base rev13-change-timing-base \
+                rev13-floorplan-base rev13-spares-base rev13-ties-base rev13-scan-sim-base rev13-xcheck-netlist-base \
+                rev13-antenna-base \
+                rev13-layout-eco signoff-rev13-eco rev13-flat-timing-eco rev13-change-timing-eco \
+                rev13-floorplan-eco rev13-spares-eco rev13-ties-eco rev13-scan-sim-eco rev13-xcheck-netlist-eco \
+                rev13-antenna-eco
+
+# Sign-off of the 1.2 tops, which 1.3 replaces, with their own checks
+SIGNOFF12_STEPS = trellis_core-views eco-trace signoff-trellis_core edge_eq-closure signoff-edge_eq flat-timing \
+                  scan-sim-final xcheck-netlist targets ties spares antenna-boundary signoff-trellis_core_eco eco-views \
+                  signoff-edge_eq_eco eco-flat-timing eco-scan-sim eco-xcheck-netlist eco-antenna-boundary
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_STATUS = $(SIGNOFF_LOGS)/steps
 SIGNOFF_MODE ?=
 SIGNOFF_FLAGS = $(if $(filter --release,$(SIGNOFF_MODE)),--release,--record)
 SIGNOFF_BRANCHES ?= 3
 
-.PHONY: signoff signoff-trellis_core signoff-edge_eq flat-timing
-signoff:
+# $(1) target, $(2) its steps
+define signoff_target
+.PHONY: $(1)
+$(1):
 	@rm -rf $(SIGNOFF_STATUS)
 	@mkdir -p $(SIGNOFF_STATUS)
-	@$(MAKE) --no-print-directory -j$(SIGNOFF_BRANCHES) $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+	@$$(MAKE) --no-print-directory -j$(SIGNOFF_BRANCHES) $(addprefix signoff-step-,$(2))
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  grep -qx pass $(SIGNOFF_STATUS)/$$step 2>/dev/null || failed="$$failed $$step"; \
+	for step in $(2); do \
+	  grep -qx pass $(SIGNOFF_STATUS)/$$$$step 2>/dev/null || failed="$$$$failed $$$$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "== sign-off failed:$$failed"; exit 1; fi; \
+	if [ -n "$$$$failed" ]; then echo "== sign-off failed:$$$$failed"; exit 1; fi; \
 	echo "== sign-off passed"
+endef
+
+$(eval $(call signoff_target,signoff,$(SIGNOFF_STEPS)))
+$(eval $(call signoff_target,signoff-12,$(SIGNOFF12_STEPS)))
+
+.PHONY: signoff-trellis_core signoff-edge_eq flat-timing
 
 # One step, whose result is kept in a file so that the steps after it still run
 signoff-step-%:
@@ -108,25 +127,52 @@ signoff-step-%:
 	@echo "== sign-off: $* $$(cat $(SIGNOFF_STATUS)/$*) at $$(date +%T)"
 
 # Order of the steps
-# Only one step at a time may build a stage, so each branch waits for the partition's views, and the ECO's top for
-# both branches. The partition's sign-off comes before the top's, whose check of levels reads its report. The own
-# checks of a branch run one after another, because each reads the same stages' dates.
+# Only one step at a time may build a stage, so each branch waits for the partition's views, and the rounding
+# revision for both branches. The partition's sign-off comes before each top's, whose check of levels reads its report.
+# The own checks of a branch run one after another, because each reads the same stages' dates.
 signoff-step-signoff-trellis_core signoff-step-edge_eq-closure: signoff-step-trellis_core-views
+signoff-step-signoff-trellis_core_eco: signoff-step-signoff-trellis_core signoff-step-eco-trace
+signoff-step-eco-views: signoff-step-signoff-trellis_core_eco
+signoff-step-release12-layout: signoff-step-edge_eq-closure signoff-step-signoff-trellis_core_eco
+signoff-step-ties: signoff-step-release12-layout
+signoff-step-spares: signoff-step-ties
+signoff-step-targets: signoff-step-spares
+
+# 1.2 tops
 signoff-step-signoff-edge_eq: signoff-step-edge_eq-closure signoff-step-signoff-trellis_core
 signoff-step-flat-timing: signoff-step-signoff-edge_eq
 signoff-step-scan-sim-final: signoff-step-flat-timing
 signoff-step-xcheck-netlist: signoff-step-scan-sim-final
-signoff-step-targets: signoff-step-xcheck-netlist
-signoff-step-ties: signoff-step-targets signoff-step-signoff-trellis_core_eco
-signoff-step-spares: signoff-step-ties
-signoff-step-signoff-trellis_core_eco: signoff-step-signoff-trellis_core signoff-step-eco-trace
-signoff-step-eco-views: signoff-step-signoff-trellis_core_eco
 signoff-step-signoff-edge_eq_eco: signoff-step-eco-views signoff-step-signoff-edge_eq
 signoff-step-antenna-boundary: signoff-step-edge_eq-closure
 signoff-step-eco-flat-timing: signoff-step-signoff-edge_eq_eco signoff-step-spares
 signoff-step-eco-scan-sim: signoff-step-eco-flat-timing
 signoff-step-eco-xcheck-netlist: signoff-step-eco-scan-sim
 signoff-step-eco-antenna-boundary: signoff-step-signoff-edge_eq_eco
+
+# 1.3 truncating revision
+signoff-step-rev13-layout-base: signoff-step-edge_eq-closure
+signoff-step-signoff-rev13-base: signoff-step-rev13-layout-base signoff-step-signoff-trellis_core
+signoff-step-rev13-flat-timing-base: signoff-step-signoff-rev13-base
+signoff-step-rev13-change-timing-base: signoff-step-rev13-flat-timing-base
+signoff-step-rev13-floorplan-base: signoff-step-rev13-change-timing-base
+signoff-step-rev13-spares-base: signoff-step-rev13-floorplan-base
+signoff-step-rev13-ties-base: signoff-step-rev13-spares-base
+signoff-step-rev13-scan-sim-base: signoff-step-rev13-ties-base
+signoff-step-rev13-xcheck-netlist-base: signoff-step-rev13-scan-sim-base
+signoff-step-rev13-antenna-base: signoff-step-rev13-layout-base
+
+# 1.3 rounding revision
+signoff-step-rev13-layout-eco: signoff-step-rev13-layout-base signoff-step-release12-layout
+signoff-step-signoff-rev13-eco: signoff-step-rev13-layout-eco signoff-step-eco-views
+signoff-step-rev13-flat-timing-eco: signoff-step-signoff-rev13-eco signoff-step-targets
+signoff-step-rev13-change-timing-eco: signoff-step-rev13-flat-timing-eco
+signoff-step-rev13-floorplan-eco: signoff-step-rev13-change-timing-eco
+signoff-step-rev13-spares-eco: signoff-step-rev13-floorplan-eco
+signoff-step-rev13-ties-eco: signoff-step-rev13-spares-eco
+signoff-step-rev13-scan-sim-eco: signoff-step-rev13-ties-eco
+signoff-step-rev13-xcheck-netlist-eco: signoff-step-rev13-scan-sim-eco
+signoff-step-rev13-antenna-eco: signoff-step-rev13-layout-eco
 
 signoff-trellis_core: trellis_core-closure
 	@mkdir -p $(SIGNOFF_LOGS)
