@@ -50,16 +50,43 @@ from release 1.0 (b3c6d53) only in the top's antenna protection. Each
 revision's ``recursion_slack.txt`` states the verdict of the partition's
 sign-off run that its views come from.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes the top of each revision in metal only, with spare cells,
+on the base layers of release 1.2. The truncating revision ``base13`` is made
+from the base revision and the rounding revision ``eco13`` from the eco
+revision, and each merges the partition of its 1.2 revision unchanged. Both
+add STATUS bit 3, SOFT_STALL, which is set when the decoder holds back a soft
+word (interface specification, *SOFT_STALL in revision 1.3*).
+
+Your host reads the revision from the design version in ID bits 15:8
+(register 0x00). It is 0x01 in both revisions of release 1.2, 0x02 in
+``base13`` and 0x03 in ``eco13``. The two 1.2 revisions can be told apart only
+by their soft values.
+
+A 1.3 order changes only the masks that ``changed_masks.txt`` of its hand-off
+lists against the 1.2 order of the same revision. In both revisions these are
+the seven masks of Metal1 to Metal4 and Via1 to Via3. Every base layer, Via4
+and the layers above it stay as in release 1.2, and so does every cell below
+the top, the partition included. The hand-off stops when any other layer or
+cell differs.
+
+The SOFT_STALL register is the spare flop of ``spare_c47``, which the change
+stitches into chain 7 in metal, so chain 7 has 702 flops in both 1.3
+revisions (see *Scan*).
+
 Hand-off views
 --------------
 
-``make handoff`` writes both revisions, ``make handoff-base`` and
-``make handoff-eco`` one each. The views land in ``build/handoff/base`` and
-``build/handoff/eco``, with a folder for each level. The rule builds no
-layout. It takes each level's final database as its last sign-off run judged
-it, and it stops when the database or the GDS is not the file whose checksum
-that run recorded. Run ``make signoff`` first, which signs off both
-revisions.
+``make handoff`` writes the two revisions of release 1.3, and
+``make handoff-base13`` and ``make handoff-eco13`` write one each.
+``make handoff-base`` and ``make handoff-eco`` still write the revisions of
+release 1.2. The views land in ``build/handoff/REVISION``, with a folder for
+each level. The rule builds no layout. It takes each level's final database as its last sign-off
+run judged it, and it stops when the database or the GDS is not the file that
+the run recorded as its own database or GDS. Run ``make signoff`` first,
+which signs off every revision.
 Every OpenROAD session of the hand-off is single-threaded, and
 ``make -j2 handoff`` runs two at a time.
 
@@ -84,10 +111,15 @@ Every OpenROAD session of the hand-off is single-threaded, and
      - the constraints of each mode, stand-alone
    * - ``LEVEL_spares.csv``
      - every spare cell of the level with its cell, the place of its lower
-       left corner in um and its orientation
+       left corner in um, its orientation and the 1.3 revision that uses it
+       (empty for an unused spare)
    * - ``recursion_slack.txt``
      - the worst path of each of the loop's three cycles at the slow corner,
        generated from the partition's sign-off
+   * - ``changed_masks.txt``
+     - 1.3 revisions only: the layers whose masks differ from the top GDS of
+       the 1.2 revision of the same kind, written by
+       ``tests/release/mask_diff.py``
    * - ``SHA256SUMS``
      - checksums of every file above
    * - ``logs/``
@@ -420,13 +452,49 @@ must keep to these rules:
 - It protects the gates of its rerouted nets with the clusters' diodes. A
   metal-only change cannot add a diode, and fill takes the free sites.
 - It can use the spare flop as a register on ``clk``, whose tree already
-  clocks it. The flop is outside the scan chains, so such a register is not
-  scanned, and the chain lengths stay as given under *Scan*.
+  clocks it. The flop is outside the scan chains, so the change stitches a
+  flop that it uses into the nearest ``clk`` chain in metal, and that chain
+  grows by one.
 
 The gates and diodes carry dont_touch in the databases and the flops carry
 none. The database refuses to reconnect a dont_touch cell, so a change made
 with OpenROAD clears dont_touch on each spare that it uses before it
 reconnects it.
+
+The change of release 1.3 uses spares in five of the top's 84 clusters, as
+``eco/spare_use.csv`` lists them, and no spare of the partition. A cluster
+that it uses has these spares left for a later change, and every other
+cluster keeps all 12 of its spares. The flop of ``spare_c00`` is clocked by
+``reg_clk`` (specification, *Spare cells*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Left in ``base13``
+     - Left in ``eco13``
+   * - ``spare_c00``
+     - buffer, XOR, flop, 2 diodes
+     - buffer, XOR, flop, 2 diodes
+   * - ``spare_c03``
+     - a21oi, o21ai, NOR, 2 inverters, multiplexer, buffer, flop, 2 diodes
+     - a21oi, o21ai, NOR, 2 inverters, multiplexer, buffer, flop, 2 diodes
+   * - ``spare_c39``
+     - o21ai, inverter, XOR, buffer, flop, 2 diodes
+     - o21ai, inverter, XOR, buffer, flop, 2 diodes
+   * - ``spare_c47``
+     - XOR, buffer, 2 diodes
+     - inverter, XOR, buffer, 2 diodes
+   * - ``spare_c74``
+     - NAND, o21ai, 2 inverters, XOR, multiplexer, buffer, flop, 2 diodes
+     - a21oi, NAND, o21ai, 2 inverters, XOR, multiplexer, buffer, flop,
+       2 diodes
+   * - top, all clusters
+     - 984 of 1,008 (24 used)
+     - 986 of 1,008 (22 used)
+   * - partition, all clusters
+     - 600 of 600
+     - 600 of 600
 
 What the hand-off does not check
 --------------------------------

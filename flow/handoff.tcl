@@ -37,23 +37,57 @@ if {$corner eq "slow"} {
 
 # List the spare cells once, for a metal-only change
 # Each place is the cell's lower left corner in the level's own coordinates, so the partition's list does not include
-# the partition's offset in the top.
+# the partition's offset in the top. The last column names the revision whose change uses the spare, from the change
+# list that HANDOFF_SPARE_USE gives for a revision made by one, and is empty for every other spare.
 if {$corner eq "slow"} {
+  set revision $::env(HANDOFF_REVISION)
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set spares {}
+  set cells [dict create]
   foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    lappend spares [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
-      [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient]]
+    if {[string match spare_* [$inst getName]]} {
+      dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
   }
-  if {![llength $spares]} {
+  if {![dict size $cells]} {
     error "no spare cell in $level"
   }
+
+  # Read the spares that the revision uses
+  set used [dict create]
+  if {[info exists ::env(HANDOFF_SPARE_USE)]} {
+    set handle [open $::env(HANDOFF_SPARE_USE)]
+    set header [gets $handle]
+    if {$header ne "revision,instance,cell,cluster,term"} {
+      error "$::env(HANDOFF_SPARE_USE) starts with $header"
+    }
+    while {[gets $handle line] >= 0} {
+      lassign [split $line ,] row_revision name cell
+      if {$row_revision ne $revision} continue
+      if {![dict exists $cells $name] || [dict get $cells $name] ne $cell} {
+        error "$::env(HANDOFF_SPARE_USE) gives $name as a $cell, which $level does not have"
+      }
+      dict set used $name $revision
+    }
+    close $handle
+    if {![dict size $used]} {
+      error "$::env(HANDOFF_SPARE_USE) lists no spare for $revision"
+    }
+  }
+
+  # Write one line for each spare
+  set spares {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} continue
+    lassign [$inst getLocation] x y
+    lappend spares [format "%s,%s,%.3f,%.3f,%s,%s" $name [dict get $cells $name] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient] \
+      [expr {[dict exists $used $name] ? $revision : ""}]]
+  }
   set handle [open $out/${level}_spares.csv w]
-  puts $handle "instance,cell,x_um,y_um,orientation"
+  puts $handle "instance,cell,x_um,y_um,orientation,used_by"
   puts $handle [join [lsort $spares] \n]
   close $handle
-  puts "handoff: wrote ${level}_spares.csv, [llength $spares] spares"
+  puts "handoff: wrote ${level}_spares.csv, [llength $spares] spares, [dict size $used] used by $revision"
 }

@@ -104,6 +104,38 @@ for low_x, low_y, high_x, high_y in clusters.values():
 if clusters:
     print(f"picture: {len(clusters)} spare clusters marked")
 
+# Draw the nets that a metal-only change routed, in red, and ring the spares that it used in black
+if os.environ.get("PICTURE_NETS"):
+    names = open(os.environ["PICTURE_NETS"]).read().split()
+    length = 0
+    for name in names:
+        wire = block.findNet(name).getWire() if block.findNet(name) else None
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if shape.isVia():
+                    continue
+                rows, columns = box(odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                picture[rows, columns] = (220, 0, 0)
+                length += max(shape.xMax() - shape.xMin(), shape.yMax() - shape.yMin())
+    print(f"picture: {len(names)} changed nets drawn, {length / dbu:.0f} um of wire")
+if os.environ.get("PICTURE_USED"):
+    used = open(os.environ["PICTURE_USED"]).read().split()
+    for name in used:
+        inst = block.findInst(name)
+        rows, columns = box(inst.getBBox())
+        rows = slice(max(rows.start - 5, 0), min(rows.stop + 5, height))
+        columns = slice(max(columns.start - 5, 0), min(columns.stop + 5, width))
+        picture[rows.start:rows.start + 2, columns] = picture[rows.stop - 2:rows.stop, columns] = (0, 0, 0)
+        picture[rows, columns.start:columns.start + 2] = picture[rows, columns.stop - 2:columns.stop] = (0, 0, 0)
+    print(f"picture: {len(used)} used spares ringed")
+
 # Outline the core
 core = block.getCoreArea()
 rows, columns = box(core)

@@ -109,3 +109,59 @@ repository.
      - ``partition clock pin slew 0.061 ns, setting 0.046 ns ... missed`` and
        ``flat: FAIL func slow``, where the same run on the written record
        gave 0.046 ns and PASS
+   * - testbench, release 1.3 (``+rev=base13``, ``+rev=eco13``)
+     - 10 faults in each 1.3 revision's patched RTL, planted by the sign-off
+       configurations' [[fault]] entries (tests/cases/faults13): the stall
+       flag from a moved pointer, the clear from bit 2, a reset value of 1,
+       clear over set, the bit set a cycle late, the bit read in STATUS bit 4,
+       no clear by ``rst_n``, the flag left open, the bit set from
+       ``soft_ready``, the versions swapped; and, in a scratch copy,
+       ``reg_rst_n`` clearing the bit
+     - every fault failed the bench: the ``+test=soft_stall`` run caught all
+       of them, and 1 to 12 other runs caught each as well (``reg_rst_n
+       alone: ... 00000001, expected 00000009`` for the scratch fault). The
+       faults check gave 10 of 10 for each revision
+   * - ``tests/trace/compare.py --revision base13``
+     - the design version leaking into the CONFIG read
+     - ``TRACE FAIL`` at cycle 116, ``reg_rdata`` 0000020a against 0000000a
+   * - ``flow/check_floorplan.py`` on a final database
+     - a copy of the 1.2 top with ``spare_c47_flop/D`` on a functional net and
+       the flop left off every chain; the stitched copy with the 1.2 chains
+       file; empty and missing chains files
+     - ``FAIL every scan enable is on scan_en (1920 of 1921, first off
+       spare_c47_flop)``, ``FAIL every scan flop is on a chain``, ``FAIL chain
+       7 is 702 flops on clk, as the chains file gives (701 on clk)`` and
+       ``FAIL chains file is readable``
+   * - ``tests/spares/check_spares.py --used``
+     - a copy with one more spare connected than eco/spare_use.csv lists, and
+       the 1.2 top against a list that uses ``spare_c47_flop``
+     - ``spare_c47_nand2 is in use, but the change list does not give it for
+       base13`` and ``spare_c47_flop is listed for base13 (...) but left
+       unused``, each FAIL
+   * - hand-off guard (``flow/signed_input.py``)
+     - a copy of a sign-off report whose own odb digest differs while its
+       [frozen] start is the 1.2 top's database, which the old search of the
+       whole report passed
+     - ``6_final.odb (6078bdb43391103f) is not the odb that the sign-off ...
+       judged``, exit 1
+   * - ``tests/antenna/boundary.py``
+     - a missing report, a truncated one, one without a marker list, an
+       Ant.i marker without a ratio, a ratio of 477.2
+     - a failure in each case. A ratio of 212.3 is printed as standing and
+       passes, and a report with no marker prints ``no gate over 200 in the
+       deck's report``
+   * - ``tests/scan/shift.py`` on the final netlists
+     - the 1.2 netlists with chain 7 given as 702 flops; the unstitched 1.3
+       copy with the 702 file
+     - ``chain 7 ... after 701: FAIL`` and a failed shift of chain 7
+   * - ``tests/release/same_layout.py`` (``make release12-layout``)
+     - one digest of runs/release12_layout.txt edited; the 1.3 top database
+       given as the 1.2 one; three files left out
+     - ``FAIL differs edge_eq.odb`` and ``FAIL trellis_core_eco.gds is
+       recorded but was not given``, exit 1
+   * - ``flow/metal/check_change.tcl``
+     - the rounding revision's first routed database, whose four Metal2
+       spacing faults against held neighbours the scratch session had not
+       seen
+     - ``check: 4 violations`` at the same four places as sign-off's routing
+       check, and the four held nets released for the next round

@@ -82,7 +82,7 @@ $(foreach revision,$(REV13_REVISIONS),$(eval $(call rev13_synth_rules,$(revision
 # It follows the content of the top's final files, whose dates move whenever the top's stamps are renewed.
 REV13_SPARE_USE ?= eco/spare_use.csv
 REV13_ROUTE_ITERATIONS ?= 8
-REV13_ROUTE_ROUNDS ?= 4
+REV13_ROUTE_ROUNDS ?= 10
 
 # $(1) revision
 define rev13_layout_rules
@@ -115,13 +115,18 @@ $(call rev13_stamps,$(1))/map.done: $(call rev13_stamps,$(1))/map.hash
 	touch $$@
 
 # Route the changed nets with every other net held, into the patched database
+# Each round routes the changed nets and the neighbours released so far, and its check may release more. The list
+# of released nets is all that a round carries to the next, so a run that stops for want of rounds resumes from it
+# while the step's inputs are unchanged.
 $(call rev13_stamps,$(1))/route.hash: $(call rev13_stamps,$(1))/map.done FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(call rev13_results,$(1))/6_0_patched.odb $(call rev13_results,$(1))/6_0_patched_nets.txt \
-	  flow/metal/route_change.py
+	  flow/metal/route_change.py flow/metal/check_change.tcl
 
 $(call rev13_results,$(1))/6_1_fill.odb: $(call rev13_stamps,$(1))/route.hash
 	@echo "== edge_eq 1.3 $(1): routing the changed nets"
-	rm -f $(call rev13_results,$(1))/6_0_released.txt $$@.new
+	rm -f $$@.new
+	cmp -s $$< $(call rev13_results,$(1))/6_0_released.hash || \
+	  { rm -f $(call rev13_results,$(1))/6_0_released.txt; cp $$< $(call rev13_results,$(1))/6_0_released.hash; }
 	for round in $$$$(seq 1 $(REV13_ROUTE_ROUNDS)); do \
 	  $(call rev13_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/metal/route_change.py RUN_LOG_NAME_STEM=6_0_route_$$$$round \
 	    METAL_NETS=$(call rev13_results,$(1))/6_0_patched_nets.txt METAL_REPORTS=$(REV13_DIR)/$(1)/route \
@@ -129,9 +134,19 @@ $(call rev13_results,$(1))/6_1_fill.odb: $(call rev13_stamps,$(1))/route.hash
 	    METAL_PATCHED_DEF=$(call rev13_results,$(1))/6_0_patched.def \
 	    METAL_PATCHED_ODB=$(call rev13_results,$(1))/6_0_patched.odb METAL_OUT_ODB=$$@.new \
 	    METAL_ROUTE_ITERATIONS=$(REV13_ROUTE_ITERATIONS); \
-	  grep -q "^route: RELEASE" $(call rev13_flow,$(1))/edge_eq/logs/ihp-sg13g2/edge_eq/rev13/6_0_route_$$$$round.log || break; \
+	  if grep -q "^route: RELEASE" $(call rev13_flow,$(1))/edge_eq/logs/ihp-sg13g2/edge_eq/rev13/6_0_route_$$$$round.log; then \
+	    continue; \
+	  fi; \
+	  test -s $$@.new || exit 1; \
+	  $(call rev13_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/metal/check_change.tcl RUN_LOG_NAME_STEM=6_0_check_$$$$round \
+	    METAL_CHECK_DB=$$@.new METAL_NETS=$(call rev13_results,$(1))/6_0_patched_nets.txt \
+	    METAL_RELEASED=$(call rev13_results,$(1))/6_0_released.txt \
+	    METAL_CHECK_REPORT=$(REV13_DIR)/$(1)/route/check_$$$$round.rpt; \
+	  grep -q "^check: RELEASE" $(call rev13_flow,$(1))/edge_eq/logs/ihp-sg13g2/edge_eq/rev13/6_0_check_$$$$round.log || break; \
+	  rm -f $$@.new; \
 	done
 	test -s $$@.new
+	grep -q "^check: PASS" $$$$(ls -t $(call rev13_flow,$(1))/edge_eq/logs/ihp-sg13g2/edge_eq/rev13/6_0_check_*.log | head -1)
 	cp $(call rev13_results,$(1))/6_0_base.sdc $(call rev13_results,$(1))/6_1_fill.sdc
 	cp $(call rev13_results,$(1))/6_0_base.sdc $(call rev13_results,$(1))/6_final.sdc
 	mv $$@.new $$@
@@ -203,11 +218,27 @@ endef
 
 $(foreach revision,$(REV13_REVISIONS),$(eval $(call rev13_timing_rules,$(revision))))
 
-# The 1.2 layouts that 1.3 starts from, against the release's digests
+# The 1.2 layouts that 1.3 starts from, against the release's digests, with the rounding revision's merged top GDS
 .PHONY: release12-layout
-release12-layout: edge_eq-closure $(ECO_RESULTS)/6_final.gds
+release12-layout: edge_eq-closure $(ECO_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/6_final.gds
 	$(PYTHON) tests/release/same_layout.py --digests runs/release12_layout.txt \
 	  edge_eq.odb=$(TOP_CLOSURE)/6_final.odb edge_eq.v=$(TOP_CLOSURE)/6_final.v edge_eq.def=$(TOP_CLOSURE)/6_final.def \
 	  edge_eq.gds=$(TOP_CLOSURE)/6_final.gds trellis_core.odb=$(CLOSURE)/6_final.odb trellis_core.v=$(CLOSURE)/6_final.v \
 	  trellis_core.gds=$(CLOSURE)/6_final.gds trellis_core_eco.odb=$(ECO_RESULTS)/6_final.odb \
-	  trellis_core_eco.v=$(ECO_RESULTS)/6_final.v trellis_core_eco.gds=$(ECO_RESULTS)/6_final.gds
+	  trellis_core_eco.v=$(ECO_RESULTS)/6_final.v trellis_core_eco.gds=$(ECO_RESULTS)/6_final.gds \
+	  edge_eq_eco.gds=$(ECO_TOP_RESULTS)/6_final.gds
+
+# Layout picture of each revision, with the changed nets and the used spares marked
+# $(1) revision
+define rev13_picture_rules
+.PHONY: rev13-picture-$(1)
+rev13-picture-$(1): $(call rev13_results,$(1))/6_final.odb
+	grep "^$(rev13_bench.$(1))," $(REV13_SPARE_USE) | cut -d, -f2 > $(REV13_DIR)/$(1)/used_spares.txt
+	{ cat $(call rev13_results,$(1))/6_0_patched_nets.txt; cat $(call rev13_results,$(1))/6_0_released.txt 2>/dev/null; } \
+	  > $(REV13_DIR)/$(1)/routed_nets.txt
+	$(call rev13_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/picture.py RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DB=$(call rev13_results,$(1))/6_final.odb PICTURE_NETS=$(REV13_DIR)/$(1)/routed_nets.txt \
+	  PICTURE_USED=$(REV13_DIR)/$(1)/used_spares.txt PICTURE_PNG=$(CURDIR)/runs/pictures/edge_eq_$(rev13_bench.$(1))_routed.png
+endef
+
+$(foreach revision,$(REV13_REVISIONS),$(eval $(call rev13_picture_rules,$(revision))))

@@ -68,6 +68,34 @@ odb.read_db(base, os.environ["METAL_PATCHED_ODB"])
 base_block = base.getChip().getBlock()
 held_layers = set(os.environ.get("METAL_HELD_LAYERS", "Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2").split())
 failures = []
+
+
+def wire_layers(net):
+    layers = set()
+    wire = net.getWire()
+    if wire is None:
+        return layers
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layers |= {box.getTechLayer().getName() for box in via.getBoxes() if box.getTechLayer()}
+            else:
+                layers.add(shape.getTechLayer().getName())
+    return layers
+
+
+# Released neighbours must have no wire on a held layer
+for name in released:
+    layers = wire_layers(base_block.findNet(name))
+    print("route: released %s, routed in the base on %s" % (name, " ".join(sorted(layers))))
+    if layers & held_layers:
+        sys.exit("route: FAIL released %s has wires on %s" % (name, " ".join(sorted(layers & held_layers))))
 design.evalTclString("set_routing_layers -signal Metal2-%s" % top_layer)
 design.evalTclString("global_route -allow_congestion")
 design.evalTclString("detailed_route -droute_end_iter %s -output_drc %s/route_drc.rpt -verbose 1" %
@@ -85,21 +113,7 @@ print("route: %d routing violations, %d held neighbours in them" % (violations, 
 if neighbours:
     releasable = []
     for name in sorted(neighbours):
-        wire = base_block.findNet(name).getWire()
-        layers = set()
-        if wire is not None:
-            paths = odb.dbWirePathItr()
-            paths.begin(wire)
-            path = odb.dbWirePath()
-            piece = odb.dbWirePathShape()
-            while paths.getNextPath(path):
-                while paths.getNextShape(piece):
-                    shape = piece.shape
-                    if shape.isVia():
-                        via = shape.getTechVia() or shape.getVia()
-                        layers |= {box.getTechLayer().getName() for box in via.getBoxes() if box.getTechLayer()}
-                    else:
-                        layers.add(shape.getTechLayer().getName())
+        layers = wire_layers(base_block.findNet(name))
         if layers & held_layers:
             print("route: FAIL held neighbour %s has wires on %s" % (name, " ".join(sorted(layers & held_layers))))
             sys.exit(1)

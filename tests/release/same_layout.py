@@ -25,6 +25,7 @@ def digest(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("--digests", required=True, help="file of 'digest name' lines")
 parser.add_argument("--write", action="store_true", help="write the digests of the given files in place of comparing")
+parser.add_argument("--some", action="store_true", help="compare the given files alone, not every recorded one")
 parser.add_argument("files", nargs="+", help="NAME=PATH")
 arguments = parser.parse_args()
 
@@ -53,9 +54,9 @@ for name, path in files.items():
     print("layout: %s %s %s" % ("same" if same else "FAIL differs", name, path))
     if not same:
         failed.append(name)
-missing = sorted(set(expected) - set(files))
+missing = [] if arguments.some else sorted(set(expected) - set(files))
 for name in missing:
     print("layout: FAIL %s is recorded but was not given" % name)
 if failed or missing:
     sys.exit("layout: FAIL")
-print("layout: PASS, %d files as released" % len(files))
+print("layout: PASS, %d file%s as released" % (len(files), "" if len(files) == 1 else "s"))
