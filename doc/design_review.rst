@@ -26,7 +26,9 @@ that it changed (the tie rule, the spare cells and the starting utilization)
 was then reviewed in the same way (W1 to W9). The plan for release 1.3, a
 metal-only revision of the top that adds a design version for each revision
 and a back-pressure status bit with spare cells, was read once for faults
-before the work began (P1 to P8). Every finding below was
+before the work began (P1 to P8), and the specification that it changed (the
+register map, the transmitter's stall flag and the mapping onto spare cells)
+was then reviewed in the same way (Q1 to Q4). Every finding below was
 checked against the plan, and the table gives the fix, or the reason for none,
 and the test or run that covers it.
 
@@ -719,3 +721,43 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - 1.2's power is split by group, and the sign-off folders of the 1.1
        release run give the same split for 1.1 without a rebuild.
      - the power record of release 1.2 (runs/power_12.rst)
+   * - Q1
+     - moderate
+     - The integration guide's scan table gave chain 7 as 701 flops and the
+       specification kept every spare flop outside the chains, while both 1.3
+       revisions stitch ``spare_c47_flop`` into chain 7. A tester set up from
+       the table shifts chain 7 of a 1.3 part one bit short.
+     - The scan table gives the lengths of each release (chain 7: 701 in 1.2,
+       702 in 1.3), and the specification names the stitched flop.
+     - ``make rev13-scan-sim-base rev13-scan-sim-eco`` (702 on every ``clk``
+       chain)
+   * - Q2
+     - moderate
+     - The integration guide said that both revisions share the top's
+       database, netlist and parasitics, which holds for 1.2 but not for 1.3,
+       whose tops use different spares and routes. An integrator who follows
+       it times the rounding revision with the truncating one's netlist.
+     - The guide limits that to release 1.2 and says that each 1.3 revision
+       has its own top files.
+     - ``make handoff`` of both 1.3 revisions, each from its own sign-off
+   * - Q3
+     - minor
+     - "``reg_rst_n`` leaves SOFT_STALL as it is" holds for the reset itself,
+       but a clearing write to STATUS that is in flight when ``reg_rst_n``
+       falls may still be made, and clear the bit.
+     - The interface says that such a write is made once or not at all, so
+       the bit is kept or cleared.
+     - the bench's register-port reset runs, which accept either outcome for
+       an access in flight; no run aims a ``reg_rst_n`` at a STATUS clear
+   * - Q4
+     - minor
+     - The access-cycle rule allowed the access one cycle later in silicon
+       only, but insertion delays can also make it one cycle earlier, and the
+       host, which cannot see the access cycle, was given no bound at the
+       pins.
+     - The interface allows one cycle either way and states the bounds at the
+       pins: a stall before ``reg_req`` rises is seen by that read, and one
+       after ``reg_ack`` rises is not.
+     - the bench checks the simulation rule on every settled access; the
+       bounds at the pins rest on the review's reasoning and no run with a
+       random phase between the clocks checks them

@@ -12,9 +12,10 @@ is named and specified at the ports in the interface specification
 Revisions
 ---------
 
-Two revisions are delivered. They differ only in how ``trellis_core``
-quantizes the soft values. Ports, pins, timing budgets and the layout of the
-top are the same in both.
+Two revisions are delivered in each release. In release 1.2 they differ only
+in how ``trellis_core`` quantizes the soft values, and ports, pins, timing
+budgets and the layout of the top are the same in both. Release 1.3 adds the
+differences given under *Release 1.3* below.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +35,10 @@ top are the same in both.
 The decoder's current revision expects truncation, so you must integrate the
 base revision until the decoder team releases its rounding revision. The eco
 revision is a functional ECO on the partition's routed database, with the
-SRAM placement, power grid and clock tree frozen. The top's database, netlist,
-abstract and parasitics are the base revision's in both revisions. Only the
-merged GDS and the timing views differ, because the top's views are written
-with the revision's own partition views in place.
+SRAM placement, power grid and clock tree frozen. In release 1.2 the top's
+database, netlist, abstract and parasitics are the base revision's in both
+revisions. Only the merged GDS and the timing views differ, because the top's
+views are written with the revision's own partition views in place.
 
 Both revisions passed sign-off at both levels, in release mode, in one
 ``make signoff`` run from a clean checkout, with every own check of that run
@@ -71,6 +72,12 @@ the seven masks of Metal1 to Metal4 and Via1 to Via3. Every base layer, Via4
 and the layers above it stay as in release 1.2, and so does every cell below
 the top, the partition included. The hand-off stops when any other layer or
 cell differs.
+
+Each 1.3 revision has a top database, netlist, parasitics, timing views and
+GDS of its own, because the two revisions use different spares (the design
+version differs in bit 8) and release different neighbours in routing. Only
+the abstract's pins and obstructions are the same in both. Hand off and time
+each 1.3 revision with its own files.
 
 The SOFT_STALL register is the spare flop of ``spare_c47``, which the change
 stitches into chain 7 in metal, so chain 7 has 702 flops in both 1.3
@@ -304,21 +311,26 @@ ports like any other chain.
 
    * - Chains
      - Clock
-     - Flops
+     - Flops in release 1.2
+     - Flops in release 1.3
    * - 0 to 6
      - ``clk``
+     - 702 each
      - 702 each
    * - 7
      - ``clk``
      - 701
+     - 702, with the SOFT_STALL register
    * - 8
      - ``reg_clk``
+     - 48
      - 48
 
 Chains 0 to 7 run through the partition. To shift, hold ``test_mode`` and
 ``scan_en`` at 1 and both resets at 1, and run both clocks at 20 MHz. The
-chain lengths come from the shift simulation of the final netlists (run record
-*Release 1.1 sign-off from a clean checkout, 72a99d3*).
+chain lengths come from the shift simulation of the final netlists (run
+records *Release 1.1 sign-off from a clean checkout, 72a99d3* and *Release
+1.3: a metal-only revision of the top on the 1.2 base layers*).
 
 Port budgets
 ------------

@@ -242,8 +242,10 @@ domains have been out of reset for at least six ``reg_clk`` periods and
 ``reg_req`` rises at least three ``reg_clk`` periods after ``reg_ack`` fell,
 the access cycle begins at the second rising edge of ``clk`` after the second
 rising edge of ``reg_clk`` that samples ``reg_req`` high. In silicon the
-request's synchronizer may take one more ``clk`` cycle, so the host cannot
-choose the ``clk`` cycle of an access.
+clocks' insertion delays and the request's synchronizer can move it one
+``clk`` cycle earlier or later against the pins, so the host cannot choose
+the ``clk`` cycle of an access. At the pins, an access cycle lies at least
+five ``clk`` cycles after ``reg_req`` rises and ends before ``reg_ack`` rises.
 
 Registers
 ---------
@@ -359,7 +361,14 @@ still reaches only the enable of the soft-value output register.
 A write with bit 3 at 1 clears the bit in its access cycle ``c``. A stall in
 cycle ``c - 1`` or later leaves the bit set, so a set wins over a clear in the
 same cycle, as for the frame-error bits. A write with bit 3 at 0 leaves it.
-``rst_n`` clears the bit, and ``reg_rst_n`` leaves it as it is.
+``rst_n`` clears the bit. ``reg_rst_n`` itself does not change it, but a
+write to STATUS that is in progress when ``reg_rst_n`` falls is made once or
+not at all, so the bit is then either kept or cleared.
+
+Seen from the pins, a stall that ends before ``reg_req`` rises is seen by that
+read, and a clearing write clears it unless the decoder stalls again up to the
+cycle before the access cycle. A stall that begins after ``reg_ack`` rises is
+neither seen by that read nor cleared by that write.
 
 The latency bound of 560 cycles holds only while the decoder applies no
 back-pressure. SOFT_STALL tells the host whether the decoder held any word

@@ -581,7 +581,9 @@ domain, and chain lengths within a domain differ by at most 10%. No chain ends
 on a synchronizer's first stage. Clock gates are instantiated through
 ``clock_gate`` on banks that load rarely (tap tables, estimate registers) and
 on the trellis's three pipeline stages, which load once every three cycles.
-The spare flops (see `Spare cells`_) are outside the chains.
+The spare flops (see `Spare cells`_) are outside the chains, except the flop
+of ``spare_c47``, which revision 1.3 uses for SOFT_STALL and stitches into
+chain 7.
 
 Size
 ----
@@ -1041,13 +1043,20 @@ from 701 to 702 flops, so every ``clk`` chain now holds 702.
 The changed nets are routed with every other net held, in a scratch session
 from the patched DEF in which the held nets are special wiring that the router
 only avoids (``flow/metal/route_change.py``). The routes are on Metal2 and
-Metal3 with Via1 and Via2 and go into the patched database as they are. Where
-the router can only end a route against a held neighbour, that neighbour is
-released and routed again with the changed nets, provided that it has no wire
-on a held layer. Both revisions released the same four nets (two signal nets,
-a tie net of c03 and the ``clk`` leaf of c47's flop), each routed before on
-Metal1 to Metal3 alone. Via4 and every layer above it stay as in 1.2, which
-sign-off's [frozen] layers check holds.
+Metal3 with Via1 and Via2 and go into the patched database as they are. The
+router judges spacing to special wiring more loosely than to a signal net, so
+the patched database is then checked around the changed nets with the
+router's own checker (``flow/metal/check_change.tcl``). Every held net in a
+violation there, or against which the router could only end a route, is
+released and routed again with the changed nets in the next round, provided
+that it has no wire on Via4 or above. The truncating revision released 26
+nets in 12 rounds and the rounding revision 13 in 7, among them leaves of the
+``clk`` and ``reg_clk`` trees, whose cells and sinks stay. Via4 and every
+layer above it stay as in 1.2, which sign-off's [frozen] layers check holds.
+The new routes need no Via3 or Metal4, but those masks still change, because
+two rerouted nets ran on Metal4 in 1.2 (``fwd_addr[1]``, which the change
+taps, and a released neighbour). No gate on a new net needed a cluster's
+antenna diode.
 
 Floorplan
 ---------
