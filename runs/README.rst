@@ -427,6 +427,27 @@ tool's own lines, the cause and the fix.
      - 0 (DRC and LVS passed, four runs), no gate over an antenna ratio of 200
      - 55,505 and 23,558 cells as placed
      - signoff_336ac4c.rst
+   * - release 1.3 first routes, recorded sign-off runs, 009af78
+     - edge_eq, both 1.3 revisions
+     - sign-off's routing check failed: 5 and 4 Metal2 spacing faults
+       against held neighbours; runs stopped before their end
+     - +0.210 (slow, func)
+     - 0.0
+     - +0.025 (fast)
+     - 0
+     - 5 and 4 (routing), DRC not reached
+     - 360,866 (top)
+     - release13.rst
+   * - release 1.3, recorded sign-off runs, scripts of c917580
+     - edge_eq, both 1.3 revisions
+     - SIGNOFF PASS with 32 checks each, every own check passes
+     - +0.210 top, flat +0.011 and +0.029 (slow, func)
+     - 0.0
+     - +0.025 top and flat (fast)
+     - 0
+     - 0 (DRC and LVS passed), no gate over an antenna ratio of 200
+     - 360,866 (top, cells unchanged)
+     - release13.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid
@@ -560,6 +581,22 @@ empty, and runs/signoff.csv holds those runs. Release 1.2 is one ``make
 signoff NUM_CORES=8 SIGNOFF_MODE=--release`` run from a clean checkout of
 336ac4c (*Release 1.2 sign-off from a clean checkout, 336ac4c*), which
 rebuilt that build's databases and netlists byte for byte.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top of both revisions in metal alone on the 1.2 base
+layers: a design version for each revision in ID bits 15:8 and STATUS bit 3,
+SOFT_STALL (*Release 1.3: a metal-only revision of the top on the 1.2 base
+layers*). The change is mapped onto 24 and 22 spare cells, routed on Metal2
+and Metal3 with every other net held, and checked with the router's own
+checker, which released 26 and 13 neighbouring nets for routing again after
+sign-off's routing check had failed the first layouts. Both 1.3 tops gave
+SIGNOFF PASS in recorded runs on the build folder that holds 1.2, with every
+own check passing, and runs/signoff.csv holds those runs. The partition and
+its ECO are the 1.2 release's layouts byte for byte (``make
+release12-layout``), and their sign-off runs were repeated with the new bench.
+No release run from a clean checkout has been made for 1.3.
 
 Cell count
 ----------

@@ -14,6 +14,21 @@ edge_eq,setup_slack_ns,0.210474
 edge_eq,synth_cells,18238
 edge_eq,timed_endpoints,9698
 edge_eq,wire_length_um,1.90834e+06
+edge_eq_13,bench_burst_cycles,348
+edge_eq_13,bench_latency_cycles,398
+edge_eq_13,cell_area_um2,360866
+edge_eq_13,core_area_um2,2.99828e+06
+edge_eq_13,die_area_um2,3.07467e+06
+edge_eq_13,excepted_endpoints,188
+edge_eq_13,exceptions,12
+edge_eq_13,hold_slack_ns,0.025494
+edge_eq_13,max_delays_ns,6
+edge_eq_13,period_ns,7.3
+edge_eq_13,power_mw,64.5768
+edge_eq_13,setup_slack_ns,0.210474
+edge_eq_13,synth_cells,18271
+edge_eq_13,timed_endpoints,9703
+edge_eq_13,wire_length_um,1.91569e+06
 edge_eq_eco,bench_burst_cycles,348
 edge_eq_eco,bench_latency_cycles,398
 edge_eq_eco,cell_area_um2,360866
@@ -29,6 +44,21 @@ edge_eq_eco,setup_slack_ns,0.210474
 edge_eq_eco,synth_cells,18238
 edge_eq_eco,timed_endpoints,9698
 edge_eq_eco,wire_length_um,1.90834e+06
+edge_eq_eco_13,bench_burst_cycles,348
+edge_eq_eco_13,bench_latency_cycles,398
+edge_eq_eco_13,cell_area_um2,360866
+edge_eq_eco_13,core_area_um2,2.99828e+06
+edge_eq_eco_13,die_area_um2,3.07467e+06
+edge_eq_eco_13,excepted_endpoints,188
+edge_eq_eco_13,exceptions,12
+edge_eq_eco_13,hold_slack_ns,0.025229
+edge_eq_eco_13,max_delays_ns,6
+edge_eq_eco_13,period_ns,7.3
+edge_eq_eco_13,power_mw,64.6395
+edge_eq_eco_13,setup_slack_ns,0.210474
+edge_eq_eco_13,synth_cells,18278
+edge_eq_eco_13,timed_endpoints,9703
+edge_eq_eco_13,wire_length_um,1.91435e+06
 trellis_core,bench_burst_cycles,348
 trellis_core,bench_latency_cycles,398
 trellis_core,cell_area_um2,777634
