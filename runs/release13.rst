@@ -293,9 +293,12 @@ chain 7; the tie check with ``--base`` passed (790 tie cells, largest fanout
 the used spares exactly as eco/spare_use.csv gives them; ``make targets``
 passed (79,063 cells); and ``make release12-layout`` showed the 1.2 top,
 partition and ECO partition, and the 1.2 rounding top's GDS, to be the
-release's. ``make handoff-base13`` wrote 26 files in 4 min 31 s at ``-j4``,
-with ``changed_masks.txt`` and 24 spares marked ``base13`` in
-``edge_eq_spares.csv``.
+release's. ``make handoff-base13`` and ``make handoff-eco13`` each wrote 26
+files listed in SHA256SUMS, with ``changed_masks.txt`` (the seven masks above,
+against the 1.2 top GDS of the same revision, whose digest the hand-off checks
+against the release's first) and 24 and 22 spares marked by revision in
+``edge_eq_spares.csv``. Their recursion notes give +0.011 and +0.044 ns for
+the third cycle.
 
 Timing of the change
 --------------------
@@ -380,9 +383,9 @@ The routing rounds ran at 6 to 7 threads and took 2 to 5 minutes each.
    * - scan shift, four-state check, floorplan, ties, spares
      - about 2 min
      - about 2 min
-   * - hand-off
+   * - hand-off, ``-j4``
      - 4 min 31 s
-     - see below
+     - 6 min 48 s, with the 1.2 rounding top's GDS merged again
 
 Still open
 ----------
