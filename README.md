@@ -39,7 +39,7 @@ the build of 6ef8763 and its sign-off runs repeated with the 1.3 bench.
 | Target | Specification | Truncating revision (1.3) | Rounding revision (1.3) | Run |
 |---|---|---|---|---|
 | Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | partition +0.011 ns (the loop), top +0.210 ns, flat timing +0.011 ns | partition +0.029 ns (worst soft value; the loop +0.044 ns), top +0.210 ns, flat +0.029 ns | sign-off slack, flat timing |
-| Recursion, three cycles, slow corner | slack >= 0 | +0.146, +0.307, +0.011 ns | +0.140, +0.304, +0.044 ns | hand-off `recursion_slack.txt` (1.2) |
+| Recursion, three cycles, slow corner | slack >= 0 | +0.146, +0.307, +0.011 ns | +0.140, +0.304, +0.044 ns | hand-off `recursion_slack.txt` of base13 and eco13 |
 | Hold, fast corner | slack >= 0 | partition +0.042 ns, top +0.025 ns, flat +0.025 ns, in func and shift | partition +0.042 ns, top +0.025 ns, flat +0.025 ns | sign-off slack, flat timing |
 | Skew at port registers | 3% of the period or 500 ps from the mean | top 0.175 ns, partition 0.118 ns | top 0.175 ns, partition 0.120 ns | sign-off clocks |
 | Boundary skew, partition minus top | (reported) | +0.022 ns slow, +0.030 ns fast | +0.026 ns slow, +0.031 ns fast | flat timing |
