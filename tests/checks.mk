@@ -77,8 +77,10 @@ spares:
 # views are built: the top's 1.2 layout with the 1.3 truncating revision, and beside it the partition's sign-off and
 # the ECO revision, whose layout starts from that sign-off's parasitics. The 1.3 rounding revision joins both. Each
 # antenna check reads only its revision's merged GDS and runs on about one core, so it runs beside the branches.
-# Every step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_MODE=--release runs every
-# sign-off run in release mode, which compares the figures with runs/signoff.csv in place of writing them.
+# A step whose earlier steps all passed runs even when another step failed, and the target fails if any did. A step
+# that follows a failed one is not run and counts as failed, since it would build the failed stage again, beside the
+# other steps that follow it. SIGNOFF_MODE=--release runs every sign-off run in release mode, which compares the
+# figures with runs/signoff.csv in place of writing them.
 SIGNOFF_STEPS = trellis_core-views eco-trace rev13-trace-base rev13-trace-eco signoff-trellis_core edge_eq-closure \
                 signoff-trellis_core_eco eco-views release12-layout ties spares targets \
                 rev13-layout-base signoff-rev13-base rev13-flat-timing-base rev13-change-timing-base \
@@ -119,9 +121,17 @@ $(eval $(call signoff_target,signoff-12,$(SIGNOFF12_STEPS)))
 .PHONY: signoff-trellis_core signoff-edge_eq flat-timing
 
 # One step, whose result is kept in a file so that the steps after it still run
+# The step's earlier steps are its prerequisites; it runs only if each of them passed.
 signoff-step-%:
 	@echo "== sign-off: $* started at $$(date +%T)"
-	@if $(MAKE) -j1 --no-print-directory $* > $(SIGNOFF_STATUS)/$*.log 2>&1; then echo pass; else echo fail; fi \
+	@needed=""; \
+	for step in $(patsubst signoff-step-%,%,$^); do \
+	  grep -qx pass $(SIGNOFF_STATUS)/$$step 2>/dev/null || needed="$$needed $$step"; \
+	done; \
+	if [ -n "$$needed" ]; then \
+	  echo "== sign-off: $* not run, since it follows$$needed, which did not pass" > $(SIGNOFF_STATUS)/$*.log; \
+	  echo fail; \
+	elif $(MAKE) -j1 --no-print-directory $* > $(SIGNOFF_STATUS)/$*.log 2>&1; then echo pass; else echo fail; fi \
 	  > $(SIGNOFF_STATUS)/$*
 	@tail -4 $(SIGNOFF_STATUS)/$*.log
 	@echo "== sign-off: $* $$(cat $(SIGNOFF_STATUS)/$*) at $$(date +%T)"

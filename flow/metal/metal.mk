@@ -82,7 +82,9 @@ $(foreach revision,$(REV13_REVISIONS),$(eval $(call rev13_synth_rules,$(revision
 # It follows the content of the top's final files, whose dates move whenever the top's stamps are renewed.
 REV13_SPARE_USE ?= eco/spare_use.csv
 REV13_ROUTE_ITERATIONS ?= 8
-REV13_ROUTE_ROUNDS ?= 10
+# The truncating revision's route converges in 12 rounds from a clean build and the rounding one's in 7; with 10 a run
+# from a clean checkout stopped short and had to be resumed.
+REV13_ROUTE_ROUNDS ?= 16
 
 # $(1) revision
 define rev13_layout_rules
