@@ -448,6 +448,17 @@ tool's own lines, the cause and the fix.
      - 0 (DRC and LVS passed), no gate over an antenna ratio of 200
      - 360,866 (top, cells unchanged)
      - release13.rst
+   * - release 1.3 ``make signoff`` from a clean checkout, 11d69ee
+     - both, both 1.3 revisions
+     - every step passes in release mode, exit 0 (two invocations)
+     - partition +0.011, ECO +0.029, top +0.210, flat +0.011 and +0.029
+       (slow, func)
+     - 0.0
+     - partition +0.042, top and flat +0.025 (fast)
+     - 0
+     - 0 (DRC and LVS passed, four runs), no gate over an antenna ratio of 200
+     - 360,866 (top, cells unchanged); layouts equal the recorded ones
+     - signoff_11d69ee.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid
@@ -596,7 +607,10 @@ SIGNOFF PASS in recorded runs on the build folder that holds 1.2, with every
 own check passing, and runs/signoff.csv holds those runs. The partition and
 its ECO are the 1.2 release's layouts byte for byte (``make
 release12-layout``), and their sign-off runs were repeated with the new bench.
-No release run from a clean checkout has been made for 1.3.
+Release 1.3 is one ``make signoff NUM_CORES=8 SIGNOFF_MODE=--release`` run
+from a clean checkout of 11d69ee, made in two invocations, which rebuilt the
+recorded layouts byte for byte (*Release 1.3 sign-off from a clean checkout,
+11d69ee*).
 
 Cell count
 ----------

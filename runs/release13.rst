@@ -11,8 +11,9 @@ cells, and its RTL is the frozen RTL with the patches in eco/.
 The runs below were made incrementally on the build folder that holds the 1.2
 build of 6ef8763, whose layouts ``make release12-layout`` shows to be the
 release's (runs/release12_layout.txt). The 1.3 layouts and sign-off runs come
-from the scripts of the commit that this record lands with. No release run
-from a clean checkout has been made for 1.3 yet.
+from the scripts of the commit that this record lands with. The release run
+from a clean checkout of 11d69ee rebuilt these layouts byte for byte and gave
+the same figures (*Release 1.3 sign-off from a clean checkout, 11d69ee*).
 
 The change in RTL
 -----------------
@@ -390,8 +391,6 @@ The routing rounds ran at 6 to 7 threads and took 2 to 5 minutes each.
 Still open
 ----------
 
-- No release run from a clean checkout has been made. It rebuilds 1.2 and
-  both 1.3 revisions, about 4 hours, and must start early in a working day.
 - The routing step judges spacing to held wires loosely in its scratch
   session, and the check that follows releases neighbours round by round. The
   truncating revision needed 12 rounds, and a rebuild of either revision

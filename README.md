@@ -19,13 +19,17 @@ layers: ID bits 15:8 give the design version (0x02 truncating, 0x03 rounding)
 and STATUS bit 3, SOFT_STALL, records decoder back-pressure. The change uses
 24 and 22 of the top's 1,008 spare cells, and seven masks change (Metal1 to
 Metal4, Via1 to Via3) ([record](runs/release13.rst), [picture of the
-change](runs/pictures/edge_eq_base13_routed.png)). Both 1.3 tops gave SIGNOFF
-PASS in recorded runs with every own check passing, on the build folder of
-the 1.2 build with the scripts of c917580. Their release run from a clean
-checkout has not been made, so 1.3 is not released yet.
+change](runs/pictures/edge_eq_base13_routed.png)). Release 1.3 is released
+from commit 11d69ee: its release run from a clean checkout gave SIGNOFF PASS
+in release mode for the partition, its ECO and both 1.3 tops, with the locked
+limits compared and every own check passing, and rebuilt the recorded
+layouts byte for byte ([record](runs/signoff_11d69ee.rst)). The run took two
+invocations, since the routing step of 11d69ee allowed too few rounds in one;
+dbf7c26 allows more and stops the sign-off driver from running steps that
+follow a failed one. No stage's input changed after 11d69ee.
 
-Release 1.2 is released from commit 336ac4c, whose release run from a clean
-checkout gave SIGNOFF PASS in release mode at both levels of both revisions
+Release 1.2 (commit 336ac4c) stays named, whose release run gave SIGNOFF PASS
+in release mode at both levels of both revisions
 ([record](runs/signoff_336ac4c.rst), [build](runs/release12.rst)). Release
 1.3 keeps its partition and ECO partition byte for byte. Release 1.1 (commit
 72a99d3) stays named with its record ([record](runs/signoff_72a99d3.rst)).
@@ -33,7 +37,8 @@ checkout gave SIGNOFF PASS in release mode at both levels of both revisions
 ## Targets and results
 
 Top figures come from the recorded runs of the 1.3 revisions (scripts of
-c917580). Partition figures are release 1.2's, whose layouts 1.3 keeps, from
+c917580), which the release run of 11d69ee repeated with the same layouts and
+figures. Partition figures are release 1.2's, whose layouts 1.3 keeps, from
 the build of 6ef8763 and its sign-off runs repeated with the 1.3 bench.
 
 | Target | Specification | Truncating revision (1.3) | Rounding revision (1.3) | Run |
@@ -56,7 +61,7 @@ the build of 6ef8763 and its sign-off runs repeated with the 1.3 bench.
 | DRC and LVS | clean, no waiver | both levels clean | both levels clean | sign-off drc, lvs |
 | Antennas across the partition's edge | ratio 200 (220 may stand) | no gate over 200 | no gate over 200 | `rev13-antenna-*` |
 | Power, sustained workload | (reported) | 64.58 mW, of which the partition 25.07 mW ([by group](runs/power_12.rst)) | 64.64 mW, of which the partition 25.14 mW | sign-off power |
-| Sign-off | SIGNOFF PASS in release mode | top SIGNOFF PASS with 32 checks, [frozen] on the 1.2 top and equivalence to its own synthesis passing; partition 27 | top top SIGNOFF PASS with 32 checks, [frozen] and equivalence passing; ECO partition 29 | `make signoff` (recorded) |
+| Sign-off | SIGNOFF PASS in release mode | top SIGNOFF PASS with 33 checks in release mode (32 recorded), [frozen] on the 1.2 top, the lock and equivalence to its own synthesis passing; partition 28 (27 recorded) | top SIGNOFF PASS with 33 checks in release mode, [frozen], lock and equivalence passing; ECO partition 30 (29 recorded) | `make signoff`, release run of 11d69ee |
 | Four-state check and scan shift, final netlists | no unknown control output after reset; every chain | no unknown value in 1,264 `clk` and 231 `reg_clk` cycles; all nine chains shift (chain 7 now 702 flops) | no unknown value in 1,374 `clk` and 251 `reg_clk` cycles, 116 soft words equal the ECO model; all nine chains shift | `rev13-xcheck-netlist-*`, `rev13-scan-sim-*` |
 | Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 control | top 100% of lines, 99.7% of branches, 30 of 30 and 19 of 20 control; 10 of 10 planted faults in the 1.3 lines; partition 100%, 30 of 30, 20 of 20 | top as truncating, 10 of 10 faults; partition 29 of 30, 19 of 20 | signoff coverage, mutants, faults |
 
@@ -68,10 +73,12 @@ Closed:
 - the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst)), derived again on the 1.2 base ([record](runs/release12.rst))
 - releases 1.0, 1.0.1, 1.1 and 1.2 from clean checkouts ([1.2 record](runs/signoff_336ac4c.rst)), every project check seen failing on a bad input ([record](runs/checks.rst)), and 1.2's power by group ([record](runs/power_12.rst))
 - release 1.3's change in RTL, bench and documents, its mapping onto spares, routing with held neighbours, sign-off of both 1.3 tops and every own check in recorded runs, the 1.2 layouts shown byte for byte, and the reviews of its plan and specification (P1 to P8, Q1 to Q4) ([record](runs/release13.rst))
+- release 1.3 from a clean checkout of 11d69ee, in release mode, and its hand-off ([record](runs/signoff_11d69ee.rst))
 
 Open:
 
-- release 1.3's run from a clean checkout (`make signoff NUM_CORES=8 SIGNOFF_MODE=--release`, then `make handoff`), which rebuilds 1.2 first; the hand-off of the 1.3 revisions has been run only on the recorded build
+- Via3 and Metal4 change in 1.3 only because two nets with Metal4 wires are routed again whole; the routing step's scratch session judges spacing to held wires loosely, so it converges in rounds (12 for the truncating revision) ([record](runs/release13.rst))
+- the statements on a STATUS clear in flight at `reg_rst_n` and on the access cycle's bounds at the pins (review Q3, Q4), which no run checks
 - the ECO patch step's estimate of its touched nets, about 5% under sign-off's extraction, so it reads the worst soft value at +0.430 ns against +0.029 ns ([record](runs/release12.rst)); its stamp hashes the partition's sign-off SPEF with its date, so every new partition sign-off repeats the patch
 - the cells as placed against the statement of work's estimate ([record](runs/cell_plan.rst)), and sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
 
