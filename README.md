@@ -23,7 +23,8 @@ change](runs/pictures/edge_eq_base13_routed.png)). Release 1.3 is released
 from commit 11d69ee: its release run from a clean checkout gave SIGNOFF PASS
 in release mode for the partition, its ECO and both 1.3 tops, with the locked
 limits compared and every own check passing, and rebuilt the recorded
-layouts byte for byte ([record](runs/signoff_11d69ee.rst)). The run took two
+layouts byte for byte, the GDS files with their header dates zeroed
+([record](runs/signoff_11d69ee.rst)). The run took two
 invocations, since the routing step of 11d69ee allowed too few rounds in one;
 dbf7c26 allows more and stops the sign-off driver from running steps that
 follow a failed one. No stage's input changed after 11d69ee.
