@@ -12,7 +12,5 @@ include tests/checks.mk
 include flow/scan.mk
 include flow/eco/eco.mk
 include flow/eco/eco_top.mk
-include flow/metal/metal.mk
-include tests/rev13.mk
-include tests/rev13_checks.mk
+include tests/top_checks.mk
 include flow/handoff.mk

@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/edge_eq.sv",
     "rtl/est_rx.sv",
+    "rtl/metal_option.sv",
     "rtl/product_sum.sv",
     "rtl/reg_file.sv",
     "rtl/reg_port.sv",
@@ -75,17 +76,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=ahead +seed=4",
-      "+test=framing +seed=5",
-      "+test=registers +seed=6",
-      "+test=resets_link +seed=7",
-      "+test=resets_port +seed=8",
-      "+test=resets_random +seed=9",
-      "+test=directed +seed=10"
+      "+test=workload +seed=1 +rev=base13",
+      "+test=latency +seed=1 +rev=base13",
+      "+test=random +seed=2 +rev=base13",
+      "+test=random +seed=3 +rev=base13",
+      "+test=ahead +seed=4 +rev=base13",
+      "+test=framing +seed=5 +rev=base13",
+      "+test=registers +seed=6 +rev=base13",
+      "+test=resets_link +seed=7 +rev=base13",
+      "+test=resets_port +seed=8 +rev=base13",
+      "+test=resets_random +seed=9 +rev=base13",
+      "+test=directed +seed=10 +rev=base13",
+      "+test=soft_stall +seed=11 +rev=base13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,6 +41,7 @@
       "$ECO_BUILD/rtl/est_rx.sv",
       "$ECO_BUILD/rtl/product_sum.sv",
       "$ECO_BUILD/rtl/reg_file.sv",
+      "$ECO_BUILD/rtl/metal_option.sv",
       "$ECO_BUILD/rtl/reg_port.sv",
       "$ECO_BUILD/rtl/reset_sync.sv",
       "$ECO_BUILD/rtl/soft_tx.sv",
@@ -65,17 +66,18 @@
     "seconds": 40,
     "instance": "dut.u_trellis",
     "plusargs": [
-      "+test=workload +seed=1 +rev=eco",
-      "+test=latency +seed=1 +rev=eco",
-      "+test=random +seed=2 +rev=eco",
-      "+test=random +seed=3 +rev=eco",
-      "+test=ahead +seed=4 +rev=eco",
-      "+test=framing +seed=5 +rev=eco",
-      "+test=registers +seed=6 +rev=eco",
-      "+test=resets_link +seed=7 +rev=eco",
-      "+test=resets_port +seed=8 +rev=eco",
-      "+test=resets_random +seed=9 +rev=eco",
-      "+test=directed +seed=10 +rev=eco"
+      "+test=workload +seed=1 +rev=eco13",
+      "+test=latency +seed=1 +rev=eco13",
+      "+test=random +seed=2 +rev=eco13",
+      "+test=random +seed=3 +rev=eco13",
+      "+test=ahead +seed=4 +rev=eco13",
+      "+test=framing +seed=5 +rev=eco13",
+      "+test=registers +seed=6 +rev=eco13",
+      "+test=resets_link +seed=7 +rev=eco13",
+      "+test=resets_port +seed=8 +rev=eco13",
+      "+test=resets_random +seed=9 +rev=eco13",
+      "+test=directed +seed=10 +rev=eco13",
+      "+test=soft_stall +seed=11 +rev=eco13"
     ]
   },
   "spec": "doc/specification.rst",

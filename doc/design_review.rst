@@ -28,7 +28,10 @@ metal-only revision of the top that adds a design version for each revision
 and a back-pressure status bit with spare cells, was read once for faults
 before the work began (P1 to P8), and the specification that it changed (the
 register map, the transmitter's stall flag and the mapping onto spare cells)
-was then reviewed in the same way (Q1 to Q4). Every finding below was
+was then reviewed in the same way (Q1 to Q4). The plan for release 1.4, a new
+base of the top for power with clock gates on its idle banks, a clock tree
+sized to its loads and a metal option for the design version's one differing
+bit, was read once for faults before the work began (K1 to K9). Every finding below was
 checked against the plan, and the table gives the fix, or the reason for none,
 and the test or run that covers it.
 
@@ -761,3 +764,85 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - the bench checks the simulation rule on every settled access; the
        bounds at the pins rest on the review's reasoning and no run with a
        random phase between the clocks checks them
+   * - K1
+     - serious
+     - flow/outline.tcl sizes the core from the synthesized area at density
+       0.53 and aspect 0.7143, on whole sites and row pairs. The freeze area
+       gives 2043.89 x 1459.95 um before rounding, so about 84 um2 less logic
+       takes a site column off the width and about 1,900 um2 a row pair off
+       the height, and the macros, pins, bands and grid move with it.
+     - The 1.2 core and die stand as fixed settings of the top
+       (``FIXED_CORE_AREA``, ``FIXED_DIE_AREA``), and the floorplan check
+       compares the database with them.
+     - the floorplan check on each top's final database
+       (``make top-floorplan-base top-floorplan-eco``) and sign-off's outline
+       goal
+   * - K2
+     - serious
+     - The trunk put every clock gate on one feed net that the tree builder
+       was not given, so nine or more gates break the fanout of 8, and the
+       balance gave every gated register one delay, which brings back the
+       east-west spread for gated ``soft_tx`` port registers.
+     - The gates of each region hang on a last feed buffer of their own
+       beside the region's, which the balance delays apart, and the tree
+       builder is given every region's gates net and every gated net.
+     - sign-off's fanout and clock items and port skew on both tops
+   * - K3
+     - serious
+     - [frozen] keep items netlist and logic forbid any changed connection,
+       so the option's move of the reading pin from the tie-low to the
+       tie-high cell fails them by construction.
+     - The rounding top keeps 1.3's list (base_layers, clock_tree, ports,
+       pins, pin_order, outline) and holds every layer from Via2 up.
+     - the rounding top's [frozen] check against the truncating top
+   * - K4
+     - serious
+     - The floorplan's tie repair replaces every tie cell that is not
+       dont_touch, and placement puts the unloaded cell anywhere, so the
+       rounding connection could run hundreds of um, past held wires and the
+       tie rule's reach. The metal scripts accepted only the 1.3 revisions.
+     - Both cells are dont_touch from the floorplan, fixed beside the reading
+       gate after detailed placement and kept out of the tie sharing; the
+       tie rule allows the unused one; flow/metal/option_change.py makes the
+       rounding connection.
+     - ``make top-ties-base top-ties-eco``, the option step's log and the
+       rounding top's [frozen] check
+   * - K5
+     - serious
+     - The partition's views hold 0.046, 0.030 and 0.021 ns of slew at its
+       ``clk`` pin from the partition feed's last ``sg13g2_buf_16``, and flat
+       timing fails 0.010 ns off; a feed sized to its one load moves it.
+     - The root and the partition's feed keep the trunk cell; the other feeds
+       and the tree's buffers are sized apart.
+     - flat timing's clock-slew item on both tops
+   * - K6
+     - moderate
+     - Under --release nothing may be open, so a pending power row leaves
+       each top short of SIGNOFF PASS, and the sign-off driver skips every
+       step after a failed one.
+     - A listed miss gives SIGNOFF OPEN, which the README states, and the own
+       checks and hand-off still run.
+     - the release run
+   * - K7
+     - moderate
+     - The power split reads a sign-off run's netlist, parasitics and
+       activity, and the 1.3 activity names none of the new cells, so it
+       cannot judge a candidate before routing.
+     - tests/power/estimate.py simulates the workload on the candidate's own
+       netlist with global-route parasitics, calibrated once on the 1.2 top's
+       global-route database against its sign-off figure.
+     - the run record's estimates beside sign-off
+   * - K8
+     - minor
+     - The trace harness builds the RTL with the SRAM models and its own
+       clock gate model only, so Verilator stops at the option's tie cells.
+     - Models of both tie cells stand beside the clock gate model.
+     - the trace comparison in CI
+   * - K9
+     - minor
+     - With the enable multiplexers gone, a gate held open reloads its bank
+       in every cycle and changes its values, so a mutant that survives on a
+       gate's enable is a missing test.
+     - A surviving enable mutant is listed with the run that would catch it,
+       for the next release in which the bench may change.
+     - sign-off's mutants on the top

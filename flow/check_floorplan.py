@@ -250,6 +250,16 @@ if level == "edge_eq":
         print("      utilization after placement %.1f%%" % (100 * utilization))
     ratio = microns(die.dx()) / microns(die.dy())
     check(1.3 <= ratio <= 1.5, "die %.1f x %.1f um is about 1.4:1 (%.2f)" % (microns(die.dx()), microns(die.dy()), ratio))
+
+    # Outline fixed at RTL freeze
+    for name, box in (("FIXED_CORE_AREA", core), ("FIXED_DIE_AREA", die)):
+        if name not in os.environ:
+            check(False, "%s is not set, so the outline of the freeze is not held" % name)
+            continue
+        fixed = [round(float(value) * units) for value in os.environ[name].split()]
+        found = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+        check(found == fixed, "%s is %s um, the setting %s" % (
+            name.split("_")[1].lower(), " ".join("%.2f" % microns(value) for value in found), os.environ[name]))
 else:
     density = cell_area / core_area
     print("      core %.1f x %.1f um, cells %.0f um2" % (microns(core.dx()), microns(core.dy()), cell_area))

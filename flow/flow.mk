@@ -223,7 +223,7 @@ trellis_core-views: $(call stamps,trellis_core)/views.done
 # The top's chains 0 to 7 pass through the partition's, whose lengths its placement writes.
 SCAN_BLOCK_CHAINS = $(call results,trellis_core)/scan_chains.txt
 EDGE_SDC = constraints/common.sdc constraints/edge_eq_crossings.sdc constraints/edge_eq_flow.sdc constraints/edge_eq_func.sdc constraints/edge_eq_shift.sdc
-EDGE_HOOKS = flow/edge_eq/config.mk flow/edge_eq/fastroute.tcl flow/outline.tcl flow/scan.tcl
+EDGE_HOOKS = flow/edge_eq/config.mk flow/edge_eq/fastroute.tcl flow/outline.tcl flow/edge_eq/floorplan.tcl flow/scan.tcl
 EDGE_MACROS = flow/edge_eq/macros.tcl flow/edge_eq/pins.tcl flow/pins.tcl
 EDGE_GRID = flow/edge_eq/rows.tcl flow/edge_eq/pdn.tcl flow/edge_eq/partition_supply.tcl flow/check_grid.tcl
 
@@ -236,7 +236,7 @@ $(eval $(call floorplan,edge_eq))
 $(eval $(call stage,edge_eq,macros,$(call stamps,edge_eq)/floorplan.hash,$(EDGE_MACROS),do-2_2_floorplan_macro))
 $(eval $(call stage,edge_eq,grid,$(call stamps,edge_eq)/macros.hash,$(EDGE_GRID),do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,edge_eq,place,$(call stamps,edge_eq)/grid.hash,flow/connect.tcl flow/global_place.tcl flow/stitch.tcl flow/spares.tcl flow/edge_eq/spare_cover.tcl flow/edge_eq/spare_cover.py $(SCAN_BLOCK_CHAINS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call stage,edge_eq,detail,$(call stamps,edge_eq)/place.hash,flow/connect.tcl flow/post_detail_place.tcl flow/repair_place.tcl flow/share_ties.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,edge_eq,detail,$(call stamps,edge_eq)/place.hash,flow/connect.tcl flow/post_detail_place.tcl flow/edge_eq/post_detail_place.tcl flow/repair_place.tcl flow/share_ties.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(call stamps,edge_eq)/macros.hash: $(call stamps,edge_eq)/floorplan.done
 $(call stamps,edge_eq)/grid.hash: $(call stamps,edge_eq)/macros.done

@@ -1,10 +1,7 @@
-# Hand-off views of both levels and every revision
+# Hand-off views of both levels and both revisions
 
-ifeq ($(ECO_RESULTS),)
-$(error flow/handoff.mk reads the ECO's folders, so it must be included after flow/eco/eco.mk)
-endif
-ifeq ($(REV13_DIR),)
-$(error flow/handoff.mk reads the 1.3 folders, so it must be included after flow/metal/metal.mk)
+ifeq ($(ECO_TOP_RESULTS),)
+$(error flow/handoff.mk reads the rounding revision's folders, so it must be included after flow/eco/eco_top.mk)
 endif
 
 HANDOFF ?= build/handoff
@@ -12,61 +9,34 @@ HANDOFF_DIR = $(abspath $(HANDOFF))
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = trellis_core edge_eq
-HANDOFF_REVISIONS = base eco base13 eco13
+HANDOFF_REVISIONS = base eco
 SIGNOFF_OUT ?= build/signoff
 
-# Merged GDS of the ECO revision's top, from flow/eco/eco_top.mk
-ECO_TOP_GDS ?= $(ECO_TOP_RESULTS)/6_final.gds
-
 # Inputs of each revision and level: final database, netlist and GDS, and the sign-off run that judged them
-# The ECO leaves the top's layout alone, so the top's database, netlist and parasitics are the base's in both
-# revisions, and only its GDS and its timing views differ.
+# The rounding revision merges the ECO partition, and its top has its own final files, which differ from the
+# truncating top's in the metal option alone.
 handoff_final.base.trellis_core = $(CLOSURE)/6_final
 handoff_final.base.edge_eq = $(TOP_CLOSURE)/6_final
 handoff_final.eco.trellis_core = $(ECO_RESULTS)/6_final
-handoff_final.eco.edge_eq = $(TOP_CLOSURE)/6_final
+handoff_final.eco.edge_eq = $(ECO_TOP_RESULTS)/6_final
 handoff_gds.base.trellis_core = $(CLOSURE)/6_final.gds
 handoff_gds.base.edge_eq = $(TOP_CLOSURE)/6_final.gds
 handoff_gds.eco.trellis_core = $(ECO_RESULTS)/6_final.gds
-handoff_gds.eco.edge_eq = $(ECO_TOP_GDS)
+handoff_gds.eco.edge_eq = $(ECO_TOP_RESULTS)/6_final.gds
 handoff_signoff.base.trellis_core = $(SIGNOFF_OUT)/trellis_core
 handoff_signoff.base.edge_eq = $(SIGNOFF_OUT)/edge_eq
 handoff_signoff.eco.trellis_core = $(ECO_DIR)/signoff
 handoff_signoff.eco.edge_eq = $(ECO_TOP_SIGNOFF)
 
-# Inputs of the 1.3 revisions
-# Each merges the partition as released in 1.2, the ECO partition in the rounding revision, and its top has its own
-# final files and sign-off run.
-handoff_final.base13.trellis_core = $(CLOSURE)/6_final
-handoff_final.base13.edge_eq = $(call rev13_results,base)/6_final
-handoff_final.eco13.trellis_core = $(ECO_RESULTS)/6_final
-handoff_final.eco13.edge_eq = $(call rev13_results,eco)/6_final
-handoff_gds.base13.trellis_core = $(CLOSURE)/6_final.gds
-handoff_gds.base13.edge_eq = $(call rev13_results,base)/6_final.gds
-handoff_gds.eco13.trellis_core = $(ECO_RESULTS)/6_final.gds
-handoff_gds.eco13.edge_eq = $(call rev13_results,eco)/6_final.gds
-handoff_signoff.base13.trellis_core = $(SIGNOFF_OUT)/trellis_core
-handoff_signoff.base13.edge_eq = $(call rev13_signoff,base)
-handoff_signoff.eco13.trellis_core = $(ECO_DIR)/signoff
-handoff_signoff.eco13.edge_eq = $(call rev13_signoff,eco)
-
-# Change list of the spares that a 1.3 revision's top uses, marked in its spare list
-handoff_spare_use.base13.edge_eq = $(REV13_SPARE_USE)
-handoff_spare_use.eco13.edge_eq = $(REV13_SPARE_USE)
-
-# The 1.2 revision of the same kind, against whose top GDS a 1.3 revision's masks are compared, and that GDS's name
-# among the release's digests
-handoff_masks_from.base13 = base
-handoff_masks_from.eco13 = eco
-handoff_masks_name.base13 = edge_eq.gds
-handoff_masks_name.eco13 = edge_eq_eco.gds
+# The rounding revision's masks are compared with the truncating revision's top GDS
+handoff_masks_from.eco = base
 
 # One OpenROAD session on one level
 # $(1) revision, $(2) level, $(3) script, $(4) log, $(5) further settings
 handoff_session = PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_REVISION=$(1) HANDOFF_LEVEL=$(2) \
   HANDOFF_DB=$(abspath $(handoff_final.$(1).$(2))).odb HANDOFF_SPEF=$(abspath $(handoff_signoff.$(1).$(2)))/parasitics \
   HANDOFF_PARTITION=$(HANDOFF_DIR)/$(1)/trellis_core \
-  $(if $(handoff_spare_use.$(1).$(2)),HANDOFF_SPARE_USE=$(abspath $(handoff_spare_use.$(1).$(2)))) $(5) \
+  $(5) \
   openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/flow/$(3).tcl > $(4) 2>&1 || (tail -20 $(4); exit 1)
 
 # Stop unless the sign-off run in $(2) judged exactly the file $(1) as its $(3) (odb or gds)
@@ -103,7 +73,7 @@ $(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $(HANDOFF)/$(1)/logs/$(2).signed
 	cp $(handoff_signoff.$(1).$(2))/parasitics/$$*_*.spef $$@
 
 # Timing view of one corner, from its own session; the slow one also writes the abstract
-$(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(HANDOFF)/$(1)/logs/$(2).signed $(HANDOFF_SCRIPTS) $(handoff_spare_use.$(1).$(2)) \
+$(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(HANDOFF)/$(1)/logs/$(2).signed $(HANDOFF_SCRIPTS) \
   $(if $(filter edge_eq,$(2)),$(HANDOFF)/$(1)/trellis_core/trellis_core_%.lib)
 	@echo "== handoff: $(1) $(2), $$* timing view"
 	@$(call handoff_session,$(1),$(2),handoff,$(HANDOFF)/$(1)/logs/$(2)_$$*.log,\
@@ -164,20 +134,18 @@ handoff-$(1): $(HANDOFF)/$(1)/SHA256SUMS
 	@ls -l $(HANDOFF)/$(1) $(addprefix $(HANDOFF)/$(1)/,$(HANDOFF_LEVELS))
 endef
 
-# Masks that a 1.3 revision changes, against the top GDS of the 1.2 revision of its kind as released
-# The change may touch only the layers below those that its sign-off holds frozen, so any other changed layer, or a
-# cell below the top that differs, stops the hand-off.
-HANDOFF_METAL_MASKS = Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing Via3.drawing Metal4.drawing
+# Masks that the rounding revision's metal option changes, against the truncating revision's top GDS
+# The option may touch Metal1, Via1 and Metal2 alone, so any other changed layer, or a cell below the top that
+# differs, stops the hand-off. Each GDS merges its own partition, which the comparison sets aside.
+HANDOFF_OPTION_MASKS = Metal1.drawing Via1.drawing Metal2.drawing
 
 # $(1) revision
 define handoff_masks
 $(HANDOFF)/$(1)/changed_masks.txt: $(HANDOFF)/$(1)/edge_eq/edge_eq.gds tests/release/mask_diff.py \
   $(handoff_gds.$(handoff_masks_from.$(1)).edge_eq)
-	@echo "== handoff: $(1), masks changed from the 1.2 $(handoff_masks_from.$(1)) revision"
-	@$(PYTHON) tests/release/same_layout.py --digests runs/release12_layout.txt --some \
-	  $(handoff_masks_name.$(1))=$(handoff_gds.$(handoff_masks_from.$(1)).edge_eq)
-	@$(PYTHON) tests/release/mask_diff.py $(handoff_gds.$(handoff_masks_from.$(1)).edge_eq) $$< \
-	  --allow $(HANDOFF_METAL_MASKS) --same-cells --list $$@.new > $(HANDOFF)/$(1)/logs/changed_masks.log 2>&1 || \
+	@echo "== handoff: $(1), masks changed from the $(handoff_masks_from.$(1)) revision"
+	@$(PYTHON) tests/release/mask_diff.py $(handoff_gds.$(handoff_masks_from.$(1)).edge_eq) $$< --merged trellis_core \
+	  --allow $(HANDOFF_OPTION_MASKS) --same-cells --list $$@.new > $(HANDOFF)/$(1)/logs/changed_masks.log 2>&1 || \
 	  { tail -20 $(HANDOFF)/$(1)/logs/changed_masks.log; rm -f $$@.new; exit 1; }
 	@grep "^masks: \(changed layers\|cells that differ\|PASS\)" $(HANDOFF)/$(1)/logs/changed_masks.log
 	mv $$@.new $$@
@@ -186,7 +154,7 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_level,$(revision),$(level)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_note,$(revision))))
-$(foreach revision,base13 eco13,$(eval $(call handoff_masks,$(revision))))
+$(eval $(call handoff_masks,eco))
 
 # Each sign-off report must exist before the hand-off, which builds nothing
 HANDOFF_SIGNOFFS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
@@ -195,6 +163,6 @@ $(addsuffix /report.json,$(sort $(HANDOFF_SIGNOFFS))):
 	@echo "handoff: no sign-off report $@; run the sign-off of that revision first"
 	@exit 1
 
-# Release 1.3 delivers its two revisions, and the 1.2 ones stay available alone as handoff-base and handoff-eco
+# Release 1.4 delivers its two revisions
 .PHONY: handoff
-handoff: handoff-base13 handoff-eco13
+handoff: handoff-base handoff-eco

@@ -2,9 +2,9 @@
 
 PYTHON ?= python3
 
-# RTL and revision to check, for example the patched copy of the ECO with TRACE_REVISION=eco
+# RTL and revision to check: the RTL holds the function of the truncating revision 1.3
 TRACE_RTL ?= rtl
-TRACE_REVISION ?= base
+TRACE_REVISION ?= base13
 
 .PHONY: trace-record trace-check
 

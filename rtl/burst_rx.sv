@@ -5,6 +5,7 @@ module burst_rx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        burst_valid,
   input  logic [47:0] burst_data,
@@ -44,15 +45,23 @@ module burst_rx
   logic        word_valid_next;
   logic [1:0]  write_slot_next;
   logic [3:0]  slot_full_next;
+  logic        word_clk;
+  logic        count_load;
+  logic        count_clk;
 
   // Accept a word at the pin
   assign accept = burst_valid && burst_ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      word_data <= burst_data;
-      word_last <= burst_last;
-    end
+  clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= burst_data;
+    word_last <= burst_last;
   end
 
   // Store the word when its slot is free
@@ -84,10 +93,29 @@ module burst_rx
   assign write_slot_next = frame_end ? write_slot + 2'd1 : write_slot;
   assign word_valid_next = accept || (word_valid && !drain);
 
+  // Count words, holding the count past a full burst
+  assign count_load = frame_end || (drain && word_count < 8'(BURST_WORDS));
+
+  clock_gate u_gate_word_count (
+    .clk       (clk),
+    .enable    (count_load),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else if (frame_end) begin
+      word_count <= '0;
+    end else begin
+      word_count <= word_count + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_count <= '0;
       write_slot <= '0;
       slot_full <= '0;
       slot_good <= '0;
@@ -99,13 +127,6 @@ module burst_rx
       word_valid <= word_valid_next;
       write_slot <= write_slot_next;
       slot_full <= slot_full_next;
-
-      // Count words, holding the count past a full burst
-      if (frame_end) begin
-        word_count <= '0;
-      end else if (drain && word_count < 8'(BURST_WORDS)) begin
-        word_count <= word_count + 8'd1;
-      end
 
       if (frame_end) begin
         slot_good[write_slot] <= frame_good;

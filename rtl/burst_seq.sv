@@ -5,6 +5,7 @@ module burst_seq
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             burst_available,
   input  logic [1:0]       burst_head_slot,
@@ -110,19 +111,38 @@ module burst_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       white_next <= 1'b0;
-      written <= '0;
-    end else begin
-      if (white_start) begin
-        white_next <= !white_next;
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (white_start && (white_next == 1'(b))) begin
-          written[b] <= '0;
-        end else if (stage_written && (stage_written_bank == 1'(b))) begin
-          written[b] <= written[b] + 7'd1;
-        end
+    end else if (white_start) begin
+      white_next <= !white_next;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_written
+    logic       restart;
+    logic       count_load;
+    logic       count_clk;
+    logic [6:0] count;
+
+    assign restart = white_start && (white_next == 1'(b));
+    assign count_load = restart || (stage_written && (stage_written_bank == 1'(b)));
+
+    clock_gate u_gate_written (
+      .clk       (clk),
+      .enable    (count_load),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (restart) begin
+        count <= '0;
+      end else begin
+        count <= count + 7'd1;
       end
     end
+
+    assign written[b] = count;
   end
 
   // Issue one trellis stage every three cycles at most
@@ -139,24 +159,59 @@ module burst_seq
   logic [6:0] bank_written;
   logic       issue;
   logic       last_stage;
+  logic       run_clk;
+  logic       returned_clk;
 
   assign bank_written = run_bank ? written[1] : written[0];
   assign issue = (gap == 2'd0) && white_full[run_bank] && (bank_written > run_index) && ((run_stage != '0) || table_full[run_half]) && (run_active || (buffers_free != 2'd0));
   assign last_stage = run_half && (run_stage == 6'(HALF_STAGES - 1));
   assign table_free = ~table_full;
 
+  // Step through the stages of a burst
+  clock_gate u_gate_run (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_index <= '0;
+      run_stage <= '0;
+    end else begin
+      run_index <= last_stage ? '0 : run_index + 7'd1;
+      run_stage <= (run_stage == 6'(HALF_STAGES - 1)) ? '0 : run_stage + 6'd1;
+    end
+  end
+
+  // Count the soft words returned in a burst
+  clock_gate u_gate_stages_returned (
+    .clk       (clk),
+    .enable    (stage_done),
+    .scan_en   (scan_en),
+    .gated_clk (returned_clk)
+  );
+
+  always_ff @(posedge returned_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stages_returned <= '0;
+    end else if (stages_returned == 7'(SOFT_WORDS - 1)) begin
+      stages_returned <= '0;
+    end else begin
+      stages_returned <= stages_returned + 7'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       white_full <= '0;
       run_active <= 1'b0;
       run_half <= 1'b0;
-      run_stage <= '0;
-      run_index <= '0;
       run_bank <= 1'b0;
       gap <= '0;
       table_full <= '0;
       buffers_free <= 2'd2;
-      stages_returned <= '0;
       burst_shift <= '0;
     end else begin
       if (gap != 2'd0) begin
@@ -171,16 +226,12 @@ module burst_seq
 
       if (issue) begin
         gap <= 2'd2;
-        run_index <= run_index + 7'd1;
-        run_stage <= run_stage + 6'd1;
         if (run_stage == 6'(HALF_STAGES - 1)) begin
-          run_stage <= '0;
           run_half <= 1'b1;
         end
         if (last_stage) begin
           run_active <= 1'b0;
           run_half <= 1'b0;
-          run_index <= '0;
           run_bank <= !run_bank;
         end
       end
@@ -197,13 +248,6 @@ module burst_seq
       buffers_free <= buffers_free - 2'(issue && !run_active) + 2'(buffer_released);
 
       // Free a table bank when the last soft word of its half returns
-      if (stage_done) begin
-        stages_returned <= stages_returned + 7'd1;
-        if (stages_returned == 7'(SOFT_WORDS - 1)) begin
-          stages_returned <= '0;
-        end
-      end
-
       for (int h = 0; h < 2; h++) begin
         if (table_loaded && (table_loaded_half == 1'(h))) begin
           table_full[h] <= 1'b1;
@@ -252,26 +296,38 @@ module burst_seq
 
   // Register every signal toward the partition
   logic [23:0] stage_seeds;
+  logic        stage_clk;
 
   assign stage_seeds = captured.bank ? seeds[1] : seeds[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stg_valid <= 1'b0;
+    end else begin
+      stg_valid <= captured.valid;
+    end
+  end
+
+  clock_gate u_gate_stage_out (
+    .clk       (clk),
+    .enable    (captured.valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stg_first <= 1'b0;
       stg_bank <= 1'b0;
       stg_seed <= '0;
       stg_shift <= '0;
       stg_z <= '0;
     end else begin
-      stg_valid <= captured.valid;
-      if (captured.valid) begin
-        stg_first <= captured.first;
-        stg_bank <= captured.half;
-        stg_seed <= captured.half ? stage_seeds[23:12] : stage_seeds[11:0];
-        stg_shift <= captured.shift;
-        stg_z <= captured.bank ? {white_capture[3], white_capture[2]} : {white_capture[1], white_capture[0]};
-      end
+      stg_first <= captured.first;
+      stg_bank <= captured.half;
+      stg_seed <= captured.half ? stage_seeds[23:12] : stage_seeds[11:0];
+      stg_shift <= captured.shift;
+      stg_z <= captured.bank ? {white_capture[3], white_capture[2]} : {white_capture[1], white_capture[0]};
     end
   end
 

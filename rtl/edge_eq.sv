@@ -64,6 +64,7 @@ module edge_eq (
   burst_rx u_burst_rx (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .burst_valid     (burst_valid),
     .burst_data      (burst_data),
     .burst_last      (burst_last),
@@ -140,6 +141,7 @@ module edge_eq (
   est_rx u_est_rx (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .est_valid        (est_valid),
     .est_data         (est_data),
     .est_last         (est_last),
@@ -310,6 +312,7 @@ module edge_eq (
   burst_seq u_burst_seq (
     .clk                    (clk),
     .rst_n                  (rst_sync_n),
+    .scan_en                (scan_en),
     .burst_available        (burst_available),
     .burst_head_slot        (burst_head_slot),
     .burst_head_good        (burst_head_good),
@@ -398,10 +401,12 @@ module edge_eq (
   logic             burst_sent;
   logic             erased_sent;
   logic             transmitter_busy;
+  logic             soft_stalled;
 
   soft_tx u_soft_tx (
     .clk                 (clk),
     .rst_n               (rst_sync_n),
+    .scan_en             (scan_en),
     .sv_valid            (sv_valid),
     .sv_data             (sv_data),
     .stage_done          (stage_done),
@@ -424,7 +429,8 @@ module edge_eq (
     .buffer_released     (buffer_released),
     .burst_sent          (burst_sent),
     .erased_sent         (erased_sent),
-    .busy                (transmitter_busy)
+    .busy                (transmitter_busy),
+    .stalled             (soft_stalled)
   );
 
   sram_256x16 u_soft_0 (
@@ -486,6 +492,7 @@ module edge_eq (
   reg_file u_reg_file (
     .clk         (clk),
     .rst_sync_n  (rst_sync_n),
+    .scan_en     (scan_en),
     .fwd_req     (fwd_req),
     .fwd_we      (fwd_we),
     .fwd_addr    (fwd_addr),
@@ -498,7 +505,8 @@ module edge_eq (
     .est_error   (est_error),
     .burst_sent  (burst_sent),
     .erased_sent (erased_sent),
-    .busy        (busy)
+    .busy        (busy),
+    .stalled     (soft_stalled)
   );
 
   // Leave the chains open for the flow to stitch

@@ -5,6 +5,7 @@ module est_rx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        est_valid,
   input  logic [63:0] est_data,
@@ -44,15 +45,21 @@ module est_rx
   logic        word_valid_next;
   logic [2:0]  write_slot_next;
   logic [7:0]  slot_full_next;
+  logic        word_clk;
 
   // Accept a word at the pin
   assign accept = est_valid && est_ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      word_data <= est_data;
-      word_last <= est_last;
-    end
+  clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= est_data;
+    word_last <= est_last;
   end
 
   // Store the word when its slot is free

@@ -3,6 +3,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
   input  logic        fwd_req,
   input  logic        fwd_we,
   input  logic [5:0]  fwd_addr,
@@ -15,7 +16,8 @@ module reg_file (
   input  logic        est_error,
   input  logic        burst_sent,
   input  logic        erased_sent,
-  input  logic        busy
+  input  logic        busy,
+  input  logic        stalled
 );
 
   localparam logic [5:0] ADDR_ID = 6'h00;
@@ -24,18 +26,29 @@ module reg_file (
   localparam logic [5:0] ADDR_BURSTS = 6'h03;
   localparam logic [5:0] ADDR_ERASED = 6'h04;
 
-  localparam logic [31:0] ID_VALUE = {16'h4551, 8'h01, 8'(eq_pkg::NUM_STATES)};
-
+  logic        design_option;
   logic        request;
   logic        access;
   logic        write_config;
   logic        write_status;
   logic [1:0]  clear_error;
+  logic        clear_stall;
   logic        burst_frame_error;
   logic        est_frame_error;
+  logic        soft_stall;
   logic [15:0] burst_count;
   logic [15:0] erased_count;
   logic [31:0] read_data;
+  logic        burst_count_clk;
+  logic        erased_count_clk;
+  logic        read_data_load;
+  logic        read_data_clk;
+
+  // Take the low bit of the design version from the metal option
+  // The option reads 0 here, and the rounding revision connects it to the tie-high cell in metal alone.
+  metal_option u_design_version (
+    .option (design_option)
+  );
 
   // Synchronize the request level
   sync_2ff u_request_sync (
@@ -69,6 +82,7 @@ module reg_file (
   assign write_config = access && fwd_we && fwd_addr == ADDR_CONFIG;
   assign write_status = access && fwd_we && fwd_addr == ADDR_STATUS;
   assign clear_error = write_status ? fwd_wdata[1:0] : 2'b00;
+  assign clear_stall = write_status && fwd_wdata[3];
 
   // Hold the configuration
   always_ff @(posedge clk or negedge rst_sync_n) begin
@@ -90,20 +104,43 @@ module reg_file (
     end
   end
 
-  // Count good bursts
+  // Keep decoder back-pressure until cleared, with the same priority
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
+      soft_stall <= 1'b0;
+    end else begin
+      soft_stall <= (soft_stall && !clear_stall) || stalled;
+    end
+  end
+
+  // Count good bursts
+  clock_gate u_gate_burst_count (
+    .clk       (clk),
+    .enable    (burst_sent),
+    .scan_en   (scan_en),
+    .gated_clk (burst_count_clk)
+  );
+
+  always_ff @(posedge burst_count_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
       burst_count <= 16'd0;
-    end else if (burst_sent) begin
+    end else begin
       burst_count <= burst_count + 16'd1;
     end
   end
 
   // Count erased bursts
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  clock_gate u_gate_erased_count (
+    .clk       (clk),
+    .enable    (erased_sent),
+    .scan_en   (scan_en),
+    .gated_clk (erased_count_clk)
+  );
+
+  always_ff @(posedge erased_count_clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       erased_count <= 16'd0;
-    end else if (erased_sent) begin
+    end else begin
       erased_count <= erased_count + 16'd1;
     end
   end
@@ -111,9 +148,9 @@ module reg_file (
   // Select the read data
   always_comb begin
     case (fwd_addr)
-      ADDR_ID: read_data = ID_VALUE;
+      ADDR_ID: read_data = {16'h4551, 7'h01, design_option, 8'(eq_pkg::NUM_STATES)};
       ADDR_CONFIG: read_data = {28'd0, soft_shift};
-      ADDR_STATUS: read_data = {29'd0, busy, est_frame_error, burst_frame_error};
+      ADDR_STATUS: read_data = {28'd0, soft_stall, busy, est_frame_error, burst_frame_error};
       ADDR_BURSTS: read_data = {16'd0, burst_count};
       ADDR_ERASED: read_data = {16'd0, erased_count};
       default: read_data = 32'd0;
@@ -122,10 +159,17 @@ module reg_file (
 
   // Hold the read data without a reset, because reg_port may still be loading it
   // when this domain is reset.
-  always_ff @(posedge clk) begin
-    if (access && !fwd_we) begin
-      fwd_rdata <= read_data;
-    end
+  assign read_data_load = access && !fwd_we;
+
+  clock_gate u_gate_read_data (
+    .clk       (clk),
+    .enable    (read_data_load),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    fwd_rdata <= read_data;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module soft_tx
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             sv_valid,
   input  logic [14:0]      sv_data,
@@ -32,7 +33,8 @@ module soft_tx
   output logic             buffer_released,
   output logic             burst_sent,
   output logic             erased_sent,
-  output logic             busy
+  output logic             busy,
+  output logic             stalled
 );
 
   localparam int DEPTH = 4;
@@ -40,6 +42,7 @@ module soft_tx
   // Capture the partition's output
   logic        value_valid;
   logic [14:0] value_data;
+  logic        value_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,10 +52,15 @@ module soft_tx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sv_valid) begin
-      value_data <= sv_data;
-    end
+  clock_gate u_gate_value (
+    .clk       (clk),
+    .enable    (sv_valid),
+    .scan_en   (scan_en),
+    .gated_clk (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    value_data <= sv_data;
   end
 
   assign stage_done = value_valid;
@@ -82,10 +90,25 @@ module soft_tx
   assign head_entry = descriptors[descriptor_head[2:0]];
   assign head_erased = head_entry[5];
 
-  always_ff @(posedge clk) begin
-    if (descriptor_push) begin
-      descriptors[descriptor_tail[2:0]] <= {descriptor_erased, descriptor_raw_slot, descriptor_est_slot};
+  for (genvar d = 0; d < 8; d++) begin : g_descriptor
+    logic       entry_load;
+    logic       entry_clk;
+    logic [5:0] entry;
+
+    assign entry_load = descriptor_push && (descriptor_tail[2:0] == 3'(d));
+
+    clock_gate u_gate_descriptor (
+      .clk       (clk),
+      .enable    (entry_load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {descriptor_erased, descriptor_raw_slot, descriptor_est_slot};
     end
+
+    assign descriptors[d] = entry;
   end
 
   // Issue reads while the queue toward the output has room
@@ -106,6 +129,9 @@ module soft_tx
   logic       room;
   logic       send;
   logic       send_last;
+  logic       send_clk;
+  logic       erased_load;
+  logic       erased_clk;
   word_t      requested;
   word_t      fetched;
 
@@ -122,40 +148,93 @@ module soft_tx
     assign soft_address[b] = soft_write[b] ? write_address : 8'(send_index);
   end
 
+  // Count the words written in a burst
+  logic write_clk;
+
+  clock_gate u_gate_write_index (
+    .clk       (clk),
+    .enable    (value_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+    end else if (write_index == 7'(SOFT_WORDS - 1)) begin
+      write_index <= '0;
+    end else begin
+      write_index <= write_index + 7'd1;
+    end
+  end
+
+  // Empty a buffer once its burst's last word is taken
+  for (genvar b = 0; b < 2; b++) begin : g_written
+    logic       restart;
+    logic       count_load;
+    logic       count_clk;
+    logic [6:0] count;
+
+    assign restart = buffer_released && (release_buffer == 1'(b));
+    assign count_load = restart || (value_valid && (write_buffer == 1'(b)));
+
+    clock_gate u_gate_written (
+      .clk       (clk),
+      .enable    (count_load),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (restart) begin
+        count <= '0;
+      end else begin
+        count <= count + 7'd1;
+      end
+    end
+
+    assign written[b] = count;
+  end
+
+  // Step through the words of the head descriptor
+  clock_gate u_gate_send (
+    .clk       (clk),
+    .enable    (send),
+    .scan_en   (scan_en),
+    .gated_clk (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_index <= '0;
+      issue_count <= '0;
+    end else begin
+      send_index <= send_last ? '0 : send_index + 7'd1;
+      issue_count <= issue_count + 3'd1;
+    end
+  end
+
+  assign erased_load = send && send_last && head_erased;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_buffer <= 1'b0;
-      write_index <= '0;
-      written <= '0;
       release_buffer <= 1'b0;
       descriptor_head <= '0;
       descriptor_tail <= '0;
       send_buffer <= 1'b0;
-      send_index <= '0;
-      issue_count <= '0;
       erased_release <= 1'b0;
       requested <= '0;
       fetched <= '0;
     end else begin
-      if (value_valid) begin
-        write_index <= write_index + 7'd1;
-        if (write_index == 7'(SOFT_WORDS - 1)) begin
-          write_index <= '0;
-          write_buffer <= !write_buffer;
-        end
+      if (value_valid && (write_index == 7'(SOFT_WORDS - 1))) begin
+        write_buffer <= !write_buffer;
       end
 
-      // Empty a buffer once its burst's last word is taken
       if (buffer_released) begin
         release_buffer <= !release_buffer;
-      end
-
-      for (int b = 0; b < 2; b++) begin
-        if (buffer_released && (release_buffer == 1'(b))) begin
-          written[b] <= '0;
-        end else if (value_valid && (write_buffer == 1'(b))) begin
-          written[b] <= written[b] + 7'd1;
-        end
       end
 
       if (descriptor_push) begin
@@ -163,17 +242,12 @@ module soft_tx
       end
 
       // Free an erased pair's slots once its last word is issued
-      erased_release <= send && send_last && head_erased;
+      erased_release <= erased_load;
 
-      if (send) begin
-        issue_count <= issue_count + 3'd1;
-        send_index <= send_index + 7'd1;
-        if (send_last) begin
-          send_index <= '0;
-          descriptor_head <= descriptor_head + 4'd1;
-          if (!head_erased) begin
-            send_buffer <= !send_buffer;
-          end
+      if (send && send_last) begin
+        descriptor_head <= descriptor_head + 4'd1;
+        if (!head_erased) begin
+          send_buffer <= !send_buffer;
         end
       end
 
@@ -185,11 +259,16 @@ module soft_tx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send && send_last && head_erased) begin
-      erased_raw_slot <= head_entry[4:3];
-      erased_est_slot <= head_entry[2:0];
-    end
+  clock_gate u_gate_erased_slots (
+    .clk       (clk),
+    .enable    (erased_load),
+    .scan_en   (scan_en),
+    .gated_clk (erased_clk)
+  );
+
+  always_ff @(posedge erased_clk) begin
+    erased_raw_slot <= head_entry[4:3];
+    erased_est_slot <= head_entry[2:0];
   end
 
   // Capture the soft macros with no logic in front
@@ -205,10 +284,25 @@ module soft_tx
 
   assign fetched_word = fetched.erased ? {fetched.last, 15'd0} : soft_capture[fetched.buffer];
 
-  always_ff @(posedge clk) begin
-    if (fetched.valid) begin
-      queue[fill_count[1:0]] <= {fetched.erased, fetched_word};
+  for (genvar q = 0; q < DEPTH; q++) begin : g_queue
+    logic        entry_load;
+    logic        entry_clk;
+    logic [16:0] entry;
+
+    assign entry_load = fetched.valid && (fill_count[1:0] == 2'(q));
+
+    clock_gate u_gate_queue (
+      .clk       (clk),
+      .enable    (entry_load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {fetched.erased, fetched_word};
     end
+
+    assign queue[q] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -220,26 +314,41 @@ module soft_tx
   end
 
   // Load the output register only when it is empty or taken
+  // soft_ready reaches only the enable of soft_valid and that of the output register's gate.
   logic        output_load;
+  logic        output_move;
+  logic        output_clk;
   logic        output_erased;
   logic [16:0] queue_head;
 
   assign output_load = !soft_valid || soft_ready;
+  assign output_move = output_load && (fill_count != read_pointer);
   assign queue_head = queue[read_pointer[1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_valid <= 1'b0;
+    end else if (output_load) begin
+      soft_valid <= (fill_count != read_pointer);
+    end
+  end
+
+  clock_gate u_gate_output (
+    .clk       (clk),
+    .enable    (output_move),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       soft_data <= '0;
       output_erased <= 1'b0;
       read_pointer <= '0;
-    end else if (output_load) begin
-      soft_valid <= (fill_count != read_pointer);
-      if (fill_count != read_pointer) begin
-        soft_data <= queue_head[15:0];
-        output_erased <= queue_head[16];
-        read_pointer <= read_pointer + 3'd1;
-      end
+    end else begin
+      soft_data <= queue_head[15:0];
+      output_erased <= queue_head[16];
+      read_pointer <= read_pointer + 3'd1;
     end
   end
 
@@ -270,6 +379,10 @@ module soft_tx
   assign burst_sent = taken && previous_last && !previous_erased;
   assign erased_sent = taken && previous_last && previous_erased;
   assign buffer_released = burst_sent;
+
+  // Flag a word that was offered in the last cycle and not taken
+  // The output register moves on by at most one queue entry a cycle, so the low pointer bit alone shows a move.
+  assign stalled = previous_valid && soft_valid && (read_pointer[0] == previous_pointer[0]);
 
   assign busy = !descriptor_empty || (issue_count != read_pointer) || soft_valid;
 

@@ -177,10 +177,6 @@ module whitener
       tap <= '0;
       antenna <= 1'b0;
       phase <= 1'b0;
-      stage <= '0;
-      raw_slot <= '0;
-      est_slot <= '0;
-      bank <= 1'b0;
       raw_release <= 1'b0;
       est_release <= 1'b0;
     end else begin
@@ -190,9 +186,6 @@ module whitener
       case (state)
         IDLE: begin
           if (start) begin
-            raw_slot <= start_raw_slot;
-            est_slot <= start_est_slot;
-            bank <= start_bank;
             half <= 1'b0;
             header_word <= '0;
             state <= HEADER;
@@ -229,7 +222,6 @@ module whitener
               antenna <= 1'b0;
               tap <= tap + 3'd1;
               if (tap == 3'd4) begin
-                stage <= '0;
                 state <= SAMPLES;
               end
             end
@@ -239,7 +231,6 @@ module whitener
         SAMPLES: begin
           antenna <= !antenna;
           if (antenna) begin
-            stage <= stage + 6'd1;
             if (stage == 6'(HALF_STAGES - 1)) begin
               if (half) begin
                 raw_release <= 1'b1;
@@ -255,8 +246,56 @@ module whitener
     end
   end
 
+  // Take the pair's slots and bank at its start
+  logic start_load;
+  logic start_clk;
+
+  assign start_load = (state == IDLE) && start;
+
+  clock_gate u_gate_start (
+    .clk       (clk),
+    .enable    (start_load),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_slot <= '0;
+      est_slot <= '0;
+      bank <= 1'b0;
+    end else begin
+      raw_slot <= start_raw_slot;
+      est_slot <= start_est_slot;
+      bank <= start_bank;
+    end
+  end
+
   assign raw_release_slot = raw_slot;
   assign est_release_slot = est_slot;
+
+  // Count the samples of a half, from 0 once its taps are done
+  logic stage_load;
+  logic stage_clk;
+
+  assign stage_load = ((state == TABLE) && !phase && antenna && (tap == 3'd4)) || ((state == SAMPLES) && antenna);
+
+  clock_gate u_gate_stage (
+    .clk       (clk),
+    .enable    (stage_load),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else if (state == TABLE) begin
+      stage <= '0;
+    end else begin
+      stage <= stage + 6'd1;
+    end
+  end
 
   // Capture the macro outputs with no logic in front
   logic [3:0][47:0] raw_capture;
@@ -298,7 +337,7 @@ module whitener
   assign row_load[1] = captured.valid && (captured.operation == OP_ROW1);
 
   for (genvar r = 0; r < 2; r++) begin : g_row
-    clock_gate u_gate (
+    clock_gate u_gate_row (
       .clk       (clk),
       .enable    (row_load[r]),
       .scan_en   (scan_en),
@@ -317,7 +356,7 @@ module whitener
   for (genvar b = 0; b < 2; b++) begin : g_seed
     assign seed_load[b] = captured.valid && (captured.operation == OP_SEEDS) && (captured.bank == 1'(b));
 
-    clock_gate u_gate (
+    clock_gate u_gate_seed (
       .clk       (clk),
       .enable    (seed_load[b]),
       .scan_en   (scan_en),
@@ -503,6 +542,8 @@ module whitener
   logic [1:0]  held_macro;
   logic [7:0]  held_address;
   logic [27:0] held_data;
+  logic        held_load;
+  logic        held_clk;
 
   assign sample_valid = result.valid && (result.operation == OP_SAMPLE);
   assign sample_blocked = white_read && (white_read_bank == result.bank);
@@ -521,12 +562,19 @@ module whitener
     assign white_write_data[m] = held_here ? held_data : sample_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid && sample_blocked) begin
-      held_macro <= sample_macro;
-      held_address <= sample_address;
-      held_data <= sample_data;
-    end
+  assign held_load = sample_valid && sample_blocked;
+
+  clock_gate u_gate_held (
+    .clk       (clk),
+    .enable    (held_load),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_macro <= sample_macro;
+    held_address <= sample_address;
+    held_data <= sample_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -569,13 +617,32 @@ module whitener
   entry_t             rotation_3;
 
   // Feed the multiplier gI - gQ, then gI + gQ a cycle later
-  always_ff @(posedge clk) begin
-    if (tap_valid) begin
-      rotation_operand <= 19'(result_real) - 19'(result_imag);
-      total <= 19'(result_real) + 19'(result_imag);
-    end else if (rotation_1.valid) begin
-      rotation_operand <= total;
-    end
+  logic operand_load;
+  logic operand_clk;
+  logic total_clk;
+
+  assign operand_load = tap_valid || rotation_1.valid;
+
+  clock_gate u_gate_rotation_operand (
+    .clk       (clk),
+    .enable    (operand_load),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    rotation_operand <= tap_valid ? 19'(result_real) - 19'(result_imag) : total;
+  end
+
+  clock_gate u_gate_total (
+    .clk       (clk),
+    .enable    (tap_valid),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total <= 19'(result_real) + 19'(result_imag);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -615,34 +682,58 @@ module whitener
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rotation_2.valid) begin
-      rotated_real <= rotation_limited;
-    end
+  // Hold the real part until the imaginary part is formed
+  logic rotated_clk;
+
+  clock_gate u_gate_rotated_real (
+    .clk       (clk),
+    .enable    (rotation_2.valid),
+    .scan_en   (scan_en),
+    .gated_clk (rotated_clk)
+  );
+
+  always_ff @(posedge rotated_clk) begin
+    rotated_real <= rotation_limited;
   end
 
   // Send table entries to the partition
+  logic entry_load;
+  logic entry_clk;
+
+  assign entry_load = tap_valid || rotation_3.valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_we <= 1'b0;
-      tbl_bank <= 1'b0;
-      tbl_addr <= '0;
-      tbl_data <= '0;
       table_loaded <= 1'b0;
       table_loaded_half <= 1'b0;
     end else begin
-      tbl_we <= tap_valid || rotation_3.valid;
+      tbl_we <= entry_load;
       table_loaded <= rotation_3.valid && rotation_3.antenna && (rotation_3.tap == 3'd4);
-      if (tap_valid) begin
-        tbl_bank <= result.half;
-        tbl_addr <= 5'(result.antenna ? 5'd10 : 5'd0) + 5'({result.index[2:0], 1'b0});
-        tbl_data <= {straight[1], straight[0]};
-      end else if (rotation_3.valid) begin
-        tbl_bank <= rotation_3.half;
-        tbl_addr <= 5'(rotation_3.antenna ? 5'd10 : 5'd0) + 5'({rotation_3.tap, 1'b1});
-        tbl_data <= {rotation_limited, rotated_real};
-      end
       table_loaded_half <= rotation_3.half;
+    end
+  end
+
+  clock_gate u_gate_table_entry (
+    .clk       (clk),
+    .enable    (entry_load),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_bank <= 1'b0;
+      tbl_addr <= '0;
+      tbl_data <= '0;
+    end else if (tap_valid) begin
+      tbl_bank <= result.half;
+      tbl_addr <= 5'(result.antenna ? 5'd10 : 5'd0) + 5'({result.index[2:0], 1'b0});
+      tbl_data <= {straight[1], straight[0]};
+    end else begin
+      tbl_bank <= rotation_3.half;
+      tbl_addr <= 5'(rotation_3.antenna ? 5'd10 : 5'd0) + 5'({rotation_3.tap, 1'b1});
+      tbl_data <= {rotation_limited, rotated_real};
     end
   end
 

@@ -1,4 +1,4 @@
-# Sign-off of the top level
+# Sign-off of the top level, truncating revision
 include = "signoff/edge_eq.limits.toml"
 design = "design.json"
 patience = 3
@@ -38,7 +38,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # Register map
-# Writes use only the low four bits of reg_wdata (SOFT_SHIFT and the two STATUS clears), and these reg_rdata bits are 0
+# Writes use only the low four bits of reg_wdata (SOFT_SHIFT and the three STATUS clears), and these reg_rdata bits are 0
 # in every register of the map.
 [[allow]]
 what = "unread_input"
@@ -96,3 +96,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.65]
 output_ns = [0.0, 3.65]
+
+# Power goal of release 1.4 on the sustained workload, the partition included
+[[goal]]
+figure = "power_mw"
+max = 58.0

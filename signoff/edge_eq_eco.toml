@@ -1,20 +1,26 @@
-# Sign-off of the top level's ECO revision
-# The top's database is the base revision's, and only its GDS differs, with the ECO partition merged in. The patched RTL
-# and the ECO partition are in the folder that ECO_BUILD names, and the merged GDS in the one that ECO_TOP_BUILD names.
-# flow/eco/eco.mk and flow/eco/eco_top.mk set both (build/eco and build/eco/top unless given).
+# Sign-off of the top level, rounding revision
+# The truncating top's final database with the design version's metal option changed, and the ECO partition merged.
+# The patched RTL and the ECO partition are in the folder that ECO_BUILD names, and the revision's top in the one that
+# ECO_TOP_BUILD names. flow/eco/eco.mk and flow/eco/eco_top.mk set both (build/eco and build/eco/top unless given).
 include = "signoff/edge_eq.limits.toml"
 design = "designs/edge_eq_eco.json"
 patience = 3
 
 [files]
-synth = "build/flow/edge_eq/results/ihp-sg13g2/edge_eq/base/1_2_yosys.v"
-odb = "build/flow/edge_eq/results/ihp-sg13g2/edge_eq/closure/6_final.odb"
+synth = "$ECO_TOP_BUILD/flow/edge_eq/results/ihp-sg13g2/edge_eq/eco/1_2_yosys.v"
+odb = "$ECO_TOP_BUILD/flow/edge_eq/results/ihp-sg13g2/edge_eq/eco/6_final.odb"
 gds = "$ECO_TOP_BUILD/flow/edge_eq/results/ihp-sg13g2/edge_eq/eco/6_final.gds"
 
-# Frozen top
-# The revision signs off the top's final database itself, so no [frozen] table compares it with a start, which signoff
-# refuses when the start is the final layout. The GDS checks of drc and lvs show that the merged GDS holds exactly that
-# database's layout, and the ECO partition's GDS in place of the partition.
+# Frozen base layers
+# The start is the truncating top's final database. The option moves the design version's reading pins from its
+# tie-low cell to its tie-high cell in Metal1, Via1 and Metal2, so the netlist and logic items, which forbid any
+# changed connection, are not kept. Cells, fill, clock tree, ports, pins and outline stay, and so do the wires, vias
+# and fill from Via2 up.
+[frozen]
+start = "$ECO_TOP_BUILD/flow/edge_eq/results/ihp-sg13g2/edge_eq/eco/6_0_base.odb"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal option of the truncating top: its base layers and every mask from Via2 up stay as built"
 
 [[mode]]
 name = "func"
@@ -46,7 +52,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # Register map
-# Writes use only the low four bits of reg_wdata (SOFT_SHIFT and the two STATUS clears), and these reg_rdata bits are 0
+# Writes use only the low four bits of reg_wdata (SOFT_SHIFT and the three STATUS clears), and these reg_rdata bits are 0
 # in every register of the map.
 [[allow]]
 what = "unread_input"
@@ -106,3 +112,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.65]
 output_ns = [0.0, 3.65]
+
+# Power goal of release 1.4 on the sustained workload, the partition included
+[[goal]]
+figure = "power_mw"
+max = 58.0

@@ -32,7 +32,9 @@ eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 .PHONY: eco-rtl eco-bench eco-trace eco-synth eco-cones eco-layout eco-signoff eco-views eco
 
 # Patched copy of the RTL
-# The source folder is recorded, so that a copy from another folder is patched again.
+# The source folder is recorded, so that a copy from another folder is patched again. The rounding revision takes the
+# soft-value rounding in the partition and the tie-high cell of the design version's metal option in the top.
+ECO_PATCHES = eco/soft_rounding.patch eco/metal_option_03.patch
 .PHONY: eco-force
 eco-force:
 
@@ -41,14 +43,16 @@ $(ECO_DIR)/source.txt: eco-force
 	@new=$@.$$$$; echo "$(abspath $(ECO_SOURCE))" > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_STAMPS)/patch.hash: $(ECO_DIR)/source.txt FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(sort $(wildcard $(ECO_SOURCE)/*.sv)) eco/soft_rounding.patch
+	@$(PYTHON) flow/stamp.py $@ $< $(sort $(wildcard $(ECO_SOURCE)/*.sv)) $(ECO_PATCHES)
 
 $(ECO_RTL)/.patched: $(ECO_STAMPS)/patch.hash
 	@echo "== trellis_core eco: patching a copy of the RTL"
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_RTL)
 	cp $(ECO_SOURCE)/*.sv $(ECO_RTL)/
-	patch --no-backup-if-mismatch -d $(ECO_DIR) -p1 < eco/soft_rounding.patch
+	for patch in $(ECO_PATCHES); do \
+	  patch --no-backup-if-mismatch -d $(ECO_DIR) -p1 < $$patch || exit 1; \
+	done
 	touch $@
 
 eco-rtl: $(ECO_RTL)/.patched
@@ -58,14 +62,24 @@ eco-bench: $(ECO_RTL)/.patched
 	$(SIGNOFF) run signoff/trellis_core_eco.toml -j $(ECO_CORES) --only lock,design,bench --out $(ECO_DIR)/checks/bench
 
 eco-trace: $(ECO_RTL)/.patched
-	$(PYTHON) tests/trace/compare.py --rtl $(ECO_RTL) --revision eco --build $(ECO_DIR)/trace
+	$(PYTHON) tests/trace/compare.py --rtl $(ECO_RTL) --revision eco13 --build $(ECO_DIR)/trace
 
 # Synthesis of the patched RTL with the partition's own settings
+# Yosys first reads the RTL into one canonical file, as the levels' synthesis does, and only a change in that file or
+# in the settings maps it again, so that a change in the top's RTL leaves the partition's patch alone.
 ECO_RTL_FILES = $(ECO_RTL)/eq_pkg.sv $(filter-out $(ECO_RTL)/eq_pkg.sv,$(sort $(wildcard $(ECO_RTL)/*.sv)))
 
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_RTL)/.patched $(call stamps,trellis_core)/synth.settings
+$(ECO_STAMPS)/read.done: $(ECO_RTL)/.patched $(call stamps,trellis_core)/synth.settings
+	@echo "== trellis_core eco: reading the patched RTL"
+	$(eco_orfs) RTL_FILES="$(ECO_RTL_FILES)" do-yosys-canonicalize
+	touch $@
+
+$(ECO_STAMPS)/synth.hash: $(ECO_STAMPS)/read.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(call stamps,trellis_core)/synth.settings $(ECO_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth.hash
 	@echo "== trellis_core eco: synthesis of the patched RTL"
-	$(eco_orfs) RTL_FILES="$(ECO_RTL_FILES)" do-yosys-canonicalize do-yosys
+	$(eco_orfs) RTL_FILES="$(ECO_RTL_FILES)" do-yosys
 
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 

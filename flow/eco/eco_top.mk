@@ -1,13 +1,14 @@
-# ECO revision of the top level
+# Rounding revision of the top level
 
-# Build folder of the top's revision
-# Sign-off finds the merged GDS through the same variable, so it is exported.
+# Build folder of the revision
+# Sign-off finds the revision's databases and GDS through the same variable, so it is exported.
 export ECO_TOP_BUILD ?= $(ECO_BUILD)/top
 ECO_TOP_DIR = $(abspath $(ECO_TOP_BUILD))
 ECO_TOP_FLOW = $(ECO_TOP_DIR)/flow
 ECO_TOP_RESULTS = $(ECO_TOP_FLOW)/edge_eq/results/ihp-sg13g2/edge_eq/eco
 ECO_TOP_LOGS = $(ECO_TOP_DIR)/logs
 ECO_TOP_SIGNOFF = $(ECO_TOP_DIR)/signoff
+ECO_TOP_STAMPS = $(ECO_TOP_DIR)/stamps
 ECO_TOP_CORES ?= $(ECO_CORES)
 
 # ECO partition: GDS, final netlist, views and sign-off run
@@ -15,71 +16,115 @@ ECO_PARTITION = $(ECO_RESULTS)
 ECO_VIEWS ?= $(ECO_FLOW)/trellis_core/views
 ECO_PARTITION_SIGNOFF = $(ECO_DIR)/signoff
 
-.PHONY: eco-top-gds eco-top-signoff eco-flat-timing eco-scan-sim eco-xcheck eco-xcheck-netlist
+.PHONY: eco-top-synth eco-top-layout eco-top-gds eco-top-signoff
 
-# Merged GDS of the top
-# ORFS streams the top's final DEF again and merges the kit's cells, the SRAMs and the ECO partition's GDS, as the
-# base flow did with the base partition. It runs in a variant of its own, on a copy of the DEF, and leaves the top's
-# build alone.
+# ORFS on the top, in the revision's own build folder and variant
+# The partition stands in synthesis and in the final report as the ECO partition's views, whose ports and abstract
+# are the base partition's, and in the GDS as the ECO partition.
 eco_top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/edge_eq/config.mk \
-               FLOW_BUILD=$(ECO_TOP_FLOW) FLOW_VARIANT=eco BLOCK_GDS=$(ECO_PARTITION)/6_final.gds \
-               BLOCK_LEFS=$(ECO_VIEWS)/trellis_core.lef
-ECO_TOP_MERGE_LOG = $(ECO_TOP_FLOW)/edge_eq/logs/ihp-sg13g2/edge_eq/eco/6_1_merge.log
+               FLOW_BUILD=$(ECO_TOP_FLOW) FLOW_VARIANT=eco BLOCK_VIEWS=$(ECO_VIEWS) \
+               BLOCK_GDS=$(ECO_PARTITION)/6_final.gds HARD_BLOCK_AREA=$(VIEW_DIR)/cell_area.txt \
+               SCAN_BLOCK_CHAINS=$(SCAN_BLOCK_CHAINS)
+eco_top_log = $(ECO_TOP_FLOW)/edge_eq/logs/ihp-sg13g2/edge_eq/eco/$(1).log
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(TOP_CLOSURE)/6_final.odb $(ECO_PARTITION)/6_final.gds $(ECO_VIEWS)/trellis_core.lef
-	@echo "== edge_eq eco: merging the ECO partition into the top's GDS"
-	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_MERGE_LOG)
-	mkdir -p $(ECO_TOP_RESULTS) $(dir $(ECO_TOP_MERGE_LOG))
-	cp $(TOP_CLOSURE)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
-	$(eco_top_orfs) do-gds
-	test -f $(ECO_TOP_MERGE_LOG) && ! grep -F "[ERROR]" $(ECO_TOP_MERGE_LOG)
+# Synthesis of the revision's RTL with the top's own settings, for equivalence
+ECO_TOP_RTL_FILES = $(ECO_RTL)/eq_pkg.sv $(filter-out $(ECO_RTL)/eq_pkg.sv,$(sort $(wildcard $(ECO_RTL)/*.sv)))
+
+$(ECO_TOP_RESULTS)/1_2_yosys.v: $(ECO_RTL)/.patched $(call stamps,edge_eq)/synth.settings $(TRELLIS_VIEWS)
+	@echo "== edge_eq eco: synthesis of the rounding revision's RTL"
+	$(eco_top_orfs) RTL_FILES="$(ECO_TOP_RTL_FILES)" do-yosys-canonicalize do-yosys
+
+eco-top-synth: $(ECO_TOP_RESULTS)/1_2_yosys.v
+
+# Start: the truncating revision's final database
+# It follows the content of the top's final files, whose dates move whenever the top's stamps are renewed.
+$(ECO_TOP_STAMPS)/base.hash: $(TOP_CLOSURE)/6_final.odb FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) flow/stamp.py $@ $(TOP_CLOSURE)/6_final.odb $(TOP_CLOSURE)/6_final.sdc $(TOP_CLOSURE)/6_final.v
+
+$(ECO_TOP_RESULTS)/6_0_base.odb: $(ECO_TOP_STAMPS)/base.hash
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(TOP_CLOSURE)/6_final.sdc $(ECO_TOP_RESULTS)/6_0_base.sdc
+	cp $(TOP_CLOSURE)/6_final.v $(ECO_TOP_RESULTS)/6_0_base.v
+	cp $(call results,edge_eq)/scan_chains.txt $(ECO_TOP_RESULTS)/scan_chains.txt
+	cp $(TOP_CLOSURE)/6_final.odb $@
+
+# Metal option: the design version's reading pins move from the tie-low cell to the tie-high cell
+# Only Metal1, Via1 and Metal2 may change, so every layer from Via2 up is held.
+ECO_TOP_HELD_LAYERS = Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+ECO_TOP_ROUTE_ITERATIONS ?= 8
+ECO_TOP_ROUTE_ROUNDS ?= 8
+
+$(ECO_TOP_STAMPS)/option.hash: $(ECO_TOP_RESULTS)/6_0_base.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< flow/metal/option_change.py
+
+$(ECO_TOP_RESULTS)/6_0_patched.odb: $(ECO_TOP_STAMPS)/option.hash
+	@echo "== edge_eq eco: metal option"
+	rm -f $@
+	$(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/metal/option_change.py RUN_LOG_NAME_STEM=6_0_option \
+	  METAL_OPTION=high METAL_BASE_DB=$(ECO_TOP_RESULTS)/6_0_base.odb METAL_OUT=$(ECO_TOP_RESULTS)/6_0_patched \
+	  METAL_HELD_LAYERS="$(ECO_TOP_HELD_LAYERS)"
+	grep -q "^option: PASS" $(call eco_top_log,6_0_option)
 	test -s $@
 
-eco-top-gds: $(ECO_TOP_RESULTS)/6_final.gds
+# Route the changed nets with every other net held, into the patched database
+# Each round routes the changed nets and the neighbours released so far, and its check may release more.
+$(ECO_TOP_STAMPS)/route.hash: $(ECO_TOP_RESULTS)/6_0_patched.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(ECO_TOP_RESULTS)/6_0_patched_nets.txt flow/metal/route_change.py \
+	  flow/metal/check_change.tcl
 
-# Sign-off of the top's revision, with --record in ECO_TOP_SIGNOFF_FLAGS to renew its rows of the run record
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_STAMPS)/route.hash
+	@echo "== edge_eq eco: routing the changed nets"
+	rm -f $@.new
+	cmp -s $< $(ECO_TOP_RESULTS)/6_0_released.hash || \
+	  { rm -f $(ECO_TOP_RESULTS)/6_0_released.txt; cp $< $(ECO_TOP_RESULTS)/6_0_released.hash; }
+	for round in $$(seq 1 $(ECO_TOP_ROUTE_ROUNDS)); do \
+	  $(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/metal/route_change.py RUN_LOG_NAME_STEM=6_0_route_$$round \
+	    METAL_NETS=$(ECO_TOP_RESULTS)/6_0_patched_nets.txt METAL_REPORTS=$(ECO_TOP_DIR)/route \
+	    METAL_RELEASED=$(ECO_TOP_RESULTS)/6_0_released.txt METAL_PATCHED_DEF=$(ECO_TOP_RESULTS)/6_0_patched.def \
+	    METAL_PATCHED_ODB=$(ECO_TOP_RESULTS)/6_0_patched.odb METAL_OUT_ODB=$@.new METAL_TOP_LAYER=Metal2 \
+	    METAL_HELD_LAYERS="$(ECO_TOP_HELD_LAYERS)" METAL_ROUTE_ITERATIONS=$(ECO_TOP_ROUTE_ITERATIONS); \
+	  if grep -q "^route: RELEASE" $(call eco_top_log,6_0_route_$$round); then \
+	    continue; \
+	  fi; \
+	  test -s $@.new || exit 1; \
+	  $(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/metal/check_change.tcl RUN_LOG_NAME_STEM=6_0_check_$$round \
+	    METAL_CHECK_DB=$@.new METAL_NETS=$(ECO_TOP_RESULTS)/6_0_patched_nets.txt \
+	    METAL_RELEASED=$(ECO_TOP_RESULTS)/6_0_released.txt METAL_CHECK_REPORT=$(ECO_TOP_DIR)/route/check_$$round.rpt; \
+	  grep -q "^check: RELEASE" $(call eco_top_log,6_0_check_$$round) || break; \
+	  rm -f $@.new; \
+	done
+	test -s $@.new
+	grep -q "^check: PASS" $$(ls -t $(ECO_TOP_FLOW)/edge_eq/logs/ihp-sg13g2/edge_eq/eco/6_0_check_*.log | head -1)
+	cp $(ECO_TOP_RESULTS)/6_0_base.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	cp $(ECO_TOP_RESULTS)/6_0_base.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+	mv $@.new $@
+
+# Final report and GDS, with the ECO partition's views and GDS
+$(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_RESULTS)/6_1_fill.odb
+	@echo "== edge_eq eco: final report"
+	$(eco_top_orfs) do-6_report
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_PARTITION)/6_final.gds $(ECO_VIEWS)/trellis_core.lef
+	@echo "== edge_eq eco: GDS"
+	$(eco_top_orfs) do-gds
+
+eco-top-layout eco-top-gds: $(ECO_TOP_RESULTS)/6_final.gds
+
+# Sign-off of the revision, with --record or --release in ECO_TOP_SIGNOFF_FLAGS
 # The partition's ECO sign-off must have passed first, since the check of levels reads its report.
 ECO_TOP_SIGNOFF_FLAGS ?=
 
-eco-top-signoff: $(ECO_TOP_RESULTS)/6_final.gds
+eco-top-signoff: $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_RESULTS)/1_2_yosys.v
 	@mkdir -p $(ECO_TOP_LOGS)
 	$(SIGNOFF) run signoff/edge_eq_eco.toml -j $(ECO_TOP_CORES) --out $(ECO_TOP_SIGNOFF) $(ECO_TOP_SIGNOFF_FLAGS) \
 	  > $(ECO_TOP_LOGS)/edge_eq_eco.log 2>&1 || (tail -60 $(ECO_TOP_LOGS)/edge_eq_eco.log; exit 1)
 	tail -3 $(ECO_TOP_LOGS)/edge_eq_eco.log
 
-# Flat timing of both ECO sign-off runs, in every mode and corner
-eco-flat-timing:
-	@mkdir -p $(ECO_TOP_LOGS)
-	@failed=""; \
-	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  log=$(ECO_TOP_LOGS)/flat_$${mode}_$${corner}.log; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_OUT=$(ECO_TOP_SIGNOFF) FLAT_PARTITION_OUT=$(ECO_PARTITION_SIGNOFF) \
-	    FLAT_VIEWS=$(ECO_VIEWS) \
-	    PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit tests/flat/flat_timing.tcl > $$log 2>&1; \
-	  grep -E "^flat: (PASS|FAIL)|^flat: .* setup|^flat: partition clock pin" $$log || echo "flat: FAIL $$mode $$corner, no verdict in $$log"; \
-	  grep -q "^flat: PASS" $$log || failed="$$failed $$mode/$$corner"; \
-	done; done; \
-	if [ -n "$$failed" ]; then echo "ECO flat timing failed:$$failed"; exit 1; fi
-
-# Shift through every chain of the top's final netlist with the ECO partition's
-eco-scan-sim: $(TOP_CLOSURE)/6_final.odb $(ECO_PARTITION)/6_final.odb
-	@mkdir -p $(ECO_TOP_DIR)/scan
-	$(PYTHON) tests/scan/shift.py --partition $(ECO_PARTITION)/6_final.v --top $(TOP_CLOSURE)/6_final.v \
-	  --chains $(call results,edge_eq)/scan_chains.txt --cell-lib $(SCAN_CELL_LIB) --sram-dir $(SCAN_SRAM_DIR) \
-	  --work $(ECO_TOP_DIR)/scan/shift --jobs $(or $(NUM_CORES),4)
-
-# Antenna ratios of the ECO revision's merged top GDS
-.PHONY: eco-antenna-boundary
-eco-antenna-boundary: $(ECO_TOP_RESULTS)/6_final.gds
-	$(PYTHON) tests/antenna/boundary.py --gds $< --top edge_eq --work $(ECO_TOP_DIR)/antenna --threads $(NUM_CORES)
-
-# Four-state simulation against the model's ECO revision
+# Four-state simulation against the model's rounding revision
 # SOFT_SHIFT is set to 10, because at 0 rounding and truncation give the same words in the case that the check sends.
-ECO_XCHECK = --revision eco --soft-shift 10
+ECO_XCHECK = --revision eco13 --soft-shift 10
 
+.PHONY: eco-xcheck
 eco-xcheck: $(ECO_RTL)/.patched
 	$(PYTHON) tests/xcheck/run.py --work $(ECO_TOP_DIR)/xcheck --rtl $(ECO_RTL) $(ECO_XCHECK)
-
-eco-xcheck-netlist: $(TOP_CLOSURE)/6_final.odb $(ECO_PARTITION)/6_final.odb
-	$(PYTHON) tests/xcheck/run.py --work $(ECO_TOP_DIR)/xcheck_netlist $(ECO_XCHECK) \
-	  --netlist $(TOP_CLOSURE)/6_final.v --netlist $(ECO_PARTITION)/6_final.v

@@ -7,6 +7,14 @@
 export PRE_CTS_TCL = $(FLOW_DIR)/edge_eq/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/edge_eq/clock_balance.tcl
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_FEED_BUFFER = sg13g2_buf_8
+# The root and the partition's feed keep sg13g2_buf_16, whose slew at the partition's clock pin its views were
+# written with. The other feeds take sg13g2_buf_8 for their 250 um steps. The tree builder's buffers are then sized
+# to their loads, each to the smallest cell that drives its load within 0.15 ns of transition at the slow corner.
+# In the slow Liberty, sg13g2_buf_1 reaches 0.161 ns at 23.4 fF with 0.174 ns at its input, and each larger cell
+# drives twice the load of the one before it at the same transition.
+export CLOCK_SIZE_LOADS = sg13g2_buf_1=0.021 sg13g2_buf_2=0.043 sg13g2_buf_4=0.085 sg13g2_buf_8=0.17 \
+                          sg13g2_buf_16=1000
 export CLOCK_TRUNK_STEP = 250
 export CLOCK_TRUNK_WEST_OFFSET = 40
 export CLOCK_DELAY_BUFFER = sg13g2_buf_4

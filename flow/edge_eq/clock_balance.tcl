@@ -68,6 +68,59 @@ proc delay_feed {feed count} {
   }
 }
 
+# Size the tree's buffers to their loads, from the leaves up
+# The tree builder characterizes one cell and puts sg13g2_buf_16 on leaves of a few flops, where the internal power
+# of the buffers was two thirds of the tree's. Each buffer takes the smallest cell of CLOCK_SIZE_LOADS whose load
+# there (in pF) covers the wire and pins that it drives. The wire is read once, before any change. A buffer is
+# replaced by a new instance of the same name, since on a cell swap the timing graph kept the old slews of some nets
+# through the later rounds.
+proc replace_buffer {inst cell} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  [$new findITerm A] connect $input
+  [$new findITerm X] connect $output
+  $new setOrient $orient
+  $new setLocation $x $y
+  $new setPlacementStatus PLACED
+}
+
+set scene [sta::cmd_scene]
+set buffers {}
+foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
+  set net [get_nets -of_objects [get_pins [get_full_name $inst]/X]]
+  lappend buffers [list [get_full_name $inst] [get_property [get_pins [get_full_name $inst]/A] arrival_max_rise] \
+    [expr {[$net wire_capacitance $scene max] * 1e12}]]
+}
+set sized [dict create]
+foreach entry [lsort -real -decreasing -index 1 $buffers] {
+  lassign $entry name arrival wire
+  set net [get_nets -of_objects [get_pins $name/X]]
+  set load [expr {$wire + [$net pin_capacitance $scene max] * 1e12}]
+  set chosen ""
+  foreach {cell limit} [string map {= " "} $::env(CLOCK_SIZE_LOADS)] {
+    set chosen $cell
+    if {$load <= $limit} break
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {[[$inst getMaster] getName] ne $chosen} {
+    replace_buffer $inst $chosen
+  }
+  dict incr sized $chosen
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+puts "clock sizing: [llength $buffers] buffers, [lsort -stride 2 -index 0 $sized]"
+puts [format "clock sizing: worst slew at a register clock pin %.3f ns" $worst]
+
 # Delay the early feeds to the latest in rounds, learning each buffer's delay from the round before
 # Counts are rounded down, so that no feed passes the latest one and moves the target.
 set means [feed_arrivals $partition_latency]

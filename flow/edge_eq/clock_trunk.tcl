@@ -3,8 +3,9 @@
 # The partition fills the middle of the die, so the top's registers lie in a ring around it, and a tree built over the
 # whole ring puts its branch points on the partition. Those were moved to its west edge, and the east registers were
 # reached around it 0.75 ns after the west ones. The trunk below runs in the bands instead. One feed goes from a root
-# buffer beside the clock pin to each region of the ring, one to the partition's clock pin and one to the clock gates.
-# The tree builder then builds a tree on each region's net only, and clock_balance.tcl evens out the feeds.
+# buffer beside the clock pin to each region of the ring and one to the partition's clock pin, and the clock gates of
+# each region branch off at its feed's last buffer. The tree builder then builds a tree on each region's net, each
+# region's gates net and each gated net, and clock_balance.tcl evens out the feeds.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -73,8 +74,6 @@ foreach iterm [$clock_net getITerms] {
   lassign [center_of $inst] x y
   if {$inst eq $partition} {
     set region partition
-  } elseif {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-    set region gates
   } elseif {$x < $part_lx && $y < $part_ly + $part_third} {
     set region southwest
   } elseif {$x < $part_lx && $y > $part_uy - $part_third} {
@@ -88,6 +87,9 @@ foreach iterm [$clock_net getITerms] {
   } else {
     set region south
   }
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    set region "gates_$region"
+  }
   dict lappend loads $region $iterm
 }
 
@@ -96,10 +98,10 @@ set ::clock_feed_of [dict create]
 dict for {region iterms} $loads {
   foreach iterm $iterms {
     set inst [$iterm getInst]
-    if {$region eq "gates"} {
+    if {[string match gates_* $region]} {
       foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
         if {![$gated isOutputSignal]} {
-          dict set ::clock_feed_of [[$gated getInst] getName] gates
+          dict set ::clock_feed_of [[$gated getInst] getName] $region
         }
       }
     } else {
@@ -110,8 +112,11 @@ dict for {region iterms} $loads {
 }
 
 # Place a clock buffer
-proc trunk_buffer {name x y input} {
-  set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+proc trunk_buffer {name x y input {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::env(CLOCK_FEED_BUFFER)
+  }
+  set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   set output [odb::dbNet_create [ord::get_db_block] "${name}_out"]
   $output setSigType CLOCK
@@ -123,7 +128,7 @@ proc trunk_buffer {name x y input} {
 }
 
 # Run a chain of buffers along a path, one every step, and return the last one's net
-proc feed {name path input} {
+proc feed {name path input {cell ""}} {
   set step $::env(CLOCK_TRUNK_STEP)
   lassign [lindex $path 0] x y
   set net $input
@@ -138,7 +143,7 @@ proc feed {name path input} {
     for {set part 1} {$part <= $count} {incr part} {
       set at_x [expr {$x + ($to_x - $x) * $part / double($count)}]
       set at_y [expr {$y + ($to_y - $y) * $part / double($count)}]
-      set net [trunk_buffer "clock_feed_${name}_$index" $at_x $at_y $net]
+      set net [trunk_buffer "clock_feed_${name}_$index" $at_x $at_y $net $cell]
       incr index
     }
     set x $to_x
@@ -163,7 +168,7 @@ proc centroid {iterms} {
 # Put the root buffer in the south band above the clock pin
 set pin_box [$port getBBox]
 set root_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set root [trunk_buffer clock_root $root_x $south_y $clock_net]
+set root [trunk_buffer clock_root $root_x $south_y $clock_net $::env(CLOCK_TRUNK_BUFFER)]
 foreach iterms [dict values $loads] {
   foreach iterm $iterms {
     $iterm disconnect
@@ -175,6 +180,7 @@ set ::clock_feed_end [dict create]
 set start [list $root_x $south_y]
 set ::clock_regions {}
 foreach region [dict keys $loads] {
+  if {[string match gates_* $region]} continue
   if {$region eq "partition"} {
     set pin [[lindex [dict get $loads partition] 0] getBBox]
     set path [list $start [list [um [expr {([$pin xMin] + [$pin xMax]) / 2}]] $south_y]]
@@ -186,26 +192,53 @@ foreach region [dict keys $loads] {
       north {set path [list $start [list $east_x $south_y] [list $east_x $north_y] [list $to_x $north_y]]}
       west -
       southwest -
-      northwest -
-      gates {set path [list $start [list $west_x $south_y] [list $west_x $to_y] [list $to_x $to_y]]}
+      northwest {set path [list $start [list $west_x $south_y] [list $west_x $to_y] [list $to_x $to_y]]}
     }
   }
-  set net [feed $region $path $root]
+
+  # Keep the partition's feed at the trunk cell, since its views were written with the slew that this cell gives
+  if {$region eq "partition"} {
+    set net [feed $region $path $root $::env(CLOCK_TRUNK_BUFFER)]
+  } else {
+    set net [feed $region $path $root]
+  }
   foreach iterm [dict get $loads $region] {
     $iterm connect $net
   }
-  if {$region in {west southwest northwest east north south}} {
-    $net rename "clock_$region"
-    lappend ::clock_regions "clock_$region"
+  if {$region eq "partition"} continue
+  $net rename "clock_$region"
+  lappend ::clock_regions "clock_$region"
+
+  # Split the clock gates of the region off at the feed's last buffer
+  # The gates then have a last buffer of their own, in front of which the balance delays them apart from the
+  # region's other registers.
+  if {![dict exists $loads "gates_$region"]} continue
+  set last [$block findInst [dict get $::clock_feed_end $region]]
+  lassign [$last getLocation] last_x last_y
+  set gate_net [trunk_buffer "clock_feed_gates_${region}_0" [um $last_x] [um $last_y] [[$last findITerm A] getNet]]
+  foreach iterm [dict get $loads "gates_$region"] {
+    $iterm connect $gate_net
+  }
+  $gate_net rename "clock_gates_$region"
+  lappend ::clock_regions "clock_gates_$region"
+  dict set ::clock_feed_end "gates_$region" "clock_feed_gates_${region}_0"
+  puts "clock trunk: feed gates_$region, [llength [dict get $loads gates_$region]] gates from the last buffer of $region"
+}
+foreach region [dict keys $loads] {
+  if {[string match gates_* $region] && ![dict exists $::clock_feed_end $region]} {
+    utl::error FLW 942 "clock trunk: $region has no feed, since its region has no other clock pin"
   }
 }
 
 # Name the gated nets for the tree builder
 set index 0
-foreach iterm [dict get $loads gates] {
-  [[[$iterm getInst] findITerm GCLK] getNet] rename "clock_gated_$index"
-  lappend ::clock_regions "clock_gated_$index"
-  incr index
+dict for {region iterms} $loads {
+  if {![string match gates_* $region]} continue
+  foreach iterm $iterms {
+    [[[$iterm getInst] findITerm GCLK] getNet] rename "clock_gated_$index"
+    lappend ::clock_regions "clock_gated_$index"
+    incr index
+  }
 }
 
 # Build the trees on the region nets, the gated nets and the register clock only

@@ -27,11 +27,15 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p
 
 # Floorplan
 # The core holds both levels' synthesized cells with scan flops, and the 12 macros, at 53%, and is 1.4 times as wide
-# as it is tall.
+# as it is tall. The outline was fixed at RTL freeze, so the core and die of that derivation stand as settings.
 export CELL_DENSITY = 0.53
 export CORE_ASPECT = 0.7143
 export OUTLINE_MARGIN = 10.0
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FIXED_CORE_AREA = 10.08 11.34 2054.40 1477.98
+export FIXED_DIE_AREA = 0 0 2064.48 1489.32
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/edge_eq/floorplan.tcl
+# The design version's bit 8 comes from the two tie cells of this instance, of which the revision's metal chooses one.
+export METAL_OPTION_INSTANCE = u_design_version
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 
 # Macro placement, pins and rows
@@ -51,6 +55,8 @@ export SPARE_POINTS_TCL = $(FLOW_DIR)/edge_eq/spare_cover.tcl
 export SPARE_UNITS = u_reg_port u_burst_rx u_est_rx u_soft_tx u_burst_seq
 # A cluster takes the free window nearest its point, within 5 um, because the cover leaves little reach to spare.
 export SPARE_SEARCH = 5
+# The metal option's cells are fixed beside their reading gate before the tie sharing.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/edge_eq/post_detail_place.tcl
 
 # Global routing
 export FASTROUTE_TCL = $(FLOW_DIR)/edge_eq/fastroute.tcl

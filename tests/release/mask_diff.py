@@ -190,6 +190,8 @@ def main():
                         help="layers that may differ, by kit name (Metal2.drawing) or layer/datatype (10/0)")
     parser.add_argument("--same-cells", action="store_true",
                         help="fail unless every cell other than the top and the vias is the same in both files")
+    parser.add_argument("--merged", nargs="*", default=[], metavar="CELL",
+                        help="cells merged from another layout in each file, left out with every cell only they place")
     parser.add_argument("--list", help="file to write the changed layers to, one a line")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     arguments = parser.parse_args()
@@ -224,9 +226,29 @@ def main():
     print("masks: top %s, %d and %d cells, %d layers, read in %.1f s" % (
         first_top.name, first_layout.cells(), second_layout.cells(), len(layers), time.time() - start))
 
+    # Set aside the merged cells and every cell that only they place
+    def merged_cells(layout, top):
+        inside = set()
+        outside = set()
+        for name in arguments.merged:
+            if layout.cell(name) is None:
+                fail("merged cell %s is not in %s" % (name, layout.top_cell().name))
+        for instance in top.each_inst():
+            cell = layout.cell(instance.cell_index)
+            placed = {cell.name} | {layout.cell(index).name for index in cell.called_cells()}
+            (inside if cell.name in arguments.merged else outside).update(placed)
+        return inside - outside
+
+    first_merged = merged_cells(first_layout, first_top)
+    second_merged = merged_cells(second_layout, second_top)
+    if arguments.merged:
+        print("masks: merged cells %s set aside, with %d and %d cells that only they place" % (
+            " ".join(arguments.merged), len(first_merged) - len(arguments.merged),
+            len(second_merged) - len(arguments.merged)))
+
     # Compare every cell other than the top by its own digest
-    first_names = {cell.name for cell in first_layout.each_cell()} - {first_top.name}
-    second_names = {cell.name for cell in second_layout.each_cell()} - {second_top.name}
+    first_names = {cell.name for cell in first_layout.each_cell()} - {first_top.name} - first_merged
+    second_names = {cell.name for cell in second_layout.each_cell()} - {second_top.name} - second_merged
     differing = []
     for name in sorted(first_names & second_names):
         if cell_digest(first_layout, first_layout.cell(name), first_indexes) != \

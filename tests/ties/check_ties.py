@@ -32,11 +32,26 @@ def read(path):
     return json.loads(lines[0][len("TIES "):])
 
 
-def judge(level, figures, base=None):
+def judge(level, figures, base=None, option=None):
     faults = []
     ties = figures["ties"]
     if not ties:
         faults.append("no tie cell")
+
+    # The metal option's two tie cells
+    # The revision's metal connects the option's reading pins to one of them, and the other stays without a load.
+    spare_option = None
+    if option is not None:
+        cells = [tie for tie in ties if option in tie["name"]]
+        loaded = [tie for tie in cells if tie["loads"]]
+        if len(cells) != 2 or {tie["master"] for tie in cells} != {"sg13g2_tiehi", "sg13g2_tielo"}:
+            faults.append("the metal option %s has %d tie cells, not one of each polarity" % (option, len(cells)))
+        elif len(loaded) != 1:
+            faults.append("the metal option %s drives from %d of its tie cells, not one" % (option, len(loaded)))
+        else:
+            spare_option = [tie for tie in cells if not tie["loads"]][0]["name"]
+            print("ties: %s, metal option %s reads %s, %s stays without a load" % (
+                level, option, loaded[0]["master"], spare_option))
 
     # Tie cells of the base revision, where this one was made from it by a metal-only change
     # Such a change cannot remove a tie cell whose last load it took, so that cell may stay without a load, exactly
@@ -54,6 +69,8 @@ def judge(level, figures, base=None):
             faults.append("%s is not placed" % name)
         if not loads and kept.get(name) == (tie["master"], tie["place"]) and tie["placed"]:
             left.append(name)
+        elif not loads and name == spare_option:
+            pass
         elif not loads:
             faults.append("%s drives nothing" % name)
         if len(loads) > FANOUT:
@@ -106,6 +123,8 @@ parser = argparse.ArgumentParser(description="Tie rule on the final databases")
 parser.add_argument("--db", action="append", required=True, metavar="LEVEL=FILE", help="final database of a level")
 parser.add_argument("--base", action="append", default=[], metavar="LEVEL=FILE",
                     help="base revision's final database of a level that a metal-only change made")
+parser.add_argument("--option", action="append", default=[], metavar="LEVEL=INSTANCE",
+                    help="instance of a level's metal option, whose unused tie cell may stay without a load")
 args = parser.parse_args()
 
 
@@ -121,15 +140,16 @@ def pairs(values, option):
 
 databases = pairs(args.db, "--db")
 bases = pairs(args.base, "--base")
-for level in bases:
+options = pairs(args.option, "--option")
+for level in list(bases) + list(options):
     if level not in databases:
-        raise SystemExit("ties: --base names %s, which no --db gives" % level)
+        raise SystemExit("ties: %s is named by --base or --option, but no --db gives it" % level)
 
 failed = []
 for level, path in databases.items():
     try:
         base = read(os.path.abspath(bases[level])) if level in bases else None
-        ok = judge(level, read(os.path.abspath(path)), base)
+        ok = judge(level, read(os.path.abspath(path)), base, options.get(level))
     except (RuntimeError, OSError, KeyError, ValueError, subprocess.TimeoutExpired) as error:
         print("FAIL  %s could not be measured: %s" % (level, error))
         ok = False

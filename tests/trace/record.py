@@ -78,7 +78,8 @@ def build(rtl, build_dir):
     for model in models:
         if not model.is_file():
             raise TraceError(f'SRAM model {model} is missing, is PDK_ROOT set?')
-    sources += models + [HARNESS / 'sg13g2_slgcp_1.sv', HARNESS / 'trace_tb.sv']
+    cells = [HARNESS / name for name in ('sg13g2_slgcp_1.sv', 'sg13g2_tiehi.sv', 'sg13g2_tielo.sv')]
+    sources += models + cells + [HARNESS / 'trace_tb.sv']
 
     # Zero every undriven and initial value, so that no run depends on a seed. Compile without optimization,
     # because the build takes far longer than the run.
