@@ -223,7 +223,7 @@ trellis_core-views: $(call stamps,trellis_core)/views.done
 # The top's chains 0 to 7 pass through the partition's, whose lengths its placement writes.
 SCAN_BLOCK_CHAINS = $(call results,trellis_core)/scan_chains.txt
 EDGE_SDC = constraints/common.sdc constraints/edge_eq_crossings.sdc constraints/edge_eq_flow.sdc constraints/edge_eq_func.sdc constraints/edge_eq_shift.sdc
-EDGE_HOOKS = flow/edge_eq/config.mk flow/edge_eq/fastroute.tcl flow/outline.tcl flow/edge_eq/floorplan.tcl flow/scan.tcl
+EDGE_HOOKS = flow/edge_eq/config.mk flow/edge_eq/fastroute.tcl flow/outline.tcl flow/edge_eq/floorplan.tcl flow/edge_eq/post_floorplan.tcl flow/scan.tcl
 EDGE_MACROS = flow/edge_eq/macros.tcl flow/edge_eq/pins.tcl flow/pins.tcl
 EDGE_GRID = flow/edge_eq/rows.tcl flow/edge_eq/pdn.tcl flow/edge_eq/partition_supply.tcl flow/check_grid.tcl
 

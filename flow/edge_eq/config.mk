@@ -36,7 +36,7 @@ export FIXED_DIE_AREA = 0 0 2064.48 1489.32
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/edge_eq/floorplan.tcl
 # The design version's bit 8 comes from the two tie cells of this instance, of which the revision's metal chooses one.
 export METAL_OPTION_INSTANCE = u_design_version
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/edge_eq/post_floorplan.tcl
 
 # Macro placement, pins and rows
 export MACRO_PLACE_HALO = 20 20

@@ -17,9 +17,6 @@ if {[dict size $option_cells] != 2} {
 }
 set readers {}
 foreach inst [dict values $option_cells] {
-  if {![$inst isDoNotTouch]} {
-    utl::error FLW 992 "metal option: [$inst getName] has lost its dont_touch"
-  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
@@ -33,24 +30,51 @@ if {![llength $readers]} {
   utl::error FLW 993 "metal option: no gate reads the option"
 }
 
-# Place both cells side by side against the first reading gate, on its row
-# The rounding revision moves the reading pins from one cell to the other in Metal1 and Metal2, so the cells sit
-# where that change is a few microns of wire.
-set gate [[lindex $readers 0] getInst]
-set box [$gate getBBox]
-set x [$box xMax]
-set y [$box yMin]
-foreach master [list $::env(TIE_LOW_CELL) $::env(TIE_HIGH_CELL)] {
+# Place the tie-low cell in the row below the first reading pin and the tie-high cell in the row above
+# Metal2 runs vertically here, so with each cell's output straight under or over the pin, either connection is a
+# short Metal2 wire, which the rounding revision can change without a layer from Via2 up. Beside the gate on its own
+# row, the router joined them through Metal3.
+set reader [lindex $readers 0]
+set gate [$reader getInst]
+set pin_box [$reader getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set gate_y [[$gate getBBox] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach {master row_y} [list $::env(TIE_LOW_CELL) [expr {$gate_y - $row_height}] \
+                             $::env(TIE_HIGH_CELL) [expr {$gate_y + $row_height}]] {
   set inst [dict get $option_cells $master]
+  set row NULL
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] == $row_y && [$box xMin] <= $pin_x && [$box xMax] >= $pin_x} {
+      set row $candidate
+    }
+  }
+  if {$row eq "NULL"} {
+    utl::error FLW 994 "metal option: no row at y [expr {$row_y / double($dbu)}] um under the pin of [$gate getName]"
+  }
+  set output ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output $mterm
+    }
+  }
+  set offset [expr {([[$output getBBox] xMin] + [[$output getBBox] xMax]) / 2}]
+  lassign [$row getOrigin] row_x
+  set x [expr {$row_x + round(double($pin_x - $offset - $row_x) / $site_width) * $site_width}]
   $inst setPlacementStatus PLACED
-  $inst setOrient [$gate getOrient]
-  $inst setLocation $x $y
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
-  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  puts [format "metal option: %s fixed at (%.2f, %.2f) um, its output %.2f um from the pin of %s" [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}] [expr {($x + $offset - $pin_x) / double($dbu)}] \
+    [$gate getName]]
 }
-puts [format "metal option: %s and %s fixed beside %s at (%.2f, %.2f) um, %d reading pins" \
-  [[dict get $option_cells $::env(TIE_LOW_CELL)] getName] [[dict get $option_cells $::env(TIE_HIGH_CELL)] getName] \
-  [$gate getName] [expr {[$box xMax] / double($dbu)}] [expr {$y / double($dbu)}] [llength $readers]]
+puts "metal option: [llength $readers] reading pins"
+
+# Fix the reading gate, so that later legalization leaves the pin over its two cells
+$gate setPlacementStatus FIRM
 
 # Legalize the cells that the option's cells now cover
 detailed_placement
@@ -75,3 +99,8 @@ foreach guard $guards {
   odb::dbBTerm_destroy $guard
 }
 puts "metal option: both tie cells kept out of the sharing"
+
+# Keep both cells from here on
+foreach inst [dict values $option_cells] {
+  $inst setDoNotTouch 1
+}
