@@ -96,9 +96,12 @@ module burst_rx
   // Count words, holding the count past a full burst
   assign count_load = frame_end || (drain && word_count < 8'(BURST_WORDS));
 
+  // Keep the gate open in reset, so that the bank also takes its reset at a clock edge
+  // A simulation whose synchronized reset starts low sees no reset edge, and without a clock the
+  // bank would keep its power-up value there.
   clock_gate u_gate_word_count (
     .clk       (clk),
-    .enable    (count_load),
+    .enable    (count_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );

@@ -125,9 +125,12 @@ module burst_seq
     assign restart = white_start && (white_next == 1'(b));
     assign count_load = restart || (stage_written && (stage_written_bank == 1'(b)));
 
+    // Keep the gate open in reset, so that the bank also takes its reset at a clock edge
+    // A simulation whose synchronized reset starts low sees no reset edge, and without a clock the
+    // bank would keep its power-up value there. The other gated banks of this module with a reset do the same.
     clock_gate u_gate_written (
       .clk       (clk),
-      .enable    (count_load),
+      .enable    (count_load || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (count_clk)
     );
@@ -170,7 +173,7 @@ module burst_seq
   // Step through the stages of a burst
   clock_gate u_gate_run (
     .clk       (clk),
-    .enable    (issue),
+    .enable    (issue || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (run_clk)
   );
@@ -188,7 +191,7 @@ module burst_seq
   // Count the soft words returned in a burst
   clock_gate u_gate_stages_returned (
     .clk       (clk),
-    .enable    (stage_done),
+    .enable    (stage_done || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (returned_clk)
   );
@@ -310,7 +313,7 @@ module burst_seq
 
   clock_gate u_gate_stage_out (
     .clk       (clk),
-    .enable    (captured.valid),
+    .enable    (captured.valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
   );

@@ -114,9 +114,12 @@ module reg_file (
   end
 
   // Count good bursts
+  // Keep the gate open in reset, so that the bank also takes its reset at a clock edge
+  // A simulation whose synchronized reset starts low sees no reset edge, and without a clock the
+  // bank would keep its power-up value there. The other gated banks of this module with a reset do the same.
   clock_gate u_gate_burst_count (
     .clk       (clk),
-    .enable    (burst_sent),
+    .enable    (burst_sent || !rst_sync_n),
     .scan_en   (scan_en),
     .gated_clk (burst_count_clk)
   );
@@ -132,7 +135,7 @@ module reg_file (
   // Count erased bursts
   clock_gate u_gate_erased_count (
     .clk       (clk),
-    .enable    (erased_sent),
+    .enable    (erased_sent || !rst_sync_n),
     .scan_en   (scan_en),
     .gated_clk (erased_count_clk)
   );

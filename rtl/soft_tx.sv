@@ -151,9 +151,12 @@ module soft_tx
   // Count the words written in a burst
   logic write_clk;
 
+  // Keep the gate open in reset, so that the bank also takes its reset at a clock edge
+  // A simulation whose synchronized reset starts low sees no reset edge, and without a clock the
+  // bank would keep its power-up value there. The other gated banks of this module with a reset do the same.
   clock_gate u_gate_write_index (
     .clk       (clk),
-    .enable    (value_valid),
+    .enable    (value_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
@@ -180,7 +183,7 @@ module soft_tx
 
     clock_gate u_gate_written (
       .clk       (clk),
-      .enable    (count_load),
+      .enable    (count_load || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (count_clk)
     );
@@ -201,7 +204,7 @@ module soft_tx
   // Step through the words of the head descriptor
   clock_gate u_gate_send (
     .clk       (clk),
-    .enable    (send),
+    .enable    (send || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (send_clk)
   );
@@ -335,7 +338,7 @@ module soft_tx
 
   clock_gate u_gate_output (
     .clk       (clk),
-    .enable    (output_move),
+    .enable    (output_move || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );

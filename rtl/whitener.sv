@@ -252,9 +252,12 @@ module whitener
 
   assign start_load = (state == IDLE) && start;
 
+  // Keep the gate open in reset, so that the bank also takes its reset at a clock edge
+  // A simulation whose synchronized reset starts low sees no reset edge, and without a clock the
+  // bank would keep its power-up value there. The other gated banks of this module with a reset do the same.
   clock_gate u_gate_start (
     .clk       (clk),
-    .enable    (start_load),
+    .enable    (start_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (start_clk)
   );
@@ -282,7 +285,7 @@ module whitener
 
   clock_gate u_gate_stage (
     .clk       (clk),
-    .enable    (stage_load),
+    .enable    (stage_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
   );
@@ -716,7 +719,7 @@ module whitener
 
   clock_gate u_gate_table_entry (
     .clk       (clk),
-    .enable    (entry_load),
+    .enable    (entry_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );

@@ -50,7 +50,8 @@ $(ECO_TOP_RESULTS)/6_0_base.odb: $(ECO_TOP_STAMPS)/base.hash
 	cp $(TOP_CLOSURE)/6_final.odb $@
 
 # Metal option: the design version's reading pins move from the tie-low cell to the tie-high cell
-# Only Metal1, Via1 and Metal2 may change, so every layer from Via2 up is held.
+# Only Metal1, Via1 and Metal2 may change, so every layer from Via2 up is held, and the changed nets are routed on
+# Metal1 and Metal2, since the detailed router needs a layer of each direction.
 ECO_TOP_HELD_LAYERS = Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 ECO_TOP_ROUTE_ITERATIONS ?= 8
 ECO_TOP_ROUTE_ROUNDS ?= 8
@@ -82,7 +83,7 @@ $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_STAMPS)/route.hash
 	  $(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/metal/route_change.py RUN_LOG_NAME_STEM=6_0_route_$$round \
 	    METAL_NETS=$(ECO_TOP_RESULTS)/6_0_patched_nets.txt METAL_REPORTS=$(ECO_TOP_DIR)/route \
 	    METAL_RELEASED=$(ECO_TOP_RESULTS)/6_0_released.txt METAL_PATCHED_DEF=$(ECO_TOP_RESULTS)/6_0_patched.def \
-	    METAL_PATCHED_ODB=$(ECO_TOP_RESULTS)/6_0_patched.odb METAL_OUT_ODB=$@.new METAL_TOP_LAYER=Metal2 \
+	    METAL_PATCHED_ODB=$(ECO_TOP_RESULTS)/6_0_patched.odb METAL_OUT_ODB=$@.new METAL_BOTTOM_LAYER=Metal1 METAL_TOP_LAYER=Metal2 \
 	    METAL_HELD_LAYERS="$(ECO_TOP_HELD_LAYERS)" METAL_ROUTE_ITERATIONS=$(ECO_TOP_ROUTE_ITERATIONS); \
 	  if grep -q "^route: RELEASE" $(call eco_top_log,6_0_route_$$round); then \
 	    continue; \

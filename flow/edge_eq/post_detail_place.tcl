@@ -76,6 +76,24 @@ puts "metal option: [llength $readers] reading pins"
 # Fix the reading gate, so that later legalization leaves the pin over its two cells
 $gate setPlacementStatus FIRM
 
+# Keep the Metal2 column from the reading pin to the tie-high cell's output free of other nets
+# The truncating revision leaves that output open, and on the first routed top another net's Metal2 crossed it, so
+# the rounding revision could not reach it without moving a net that runs on Metal3. The blockage is routing data
+# alone, which the rounding revision's change removes before it routes.
+set high [dict get $option_cells $::env(TIE_HIGH_CELL)]
+foreach iterm [$high getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set high_box [$iterm getBBox]
+  }
+}
+set track [[[ord::get_db] getTech] findLayer Metal2]
+set half_width [expr {[$track getPitch] / 2}]
+set column_x [expr {([$high_box xMin] + [$high_box xMax]) / 2}]
+odb::dbObstruction_create $block $track [expr {$column_x - $half_width}] [expr {[$pin_box yMax] + $half_width}] \
+  [expr {$column_x + $half_width}] [$high_box yMax]
+puts [format "metal option: Metal2 kept free at x %.2f um from y %.2f to %.2f um" [expr {$column_x / double($dbu)}] \
+  [expr {([$pin_box yMax] + $half_width) / double($dbu)}] [expr {[$high_box yMax] / double($dbu)}]]
+
 # Legalize the cells that the option's cells now cover
 detailed_placement
 

@@ -84,6 +84,25 @@ for net in nets.values():
     if layers & held_layers:
         sys.exit("option: FAIL %s has wires on held layers %s" % (net.getName(), " ".join(sorted(layers & held_layers))))
 
+# Remove the blockage that kept the column to the tie-high cell free
+# It is routing data alone and no mask shape, and it lies between the reading pins and the tie-high cell.
+high_box = cells["high"].getBBox()
+pin_boxes = [iterm.getBBox() for iterm in readers]
+low_y = min(box.yMin() for box in pin_boxes)
+removed = 0
+for obstruction in list(block.getObstructions()):
+    box = obstruction.getBBox()
+    if box.getTechLayer() is None or box.getTechLayer().getName() != "Metal2":
+        continue
+    if box.xMin() >= high_box.xMin() and box.xMax() <= high_box.xMax() and box.yMin() >= low_y and \
+       box.yMax() <= high_box.yMax():
+        print("option: removing the Metal2 blockage (%.2f, %.2f) to (%.2f, %.2f) um" % (
+            box.xMin() / 1000.0, box.yMin() / 1000.0, box.xMax() / 1000.0, box.yMax() / 1000.0))
+        odb.dbObstruction.destroy(obstruction)
+        removed += 1
+if removed != 1:
+    sys.exit("option: FAIL %d Metal2 blockages between the reading pins and the tie-high cell, not 1" % removed)
+
 # Move each reading pin to the other cell
 target_box = cells[target].getBBox()
 for iterm in readers:

@@ -11,6 +11,7 @@ released_file = os.environ["METAL_RELEASED"]
 released = open(released_file).read().split() if os.path.exists(released_file) else []
 changed |= set(released)
 top_layer = os.environ.get("METAL_TOP_LAYER", "Metal3")
+bottom_layer = os.environ.get("METAL_BOTTOM_LAYER", "Metal2")
 report_dir = os.environ["METAL_REPORTS"]
 os.makedirs(report_dir, exist_ok=True)
 
@@ -96,7 +97,7 @@ for name in released:
     print("route: released %s, routed in the base on %s" % (name, " ".join(sorted(layers))))
     if layers & held_layers:
         sys.exit("route: FAIL released %s has wires on %s" % (name, " ".join(sorted(layers & held_layers))))
-design.evalTclString("set_routing_layers -signal Metal2-%s" % top_layer)
+design.evalTclString("set_routing_layers -signal %s-%s" % (bottom_layer, top_layer))
 design.evalTclString("global_route -allow_congestion")
 design.evalTclString("detailed_route -droute_end_iter %s -output_drc %s/route_drc.rpt -verbose 1" %
                      (os.environ.get("METAL_ROUTE_ITERATIONS", "64"), report_dir))
