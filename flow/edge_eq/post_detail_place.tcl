@@ -76,10 +76,12 @@ puts "metal option: [llength $readers] reading pins"
 # Fix the reading gate, so that later legalization leaves the pin over its two cells
 $gate setPlacementStatus FIRM
 
-# Keep the Metal2 column from the reading pin to the tie-high cell's output free of other nets
-# The truncating revision leaves that output open, and on the first routed top another net's Metal2 crossed it, so
-# the rounding revision could not reach it without moving a net that runs on Metal3. The blockage is routing data
-# alone, which the rounding revision's change removes before it routes.
+# Keep Metal2 from the reading pin up to the tie-high cell's output free of other nets
+# The truncating revision leaves that output open. On the first routed top another net's Metal2 crossed it, and on
+# the next one ended beside the pin, so that the rounding connection broke the spacing to a net that runs on Metal3
+# and may not move. The blockage covers the pin's width and a track either side, from just above the pin, where the
+# tie-low connection lands, to the top of the output. It is routing data alone, which the rounding revision's change
+# removes before it routes.
 set high [dict get $option_cells $::env(TIE_HIGH_CELL)]
 foreach iterm [$high getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -87,12 +89,13 @@ foreach iterm [$high getITerms] {
   }
 }
 set track [[[ord::get_db] getTech] findLayer Metal2]
-set half_width [expr {[$track getPitch] / 2}]
-set column_x [expr {([$high_box xMin] + [$high_box xMax]) / 2}]
-odb::dbObstruction_create $block $track [expr {$column_x - $half_width}] [expr {[$pin_box yMax] + $half_width}] \
-  [expr {$column_x + $half_width}] [$high_box yMax]
-puts [format "metal option: Metal2 kept free at x %.2f um from y %.2f to %.2f um" [expr {$column_x / double($dbu)}] \
-  [expr {([$pin_box yMax] + $half_width) / double($dbu)}] [expr {[$high_box yMax] / double($dbu)}]]
+set pitch [$track getPitch]
+set blockage_x0 [expr {min([$pin_box xMin], [$high_box xMin]) - $pitch}]
+set blockage_x1 [expr {max([$pin_box xMax], [$high_box xMax]) + $pitch}]
+set blockage_y0 [expr {[$pin_box yMax] + $pitch / 2}]
+odb::dbObstruction_create $block $track $blockage_x0 $blockage_y0 $blockage_x1 [$high_box yMax]
+puts [format "metal option: Metal2 kept free from (%.2f, %.2f) to (%.2f, %.2f) um" [expr {$blockage_x0 / double($dbu)}] \
+  [expr {$blockage_y0 / double($dbu)}] [expr {$blockage_x1 / double($dbu)}] [expr {[$high_box yMax] / double($dbu)}]]
 
 # Legalize the cells that the option's cells now cover
 detailed_placement

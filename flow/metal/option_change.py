@@ -84,8 +84,9 @@ for net in nets.values():
     if layers & held_layers:
         sys.exit("option: FAIL %s has wires on held layers %s" % (net.getName(), " ".join(sorted(layers & held_layers))))
 
-# Remove the blockage that kept the column to the tie-high cell free
-# It is routing data alone and no mask shape, and it lies between the reading pins and the tie-high cell.
+# Remove the blockage that kept Metal2 up to the tie-high cell free
+# It is routing data alone and no mask shape, and it lies over the tie-high cell, between the reading pins and the
+# top of the cell.
 high_box = cells["high"].getBBox()
 pin_boxes = [iterm.getBBox() for iterm in readers]
 low_y = min(box.yMin() for box in pin_boxes)
@@ -94,7 +95,7 @@ for obstruction in list(block.getObstructions()):
     box = obstruction.getBBox()
     if box.getTechLayer() is None or box.getTechLayer().getName() != "Metal2":
         continue
-    if box.xMin() >= high_box.xMin() and box.xMax() <= high_box.xMax() and box.yMin() >= low_y and \
+    if box.xMax() > high_box.xMin() and box.xMin() < high_box.xMax() and box.yMin() >= low_y and \
        box.yMax() <= high_box.yMax():
         print("option: removing the Metal2 blockage (%.2f, %.2f) to (%.2f, %.2f) um" % (
             box.xMin() / 1000.0, box.yMin() / 1000.0, box.xMax() / 1000.0, box.yMax() / 1000.0))
@@ -112,6 +113,12 @@ for iterm in readers:
     iterm.connect(nets[target])
     print("option: %s/%s moves from %s to %s, %.1f um from the cell" %
           (iterm.getInst().getName(), iterm.getMTerm().getName(), nets[source].getName(), nets[target].getName(), reach))
+
+# Remove the wire of the net that lost its loads
+# The router leaves a net of one pin alone, so its old wire would stay in the patched database and short the new one.
+if nets[source].getWire() is not None:
+    odb.dbWire.destroy(nets[source].getWire())
+    print("option: wire of %s removed, which now drives no pin" % nets[source].getName())
 
 # Results
 with open(out_prefix + "_nets.txt", "w") as handle:
