@@ -12,90 +12,96 @@ is named and specified at the ports in the interface specification
 Revisions
 ---------
 
-Two revisions are delivered in each release. In release 1.2 they differ only
-in how ``trellis_core`` quantizes the soft values, and ports, pins, timing
-budgets and the layout of the top are the same in both. Release 1.3 adds the
-differences given under *Release 1.3* below.
+Two revisions are delivered in each release. They differ in how
+``trellis_core`` quantizes the soft values and, from release 1.3 on, in the
+design version that your host reads in ID bits 15:8 (register 0x00).
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Soft values
+     - Design version
      - Use it with
    * - ``base``
      - shifted right by SOFT_SHIFT, truncated toward minus infinity, saturated
        to 5 bits
+     - 0x02
      - the decoder's current revision
    * - ``eco``
      - shifted right by SOFT_SHIFT, rounded to nearest with ties away from
        zero, saturated to 5 bits
+     - 0x03
      - a decoder revision that expects rounding
 
 The decoder's current revision expects truncation, so you must integrate the
 base revision until the decoder team releases its rounding revision. The eco
-revision is a functional ECO on the partition's routed database, with the
-SRAM placement, power grid and clock tree frozen. In release 1.2 the top's
-database, netlist, abstract and parasitics are the base revision's in both
-revisions. Only the merged GDS and the timing views differ, because the top's
-views are written with the revision's own partition views in place.
+revision's partition is a functional ECO on the partition's routed database,
+with the SRAM placement, power grid and clock tree frozen. Each revision's
+``recursion_slack.txt`` states the verdict of the partition's sign-off run
+that its views come from.
 
-Both revisions passed sign-off at both levels, in release mode, in one
-``make signoff`` run from a clean checkout, with every own check of that run
-passing (run record *Release 1.1 sign-off from a clean checkout, 72a99d3*).
-That is release 1.1. Its top was built again with shared tie cells and on
-partition views that carry the clock slew of the top, and its partition and
-ECO partition are those of release 1.0.1 (6d8c7e1, run record *Release
-sign-off of both revisions from a clean checkout, 6d8c7e1*), which differs
-from release 1.0 (b3c6d53) only in the top's antenna protection. Each
-revision's ``recursion_slack.txt`` states the verdict of the partition's
-sign-off run that its views come from.
-
-Release 1.3
+Release 1.4
 ~~~~~~~~~~~
 
-Release 1.3 changes the top of each revision in metal only, with spare cells,
-on the base layers of release 1.2. The truncating revision ``base13`` is made
-from the base revision and the rounding revision ``eco13`` from the eco
-revision, and each merges the partition of its 1.2 revision unchanged. Both
-add STATUS bit 3, SOFT_STALL, which is set when the decoder holds back a soft
-word (interface specification, *SOFT_STALL in revision 1.3*).
+Release 1.4 is a new build of the top for lower power. It gates the clock of
+the register banks that load rarely and sizes the clock tree's buffers to
+their loads (specification, *Power* and *Clocking*). The function seen at
+the ports and registers is that of release 1.3, SOFT_STALL included
+(interface specification, *SOFT_STALL*). The design version names that
+function, so it stays 0x02 in ``base`` and 0x03 in ``eco``, as in release
+1.3, and a host that checks it needs no change. The partition and its ECO
+revision are those of release 1.2, byte for byte. The top keeps the outline
+fixed at RTL freeze, and its macros, pins and power grid are placed by the
+same scripts as before.
 
-Your host reads the revision from the design version in ID bits 15:8
-(register 0x00). It is 0x01 in both revisions of release 1.2, 0x02 in
-``base13`` and 0x03 in ``eco13``. The two 1.2 revisions can be told apart only
-by their soft values.
+The rounding top is made from the truncating top's final database by a metal
+option. The pins that read bit 8 of the design version move from a tie-low
+cell to a tie-high cell in Metal1, Via1 and Metal2, and every layer from Via2
+up is held (specification, *Metal option of the design version*). An eco
+order therefore differs from the base order of the same release only in the
+masks that ``changed_masks.txt`` of its hand-off lists, at most Metal1, Via1
+and Metal2, and in the merged partition. The hand-off stops when any other
+layer or cell differs.
 
-A 1.3 order changes only the masks that ``changed_masks.txt`` of its hand-off
-lists against the 1.2 order of the same revision. In both revisions these are
-the seven masks of Metal1 to Metal4 and Via1 to Via3. Every base layer, Via4
-and the layers above it stay as in release 1.2, and so does every cell below
-the top, the partition included. The hand-off stops when any other layer or
-cell differs.
+Each revision has a top database, netlist, parasitics, timing views and GDS
+of its own. Only the abstract's pins and obstructions are the same in both.
+Hand off and time each revision with its own files.
 
-Each 1.3 revision has a top database, netlist, parasitics, timing views and
-GDS of its own, because the two revisions use different spares (the design
-version differs in bit 8) and release different neighbours in routing. Only
-the abstract's pins and obstructions are the same in both. Hand off and time
-each 1.3 revision with its own files.
+The sign-off of both 1.4 tops gave (figure: verdict of both 1.4 tops in the
+release run, with their power_mw against the goal of 58.0 mW).
 
-The SOFT_STALL register is the spare flop of ``spare_c47``, which the change
-stitches into chain 7 in metal, so chain 7 has 702 flops in both 1.3
-revisions (see *Scan*).
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Release 1.3 (commit 11d69ee) changed the 1.2 top of each revision in metal
+only, with spare cells, on the base layers of release 1.2. Its revisions
+``base13`` and ``eco13`` added SOFT_STALL and the design versions 0x02 and
+0x03, and changed seven masks (Metal1 to Metal4 and Via1 to Via3) against the
+1.2 order of the same revision. The SOFT_STALL register was the spare flop of
+``spare_c47``, stitched into chain 7 in metal (run record *Release 1.3: a
+metal-only revision of the top on the 1.2 base layers*). Both 1.3 tops passed
+sign-off in release mode (run record *Release 1.3 sign-off from a clean
+checkout, 11d69ee*).
+
+Both revisions of release 1.2 (336ac4c) read 0x01 and can be told apart only
+by their soft values. Their top database, netlist, abstract and parasitics
+are the same, and only the merged GDS and the timing views differ (run
+record *Release 1.2 sign-off from a clean checkout, 336ac4c*). Release 1.1
+(72a99d3) and release 1.0.1 (6d8c7e1) have run records of their own.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the two revisions of release 1.3, and
-``make handoff-base13`` and ``make handoff-eco13`` write one each.
-``make handoff-base`` and ``make handoff-eco`` still write the revisions of
-release 1.2. The views land in ``build/handoff/REVISION``, with a folder for
-each level. The rule builds no layout. It takes each level's final database as its last sign-off
+``make handoff`` writes both revisions of release 1.4, and
+``make handoff-base`` and ``make handoff-eco`` write one each. The views
+land in ``build/handoff/REVISION``, with a folder for each level. The rule
+builds no layout. It takes each level's final database as its last sign-off
 run judged it, and it stops when the database or the GDS is not the file that
 the run recorded as its own database or GDS. Run ``make signoff`` first,
-which signs off every revision.
-Every OpenROAD session of the hand-off is single-threaded, and
-``make -j2 handoff`` runs two at a time.
+which signs off both revisions. Every OpenROAD session of the hand-off is
+single-threaded, and ``make -j2 handoff`` runs two at a time. The hand-offs
+of releases 1.3 and 1.2 are written from checkouts of their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -118,15 +124,15 @@ Every OpenROAD session of the hand-off is single-threaded, and
      - the constraints of each mode, stand-alone
    * - ``LEVEL_spares.csv``
      - every spare cell of the level with its cell, the place of its lower
-       left corner in um, its orientation and the 1.3 revision that uses it
-       (empty for an unused spare)
+       left corner in um, its orientation and the revision whose change uses
+       it, which is empty for every spare in release 1.4
    * - ``recursion_slack.txt``
      - the worst path of each of the loop's three cycles at the slow corner,
        generated from the partition's sign-off
    * - ``changed_masks.txt``
-     - 1.3 revisions only: the layers whose masks differ from the top GDS of
-       the 1.2 revision of the same kind, written by
-       ``tests/release/mask_diff.py``
+     - eco revision only: the layers whose masks differ from the base
+       revision's top GDS, with each file's merged partition set aside,
+       written by ``tests/release/mask_diff.py``
    * - ``SHA256SUMS``
      - checksums of every file above
    * - ``logs/``
@@ -261,6 +267,11 @@ The figures come from both levels' sign-off runs of the layouts of release
 the partition's power through the partition's pins, so the two drops add up to
 at most 0.23% of the supply anywhere in the block.
 
+On the sustained workload at the typical corner the block drew 64.58 mW in
+the truncating and 64.64 mW in the rounding revision of release 1.3, of which
+the partition drew 25.07 and 25.14 mW. Release 1.4 must stay at 58.0 mW or
+less in each revision, and its figures are given under *Release 1.4*.
+
 Clocks and resets
 -----------------
 
@@ -289,9 +300,10 @@ that arrival behind each clock pin. In the top's sign-off of release 1.1 it was
 2.240 ns (slow), 1.426 ns (typical) and 0.983 ns (fast) for ``clk``, and
 0.335 ns, 0.212 ns and 0.143 ns for ``reg_clk``, and the port registers
 stood at most 0.250 ns from it (README, *Targets and results*). The tree of
-the top changes when the partition's views change, so take the figures of
-your delivery from its constraint logs (``logs/edge_eq_func_write.log``),
-which print the mean at each corner.
+the top changes when the partition's views change, and release 1.4 sizes its
+buffers to their loads, so take the figures of your delivery from its
+constraint logs (``logs/edge_eq_func_write.log``), which print the mean at
+each corner.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain, and each must stay low for at least 200 ns.
@@ -327,10 +339,18 @@ ports like any other chain.
      - 48
 
 Chains 0 to 7 run through the partition. To shift, hold ``test_mode`` and
-``scan_en`` at 1 and both resets at 1, and run both clocks at 20 MHz. The
-chain lengths come from the shift simulation of the final netlists (run
-records *Release 1.1 sign-off from a clean checkout, 72a99d3* and *Release
-1.3: a metal-only revision of the top on the 1.2 base layers*).
+``scan_en`` at 1 and both resets at 1, and run both clocks at 20 MHz. Every
+clock gate of the block takes its test enable from ``scan_en``, so every
+register shifts. The chain lengths come from the shift simulation of the
+final netlists (run records *Release 1.1 sign-off from a clean checkout,
+72a99d3* and *Release 1.3: a metal-only revision of the top on the 1.2 base
+layers*).
+
+In release 1.4 the SOFT_STALL register is part of the RTL, and the flow
+stitches it by location like any other flop. The ``clk`` chains hold 5,616
+flops in all, one more than in release 1.2, and chain 8 holds the same 48
+``reg_clk`` flops (figure: length of each chain in the scan simulation of
+the 1.4 final netlists).
 
 Port budgets
 ------------
@@ -384,11 +404,14 @@ every input and output delay is 0.
      - 10.0
      - 10.0
 
-``soft_ready`` is the one input that is not registered at its pin. It only
-enables the soft-value output register, and the link leaves 7.30 - 4.75 -
-0.22 = 2.33 ns inside the block. Paths between ``clk`` and ``reg_clk`` are
-bounded to 6.0 ns for setup and have no hold check, because the register
-handshake holds its words stable across the crossing.
+``soft_ready`` is the one input that is not registered at its pin. It reaches
+only the enable of the ``soft_valid`` register and the enable of the clock
+gate of the soft-value output register, and the link leaves 7.30 - 4.75 -
+0.22 = 2.33 ns inside the block. On the gate's path that time also covers the
+gate's setup, since the gate is clocked ahead of the output registers. Paths
+between ``clk`` and ``reg_clk`` are bounded to 6.0 ns for setup and have no
+hold check, because the register handshake holds its words stable across the
+crossing.
 
 The partition in the top
 ------------------------
@@ -464,49 +487,20 @@ must keep to these rules:
 - It protects the gates of its rerouted nets with the clusters' diodes. A
   metal-only change cannot add a diode, and fill takes the free sites.
 - It can use the spare flop as a register on ``clk``, whose tree already
-  clocks it. The flop is outside the scan chains, so the change stitches a
-  flop that it uses into the nearest ``clk`` chain in metal, and that chain
-  grows by one.
+  clocks it on an ungated branch. The flop is outside the scan chains, so
+  the change stitches a flop that it uses into the nearest ``clk`` chain in
+  metal, and that chain grows by one.
 
 The gates and diodes carry dont_touch in the databases and the flops carry
 none. The database refuses to reconnect a dont_touch cell, so a change made
 with OpenROAD clears dont_touch on each spare that it uses before it
 reconnects it.
 
-The change of release 1.3 uses spares in five of the top's 84 clusters, as
-``eco/spare_use.csv`` lists them, and no spare of the partition. A cluster
-that it uses has these spares left for a later change, and every other
-cluster keeps all 12 of its spares. The flop of ``spare_c00`` is clocked by
-``reg_clk`` (specification, *Spare cells*).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Left in ``base13``
-     - Left in ``eco13``
-   * - ``spare_c00``
-     - buffer, XOR, flop, 2 diodes
-     - buffer, XOR, flop, 2 diodes
-   * - ``spare_c03``
-     - a21oi, o21ai, NOR, 2 inverters, multiplexer, buffer, flop, 2 diodes
-     - a21oi, o21ai, NOR, 2 inverters, multiplexer, buffer, flop, 2 diodes
-   * - ``spare_c39``
-     - o21ai, inverter, XOR, buffer, flop, 2 diodes
-     - o21ai, inverter, XOR, buffer, flop, 2 diodes
-   * - ``spare_c47``
-     - XOR, buffer, 2 diodes
-     - inverter, XOR, buffer, 2 diodes
-   * - ``spare_c74``
-     - NAND, o21ai, 2 inverters, XOR, multiplexer, buffer, flop, 2 diodes
-     - a21oi, NAND, o21ai, 2 inverters, XOR, multiplexer, buffer, flop,
-       2 diodes
-   * - top, all clusters
-     - 984 of 1,008 (24 used)
-     - 986 of 1,008 (22 used)
-   * - partition, all clusters
-     - 600 of 600
-     - 600 of 600
+Release 1.4 uses no spare in either revision, so every cluster of both
+levels keeps all 12 of its spares. The flop of ``spare_c00`` is clocked by
+``reg_clk`` (specification, *Spare cells*). Release 1.3 used 24 spares of the
+top in ``base13`` and 22 in ``eco13``, all in five clusters, and the spare
+lists of its hand-off mark them.
 
 What the hand-off does not check
 --------------------------------

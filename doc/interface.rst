@@ -4,7 +4,7 @@ Fomalhaut-EQ interface
 This page gives everything that can be seen at the ports of ``edge_eq``: the
 links, the register port, the resets and the test controls. It is written so
 that you can verify the block from it. The arithmetic behind the soft values is
-in the specification (doc/specification.rst), and the Python model in
+in the specification (*Fomalhaut-EQ specification*), and the Python model in
 ``model/`` computes them.
 
 Ports
@@ -165,7 +165,8 @@ Ports
      - chains 0 to 7 on ``clk``, chain 8 on ``reg_clk``
 
 Every input but ``soft_ready`` is registered at its pin, and every output comes
-from a register. ``soft_ready`` only enables the soft-value output register.
+from a register. ``soft_ready`` reaches only the enable of the ``soft_valid``
+register and the enable of the clock gate of the soft-value output register.
 
 Valid/ready links
 -----------------
@@ -294,8 +295,8 @@ Registers
      - 3
      - read, write 1 to clear
      - 0
-     - SOFT_STALL: the decoder held back a soft word (revision 1.3 only, reads
-       0 in release 1.2)
+     - SOFT_STALL: the decoder held back a soft word (releases 1.3 and 1.4,
+       reads 0 in release 1.2)
    * - 0x03
      - BURSTS
      - 15:0
@@ -314,10 +315,11 @@ Unlisted bits and addresses read 0, and writes to them have no effect.
 Revisions
 ~~~~~~~~~
 
-Four revisions of the block exist. Release 1.2 has a base revision, which
-truncates the soft values, and an ECO revision, which rounds them. Revision
-1.3 is a metal-only change of each, which adds SOFT_STALL and gives each its
-own design version.
+Each release has a revision that truncates the soft values and one that
+rounds them. Release 1.3 added SOFT_STALL and gave each revision its own
+design version. Release 1.4 is a new build of the top for lower power with
+the function of release 1.3 at every port and register. The design version
+names that function, so release 1.4 reads the same values as release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -342,21 +344,31 @@ own design version.
      - rounded
      - 0x03
      - SOFT_STALL
+   * - 1.4 truncating
+     - truncated
+     - 0x02
+     - SOFT_STALL
+   * - 1.4 rounding
+     - rounded
+     - 0x03
+     - SOFT_STALL
 
-The host tells the revisions apart by the design version. Both revisions of
-release 1.2 read 0x01 and differ only in their soft values, so you can tell
-them apart only by sending a known burst at a SOFT_SHIFT of 1 or more and
+The host tells the truncating and the rounding revision apart by the design
+version. A 1.3 and a 1.4 revision of the same kind read the same version and
+behave identically at the ports and registers. Both revisions of release
+1.2 read 0x01 and differ only in their soft values, so you can tell them
+apart only by sending a known burst at a SOFT_SHIFT of 1 or more and
 comparing its soft values with the model's.
 
-SOFT_STALL in revision 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+SOFT_STALL
+~~~~~~~~~~
 
 SOFT_STALL is set by a stalled cycle, which is a ``clk`` cycle whose closing
 rising edge sees ``soft_valid`` at 1 and ``soft_ready`` at 0. A stall in cycle
 ``t`` is seen by a read whose access cycle is ``t + 2`` or later. A read whose
 access cycle is ``t + 1`` or earlier does not see it. The bit is derived from
-the transmitter's own registers and not from ``soft_ready``, so ``soft_ready``
-still reaches only the enable of the soft-value output register.
+the transmitter's own registers and not from ``soft_ready``, so it adds no
+load to ``soft_ready``.
 
 A write with bit 3 at 1 clears the bit in its access cycle ``c``. A stall in
 cycle ``c - 1`` or later leaves the bit set, so a set wins over a clear in the

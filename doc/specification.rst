@@ -11,9 +11,10 @@ sustains one burst every 400 cycles, which serves 180 carriers on all eight
 timeslots.
 
 This document is the plan of record. The port and register behaviour that a
-testbench checks is given in the interface specification (doc/interface.rst).
-Every number that verification needs is stated once, here or there. The Python
-reference model in ``model/`` implements this document bit for bit.
+testbench checks is given in the interface specification (*Fomalhaut-EQ
+interface*). Every number that verification needs is stated once, here or
+there. The Python reference model in ``model/`` implements this document bit
+for bit.
 
 Levels
 ------
@@ -347,17 +348,21 @@ Soft-value transmitter (``soft_tx``)
   Writes each stage's soft word into the burst's soft macro (``u_soft_0`` or
   ``u_soft_1``) and sends bursts in pair order: the left half once it is
   complete, and the right half word by word as it is written. An erased burst
-  uses no macro. The output register loads when ``soft_valid`` is low or
-  ``soft_ready`` is high, so the unregistered ``soft_ready`` reaches only that
-  enable.
+  uses no macro. ``soft_valid`` loads when it is low or ``soft_ready`` is high,
+  and the output bank (``soft_data``, ``output_erased`` and the queue read
+  pointer) loads under the same condition when the queue holds a word. The
+  output bank is clocked through its own gate (``u_soft_tx.u_gate_output``),
+  whose enable is that load condition. The unregistered ``soft_ready``
+  therefore reaches two places, the enable of ``soft_valid``'s register and
+  the enable of that gate. Its timing is given under `Clocking`_.
 
-  In revision 1.3 the transmitter also gives ``stalled``, which is high in the
-  cycle after a stalled cycle (``soft_valid`` at 1 and ``soft_ready`` at 0 at
-  its closing edge). It is formed from the transmitter's own registers: the
-  output register was valid in the cycle before and is valid now, and its
-  queue read pointer has not moved. The output register moves on by at most
-  one queue entry a cycle, so the pointer's low bit shows a move. ``soft_ready``
-  therefore still reaches only the output register's enable.
+  The transmitter also gives ``stalled``, which is high in the cycle after a
+  stalled cycle (``soft_valid`` at 1 and ``soft_ready`` at 0 at its closing
+  edge). It is formed from the transmitter's own registers: the output
+  register was valid in the cycle before and is valid now, and its queue read
+  pointer has not moved. The output register moves on by at most one queue
+  entry a cycle, so the pointer's low bit shows a move. ``stalled`` adds no
+  load to ``soft_ready``.
 
 Register port (``reg_port`` on ``reg_clk``, ``reg_file`` on ``clk``)
   The request crosses into ``clk`` through a synchronizer, the access is made
@@ -370,6 +375,8 @@ Wrappers
   ``clock_gate`` holds ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
   ``sync_2ff`` is a two-stage synchronizer and ``reset_sync`` releases a reset
   through two stages and is bypassed to the pin in ``test_mode``.
+  ``metal_option`` holds the two tie cells of the design version's metal
+  option (see `Metal option of the design version`_).
 
 Every macro's read data goes straight into a capture register beside its pins,
 with no logic in that cycle, because IHP macros give read data 5.0 to 5.4 ns
@@ -527,17 +534,25 @@ returns a done level and the read data.
      - any frame, pair or burst held in the block
    * - ``stalled``
      - in
-     - revision 1.3 only: the cycle after a stalled cycle of the soft-value
-       link, from ``soft_tx``
+     - the cycle after a stalled cycle of the soft-value link, from
+       ``soft_tx``
 
-In revision 1.3 the register file keeps STATUS.SOFT_STALL in one register on
-``clk``, reset by the synchronized ``rst_n`` alone. At the end of each cycle it
-takes ``(SOFT_STALL and not clear) or stalled``, where clear is a write to
-STATUS with bit 3 at 1 in its access cycle. A stall in cycle ``t`` raises
-``stalled`` in cycle ``t + 1``, so a read with its access in cycle ``t + 2`` or
-later sees it. The design version in ID bits 15:8 is 0x02 in the truncating
-revision and 0x03 in the rounding revision, against 0x01 in both revisions of
-release 1.2. The outcomes at the ports are in the interface specification.
+The register file keeps STATUS.SOFT_STALL in one register on ``clk``, reset
+by the synchronized ``rst_n`` alone. At the end of each cycle it takes
+``(SOFT_STALL and not clear) or stalled``, where clear is a write to STATUS
+with bit 3 at 1 in its access cycle. A stall in cycle ``t`` raises
+``stalled`` in cycle ``t + 1``, so a read with its access in cycle ``t + 2``
+or later sees it. SOFT_STALL came with release 1.3 and is part of the RTL
+from release 1.4 on.
+
+The design version in ID bits 15:8 is 0x02 in the truncating revision and
+0x03 in the rounding revision of releases 1.3 and 1.4, against 0x01 in both
+revisions of release 1.2. It names the function seen at the ports and
+registers, which release 1.4 shares with release 1.3, so the two releases read
+the same values. Bits 15:9 are constant in the read logic, and bit 8 comes
+from the metal option ``u_reg_file.u_design_version`` (see `Metal option of
+the design version`_). The outcomes at the ports are in the interface
+specification.
 
 Clocks and resets
 -----------------
@@ -579,11 +594,18 @@ Full scan. Chains 0 to 7 are on ``clk`` and pass through the partition's
 ``scan_in``/``scan_out``; chain 8 is on ``reg_clk``. No chain crosses a clock
 domain, and chain lengths within a domain differ by at most 10%. No chain ends
 on a synchronizer's first stage. Clock gates are instantiated through
-``clock_gate`` on banks that load rarely (tap tables, estimate registers) and
-on the trellis's three pipeline stages, which load once every three cycles.
-The spare flops (see `Spare cells`_) are outside the chains, except the flop
-of ``spare_c47``, which revision 1.3 uses for SOFT_STALL and stitches into
-chain 7.
+``clock_gate``, in the partition on the tap tables and on the trellis's three
+pipeline stages, which load once every three cycles, and in the top on the
+banks listed under `Clock gates`_. Every gate takes its test enable from
+``scan_en``, so every gated register shifts in ``shift``.
+
+The spare flops (see `Spare cells`_) are outside the chains. Release 1.3 held
+SOFT_STALL in the spare flop of ``spare_c47`` and stitched it into chain 7 in
+metal. From release 1.4 on, SOFT_STALL is a register of the RTL, and the flow
+stitches it by location like any other flop. The ``clk`` chains then hold
+5,616 flops in all, 3,743 in the partition and 1,873 in the top, and the
+stitcher sets each chain's length (figure: length of each chain from the scan
+simulation of the 1.4 final netlists).
 
 Size
 ----
@@ -620,8 +642,8 @@ The statement of work estimated about 33,000 cells as placed. The estimate
 came before any synthesis, and the smallest legal trellis already exceeds it,
 so the plan below replaces it. The plan is derived from the synthesized
 netlists and from the final databases of both levels, counted by kind: the
-final databases of the release 1.2 build of f9fd560, with the spares and the
-tie cells shared in both levels.
+partition's from the release 1.2 build of f9fd560 and the top's from its
+release 1.4 build, with the spares and the tie cells shared in both levels.
 
 The flow's own synthesis maps with ABC's area script and gave 46,476 partition
 cells on the RTL of the trial, against 36,550 from the trial's script. Taking
@@ -654,49 +676,49 @@ timing repair of the routed database.
    * - logic
      - synthesis
      - 44,634
-     - 15,029
-     - 59,663
+     - 14,188
+     - 58,822
    * - flops, as scan twins
      - synthesis
      - 3,743
-     - 1,920
-     - 5,663
+     - 1,921
+     - 5,664
    * - clock gates
      - synthesis
      - 52
-     - 4
-     - 56
+     - 41
+     - 93
    * - tie cells, shared
      - floorplan, shared after detailed placement
      - 654
-     - 801
-     - 1,455
+     - 777
+     - 1,431
    * - timing buffers (ports, scan ports, slew, capacitance, fanout, wire
        and setup repair)
      - placement, clock tree, global route, routed repair
      - 4,671
-     - 3,976
-     - 8,647
+     - 3,734
+     - 8,405
    * - clock-tree cells
      - clock tree
      - 1,154
-     - 720
-     - 1,874
+     - 922
+     - 2,076
    * - hold buffers
      - clock tree, global route, routed repair
      - 97
-     - 221
-     - 318
+     - 531
+     - 628
    * - spares (diodes left out)
      - after global placement
      - 500
-     - 860
-     - 1,360
+     - 800
+     - 1,300
    * - cells as placed
      -
      - 55,505
-     - 23,531
-     - 79,036
+     - 22,914
+     - 78,419
 
 The clock-tree cells are every buffer and inverter on a clock net, found from
 the clock pins of the flops, clock gates and macros. They include the tree
@@ -712,8 +734,11 @@ input. Both levels share the tie cells after detailed placement: 4,705 pins on
 654 tie cells in the partition and 4,948 pins on 801 in the top (see `Tie
 cells`_).
 
-The plan is 55,505 cells for the partition and 23,531 for the top, 79,036 in
-all, as measured on the release 1.2 build of f9fd560. Each level's count and
+The plan is 55,505 cells for the partition, as measured on the release 1.2
+build of f9fd560, and 22,914 for the top, as measured on its release 1.4
+build, 78,419 in all. The 1.4 top has 41 clock gates in place of 4 and no
+enable multiplexers on the gated banks, 841 fewer logic cells than 1.2's top,
+and a tree of 922 cells with 531 hold buffers, against 720 and 221. Each level's count and
 the total may differ from it by 5%. This covers the functional ECO (at most
 250 cells, 0.5% of the partition) and the repair buffers, clock-tree cells
 and hold buffers that a rebuild or a changed repair margin moves, which are
@@ -757,7 +782,8 @@ rule:
    * - drivers
      - no held pin is driven by a supply net, by nothing or through a cell
        that passes the constant on to loads, and no tie cell is left without
-       a load, except in a revision made by a metal-only change (below)
+       a load, except the unused cell of a metal option and a cell freed by a
+       metal-only change (below)
    * - SRAMs
      - one tie net holds pins of one macro's pin edge only, never pins of two
        macros or of a macro and a cell
@@ -775,12 +801,14 @@ held pin is 0.1201 um2, a BIST address input of a 64 x 64 macro, which reaches
 167. Every standard-cell gate is judged at 190 as well, its gate area
 lowered to 95% for the flow's antenna repair, because the flow's wire areas
 differ a little from the drawn ones (release 1.1's top, repaired at 200, left
-one gate at 200.5 in the stricter check). ``make ties`` fails where a held
-gate is smaller than 0.10 um2.
+one gate at 200.5 in the stricter check). The tie check
+(``tests/ties/check_ties.py``) fails where a held gate is smaller than
+0.10 um2.
 
-Sign-off's fanout check skips pins held at a constant, so ``make ties`` is
+Sign-off's fanout check skips pins held at a constant, so the tie check is
 the only bound on a tie net. It measures the rule on the final databases of
-the top and of both partition revisions, and it runs in ``make signoff``
+both partition revisions (``make partition-ties``) and of both tops
+(``make top-ties-base top-ties-eco``), and it runs in ``make signoff``
 beside ``make targets``. The floorplan gives every held pin a tie cell of its
 own, and both levels share them after detailed placement, once the placement
 repair has run: up to eight loads of one value take the tie cell that reaches
@@ -788,15 +816,24 @@ the most of them within 50 um, half the rule's bound, so that the shared nets
 add little wire. An SRAM's pins share only with pins of the same macro's pin
 edge. No other cell moves. A spare inverter or buffer on a tie net
 has its output open, so it passes nothing on and is no fault. The ECO's own
-tie cell holds the constant pins of its patch beside the reserve.
+tie cell holds the constant pins of its patch beside the reserve. The two
+cells of the top's metal option are kept out of the sharing (see `Metal
+option of the design version`_).
 
 A metal-only change takes spare inputs off their tie nets, and it cannot
 remove a tie cell whose last load it takes. In a revision made by such a
 change, a tie cell without a load is therefore no fault where the base
 revision has the same cell, of the same master, at the same place and
-orientation. Every other item of the rule holds as in the base. ``make ties``
-judges such a revision with the base revision's final database beside its
-own (``tests/ties/check_ties.py --base LEVEL=FILE``).
+orientation. Every other item of the rule holds as in the base. The tie
+check judges such a revision with the base revision's final database beside
+its own (``--base LEVEL=FILE``).
+
+A metal option holds one tie cell of each value, and only one of them has a
+load in a given revision. The check is told the option's instance
+(``--option LEVEL=INSTANCE``) and then requires exactly one loaded cell of
+each option, and allows exactly the other one to stay without a load. Both
+1.4 tops are judged with the option, and the rounding top, whose option cell
+lost its load in metal, also with its start beside it (``--base``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -865,9 +902,10 @@ floorplan check's scan items skip. Gate inputs and the flop's ``D``, ``SCD``
 and ``SCE`` are tied low and its ``RESET_B`` high, through tie cells that the
 stage places in the cluster's own rows and that the tie sharing then shares
 under the tie rule. Every output is left open and the diodes unconnected. The
-flop's clock pin is on the clock of the nearest register, so that the tree builder buffers it with the other
-registers and a change that uses the flop needs no new clock wiring and moves
-no clock arrival. That clock is ``clk`` in every cluster of both levels but
+flop's clock pin is on the clock port's net of the nearest register, never on
+a gated clock, so that the tree builder buffers it with the other registers
+and a change that uses the flop needs no new clock wiring and moves no clock
+arrival. That clock is ``clk`` in every cluster of both levels but
 the top's ``spare_c00``, whose nearest registers are the register port's on
 ``reg_clk``. The flop's data stays at 0, and it is outside the scan
 chains, because it holds no function until a change uses it. dont_touch on a
@@ -938,125 +976,84 @@ in the first build of release 1.2 and 17 in its final build (6ef8763), whose
 placement differs with the partition's new views, so 84 in all, 1,008
 spares. The top has more clusters
 per cell than the partition because its rows are spread thin over the die.
+Release 1.4 builds the top's spares in the same way and uses none of them in
+either revision.
 
 Revision 1.3 in metal
 ~~~~~~~~~~~~~~~~~~~~~
 
-Revision 1.3 adds STATUS.SOFT_STALL and gives each revision its own design
-version (interface specification, Registers). It is made on the 1.2 top's
-final database with spare cells and metal alone: every cell, fill cell and
-base layer of 1.2 stays where it is, and the partition and its ECO stay as
-released. The RTL of each 1.3 revision is the frozen RTL with
-``eco/soft_stall.patch`` and its version patch (``design_version_02.patch``
-or ``design_version_03.patch``), and the rounding revision's also with
-``soft_rounding.patch``. ``flow/metal/map_change.py`` maps the change onto the
-spares, finding every net from register, port and pin names, and the patched
-RTL's own synthesis is the reference of sign-off's equivalence check.
+Release 1.3 changed the 1.2 top of both revisions in metal alone, with spare
+cells, to add STATUS.SOFT_STALL and a design version for each revision. The
+truncating revision used 24 spares and the rounding revision 22, and every
+cell and base layer of 1.2 stayed where it was. The mapping onto the spares,
+the routing with held neighbours and the checks are described in the run
+record *Release 1.3: a metal-only revision of the top on the 1.2 base
+layers*. Release 1.3 builds from commit 11d69ee, which still holds its
+patches and metal scripts. Release 1.4 takes the same function into the
+top's RTL (``rtl/reg_file.sv``, ``rtl/soft_tx.sv``, ``rtl/edge_eq.sv``), so
+``eco/soft_stall.patch`` and the design version patches are no longer part
+of the project.
 
-The change is written as terms of two-input gates on register outputs. The
-read data register of a bit takes its old next state with one term ORed in or
-masked out, only in the access cycle of a read at the term's address, so the
-register's hold path is left as it is. A read at address 0 sets bit 9 in both
-revisions and clears bit 8 in the truncating one, which turns 0x01 into 0x02
-or 0x03. SOFT_STALL's next state is ``set or (SOFT_STALL and not clear)``, as
-the patched RTL has it, with the set term ``previous_valid and soft_valid and
-read_pointer[0] == previous_pointer[0]`` formed at the transmitter.
+Metal option of the design version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+The two revisions of release 1.4 differ in the partition's quantizer and in
+bit 8 of the design version. The partition and its ECO revision are those of
+release 1.2, byte for byte. Bit 8 comes from a metal option, so that the
+rounding top is made from the truncating top's final database by a change in
+the lowest metal layers alone.
 
-   * - Term
-     - Logic
-     - Spare (cluster)
-   * - ``address_bits_1_0_zero``, ``_3_2_``, ``_5_4_``
-     - NOR of address bit pairs
-     - nor2 (c00, c47, c39)
-   * - ``address_high_nonzero``, ``address_high_zero``
-     - NAND of the upper pairs, and its inverse
-     - nand2, inverter (c39)
-   * - ``request_open``
-     - synchronized request and not done, a multiplexer with its other input
-       on its tie-low net
-     - mux (c00)
-   * - ``access_low_address_n``
-     - NAND of the open request and the upper bits' zero, an a21oi with B1 on
-       its tie-low net
-     - a21oi (c39)
-   * - ``read_low_address``, ``write_low_address``
-     - the access split by ``fwd_we``
-     - nor2 (c74), mux (c39)
-   * - ``read_data_9_n``, ``read_data_9``
-     - bit 9's old next state OR a read at address 0
-     - a21oi (c74 truncating, c00 rounding), inverter (c00)
-   * - ``read_data_8_kept_n``, ``read_data_8``
-     - bit 8's old next state AND NOT a read at address 0, truncating only
-     - inverter (c47), a21oi (c00)
-   * - ``address_bit_0_zero``, ``status_address_n``
-     - address 2 decoded from bits 1 and 0, inverted
-     - inverter, nand2 (c47)
-   * - ``status_stall``, ``read_data_3_n``, ``read_data_3``
-     - bit 3's old next state OR SOFT_STALL in a read at address 2
-     - mux, a21oi (c47), inverter (c00)
-   * - ``clear_write_n``, ``stall_kept_n``
-     - a write at address 2 with ``fwd_wdata[3]`` clears, else SOFT_STALL
-       holds
-     - nand2, o21ai (c00)
-   * - ``pointer_moved``, ``offered_twice_n``
-     - the set term's two halves, at the transmitter's registers
-     - xor, nand2 (c03)
-   * - ``stall_next``
-     - set OR held, SOFT_STALL's next state
-     - o21ai (c47)
-   * - SOFT_STALL
-     - the register
-     - flop (c47)
+The option is the module ``metal_option`` (``rtl/metal_option.sv``), with
+the instance ``u_reg_file.u_design_version``. It holds one ``sg13g2_tiehi``
+(``u_tie_high``) and one ``sg13g2_tielo`` (``u_tie_low``). Both carry the
+keep attribute, so synthesis keeps both cells and the read logic cannot fold
+the constant into its gates. The RTL connects the output to the tie-low cell,
+which reads 0x02. The rounding revision's RTL is ``rtl/`` with
+``eco/soft_rounding.patch`` and ``eco/metal_option_03.patch``, which connects
+the output to the tie-high cell and reads 0x03. The synthesis of that RTL is
+the reference of the rounding top's equivalence check.
 
-The terms that load a register are placed first, each on the nearest free
-spare of its kind to that register, and the others on the nearest free spare
-to the mean of the pins that they connect. SOFT_STALL takes the flop of c47,
-the cluster nearest the register file's status logic whose flop is on
-``clk``. The nearer c00 stands among the register port's registers, and its
-flop is on ``reg_clk``. The set term's gates stand in c03 beside the
-transmitter's output registers, 750 um from c47, so two nets cross that
-distance. The truncating revision uses 24 spares in five clusters and the
-rounding revision 22.
+In the layout the two cells are treated as follows:
 
-An input that a term holds at 0 stays on its cluster's tie-low net, so that
-the constant comes from a tie cell. Every other used input leaves its tie net,
-and a tie cell that loses its last load stays, under the tie rule's
-base-revision clause. Only the used spares lose dont_touch.
+* The top's floorplan (``flow/edge_eq/floorplan.tcl``) sets dont_touch on
+  both cells, because the floorplan's tie repair replaces every tie cell that
+  is not dont_touch. It stops unless the instance holds exactly two tie
+  cells. Once the repair is done, the floorplan's last hook
+  (``flow/edge_eq/post_floorplan.tcl``) clears it again, because the grid's
+  global_connect skips a dont_touch cell and would leave the cells' supply
+  pins open.
+* After detailed placement (``flow/edge_eq/post_detail_place.tcl``) the
+  tie-low cell is placed in the row below the first pin that reads the option
+  and the tie-high cell in the row above, each with its output on the site
+  nearest the pin's x, and both are set FIRM, as is the reading gate.
+  Detailed placement then legalizes the cells that they cover. Metal2 runs
+  vertically, so either connection is a Metal2 wire of about one row. Placed
+  beside the gate on its own row, the first build's router joined them
+  through Metal3 and Via2, which the rounding revision may not change.
+* The tie sharing leaves alone a tie cell whose net reaches a port, so each
+  option net holds a temporary port while the sharing runs. The ports are
+  removed after it, and both cells take dont_touch for the rest of the flow.
 
-Each signal is taken from the net of its buffer tree nearest the new pin that
-has fewer than 8 loads, so no net exceeds the library's fanout of 8. The
-mapping log gives each tapped net's fanout before and after. ``fwd_addr[0]``
-reaches 8, and no tap needed a spare buffer.
+The rounding top starts from the truncating top's final database.
+``flow/metal/option_change.py`` moves every pin that reads the option from
+the tie-low cell's net to the tie-high cell's net. It stops unless both cells
+are dont_touch and FIRM and both option nets lie below Via2. The changed nets
+are then routed with every other net held (``flow/metal/route_change.py``,
+``flow/metal/check_change.tcl``), in rounds as release 1.3 routed its
+change, but on Metal1 and Metal2 only. A held neighbour is released only
+where it has no wire on Via2 or above. The rounding top's sign-off holds its
+start under [frozen] with the keep items ``base_layers``, ``clock_tree``,
+``ports``, ``pins``, ``pin_order`` and ``outline``, and with the layers Via2
+to TopMetal2. The items ``netlist`` and ``logic`` are not kept, because they
+forbid any changed connection.
 
-SOFT_STALL's flop keeps its clock pin on the ``clk`` leaf that the tree gave
-it. Its ``RESET_B`` leaves the cluster's tie-high net for a leaf of the
-``clk`` domain's synchronized reset (``rst_sync_n``), the tree that resets the
-register file's own flops. It is stitched into chain 7 in metal, in front of
-its nearest element on ``clk`` (``u_reg_file.soft_shift[0]``, 16.6 um away):
-its ``SCD`` takes that element's scan input, that element's ``SCD`` takes its
-``Q``, and its ``SCE`` joins that element's ``scan_en`` leaf. Chain 7 grows
-from 701 to 702 flops, so every ``clk`` chain now holds 702.
-
-The changed nets are routed with every other net held, in a scratch session
-from the patched DEF in which the held nets are special wiring that the router
-only avoids (``flow/metal/route_change.py``). The routes are on Metal2 and
-Metal3 with Via1 and Via2 and go into the patched database as they are. The
-router judges spacing to special wiring more loosely than to a signal net, so
-the patched database is then checked around the changed nets with the
-router's own checker (``flow/metal/check_change.tcl``). Every held net in a
-violation there, or against which the router could only end a route, is
-released and routed again with the changed nets in the next round, provided
-that it has no wire on Via4 or above. The truncating revision released 26
-nets in 12 rounds and the rounding revision 13 in 7, among them leaves of the
-``clk`` and ``reg_clk`` trees, whose cells and sinks stay. Via4 and every
-layer above it stay as in 1.2, which sign-off's [frozen] layers check holds.
-The new routes need no Via3 or Metal4, but those masks still change, because
-two rerouted nets ran on Metal4 in 1.2 (``fwd_addr[1]``, which the change
-taps, and a released neighbour). No gate on a new net needed a cluster's
-antenna diode.
+After the change the tie-low cell has no load, as the tie-high cell has none
+in the truncating top. The tie rule allows exactly that cell (see `Tie
+cells`_). The rounding top's masks differ from the truncating top's in
+Metal1, Via1 and Metal2 at most. The hand-off lists them in
+``changed_masks.txt`` from ``tests/release/mask_diff.py --merged
+trellis_core``, which sets aside each file's merged partition, and it stops
+where any other layer or cell differs.
 
 Floorplan
 ---------
@@ -1099,6 +1096,20 @@ the 1,632 spares (1,032 and 600, 24,182 um2) of the release 1.2 build of
 f9fd560 it is 53.90%, and 53.89% in the final build of 6ef8763, with 84
 clusters in the top. Without any tie cell or spare the same count reads
 52.74%.
+
+The floorplan's first step (``flow/outline.tcl``) still derives the core
+from the synthesized area, on whole sites and row pairs. The gated top of
+release 1.4 has less logic, and its first synthesis derived a core of
+2039.52 x 1459.08 um, ten sites narrower and one row pair lower, which would
+move the macros, pins, bands and grid. The top therefore holds the outline
+of the freeze as settings: ``FIXED_CORE_AREA``, the core of
+2044.32 x 1466.64 um at (10.08, 11.34) um, and ``FIXED_DIE_AREA``. The top's
+floorplan (``flow/edge_eq/floorplan.tcl``) puts them in place of the derived
+ones, and the floorplan check (``flow/check_floorplan.py``) fails where the
+database differs from them. On the first 1.4 synthesis the outline's own
+count fills 52.50% of the fixed core. The starting utilization with every
+cell counted is (figure: starting utilization from ``make targets`` on the
+1.4 build).
 
 The partition's own core is
 1045.44 x 1050.84 um at 62% cell density, in a die of 1054.08 x 1065.96 um. Counted with the partition's whole outline
@@ -1172,6 +1183,218 @@ TopMetal1 ring in the top's core margin joins the grid parts that the
 partition and the macro halos separate. Static IR drop is limited to 3% of the
 supply, shared as 1% at the top and 2% in the partition.
 
+Power
+-----
+
+Release 1.4 rebuilds the top for power. Each revision's top must give a
+sign-off power figure (``power_mw``, the bench's sustained workload at the
+typical corner, the partition included) of at most 58.0 mW. The locked limits
+set no power target, so the goal stands in each top's own sign-off
+configuration (``signoff/edge_eq.toml`` and ``signoff/edge_eq_eco.toml``).
+
+Release 1.3 measured 64.58 mW for the truncating top and 64.64 mW for the
+rounding top, of which the partition drew 25.07 and 25.14 mW. The partition
+is kept byte for byte, so its share stays, and the goal leaves 32.93 and
+32.86 mW for the top's own cells against 39.51 and 39.50 mW in release 1.3.
+The top's clock trees drew 15.47 mW of the truncating top's figure, and
+10.36 mW of that was internal power of the tree's cells (see `Clocking`_).
+Release 1.4 therefore gates the clock of the banks that load rarely and sizes
+every tree buffer to its load. Neither change alters what any register holds
+in any cycle.
+
+The sign-off power of both 1.4 tops is (figure: power_mw of the truncating
+and the rounding 1.4 top from their sign-off runs, with the partition's
+share).
+
+Clock gates
+~~~~~~~~~~~
+
+A ``clk`` bank of at least 5 flops that loads in under half of the cycles of
+the sustained workload is clocked through ``clock_gate``. The gate's enable
+is exactly the bank's load condition in release 1.3, so every register holds
+the same value in every cycle as in release 1.3. No synchronizer, reset
+synchronizer, spare cell or register on ``reg_clk`` is gated.
+
+The load fractions come from ``tests/power/bank_load.py``, which
+``make power-banks`` runs as part of ``make test``. It binds counters
+(``tests/power/bank_load.sv``) into the locked testbench on the RTL of release
+1.3, runs the sustained workload (``+test=workload +seed=1 +rev=base13``,
+17,429 ``clk`` cycles) and counts for each bank the cycles in which its load
+condition holds. On the gated RTL it checks that each gate is enabled in
+exactly those cycles and clocks exactly that bank's flops, and that the list
+equals ``tests/power/bank_gates.csv``, which it writes.
+
+The top has 1,921 flops, release 1.3's 1,920 and SOFT_STALL. Of these, 1,049
+load in every cycle, among them the whitening unit's raw capture (192),
+product rows (168), operands (160) and queue capture (128), the sequencer's
+whitened capture (112) and the transmitter's soft capture (32). 41 gates
+clock 777 flops. The whitening unit's four gates are kept and renamed
+(``u_gate_row``, ``u_gate_seed``), so 37 gates and 601 gated flops are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Gate
+     - Bank
+     - Flops
+     - Load fraction
+   * - ``burst_rx``
+     - ``u_gate_word``
+     - ``word_data``, ``word_last``
+     - 49
+     - 0.4296
+   * -
+     - ``u_gate_word_count``
+     - ``word_count``
+     - 8
+     - 0.4296
+   * - ``est_rx``
+     - ``u_gate_word``
+     - ``word_data``, ``word_last``
+     - 65
+     - 0.0358
+   * - ``whitener``
+     - ``g_row[0..1].u_gate_row``
+     - ``row``
+     - 64 each
+     - 0.0028
+   * -
+     - ``g_seed[0..1].u_gate_seed``
+     - ``seed``
+     - 24 each
+     - 0.0014
+   * -
+     - ``u_gate_held``
+     - ``held_macro``, ``held_address``, ``held_data``
+     - 37
+     - 0.1103
+   * -
+     - ``u_gate_table_entry``
+     - ``tbl_bank``, ``tbl_addr``, ``tbl_data``
+     - 34
+     - 0.1102
+   * -
+     - ``u_gate_rotation_operand``
+     - ``rotation_operand``
+     - 19
+     - 0.1102
+   * -
+     - ``u_gate_total``
+     - ``total``
+     - 19
+     - 0.0551
+   * -
+     - ``u_gate_rotated_real``
+     - ``rotated_real``
+     - 14
+     - 0.0551
+   * -
+     - ``u_gate_stage``
+     - ``stage``
+     - 6
+     - 0.3250
+   * -
+     - ``u_gate_start``
+     - ``raw_slot``, ``est_slot``, ``bank``
+     - 6
+     - 0.0028
+   * - ``burst_seq``
+     - ``u_gate_stage_out``
+     - ``stg_first``, ``stg_bank``, ``stg_seed``, ``stg_shift``, ``stg_z``
+     - 74
+     - 0.3195
+   * -
+     - ``u_gate_run``
+     - ``run_index``, ``run_stage``
+     - 13
+     - 0.3195
+   * -
+     - ``u_gate_stages_returned``
+     - ``stages_returned``
+     - 7
+     - 0.3195
+   * -
+     - ``g_written[0..1].u_gate_written``
+     - ``written[0]``, ``written[1]``
+     - 7 each
+     - 0.1611
+   * - ``soft_tx``
+     - ``u_gate_output``
+     - ``soft_data``, ``output_erased``, ``read_pointer``
+     - 20
+     - 0.3195
+   * -
+     - ``u_gate_value``
+     - ``value_data``
+     - 15
+     - 0.3195
+   * -
+     - ``u_gate_send``
+     - ``send_index``, ``issue_count``
+     - 10
+     - 0.3195
+   * -
+     - ``u_gate_write_index``
+     - ``write_index``
+     - 7
+     - 0.3195
+   * -
+     - ``g_queue[0..3].u_gate_queue``
+     - ``queue[0]`` to ``queue[3]``
+     - 17 each
+     - 0.0799
+   * -
+     - ``g_written[0..1].u_gate_written``
+     - ``written[0]``, ``written[1]``
+     - 7 each
+     - 0.1611
+   * -
+     - ``g_descriptor[0..7].u_gate_descriptor``
+     - ``descriptors[0]`` to ``descriptors[7]``
+     - 6 each
+     - 0.0003
+   * -
+     - ``u_gate_erased_slots``
+     - ``erased_raw_slot``, ``erased_est_slot``
+     - 5
+     - 0.0000
+   * - ``reg_file``
+     - ``u_gate_read_data``
+     - ``fwd_rdata``
+     - 17
+     - 0.0003
+   * -
+     - ``u_gate_burst_count``
+     - ``burst_count``
+     - 16
+     - 0.0028
+   * -
+     - ``u_gate_erased_count``
+     - ``erased_count``
+     - 16
+     - 0.0000
+   * - all
+     - 41 gates
+     -
+     - 777
+     -
+
+The workload erases no burst, so the banks that only an erased burst loads
+read 0.0000. Banks of under 5 flops stay on the ungated clock. The largest of
+them hold 4 flops: ``est_rx`` ``word_count`` (0.0358), ``burst_seq``
+``burst_shift`` (0.0028), ``soft_tx`` ``descriptor_tail`` and
+``descriptor_head`` (0.0028 each) and ``reg_file`` ``soft_shift`` (0.0001).
+The register port's banks on ``reg_clk`` load rarely as well (the access
+registers, 11 flops, in 0.0019 of ``reg_clk`` cycles, and the read data, 17
+flops, in 0.0016), but a gate there would save little at 25 MHz, so they are
+not gated.
+
+Note that with the enable multiplexers gone, a gate held open reloads its
+bank in every cycle and changes its value. A mutant of a gate's enable that
+survives the testbench is therefore a missing test, not a change that only
+costs power.
+
 Clocking
 --------
 
@@ -1184,6 +1407,11 @@ distance from that mean. The soft-value link leaves 7.30 - 4.75 - 0.22 =
 2.33 ns inside the block for the output register's clock-to-output and the
 wire to the east pins, so the output registers of ``soft_tx`` are placed
 beside those pins and their clock arrival must be held near the tree's mean.
+The same 2.33 ns is left for ``soft_ready``, which ends at the enable of
+``soft_valid``'s register and at the enable of the output bank's gate
+(``u_soft_tx.u_gate_output``). The gate's latch is clocked at the gate, ahead
+of the output registers by the delay of the subtree behind it, so on that
+path the 2.33 ns must also cover the gate's setup and that delay.
 
 The partition's tree is built from the clock pin with leaves of eight, one
 subtree behind each clock gate. Its views record the mean clock arrival of its
@@ -1224,9 +1452,10 @@ tree:
        the lower, middle or upper third of the partition's height
      - whitening unit, receivers, raw-burst and estimate-queue macros, split
        by height in three
-   * - gates
-     - as west, to the clock gates
-     - the whitening unit's four clock gates
+   * - gates of a region
+     - as the region's feed, to a last buffer of its own beside the region's
+       last buffer
+     - the clock gates that stand in the region (net ``clock_gates_REGION``)
    * - south
      - south band
      - registers and macros south of the partition
@@ -1240,13 +1469,118 @@ tree:
      - south band to the partition's clock pin
      - ``u_trellis``
 
-Each feed has a clock buffer every 250 um. The tree builder then builds a
-tree on each region's net and on each gated net, with leaves of eight, and
-gives each SRAM's clock pin a leaf of its own. Delay
-buffers in front of each feed's last buffer bring every feed to the latest
-one, counted to the mean arrival of its registers at the slow corner, and to
-the partition's registers through the latency that its views give. The
-register clock ``reg_clk`` has a tree of its own.
+Each feed has a clock buffer every 250 um. The root buffer and the
+partition's feed use ``sg13g2_buf_16`` (``CLOCK_TRUNK_BUFFER``), because the
+partition's views were written with the slew that the last ``sg13g2_buf_16``
+of that feed gives at the partition's clock pin, and flat timing fails
+0.010 ns off it. The other feeds use ``sg13g2_buf_8`` (``CLOCK_FEED_BUFFER``)
+for their 250 um steps.
+
+The trunk sorts each clock gate into the region where it stands. A region's
+gates hang on a last feed buffer of their own beside the region's last
+buffer. The tree builder then builds a tree on each region's net, on each
+region's gates net and on each gated net (``clock_gated_N``), with leaves of
+eight, so no net exceeds the fanout of 8, and gives each SRAM's clock pin a
+leaf of its own. Delay buffers (``sg13g2_buf_4``) in front of each feed's
+last buffer bring every feed to the latest one, counted to the mean arrival
+of its registers at the slow corner, and to the partition's registers through
+the latency that its views give. A gates feed counts the registers behind its
+gates, so the balance delays a region's gates apart from its other
+registers. The register clock ``reg_clk`` has a tree of its own.
+
+Tree buffer sizes
+~~~~~~~~~~~~~~~~~
+
+The tree builder characterizes a single cell, and in release 1.3 it put
+``sg13g2_buf_16`` on every buffer of the top's tree, even on leaves of a few
+flops. The power check of the 1.3 truncating top's sign-off run, split by
+level of the tree (``tests/power/clock_tree.tcl``), gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Drivers
+     - Fanout
+     - Wire (pF)
+     - Internal (mW)
+   * - root buffer
+     - ``sg13g2_buf_16``
+     - 1
+     - 8
+     - 0.034
+     - 0.02
+   * - trunk feeds
+     - ``sg13g2_buf_16``
+     - 53
+     - 1 to 4
+     - 1.594
+     - 1.06
+   * - trunk delay buffers
+     - ``sg13g2_buf_4``
+     - 22
+     - 1
+     - 0.041
+     - 0.11
+   * - tree levels 1 to 5
+     - ``sg13g2_buf_16``
+     - 125
+     - 1 to 8
+     - 3.733
+     - 2.51
+   * - leaves
+     - ``sg13g2_buf_16``
+     - 302
+     - 2 to 8 (mean 6.5)
+     - 5.375
+     - 6.00
+   * - clock gates and their trees
+     - ``sg13g2_slgcp_1``, ``sg13g2_buf_16``
+     - 56
+     - 1 to 7
+     - 1.490
+     - 0.01
+   * - ``reg_clk`` tree
+     - ``sg13g2_buf_16``
+     - 9
+     - 7 to 8
+     - 0.115
+     - 0.03
+   * - dummy loads
+     - ``sg13g2_buf_1`` to ``_16``, ``sg13g2_inv_1`` to ``_16``
+     - 139
+     - 0
+     - 0
+     - 0.62
+   * - all
+     -
+     - 707
+     -
+     - 12.383
+     - 10.36
+
+The trees reach 2,017 clock pins and draw 15.47 mW, 10.36 mW of it internal
+and 5.10 mW switching power. The 302 leaves alone draw 6.00 mW internal.
+
+In release 1.4 the clock stage sizes every buffer that the tree builder
+adds to its load (``flow/edge_eq/clock_balance.tcl``), from the leaves up,
+before the feeds are balanced. A buffer takes the smallest of
+``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_16`` whose load limit covers
+the wire and pins that it drives. The limits (``CLOCK_SIZE_LOADS``) are
+0.021, 0.043, 0.085 and 0.17 pF, and ``sg13g2_buf_16`` takes any larger load.
+They hold the transition to about 0.15 ns at the slow corner. In the slow
+Liberty ``sg13g2_buf_1`` reaches 0.161 ns at 23.4 fF with 0.174 ns at its
+input, and each larger cell drives twice the load at the same transition.
+The wire is read once, before any change. A buffer is replaced by a new
+instance of the same name, because a cell swap left stale slews in the
+timing graph for the later rounds. The trunk's own buffers are not resized.
+
+On the first 1.4 build the stage sized 554 tree buffers to 100
+``sg13g2_buf_1``, 306 ``sg13g2_buf_2``, 118 ``sg13g2_buf_4``, 26
+``sg13g2_buf_8`` and 4 ``sg13g2_buf_16``. The worst slew at a register
+clock pin was then 0.387 ns, behind gates whose banks are too small for a
+tree buffer of their own.
 
 Cycle budgets
 -------------
@@ -1273,7 +1607,7 @@ Cycle budgets
 
 The latency bound holds only without back-pressure from the decoder. A stalled
 cycle on the soft-value link delays every word behind it, and a long stall
-fills both soft-value buffers, so the trellis cannot start the next burst. In
-revision 1.3 STATUS.SOFT_STALL tells the host whether the decoder applied any
+fills both soft-value buffers, so the trellis cannot start the next burst.
+STATUS.SOFT_STALL tells the host whether the decoder applied any
 back-pressure since the bit was last cleared, so a late burst can be told from
 a fault of the block.

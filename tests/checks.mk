@@ -36,6 +36,25 @@ early-edge_eq: edge_eq-check
 # The test command, with the rounding revision's bench, trace and four-state run beside the truncating revision's
 test: model-test bench trace-check xcheck eco-bench eco-trace eco-xcheck power-banks
 
+# Power of a candidate top before detailed routing
+# The sustained workload is simulated on the candidate's own netlist, and its power taken with global-route
+# parasitics, calibrated once on the 1.2 top's global-route database against its sign-off figure. The partition adds
+# its own sign-off figure, which 1.4 keeps from 1.2.
+POWER_DB ?= $(call results,edge_eq)/5_1_grt.odb
+POWER_REVISION ?= base13
+POWER_PARTITION_MW ?= 25.07
+.PHONY: power-estimate power-tree
+power-estimate:
+	$(PYTHON) tests/power/estimate.py --db $(POWER_DB) --rev $(POWER_REVISION) --partition-mw $(POWER_PARTITION_MW) \
+	  --work $(CHECK_OUT)/power_estimate
+
+# The top's clock trees by level and cell kind, with their power, from a sign-off run of the top
+POWER_RUN ?= build/signoff/edge_eq
+power-tree:
+	@mkdir -p $(CHECK_OUT)/power_tree
+	$(PYTHON) tests/power/clock_tree.py --run $(POWER_RUN) --work $(CHECK_OUT)/power_tree \
+	  --rst $(CHECK_OUT)/power_tree/tree.rst --tsv $(CHECK_OUT)/power_tree/tree.tsv
+
 # Load fraction of every register bank of the top on the sustained workload, in release 1.3 and with the clock gates
 # The gates' list in tests/power/bank_gates.csv must match the RTL, and each gate must be enabled in exactly the
 # cycles in which release 1.3 loads its bank.
