@@ -50,56 +50,29 @@ $(ECO_TOP_RESULTS)/6_0_base.odb: $(ECO_TOP_STAMPS)/base.hash
 	cp $(TOP_CLOSURE)/6_final.odb $@
 
 # Metal option: the design version's reading pins move from the tie-low cell to the tie-high cell
-# Only Metal1, Via1 and Metal2 may change, so every layer from Via2 up is held, and the changed nets are routed on
-# Metal1 and Metal2, since the detailed router needs a layer of each direction.
+# Only Metal1, Via1 and Metal2 may change, so every layer from Via2 up is held. The new connection is drawn on the
+# old one's via and up the Metal2 column that the truncating top keeps free, and the router's own checker then judges
+# the area around both nets, where every violation fails the step.
 ECO_TOP_HELD_LAYERS = Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
-ECO_TOP_ROUTE_ITERATIONS ?= 8
-ECO_TOP_ROUTE_ROUNDS ?= 8
 
 $(ECO_TOP_STAMPS)/option.hash: $(ECO_TOP_RESULTS)/6_0_base.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< flow/metal/option_change.py
+	@$(PYTHON) flow/stamp.py $@ $< flow/metal/option_change.py flow/metal/check_change.tcl
 
-$(ECO_TOP_RESULTS)/6_0_patched.odb: $(ECO_TOP_STAMPS)/option.hash
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_STAMPS)/option.hash
 	@echo "== edge_eq eco: metal option"
-	rm -f $@
+	rm -f $@ $(ECO_TOP_RESULTS)/6_0_patched.odb $(ECO_TOP_RESULTS)/6_0_released.txt
 	$(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/metal/option_change.py RUN_LOG_NAME_STEM=6_0_option \
 	  METAL_OPTION=high METAL_BASE_DB=$(ECO_TOP_RESULTS)/6_0_base.odb METAL_OUT=$(ECO_TOP_RESULTS)/6_0_patched \
 	  METAL_HELD_LAYERS="$(ECO_TOP_HELD_LAYERS)"
 	grep -q "^option: PASS" $(call eco_top_log,6_0_option)
-	test -s $@
-
-# Route the changed nets with every other net held, into the patched database
-# Each round routes the changed nets and the neighbours released so far, and its check may release more.
-$(ECO_TOP_STAMPS)/route.hash: $(ECO_TOP_RESULTS)/6_0_patched.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(ECO_TOP_RESULTS)/6_0_patched_nets.txt flow/metal/route_change.py \
-	  flow/metal/check_change.tcl
-
-$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_STAMPS)/route.hash
-	@echo "== edge_eq eco: routing the changed nets"
-	rm -f $@.new
-	cmp -s $< $(ECO_TOP_RESULTS)/6_0_released.hash || \
-	  { rm -f $(ECO_TOP_RESULTS)/6_0_released.txt; cp $< $(ECO_TOP_RESULTS)/6_0_released.hash; }
-	for round in $$(seq 1 $(ECO_TOP_ROUTE_ROUNDS)); do \
-	  $(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/metal/route_change.py RUN_LOG_NAME_STEM=6_0_route_$$round \
-	    METAL_NETS=$(ECO_TOP_RESULTS)/6_0_patched_nets.txt METAL_REPORTS=$(ECO_TOP_DIR)/route \
-	    METAL_RELEASED=$(ECO_TOP_RESULTS)/6_0_released.txt METAL_PATCHED_DEF=$(ECO_TOP_RESULTS)/6_0_patched.def \
-	    METAL_PATCHED_ODB=$(ECO_TOP_RESULTS)/6_0_patched.odb METAL_OUT_ODB=$@.new METAL_BOTTOM_LAYER=Metal1 METAL_TOP_LAYER=Metal2 \
-	    METAL_HELD_LAYERS="$(ECO_TOP_HELD_LAYERS)" METAL_ROUTE_ITERATIONS=$(ECO_TOP_ROUTE_ITERATIONS); \
-	  if grep -q "^route: RELEASE" $(call eco_top_log,6_0_route_$$round); then \
-	    continue; \
-	  fi; \
-	  test -s $@.new || exit 1; \
-	  $(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/metal/check_change.tcl RUN_LOG_NAME_STEM=6_0_check_$$round \
-	    METAL_CHECK_DB=$@.new METAL_NETS=$(ECO_TOP_RESULTS)/6_0_patched_nets.txt \
-	    METAL_RELEASED=$(ECO_TOP_RESULTS)/6_0_released.txt METAL_CHECK_REPORT=$(ECO_TOP_DIR)/route/check_$$round.rpt; \
-	  grep -q "^check: RELEASE" $(call eco_top_log,6_0_check_$$round) || break; \
-	  rm -f $@.new; \
-	done
-	test -s $@.new
-	grep -q "^check: PASS" $$(ls -t $(ECO_TOP_FLOW)/edge_eq/logs/ihp-sg13g2/edge_eq/eco/6_0_check_*.log | head -1)
+	@mkdir -p $(ECO_TOP_DIR)/route
+	$(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/metal/check_change.tcl RUN_LOG_NAME_STEM=6_0_check \
+	  METAL_CHECK_DB=$(ECO_TOP_RESULTS)/6_0_patched.odb METAL_NETS=$(ECO_TOP_RESULTS)/6_0_patched_nets.txt \
+	  METAL_RELEASED=$(ECO_TOP_RESULTS)/6_0_released.txt METAL_CHECK_REPORT=$(ECO_TOP_DIR)/route/check.rpt
+	grep -q "^check: PASS" $(call eco_top_log,6_0_check)
 	cp $(ECO_TOP_RESULTS)/6_0_base.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	cp $(ECO_TOP_RESULTS)/6_0_base.sdc $(ECO_TOP_RESULTS)/6_final.sdc
-	mv $@.new $@
+	cp $(ECO_TOP_RESULTS)/6_0_patched.odb $@
 
 # Final report and GDS, with the ECO partition's views and GDS
 $(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_RESULTS)/6_1_fill.odb

@@ -36,11 +36,54 @@ if {![llength $readers]} {
 # row, the router joined them through Metal3.
 set reader [lindex $readers 0]
 set gate [$reader getInst]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Move the reading gate clear of the grid's via stacks
+# Each strap drops a stack of vias to every rail of its net, with Metal2 pads about 2 um wide, so a vertical Metal2
+# wire cannot cross a rail beside one. On the first build with a blockage the tie-high side crossed such a rail.
+set stacks {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] eq "Metal2"} {
+        lappend stacks [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+}
+set clearance [expr {2 * [[[[ord::get_db] getTech] findLayer Metal2] getPitch]}]
+proc option_column_clear {stacks x y0 y1 clearance} {
+  foreach stack $stacks {
+    lassign $stack x_min x_max y_min y_max
+    if {$x > $x_min - $clearance && $x < $x_max + $clearance && $y_max > $y0 && $y_min < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+lassign [$gate getLocation] gate_x gate_y
+set pin_offset [expr {([[$reader getBBox] xMin] + [[$reader getBBox] xMax]) / 2 - $gate_x}]
+set span_y0 [expr {$gate_y - $row_height}]
+set span_y1 [expr {$gate_y + 2 * $row_height}]
+set shift ""
+for {set step 0} {$step <= 40 && $shift eq ""} {incr step} {
+  foreach sign {1 -1} {
+    set candidate [expr {$gate_x + $sign * $step * $site_width}]
+    if {$shift eq "" && [option_column_clear $stacks [expr {$candidate + $pin_offset}] $span_y0 $span_y1 $clearance]} {
+      set shift [expr {$sign * $step}]
+    }
+  }
+}
+if {$shift eq ""} {
+  utl::error FLW 995 "metal option: no column clear of the grid's via stacks within 40 sites of [$gate getName]"
+}
+$gate setLocation [expr {$gate_x + $shift * $site_width}] $gate_y
+puts "metal option: [$gate getName] moved by $shift sites, clear of the grid's via stacks"
 set pin_box [$reader getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set gate_y [[$gate getBBox] yMin]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach {master row_y} [list $::env(TIE_LOW_CELL) [expr {$gate_y - $row_height}] \
                              $::env(TIE_HIGH_CELL) [expr {$gate_y + $row_height}]] {
   set inst [dict get $option_cells $master]

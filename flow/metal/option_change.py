@@ -114,11 +114,67 @@ for iterm in readers:
     print("option: %s/%s moves from %s to %s, %.1f um from the cell" %
           (iterm.getInst().getName(), iterm.getMTerm().getName(), nets[source].getName(), nets[target].getName(), reach))
 
+# Find where the old connection reached each reading pin
+# The new connection lands on the same via, so the spacing to the reading gate's other pins and their nets stays
+# as the truncating revision has it. Routed by the router from above, it landed beside the gate's output wire.
+def vias_at(wire):
+    found = []
+    if wire is None:
+        return found
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return found
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.TECH_VIA and point is not None:
+            found.append((decoder.getTechVia(), point[0], point[1]))
+
+
+def inside(box, x, y):
+    return box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()
+
+
+old_vias = vias_at(nets[source].getWire())
+landings = []
+for iterm in readers:
+    box = iterm.getBBox()
+    on_pin = [via for via in old_vias if via[0].getBottomLayer().getName() == "Metal1" and inside(box, via[1], via[2])]
+    if len(on_pin) != 1:
+        sys.exit("option: FAIL %d vias of the old connection on %s/%s, not 1" % (
+            len(on_pin), iterm.getInst().getName(), iterm.getMTerm().getName()))
+    landings.append(on_pin[0])
+
 # Remove the wire of the net that lost its loads
 # The router leaves a net of one pin alone, so its old wire would stay in the patched database and short the new one.
 if nets[source].getWire() is not None:
     odb.dbWire.destroy(nets[source].getWire())
     print("option: wire of %s removed, which now drives no pin" % nets[source].getName())
+
+# Draw the new connection: up the kept Metal2 column from each landing to the tie-high cell's output
+# A via on the output, straight over the landing, joins it, and the router's own check then judges the result.
+target_pin = output_iterm(cells[target]).getBBox()
+metal1 = db.getTech().findLayer("Metal1")
+wire = odb.dbWire.create(nets[target])
+encoder = odb.dbWireEncoder()
+encoder.begin(wire)
+for via, x, y in landings:
+    if not target_pin.xMin() <= x <= target_pin.xMax():
+        sys.exit("option: FAIL the landing at x %.3f um is not under the tie-%s output (%.3f to %.3f um)" % (
+            x / 1000.0, target, target_pin.xMin() / 1000.0, target_pin.xMax() / 1000.0))
+    grid = db.getTech().getManufacturingGrid()
+    top_y = (target_pin.yMin() + target_pin.yMax()) // 2 // grid * grid
+    encoder.newPath(metal1, "ROUTED")
+    encoder.addPoint(x, y)
+    encoder.addTechVia(via)
+    encoder.addPoint(x, top_y)
+    encoder.addTechVia(via)
+    print("option: %s drawn from (%.3f, %.3f) to (%.3f, %.3f) um on Metal2, with %s at both ends" % (
+        nets[target].getName(), x / 1000.0, y / 1000.0, x / 1000.0, top_y / 1000.0, via.getName()))
+encoder.end()
 
 # Results
 with open(out_prefix + "_nets.txt", "w") as handle:
