@@ -15,6 +15,14 @@ export CLOCK_FEED_BUFFER = sg13g2_buf_8
 # drives twice the load of the one before it at the same transition.
 export CLOCK_SIZE_LOADS = sg13g2_buf_1=0.021 sg13g2_buf_2=0.043 sg13g2_buf_4=0.085 sg13g2_buf_8=0.17 \
                           sg13g2_buf_16=1000
+# A buffer whose loads still see more than this at the slow corner takes the next cell. The first sized top read
+# 0.369 ns at slow in the flow and 181 ps at typical in sign-off, whose bar is 150 ps.
+export CLOCK_SIZE_SLEW = 0.2
+
+# Hold repair
+# The sized tree left one SRAM address 4 ps short of hold at the fast corner in sign-off, with the flow's margin of
+# 0.03 ns met, so the top keeps more in hand.
+export HOLD_SLACK_MARGIN = 0.05
 export CLOCK_TRUNK_STEP = 250
 export CLOCK_TRUNK_WEST_OFFSET = 40
 export CLOCK_DELAY_BUFFER = sg13g2_buf_4

@@ -90,6 +90,67 @@ proc replace_buffer {inst cell} {
   $new setPlacementStatus PLACED
 }
 
+# Split every tree buffer that drives more than a leaf's fanout
+# Sink clustering bounds the leaves only, and the tree builder gave the 65 flops behind one gate a root buffer with 16
+# branches. The loads are taken in order of x, in groups of at most a leaf's fanout, each behind a new buffer at its
+# group's centre.
+proc split_buffer {inst groups suffix} {
+  set block [ord::get_db_block]
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $index $loads]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {![llength $members]} continue
+    set name "[$inst getName]_split${suffix}_$group"
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  return [llength $loads]
+}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set count 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  if {$count <= $::env(CTS_CLUSTER_SIZE)} continue
+  set groups [expr {int(ceil(double($count) / $::env(CTS_CLUSTER_SIZE)))}]
+  split_buffer $inst $groups ""
+  puts "clock sizing: [$inst getName] drove $count loads, now $groups buffers"
+}
+global_connect
+estimate_parasitics -placement
+
 set scene [sta::cmd_scene]
 set buffers {}
 foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
@@ -114,11 +175,49 @@ foreach entry [lsort -real -decreasing -index 1 $buffers] {
   dict incr sized $chosen
 }
 estimate_parasitics -placement
+puts "clock sizing: [llength $buffers] buffers, [lsort -stride 2 -index 0 $sized]"
+
+# Step up every buffer whose loads still see more than CLOCK_SIZE_SLEW at the slow corner
+# The load rule leaves out the wire's resistance and the slew at the buffer's input, and sign-off read 181 ps at a
+# register clock pin at the typical corner against its bar of 150 ps. A buffer already at the largest cell has its
+# loads split in two behind two buffers, since there the wire is too long: a sg13g2_buf_16 gave 0.368 ns at five
+# flops spread along the partition's edge. Each round reads every slew on fresh parasitics before it changes anything.
+set cells [lmap {cell limit} [string map {= " "} $::env(CLOCK_SIZE_LOADS)] {set cell}]
+for {set round 1} {$round <= [llength $cells]} {incr round} {
+  set slow {}
+  foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/X]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set next [lsearch $cells [get_property $inst ref_name]]
+    set leaf 1
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/X]] -filter "direction == input"] {
+      if {[string match clkbuf_* [get_full_name [get_cells -of_objects $pin]]]} {
+        set leaf 0
+      }
+    }
+    if {$worst > $::env(CLOCK_SIZE_SLEW) && $next >= 0 && ($next < [llength $cells] - 1 || $leaf)} {
+      lappend slow [list [get_full_name $inst] [lindex $cells [expr {$next + 1}]]]
+    }
+  }
+  puts "clock sizing: round $round, [llength $slow] buffers over [format %.3f $::env(CLOCK_SIZE_SLEW)] ns at a load"
+  if {![llength $slow]} break
+  foreach entry $slow {
+    lassign $entry name cell
+    if {$cell eq ""} {
+      split_buffer [$block findInst $name] 2 "_$round"
+    } else {
+      replace_buffer [$block findInst $name] $cell
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+}
 set worst 0.0
 foreach pin [all_registers -clock_pins] {
   set worst [expr {max($worst, [get_property $pin slew_max])}]
 }
-puts "clock sizing: [llength $buffers] buffers, [lsort -stride 2 -index 0 $sized]"
 puts [format "clock sizing: worst slew at a register clock pin %.3f ns" $worst]
 
 # Delay the early feeds to the latest in rounds, learning each buffer's delay from the round before
