@@ -1029,7 +1029,15 @@ In the layout the two cells are treated as follows:
   Detailed placement then legalizes the cells that they cover. Metal2 runs
   vertically, so either connection is a Metal2 wire of about one row. Placed
   beside the gate on its own row, the first build's router joined them
-  through Metal3 and Via2, which the rounding revision may not change.
+  through Metal3 and Via2, which the rounding revision may not change. The
+  reading gate is first moved by whole sites until its pin's column is at
+  least two Metal2 pitches clear of the grid's via stacks, whose Metal2 pads
+  are about 2 um wide, because a vertical Metal2 wire cannot cross a rail
+  beside one.
+* A Metal2 blockage covers the reading pin's width and a track either side,
+  from just above the pin up to the top of the tie-high cell's output, so
+  that no other net takes the rounding connection's column. It is routing
+  data and no mask shape.
 * The tie sharing leaves alone a tie cell whose net reaches a port, so each
   option net holds a temporary port while the sharing runs. The ports are
   removed after it, and both cells take dont_touch for the rest of the flow.
@@ -1037,12 +1045,13 @@ In the layout the two cells are treated as follows:
 The rounding top starts from the truncating top's final database.
 ``flow/metal/option_change.py`` moves every pin that reads the option from
 the tie-low cell's net to the tie-high cell's net. It stops unless both cells
-are dont_touch and FIRM and both option nets lie below Via2. The changed nets
-are then routed with every other net held (``flow/metal/route_change.py``,
-``flow/metal/check_change.tcl``), in rounds as release 1.3 routed its
-change, but on Metal1 and Metal2 only. A held neighbour is released only
-where it has no wire on Via2 or above. The rounding top's sign-off holds its
-start under [frozen] with the keep items ``base_layers``, ``clock_tree``,
+are dont_touch and FIRM and both option nets lie below Via2. It removes the
+Metal2 blockage and the tie-low net's old wire, keeps the old connection's
+via on the reading pin, and draws the new connection from it straight up the
+kept column to a via on the tie-high cell's output. The router's own checker
+(``flow/metal/check_change.tcl``) then judges the area around both nets, and
+any violation stops the step. The rounding top's sign-off holds its start
+under [frozen] with the keep items ``base_layers``, ``clock_tree``,
 ``ports``, ``pins``, ``pin_order`` and ``outline``, and with the layers Via2
 to TopMetal2. The items ``netlist`` and ``logic`` are not kept, because they
 forbid any changed connection.
