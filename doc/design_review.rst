@@ -31,7 +31,10 @@ register map, the transmitter's stall flag and the mapping onto spare cells)
 was then reviewed in the same way (Q1 to Q4). The plan for release 1.4, a new
 base of the top for power with clock gates on its idle banks, a clock tree
 sized to its loads and a metal option for the design version's one differing
-bit, was read once for faults before the work began (K1 to K9). Every finding below was
+bit, was read once for faults before the work began (K1 to K9). The
+specification that it changed (the clock gates, the sized tree and the metal
+option) was then reviewed in the same way, with the first 1.4 sign-off runs at
+hand (L1 to L7). Every finding below was
 checked against the plan, and the table gives the fix, or the reason for none,
 and the test or run that covers it.
 
@@ -846,3 +849,66 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - A surviving enable mutant is listed with the run that would catch it,
        for the next release in which the bench may change.
      - sign-off's mutants on the top
+   * - L1
+     - serious
+     - Sink clustering bounds only the leaves, and the tree builder gave the
+       65 flops behind ``u_est_rx.u_gate_word`` a root buffer
+       (``clkbuf_0_clock_gated_39``) of 16 branches, which sign-off's fanout
+       check fails in every mode and corner.
+     - The tree stage splits every tree buffer with more than eight loads
+       behind new buffers of at most eight (dbdb9a6).
+     - sign-off electrical on the next build; on the placed top of 84e3eca
+       in a scratch folder the stage split that buffer in two
+   * - L2
+     - serious
+     - The load rule sizes on capacitance alone, and sign-off read 181 ps
+       at ``u_burst_seq.stg_z[55]``'s clock pin at the typical corner
+       against its bar of 150 ps, 13 of 2,001 pins over, behind a leaf
+       ``sg13g2_buf_16`` whose five flops lie along the partition's edge.
+     - After the load rule, every buffer whose loads see more than 0.2 ns at
+       the slow corner on fresh parasitics steps up a cell, and a leaf at
+       the largest cell has its loads split in two (dbdb9a6).
+     - sign-off clocks on the next build; on the placed top of 84e3eca the
+       worst register clock pin went from 0.368 to 0.194 ns at slow
+   * - L3
+     - moderate
+     - Sign-off missed hold at the fast corner by 4 ps from
+       ``u_burst_rx.raw_address[1]`` to ``u_raw_3``'s ``A_ADDR[1]`` with the
+       flow's margin of 0.03 ns met, where the sized tree moved the skew.
+     - The top repairs hold with 0.05 ns in hand (dbdb9a6).
+     - sign-off slack at the fast corner on the next build
+   * - L4
+     - moderate
+     - The metal option was proven only on a routed truncating top, and four
+       tries failed there one after another (Metal3 on the option net, a
+       crossing net, spacing to the gate's output, a grid via stack).
+     - Each try ran on the first routed database of its scripts, and the
+       option on the build of 84e3eca passed the router's check with no
+       violation. A check of the option in the truncating build itself is
+       left for the next release.
+     - the rounding top's layout step and its sign-off ([frozen], routing,
+       DRC and LVS)
+   * - L5
+     - minor
+     - The clock gate section still called each enable exactly the 1.3 load
+       condition after 16 gates took the reset term, and its load fractions
+       were those before the change.
+     - The section states the reset term, and its fractions are those of
+       tests/power/bank_gates.csv.
+     - ``make power-banks``
+   * - L6
+     - minor
+     - A mutant that drops an enable's reset term survives the RTL
+       testbench, which starts every register at 0, so the rule that a
+       surviving enable mutant is a missing test does not cover it.
+     - The specification names ``make power-banks`` and sign-off's
+       gate-level simulation from a random start as its cover.
+     - ``make power-banks``, sign-off gatesim
+   * - L7
+     - minor
+     - The cell plan's text mixed 1.2 and 1.4 figures (tie cells, fill,
+       diodes, synthesized cells).
+     - Each figure names its release; the 1.4 top's synthesized count
+       (17,295) exceeds the table's logic, flops and gates (16,150), which is
+       stated and not yet traced.
+     - ``make targets``

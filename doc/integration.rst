@@ -68,8 +68,9 @@ Each revision has a top database, netlist, parasitics, timing views and GDS
 of its own. Only the abstract's pins and obstructions are the same in both.
 Hand off and time each revision with its own files.
 
-The sign-off of both 1.4 tops gave (figure: verdict of both 1.4 tops in the
-release run, with their power_mw against the goal of 58.0 mW).
+Release 1.4 is not yet released. On its build of 84e3eca the truncating top
+drew 52.50 mW against the goal of 58.0 mW, and its sign-off failed on three
+items that the README lists as open.
 
 Earlier releases
 ~~~~~~~~~~~~~~~~
@@ -349,8 +350,8 @@ layers*).
 In release 1.4 the SOFT_STALL register is part of the RTL, and the flow
 stitches it by location like any other flop. The ``clk`` chains hold 5,616
 flops in all, one more than in release 1.2, and chain 8 holds the same 48
-``reg_clk`` flops (figure: length of each chain in the scan simulation of
-the 1.4 final netlists).
+``reg_clk`` flops. Each ``clk`` chain holds 702 flops in the 1.4 final
+netlists of 84e3eca.
 
 Port budgets
 ------------

@@ -604,8 +604,9 @@ SOFT_STALL in the spare flop of ``spare_c47`` and stitched it into chain 7 in
 metal. From release 1.4 on, SOFT_STALL is a register of the RTL, and the flow
 stitches it by location like any other flop. The ``clk`` chains then hold
 5,616 flops in all, 3,743 in the partition and 1,873 in the top, and the
-stitcher sets each chain's length (figure: length of each chain from the scan
-simulation of the 1.4 final netlists).
+stitcher gives each of the eight ``clk`` chains 702 flops, as the shift
+simulation of the 1.4 final netlists of 84e3eca found, and chain 8 holds the
+48 ``reg_clk`` flops.
 
 Size
 ----
@@ -649,10 +650,12 @@ The flow's own synthesis maps with ABC's area script and gave 46,476 partition
 cells on the RTL of the trial, against 36,550 from the trial's script. Taking
 the table bank multiplexer out of the loop added 686 flops and brought the
 partition to 48,264 cells, and the reset of the feedback sums to 48,429 at RTL
-freeze. The top has 16,953. These counts leave out the buffers that ABC
+freeze. The 1.2 top had 16,953. These counts leave out the buffers that ABC
 inserts (50,873 in the partition and 1,283 in the top), which the floorplan
 removes. They are the logic, the flops and the clock gates of the table below,
-and the same figures that sign-off's size check reads. The branch metrics and
+and the same figures that sign-off's size check reads. The 1.4 top
+synthesizes to 17,295 such cells, 1,145 more than the table's 1.4 column
+(16,150), a difference that has not been traced. The branch metrics and
 compare-select of the partition and the whitening unit's multipliers take most
 of them (see the trial synthesis record, "Trial synthesis and the trellis
 size").
@@ -731,8 +734,8 @@ RTL leaves without a reset holds ``RESET_B`` high through a tie cell. Every
 unused SRAM input (``A_DLY``, the bit masks, the BIST inputs and the unused
 address and data bits) is held by a tie cell as well, and so is every spare
 input. Both levels share the tie cells after detailed placement: 4,705 pins on
-654 tie cells in the partition and 4,948 pins on 801 in the top (see `Tie
-cells`_).
+654 tie cells in the partition, 4,948 pins on 801 in the 1.2 top and 777 tie
+cells in the 1.4 top (see `Tie cells`_).
 
 The plan is 55,505 cells for the partition, as measured on the release 1.2
 build of f9fd560, and 22,914 for the top, as measured on its release 1.4
@@ -750,8 +753,9 @@ databases by kind against the plan, which it reads from
 macros and the physical-only cells, which it knows by LEF class or name (fill,
 decap, well tap, endcap and antenna diodes). The kit has no well-tap cell and
 the flow fills with filler cells only, so of these the final databases hold
-fill (94,500 in the partition and 157,434 in the top) and antenna diodes (176
-and 441, the spares' 100 and 172 among them). Sign-off counts in two other ways. Its size check reads the
+fill (94,500 in the partition, 157,434 in the 1.2 top and 163,064 in the 1.4
+top) and antenna diodes (176 in the partition, 441 in the 1.2 top and 429 in
+the 1.4 top, the spares' among them). Sign-off counts in two other ways. Its size check reads the
 synthesized netlist with buffers and tie cells left out (48,429 and 16,953,
 against the 46,000 and 20,000 planned in its limits and at most 1.5 times
 those). Its figure of placed cells counts every instance but the macros and
@@ -1117,8 +1121,7 @@ floorplan (``flow/edge_eq/floorplan.tcl``) puts them in place of the derived
 ones, and the floorplan check (``flow/check_floorplan.py``) fails where the
 database differs from them. On the first 1.4 synthesis the outline's own
 count fills 52.50% of the fixed core. The starting utilization with every
-cell counted is (figure: starting utilization from ``make targets`` on the
-1.4 build).
+cell counted is 53.64% (``make targets`` on the 1.4 build of 84e3eca).
 
 The partition's own core is
 1045.44 x 1050.84 um at 62% cell density, in a die of 1054.08 x 1065.96 um. Counted with the partition's whole outline
@@ -1211,18 +1214,23 @@ Release 1.4 therefore gates the clock of the banks that load rarely and sizes
 every tree buffer to its load. Neither change alters what any register holds
 in any cycle.
 
-The sign-off power of both 1.4 tops is (figure: power_mw of the truncating
-and the rounding 1.4 top from their sign-off runs, with the partition's
-share).
+The truncating 1.4 top's sign-off gave 52.50 mW on the build of 84e3eca, of
+which the partition 25.07 mW and the top's own cells 27.43 mW (clock trees
+6.51 mW against 15.47 mW in 1.3, registers 7.89 mW against 10.31 mW). The
+rounding top had not been signed off on that build.
 
 Clock gates
 ~~~~~~~~~~~
 
 A ``clk`` bank of at least 5 flops that loads in under half of the cycles of
 the sustained workload is clocked through ``clock_gate``. The gate's enable
-is exactly the bank's load condition in release 1.3, so every register holds
-the same value in every cycle as in release 1.3. No synchronizer, reset
-synchronizer, spare cell or register on ``reg_clk`` is gated.
+is the bank's load condition in release 1.3, so every register holds the
+same value in every cycle as in release 1.3. A gated bank with an asynchronous
+reset also has its gate enabled while its reset is asserted (16 gates), so
+that it takes the reset at a clock edge as it did ungated, in a simulation
+whose synchronized reset starts low too. The load fractions count those
+cycles. No synchronizer, reset synchronizer, spare cell or register on
+``reg_clk`` is gated.
 
 The load fractions come from ``tests/power/bank_load.py``, which
 ``make power-banks`` runs as part of ``make test``. It binds counters
@@ -1257,7 +1265,7 @@ clock 777 flops. The whitening unit's four gates are kept and renamed
      - ``u_gate_word_count``
      - ``word_count``
      - 8
-     - 0.4296
+     - 0.4313
    * - ``est_rx``
      - ``u_gate_word``
      - ``word_data``, ``word_last``
@@ -1282,7 +1290,7 @@ clock 777 flops. The whitening unit's four gates are kept and renamed
      - ``u_gate_table_entry``
      - ``tbl_bank``, ``tbl_addr``, ``tbl_data``
      - 34
-     - 0.1102
+     - 0.1118
    * -
      - ``u_gate_rotation_operand``
      - ``rotation_operand``
@@ -1302,37 +1310,37 @@ clock 777 flops. The whitening unit's four gates are kept and renamed
      - ``u_gate_stage``
      - ``stage``
      - 6
-     - 0.3250
+     - 0.3266
    * -
      - ``u_gate_start``
      - ``raw_slot``, ``est_slot``, ``bank``
      - 6
-     - 0.0028
+     - 0.0044
    * - ``burst_seq``
      - ``u_gate_stage_out``
      - ``stg_first``, ``stg_bank``, ``stg_seed``, ``stg_shift``, ``stg_z``
      - 74
-     - 0.3195
+     - 0.3211
    * -
      - ``u_gate_run``
      - ``run_index``, ``run_stage``
      - 13
-     - 0.3195
+     - 0.3211
    * -
      - ``u_gate_stages_returned``
      - ``stages_returned``
      - 7
-     - 0.3195
+     - 0.3211
    * -
      - ``g_written[0..1].u_gate_written``
      - ``written[0]``, ``written[1]``
      - 7 each
-     - 0.1611
+     - 0.1628
    * - ``soft_tx``
      - ``u_gate_output``
      - ``soft_data``, ``output_erased``, ``read_pointer``
      - 20
-     - 0.3195
+     - 0.3211
    * -
      - ``u_gate_value``
      - ``value_data``
@@ -1342,12 +1350,12 @@ clock 777 flops. The whitening unit's four gates are kept and renamed
      - ``u_gate_send``
      - ``send_index``, ``issue_count``
      - 10
-     - 0.3195
+     - 0.3211
    * -
      - ``u_gate_write_index``
      - ``write_index``
      - 7
-     - 0.3195
+     - 0.3211
    * -
      - ``g_queue[0..3].u_gate_queue``
      - ``queue[0]`` to ``queue[3]``
@@ -1357,7 +1365,7 @@ clock 777 flops. The whitening unit's four gates are kept and renamed
      - ``g_written[0..1].u_gate_written``
      - ``written[0]``, ``written[1]``
      - 7 each
-     - 0.1611
+     - 0.1628
    * -
      - ``g_descriptor[0..7].u_gate_descriptor``
      - ``descriptors[0]`` to ``descriptors[7]``
@@ -1377,12 +1385,12 @@ clock 777 flops. The whitening unit's four gates are kept and renamed
      - ``u_gate_burst_count``
      - ``burst_count``
      - 16
-     - 0.0028
+     - 0.0044
    * -
      - ``u_gate_erased_count``
      - ``erased_count``
      - 16
-     - 0.0000
+     - 0.0017
    * - all
      - 41 gates
      -
@@ -1390,7 +1398,8 @@ clock 777 flops. The whitening unit's four gates are kept and renamed
      -
 
 The workload erases no burst, so the banks that only an erased burst loads
-read 0.0000. Banks of under 5 flops stay on the ungated clock. The largest of
+read their reset cycles alone (0.0017 for ``erased_count``, 0.0000 for the
+erased slots, which have no reset). Banks of under 5 flops stay on the ungated clock. The largest of
 them hold 4 flops: ``est_rx`` ``word_count`` (0.0358), ``burst_seq``
 ``burst_shift`` (0.0028), ``soft_tx`` ``descriptor_tail`` and
 ``descriptor_head`` (0.0028 each) and ``reg_file`` ``soft_shift`` (0.0001).
@@ -1402,7 +1411,11 @@ not gated.
 Note that with the enable multiplexers gone, a gate held open reloads its
 bank in every cycle and changes its value. A mutant of a gate's enable that
 survives the testbench is therefore a missing test, not a change that only
-costs power.
+costs power. The RTL testbench starts every register at 0, so a mutant that
+drops an enable's reset term survives it. That term is covered by
+``make power-banks``, which finds each such gate enabled in the reset cycles,
+and by sign-off's gate-level simulation from a random start, which failed
+without it.
 
 Clocking
 --------

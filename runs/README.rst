@@ -459,6 +459,26 @@ tool's own lines, the cause and the fix.
      - 0 (DRC and LVS passed, four runs), no gate over an antenna ratio of 200
      - 360,866 (top, cells unchanged); layouts equal the recorded ones
      - signoff_11d69ee.rst
+   * - first 1.4 top, 1f2d670, scratch folder
+     - edge_eq
+     - routed without the routed repair, sign-off power check alone
+     - not judged
+     - 
+     - 
+     - 0
+     - 0 routing violations
+     - power 52.315 mW (estimate before routing 52.45 mW)
+     - release14.rst
+   * - 1.4 build of 84e3eca, recorded sign-off run
+     - edge_eq, truncating top
+     - SIGNOFF FAIL, 27 checks pass; fanout, clock slew and hold pending
+     - +0.038 top, flat +0.011 (slow, func)
+     - 0.0
+     - -0.004 top and flat (fast)
+     - 0
+     - 0 (DRC and LVS passed), no gate over an antenna ratio of 200
+     - 339,720 (top); power 52.498 mW
+     - release14.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid
@@ -611,6 +631,21 @@ Release 1.3 is one ``make signoff NUM_CORES=8 SIGNOFF_MODE=--release`` run
 from a clean checkout of 11d69ee, made in two invocations, which rebuilt the
 recorded layouts byte for byte (*Release 1.3 sign-off from a clean checkout,
 11d69ee*).
+
+Release 1.4
+-----------
+
+Release 1.4 rebuilds the top for power, with the 1.3 function in its RTL, 41
+clock gates, a tree sized to its loads and a metal option for the design
+version's bit 8 (*Release 1.4: power recovery in the top*). The first 1.4 top
+drew 52.315 mW in a sign-off run of the power check alone, and the recorded
+build of 84e3eca 52.498 mW against the goal of 58.0 mW. Its truncating top
+failed sign-off on a fanout of 16 behind one clock gate, 181 ps of clock slew
+at typical and 4 ps of hold at fast, which stand in signoff/pending, and
+dbdb9a6 changes the tree stage for them, not yet built. The partition and its
+ECO are release 1.2's layouts byte for byte (``make release12-partition``).
+The rounding top's metal option passed the router's check on that build, and
+its sign-off has not been run.
 
 Cell count
 ----------

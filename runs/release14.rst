@@ -212,3 +212,127 @@ the top's own cells 27.38 mW (clock tree 6.39, registers 8.37, logic 4.31,
 buffers 4.07, SRAMs 4.24). That top, routed without the timing repair, gave
 ``power_mw=52.315`` in a sign-off run of the power check alone, so the goal
 was met on the first attempt, and the top was routed and repaired as below.
+
+Trying the repair margin
+------------------------
+
+The repair keeps 40% of every slew limit in hand on global-route wires,
+because sign-off reads the slew at the SRAMs' inputs after their wires. The
+tree does not change a data net's slew, so the 1.4 tree alone does not let the
+repair keep less. With 20% at the global route (scratch folder, the placed top
+of a0ae087's scripts) the repair inserted 245 buffers in place of 372, some
+0.14 mW at the 1.1 uW that a timing buffer draws on the workload, which is
+too little to take the SRAM inputs' risk again. The margin stays at 40%.
+
+The recorded build
+------------------
+
+The build of 84e3eca in the build folder: the top from its synthesis to GDS in
+32 minutes at 8 threads (detailed placement 18:05, tree 18:09, routed 18:22,
+two routed repair rounds to 18:37), its metal option, final report and GDS in
+about 8 minutes at 4 threads, and the partition's and the ECO partition's
+sign-off runs on the 1.4 bench before it (16:13 to 16:31, and 16:40 to
+17:00). ``make release12-partition`` found both partitions as released::
+
+    layout: same trellis_core.odb build/flow/trellis_core/results/ihp-sg13g2/trellis_core/closure/6_final.odb
+    layout: same trellis_core_eco.odb build/eco/flow/trellis_core/results/ihp-sg13g2/trellis_core/eco/6_final.odb
+    layout: same trellis_core_eco.v build/eco/flow/trellis_core/results/ihp-sg13g2/trellis_core/eco/6_final.v
+    layout: same trellis_core_eco.gds build/eco/flow/trellis_core/results/ihp-sg13g2/trellis_core/eco/6_final.gds
+    layout: PASS, 4 files as released
+
+The ECO patch ran once more on the unchanged partition, because its stamp now
+hashes the partition's sign-off SPEF without its date line, and gave the
+released layout. The partition gave SIGNOFF PASS with 27 checks and the ECO
+partition with 29, with the figures of release 1.2 (+0.011 / +0.042 ns and
++0.029 / +0.042 ns, 25.07 and 25.137 mW).
+
+The truncating top's sign-off::
+
+    FAIL  electrical   13 of 19 items passed, 48 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clock_gated_39/X 16 (at most 8)
+    FAIL  slack        34 of 36 items passed, 49 s
+            fail hold/func/fast_1p32V_m40C: -0.004048 ns (at least 0), u_burst_rx.raw_address[1]$_DFF_PN0_/Q to u_raw_3.u_macro/A_ADDR[1]
+    FAIL  clocks       14 of 16 items passed, 72 s
+            fail slew/func/typ_1p20V_25C: 181.25 ps (at most 150), u_burst_seq.stg_z[55]$_DFF_PN0_/CLK; 13 of 2001 pins over
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=52.498 period_ns=7.3 setup_slack_ns=0.038002 hold_slack_ns=-0.004063 ...
+    SIGNOFF FAIL edge_eq (not signed off): 27 passed; failed: slack, clocks, electrical
+
+The three misses stand in signoff/pending. Commit dbdb9a6 changes the tree
+stage for each of them (review findings L1 to L3), and on this build's placed
+top in a scratch folder it split the buffer of 16 branches, stepped up or
+split seven leaves, and ended with the worst register clock pin at 0.194 ns
+at slow, against 0.368 ns, and +0.06 / +0.05 ns of setup and hold after the
+tree's repair. No routed build of dbdb9a6 exists yet.
+
+Power by group and cell kind (tests/power/power_split.py on each sign-off
+run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.3 truncating (cells, mW)
+     - 1.4 truncating (cells, mW)
+   * - clock tree
+     - 707, 15.466
+     - 962, 6.515
+   * - registers
+     - 1,920, 10.306
+     - 1,921, 7.890
+   * - spare flops
+     - 84, 0.493
+     - 80, 0.461
+   * - timing buffers
+     - 3,958, 4.363
+     - 3,741, 3.728
+   * - hold buffers
+     - 314, 0.144
+     - 524, 0.226
+   * - logic
+     - 15,029, 4.492
+     - 14,188, 4.369
+   * - SRAMs
+     - 12, 4.238
+     - 12, 4.240
+   * - partition
+     - 25.070
+     - 25.070
+   * - total
+     - 64.577
+     - 52.498
+
+The 1.4 tree by level (``make power-tree`` on the 1.4 sign-off run)::
+
+    Level                      Drivers  Cells                                      Wire pF  Internal mW  Switching mW
+    root                             1  buf_16                                       0.038       0.0202        0.0213
+    trunk feeds                     50  48 buf_8, 2 buf_16 (partition)               1.503       0.5257        0.3896
+    balance delays                  84  buf_4                                        0.155       0.4148        0.1067
+    tree                            97  29 buf_1, 28 buf_2, 33 buf_4, 6 buf_8, 1 buf_16  3.687   0.3782        0.9485
+    leaves                         222  5 buf_1, 163 buf_2, 45 buf_4, 9 buf_8          4.332       0.7795        1.7888
+    clock gates                     41  slgcp_1                                      0.088       0.1241        0.0048
+    after the gates, tree           81  22 buf_1, 41 buf_2, 17 buf_4, 1 buf_8        2.147       0.0319        0.0710
+    after the gates, leaves        182  46 buf_1, 110 buf_2, 11 buf_4, 12 buf_8, 3 buf_16  4.289  0.0960      0.2172
+    dummy loads                    188  mixed                                                    0.5799
+    reg_clk                         16  buffers and dummy loads                      0.116       0.0055        0.0109
+    total                          962                                                          2.9558        3.5588
+
+The trees now draw 6.51 mW against 15.47 mW, and the buffers' internal power
+2.96 mW against 10.36 mW. The balance needed 84 delay buffers against 22 in
+1.3, because the gates of the north-west region, with 480 registers behind
+them, are the latest feed, and the tree builder's dummy loads still draw 0.58
+mW.
+
+Other figures of the truncating top: setup +0.038 ns at slow (the whitening
+unit's ``digit`` to ``imag_rows``), port skew 0.327 ns slow, 0.210 ns typical
+and 0.135 ns fast (1.3: 0.175 ns), IR 0.20% on VSS and 0.12% on VDD, DRC and
+LVS clean, equivalence complete for all 1,921 registers, coverage 100% of
+lines and 99.7% of branches, mutants 30 of 30 and 18 of 20 control. Flat
+timing holds setup (+0.011 ns, the partition's loop) and misses hold at fast
+by the same 4 ps. The partition's clock pin sees its views' slew at every
+corner (0.046, 0.030 and 0.021 ns), and the boundary skew, partition minus
+top, is -0.339 ns slow, -0.138 ns typical and -0.007 ns fast (1.3: +0.022 and
++0.030 ns), because the top's registers are balanced to the latest feed. The
+strict antenna deck found no gate over 200 on the merged GDS (787 s).
+``make targets``: 22,913 cells as placed in the top, 78,418 in all, starting
+utilization 53.64% with every cell counted.

@@ -1,19 +1,19 @@
 name,figure,value
 edge_eq,bench_burst_cycles,348
 edge_eq,bench_latency_cycles,398
-edge_eq,cell_area_um2,360866
+edge_eq,cell_area_um2,339716
 edge_eq,core_area_um2,2.99828e+06
 edge_eq,die_area_um2,3.07467e+06
-edge_eq,excepted_endpoints,184
+edge_eq,excepted_endpoints,192
 edge_eq,exceptions,12
-edge_eq,hold_slack_ns,0.025234
+edge_eq,hold_slack_ns,-0.004063
 edge_eq,max_delays_ns,6
 edge_eq,period_ns,7.3
-edge_eq,power_mw,64.5607
-edge_eq,setup_slack_ns,0.210474
-edge_eq,synth_cells,18238
-edge_eq,timed_endpoints,9698
-edge_eq,wire_length_um,1.90834e+06
+edge_eq,power_mw,52.498
+edge_eq,setup_slack_ns,0.038002
+edge_eq,synth_cells,17295
+edge_eq,timed_endpoints,9777
+edge_eq,wire_length_um,1.87448e+06
 edge_eq_13,bench_burst_cycles,348
 edge_eq_13,bench_latency_cycles,398
 edge_eq_13,cell_area_um2,360866
