@@ -857,8 +857,8 @@ Bench runs are named as in the testbench guide (tb/README.rst).
        check fails in every mode and corner.
      - The tree stage splits every tree buffer with more than eight loads
        behind new buffers of at most eight (dbdb9a6).
-     - sign-off electrical on the next build; on the placed top of 84e3eca
-       in a scratch folder the stage split that buffer in two
+     - sign-off electrical on both tops of the build of dbdb9a6 (0 pins
+       over)
    * - L2
      - serious
      - The load rule sizes on capacitance alone, and sign-off read 181 ps
@@ -868,15 +868,16 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - After the load rule, every buffer whose loads see more than 0.2 ns at
        the slow corner on fresh parasitics steps up a cell, and a leaf at
        the largest cell has its loads split in two (dbdb9a6).
-     - sign-off clocks on the next build; on the placed top of 84e3eca the
-       worst register clock pin went from 0.368 to 0.194 ns at slow
+     - sign-off clocks on both tops of the build of dbdb9a6 (116.8 ps, 0 of
+       2,001 pins over)
    * - L3
      - moderate
      - Sign-off missed hold at the fast corner by 4 ps from
        ``u_burst_rx.raw_address[1]`` to ``u_raw_3``'s ``A_ADDR[1]`` with the
        flow's margin of 0.03 ns met, where the sized tree moved the skew.
      - The top repairs hold with 0.05 ns in hand (dbdb9a6).
-     - sign-off slack at the fast corner on the next build
+     - sign-off slack at the fast corner on both tops of the build of
+       dbdb9a6 (+0.025 ns)
    * - L4
      - moderate
      - The metal option was proven only on a routed truncating top, and four

@@ -68,9 +68,9 @@ Each revision has a top database, netlist, parasitics, timing views and GDS
 of its own. Only the abstract's pins and obstructions are the same in both.
 Hand off and time each revision with its own files.
 
-Release 1.4 is not yet released. On its build of 84e3eca the truncating top
-drew 52.50 mW against the goal of 58.0 mW, and its sign-off failed on three
-items that the README lists as open.
+Release 1.4 is not yet released. On its build of dbdb9a6 both tops gave
+SIGNOFF PASS in recorded runs, at 52.81 mW (truncating) and 52.87 mW
+(rounding) against the goal of 58.0 mW.
 
 Earlier releases
 ~~~~~~~~~~~~~~~~

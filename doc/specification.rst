@@ -1214,10 +1214,11 @@ Release 1.4 therefore gates the clock of the banks that load rarely and sizes
 every tree buffer to its load. Neither change alters what any register holds
 in any cycle.
 
-The truncating 1.4 top's sign-off gave 52.50 mW on the build of 84e3eca, of
-which the partition 25.07 mW and the top's own cells 27.43 mW (clock trees
-6.51 mW against 15.47 mW in 1.3, registers 7.89 mW against 10.31 mW). The
-rounding top had not been signed off on that build.
+On the build of dbdb9a6 the truncating top's sign-off gave 52.81 mW and the
+rounding top's 52.87 mW, of which the partition 25.07 and 25.14 mW. On the
+build of 84e3eca, whose tree was not yet split or stepped up for slew, the
+truncating top's own cells drew 27.43 mW (clock trees 6.51 mW against 15.47
+mW in 1.3, registers 7.89 mW against 10.31 mW).
 
 Clock gates
 ~~~~~~~~~~~

@@ -479,6 +479,17 @@ tool's own lines, the cause and the fix.
      - 0 (DRC and LVS passed), no gate over an antenna ratio of 200
      - 339,720 (top); power 52.498 mW
      - release14.rst
+   * - 1.4 build of dbdb9a6, recorded sign-off runs
+     - edge_eq, both 1.4 revisions
+     - SIGNOFF PASS with 30 (truncating) and 31 (rounding, [frozen]) checks,
+       every own check passes
+     - +0.005 top and flat (slow, func)
+     - 0.0
+     - +0.025 top and flat (fast)
+     - 0
+     - 0 (DRC and LVS passed), no gate over an antenna ratio of 200
+     - 341,920 (top); power 52.808 and 52.871 mW
+     - release14.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid
@@ -638,14 +649,13 @@ Release 1.4
 Release 1.4 rebuilds the top for power, with the 1.3 function in its RTL, 41
 clock gates, a tree sized to its loads and a metal option for the design
 version's bit 8 (*Release 1.4: power recovery in the top*). The first 1.4 top
-drew 52.315 mW in a sign-off run of the power check alone, and the recorded
-build of 84e3eca 52.498 mW against the goal of 58.0 mW. Its truncating top
-failed sign-off on a fanout of 16 behind one clock gate, 181 ps of clock slew
-at typical and 4 ps of hold at fast, which stand in signoff/pending, and
-dbdb9a6 changes the tree stage for them, not yet built. The partition and its
-ECO are release 1.2's layouts byte for byte (``make release12-partition``).
-The rounding top's metal option passed the router's check on that build, and
-its sign-off has not been run.
+drew 52.315 mW in a sign-off run of the power check alone. The build of
+84e3eca failed the truncating top's sign-off on a fanout of 16 behind one
+clock gate, 181 ps of clock slew at typical and 4 ps of hold at fast, and the
+build of dbdb9a6, which splits and steps up tree buffers and repairs hold with
+more in hand, gave SIGNOFF PASS for both tops at 52.81 and 52.87 mW against
+the goal of 58.0 mW, with every own check passing. The partition and its ECO
+are release 1.2's layouts byte for byte (``make release12-partition``).
 
 Cell count
 ----------

@@ -336,3 +336,75 @@ top, is -0.339 ns slow, -0.138 ns typical and -0.007 ns fast (1.3: +0.022 and
 strict antenna deck found no gate over 200 on the merged GDS (787 s).
 ``make targets``: 22,913 cells as placed in the top, 78,418 in all, starting
 utilization 53.64% with every cell counted.
+
+The build of dbdb9a6
+--------------------
+
+The tree stage of dbdb9a6 ran on the same placed top in the build folder
+(19:01 to 19:32, with the routed repair): the buffer of 16 branches became two
+of 8, seven leaves were stepped up or split, and the worst register clock pin
+read 0.194 ns at slow. The rounding top was made from it with the option's
+connection drawn on the old via (``check: 0 violations``, ``check: PASS``).
+Both tops then gave SIGNOFF PASS::
+
+    SIGNOFF PASS edge_eq: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS edge_eq_eco: 31 passed; not applicable: rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Truncating top
+     - Rounding top
+     - 1.3 truncating
+   * - power (the partition's share)
+     - 52.808 mW (25.07)
+     - 52.871 mW (25.14)
+     - 64.577 mW (25.07)
+   * - setup, slow, func / hold, fast
+     - +0.005 / +0.025 ns
+     - +0.005 / +0.025 ns
+     - +0.210 / +0.025 ns
+   * - flat timing, setup slow / hold slow and fast
+     - +0.005 / +0.018 and +0.025 ns
+     - +0.005 / +0.018 and +0.025 ns
+     - +0.011 / +0.025 ns
+   * - port skew, slow
+     - 0.351 ns
+     - 0.351 ns
+     - 0.175 ns
+   * - clock slew at a register clock pin, typical
+     - 116.8 ps, none over 150 ps
+     - 116.8 ps
+     - met
+   * - boundary skew, partition minus top, slow / fast
+     - -0.287 / +0.012 ns
+     - -0.283 / +0.014 ns
+     - +0.022 / +0.030 ns
+   * - IR drop, VSS / VDD
+     - 0.14% / 0.13%
+     - 0.14% / 0.13%
+     - 0.14%
+   * - [frozen] against the truncating top
+     -
+     - 0 changes in base layers, clock tree, ports, pins, pin order,
+       outline and every layer from Via2 up
+     -
+   * - antennas across the partition's edge
+     - no gate over 200
+     - no gate over 200
+     - no gate over 200
+   * - cells as placed (top), starting utilization
+     - 23,020, 53.64%
+     - same
+     - 23,558, 53.89%
+
+Flat timing, floorplan, spares (farthest cell 146.6 of 150 um), ties (777 for
+4,817 pins, the option's unused cell allowed), scan shift (eight ``clk``
+chains of 702 and one ``reg_clk`` chain of 48), the four-state check (1,264
+and 1,374 ``clk`` cycles, no unknown value) and the antenna rule pass on both
+tops. The setup slack of the top fell from +0.210 to +0.005 ns, on the
+whitening unit's ``digit`` to ``imag_rows`` path. The top's tree now has 84
+balance delays against 22 in 1.3, and ``make targets`` counts 625 hold
+buffers in the top. The
+hand-off and the release run from a clean checkout were not made.

@@ -1,19 +1,19 @@
 name,figure,value
 edge_eq,bench_burst_cycles,348
 edge_eq,bench_latency_cycles,398
-edge_eq,cell_area_um2,339716
+edge_eq,cell_area_um2,341924
 edge_eq,core_area_um2,2.99828e+06
 edge_eq,die_area_um2,3.07467e+06
 edge_eq,excepted_endpoints,192
 edge_eq,exceptions,12
-edge_eq,hold_slack_ns,-0.004063
+edge_eq,hold_slack_ns,0.018347
 edge_eq,max_delays_ns,6
 edge_eq,period_ns,7.3
-edge_eq,power_mw,52.498
-edge_eq,setup_slack_ns,0.038002
+edge_eq,power_mw,52.808
+edge_eq,setup_slack_ns,0.005195
 edge_eq,synth_cells,17295
 edge_eq,timed_endpoints,9777
-edge_eq,wire_length_um,1.87448e+06
+edge_eq,wire_length_um,1.87628e+06
 edge_eq_13,bench_burst_cycles,348
 edge_eq_13,bench_latency_cycles,398
 edge_eq_13,cell_area_um2,360866
@@ -31,19 +31,19 @@ edge_eq_13,timed_endpoints,9703
 edge_eq_13,wire_length_um,1.91569e+06
 edge_eq_eco,bench_burst_cycles,348
 edge_eq_eco,bench_latency_cycles,398
-edge_eq_eco,cell_area_um2,360866
+edge_eq_eco,cell_area_um2,341924
 edge_eq_eco,core_area_um2,2.99828e+06
 edge_eq_eco,die_area_um2,3.07467e+06
-edge_eq_eco,excepted_endpoints,184
+edge_eq_eco,excepted_endpoints,192
 edge_eq_eco,exceptions,12
-edge_eq_eco,hold_slack_ns,0.025234
+edge_eq_eco,hold_slack_ns,0.018347
 edge_eq_eco,max_delays_ns,6
 edge_eq_eco,period_ns,7.3
-edge_eq_eco,power_mw,64.6234
-edge_eq_eco,setup_slack_ns,0.210474
-edge_eq_eco,synth_cells,18238
-edge_eq_eco,timed_endpoints,9698
-edge_eq_eco,wire_length_um,1.90834e+06
+edge_eq_eco,power_mw,52.871
+edge_eq_eco,setup_slack_ns,0.005195
+edge_eq_eco,synth_cells,17295
+edge_eq_eco,timed_endpoints,9777
+edge_eq_eco,wire_length_um,1.87628e+06
 edge_eq_eco_13,bench_burst_cycles,348
 edge_eq_eco_13,bench_latency_cycles,398
 edge_eq_eco_13,cell_area_um2,360866

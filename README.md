@@ -23,16 +23,16 @@ and Metal2. The partition and its ECO are the 1.2 release's layouts byte for
 byte. Its goal is a sign-off power of at most 58.0 mW on the sustained
 workload ([record](runs/release14.rst)).
 
-The 1.4 tops were built from commit 84e3eca on the build folder that holds
-release 1.3, where the truncating top's sign-off run is recorded. Release 1.4
-is not signed off: that run gave SIGNOFF FAIL on three items that
-signoff/pending lists, a fanout of 16 behind one clock gate, 181 ps of clock
-slew at the typical corner against 150 ps, and 4 ps of hold at the fast
-corner. Commit dbdb9a6 changes the tree stage for all three, and was checked
-on that build's placed top in a scratch folder only (worst register clock pin
-0.194 ns at slow, from 0.368 ns). Its power goal is met: 52.50 mW against
-58.0 mW and 64.58 mW in 1.3. The release run from a clean checkout has not
-been made.
+Both 1.4 tops give SIGNOFF PASS in recorded runs on the build folder that
+holds release 1.3, built from commit dbdb9a6, whose stage inputs the final
+commit keeps: the truncating top with 30 checks at 52.81 mW and the
+rounding top with 31 checks, [frozen] on the truncating top included, at
+52.87 mW, against the goal of 58.0 mW and 64.58 and 64.64 mW in 1.3. Their
+own checks pass: flat timing in both modes at every corner with the clock-slew
+item, floorplan, spares, ties, scan shift through all nine chains, the
+four-state check of the final netlists, the antenna rule across the
+partition's edge and `make targets`. The release run from a clean checkout and the
+hand-off have not been made, so release 1.4 is not released.
 
 Release 1.3 is released from commit 11d69ee, whose release run gave SIGNOFF
 PASS in release mode for the partition, its ECO and both 1.3 tops
@@ -42,30 +42,28 @@ their records ([1.2](runs/signoff_336ac4c.rst), [1.1](runs/signoff_72a99d3.rst))
 
 ## Targets and results
 
-1.4 figures come from the recorded runs of the build of 84e3eca, 1.3 figures
-from the release run of 11d69ee. The rounding top of that build was laid out
-but not signed off. The partition and its ECO are release 1.2's
+1.4 figures come from the recorded runs of the build of dbdb9a6, 1.3 figures
+from the release run of 11d69ee. The partition and its ECO are release 1.2's
 layouts, shown byte for byte and signed off again with the 1.4 bench.
 
 | Target | Specification | Truncating top (1.4) | Rounding top (1.4) | 1.3 (truncating) | Run |
 |---|---|---|---|---|---|
-| Power, sustained workload | at most 58.0 mW (goal of 1.4) | 52.50 mW, of which the partition 25.07 mW | not signed off | 64.58 mW | sign-off power and goals |
-| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | top +0.038 ns, partition +0.011 ns, flat +0.011 ns | not signed off | top +0.210 ns | sign-off slack, flat timing |
-| Hold, fast corner | slack >= 0 | top -0.004 ns (one SRAM address, pending), partition +0.042 ns | not signed off | top +0.025 ns | sign-off slack |
-| Skew at port registers | 3% of the period or 500 ps from the mean | 0.327 ns slow, 0.210 ns typical, 0.135 ns fast | not signed off | 0.175 ns | sign-off clocks |
-| Clock slew at register clock pins | 150 ps at the typical corner (sign-off) | 181 ps, 13 of 2,001 pins over (pending) | not signed off | met | sign-off clocks |
-| Fanout | at most 8 | one clock buffer at 16 (pending) | not signed off | met | sign-off electrical |
+| Power, sustained workload | at most 58.0 mW (goal of 1.4) | 52.81 mW, of which the partition 25.07 mW | 52.87 mW, of which the partition 25.14 mW | 64.58 mW | sign-off power and goals |
+| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | top +0.005 ns, partition +0.011 ns, flat +0.005 ns | top +0.005 ns, ECO partition +0.029 ns, flat +0.005 ns | top +0.210 ns | sign-off slack, flat timing |
+| Hold, fast corner | slack >= 0 | top +0.025 ns, partition +0.042 ns, flat +0.018 ns (slow) and +0.025 ns (fast) | top +0.025 ns fast, +0.018 ns slow, flat as truncating | top +0.025 ns | sign-off slack, flat timing |
+| Skew at port registers | 3% of the period or 500 ps from the mean | 0.351 ns slow | 0.351 ns slow | 0.175 ns | sign-off clocks |
+| Clock slew at register clock pins | 150 ps at the typical corner | 116.8 ps, 0 of 2,001 pins over | 116.8 ps | met | sign-off clocks |
+| Boundary skew, partition minus top | (reported) | -0.287 ns slow, +0.012 ns fast | -0.283 ns slow, +0.014 ns fast | +0.022 and +0.030 ns | flat timing |
 | Sustained burst interval, latency | at most 400 and 560 cycles | 348 and 398 cycles | same | same | signoff bench |
-| Cells as placed | plan 78,419 within 5% (partition 55,505, top 22,914) | top 22,913 (41 clock gates, 921 tree cells, 524 hold buffers) | same cells | top 23,558 | `make targets` |
+| Cells as placed | plan 78,419 within 5% (partition 55,505, top 22,914) | top 23,020 (41 clock gates, 944 tree cells, 625 hold buffers), 78,525 in all | same cells | top 23,558 | `make targets` |
 | Starting utilization | 52 to 54% with every cell counted | 53.64% of the fixed core | same | 53.89% | `make targets` |
 | Outline, fixed at RTL freeze | die 2064.48 x 1489.32 um | held by setting (the 1.4 synthesis would give 2059.68 x 1481.76 um) | same | same | floorplan check, sign-off goals |
-| Static IR drop | 1% in the top | 0.20% VSS (2.38 mV), 0.12% VDD | not signed off | 0.14% | sign-off ir |
-| DRC and LVS | clean, no waiver | clean | not signed off | clean | sign-off drc, lvs |
-| Metal option | Metal1, Via1 and Metal2 only, [frozen] on the truncating top | the tie-low cell reads, the tie-high cell waits beside it | one pin moved from the tie-low to the tie-high cell, drawn on Metal1, Via1 and Metal2; the router's check found 0 violations | | `make eco-top-layout`, sign-off frozen |
-| Antennas across the partition's edge | ratio 200 (220 may stand) | no gate over 200 (787 s) | not run | no gate over 200 | `make top-antenna-base top-antenna-eco` |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.7% of branches, 30 of 30 and 18 of 20 control | the bench passes on its RTL (`+rev=eco13`) | 30 of 30, 19 of 20 | sign-off coverage, mutants |
-| Equivalence | complete | every register, output and macro input of 1,921 flops | not run | complete | sign-off equiv |
-| Own checks | every check passes | floorplan, spares (farthest 146.6 of 150 um), ties (777 for 4,817 pins), scan shift (eight `clk` chains of 702, one `reg_clk` chain of 48) and four-state check pass; flat timing misses hold at fast by 4 ps (pending) | not run | every check passed | `make top-checks-base top-checks-eco` |
+| Static IR drop | 1% in the top | 0.14% VSS (1.66 mV), 0.13% VDD | 0.14% VSS (1.66 mV), 0.13% VDD | 0.14% | sign-off ir |
+| DRC and LVS | clean, no waiver | clean | clean | clean | sign-off drc, lvs |
+| Metal option | Metal1, Via1 and Metal2 only, [frozen] on the truncating top | the tie-low cell reads, the tie-high cell waits above the pin | one pin moved, drawn on Metal1, Via1 and Metal2, 0 violations in the router's check; [frozen] 0 changes in every kept item and in every layer from Via2 up | | `make eco-top-layout`, sign-off frozen |
+| Antennas across the partition's edge | ratio 200 (220 may stand) | no gate over 200 | no gate over 200 | no gate over 200 | `make top-antenna-base top-antenna-eco` |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.7% of branches, 30 of 30 and 18 of 20 control | 30 of 30 and 18 of 20 control | 30 of 30, 19 of 20 | sign-off coverage, mutants |
+| Equivalence | complete | all 1,921 registers, 52 outputs and 2,348 macro inputs | same, to the rounding RTL's synthesis | complete | sign-off equiv |
 
 ## Status
 
@@ -74,13 +72,13 @@ Closed:
 - the specification, interface, design review and chip integration guide ([doc/](doc/)), the 1.2 RTL freeze at 8241889 ([record](runs/README.rst)), placement, routing, clock trunk and timing repair of both levels ([partition](runs/closure_trellis_core.rst), [top](runs/closure_edge_eq.rst), [trunk](runs/clock_tree_edge_eq.rst)), the cell plan ([record](runs/cell_plan.rst))
 - the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst)), derived again on the 1.2 base ([record](runs/release12.rst))
 - releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 from clean checkouts, every project check seen failing on a bad input ([record](runs/checks.rst)), and 1.2's power by group ([record](runs/power_12.rst))
-- release 1.4's RTL (41 clock gates, the 1.3 function and the metal option), its bench, trace and mutant runs, the measurement of the 1.3 banks and tree, the power estimate before routing, the fixed outline, the metal option's flow, and the review of its plan (K1 to K9) ([record](runs/release14.rst))
+- release 1.4's RTL (41 clock gates, the 1.3 function and the metal option), its bench, trace and mutant runs, the measurement of the 1.3 banks and tree, the power estimate before routing, the fixed outline, the sized tree, the metal option's flow, SIGNOFF PASS of both 1.4 tops and their own checks in recorded runs, and the reviews of its plan and specification (K1 to K9, L1 to L7) ([record](runs/release14.rst))
 - the ECO patch step's stamp, which hashes the partition's sign-off SPEF without its date, so a new partition sign-off no longer repeats the patch
 
 Open:
 
-- the three sign-off misses of the 1.4 truncating top (signoff/pending), which dbdb9a6 addresses and no build has yet checked, then the recorded runs of the final commit, the release run from a clean checkout and `make handoff` of both 1.4 revisions
-- review findings L1 to L7 of the 1.4 specification ([review](doc/design_review.rst))
+- the release run of 1.4 from a clean checkout and `make handoff` of both 1.4 revisions, which have not been made
+- review finding L4: the metal option is checked only when the rounding top is made, not in the truncating build itself ([review](doc/design_review.rst))
 - the statements on a STATUS clear in flight at `reg_rst_n` and on the access cycle's bounds at the pins (review Q3, Q4), which no run checks
 - mutant 93 of the top (`g_written[0].count[5]` stuck at 1), which no bench run reaches, and mutant 92 (`requested` without reset), both listed for the next release in which the bench may change
 - the ECO patch step's estimate of its touched nets, about 5% under sign-off's extraction ([record](runs/release12.rst)); the cells as placed against the statement of work's estimate ([record](runs/cell_plan.rst)); sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
