@@ -406,5 +406,8 @@ and 1,374 ``clk`` cycles, no unknown value) and the antenna rule pass on both
 tops. The setup slack of the top fell from +0.210 to +0.005 ns, on the
 whitening unit's ``digit`` to ``imag_rows`` path. The top's tree now has 84
 balance delays against 22 in 1.3, and ``make targets`` counts 625 hold
-buffers in the top. The
-hand-off and the release run from a clean checkout were not made.
+buffers in the top. ``make -j4 handoff NUM_CORES=4`` (20:11 to 20:19) wrote
+26 files for the truncating revision and 27 for the rounding one, whose
+``changed_masks.txt`` gives Metal1, Via1 and Metal2 in the top cell alone
+(``masks: PASS, every changed layer is allowed and every cell below the top is
+the same``). The release run from a clean checkout was not made.

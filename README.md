@@ -31,8 +31,11 @@ rounding top with 31 checks, [frozen] on the truncating top included, at
 own checks pass: flat timing in both modes at every corner with the clock-slew
 item, floorplan, spares, ties, scan shift through all nine chains, the
 four-state check of the final netlists, the antenna rule across the
-partition's edge and `make targets`. The release run from a clean checkout and the
-hand-off have not been made, so release 1.4 is not released.
+partition's edge and `make targets`. `make handoff` wrote both revisions'
+views from those runs (26 and 27 files), and the rounding top's masks differ
+from the truncating top's in Metal1, Via1 and Metal2 of the top cell alone.
+The release run from a clean checkout has not been made, so release 1.4 is
+not released.
 
 Release 1.3 is released from commit 11d69ee, whose release run gave SIGNOFF
 PASS in release mode for the partition, its ECO and both 1.3 tops
@@ -77,7 +80,7 @@ Closed:
 
 Open:
 
-- the release run of 1.4 from a clean checkout and `make handoff` of both 1.4 revisions, which have not been made
+- the release run of 1.4 from a clean checkout, which has not been made
 - review finding L4: the metal option is checked only when the rounding top is made, not in the truncating build itself ([review](doc/design_review.rst))
 - the statements on a STATUS clear in flight at `reg_rst_n` and on the access cycle's bounds at the pins (review Q3, Q4), which no run checks
 - mutant 93 of the top (`g_written[0].count[5]` stuck at 1), which no bench run reaches, and mutant 92 (`requested` without reset), both listed for the next release in which the bench may change
