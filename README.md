@@ -58,7 +58,7 @@ layouts, shown byte for byte and signed off again with the 1.4 bench.
 | Clock slew at register clock pins | 150 ps at the typical corner | 116.8 ps, 0 of 2,001 pins over | 116.8 ps | met | sign-off clocks |
 | Boundary skew, partition minus top | (reported) | -0.287 ns slow, +0.012 ns fast | -0.283 ns slow, +0.014 ns fast | +0.022 and +0.030 ns | flat timing |
 | Sustained burst interval, latency | at most 400 and 560 cycles | 348 and 398 cycles | same | same | signoff bench |
-| Cells as placed | plan 78,419 within 5% (partition 55,505, top 22,914) | top 23,020 (41 clock gates, 944 tree cells, 625 hold buffers), 78,525 in all | same cells | top 23,558 | `make targets` |
+| Cells as placed | about 33,000 (statement of work), missed; the project's plan 78,419 within 5% (partition 55,505, top 22,914) | 78,525 in all, 2.38 times the estimate (top 23,020 with 41 clock gates, 944 tree cells and 625 hold buffers) | same cells | top 23,558 | `make targets` |
 | Starting utilization | 52 to 54% with every cell counted | 53.64% of the fixed core | same | 53.89% | `make targets` |
 | Outline, fixed at RTL freeze | die 2064.48 x 1489.32 um | held by setting (the 1.4 synthesis would give 2059.68 x 1481.76 um) | same | same | floorplan check, sign-off goals |
 | Static IR drop | 1% in the top | 0.14% VSS (1.66 mV), 0.13% VDD | 0.14% VSS (1.66 mV), 0.13% VDD | 0.14% | sign-off ir |
@@ -84,7 +84,8 @@ Open:
 - review finding L4: the metal option is checked only when the rounding top is made, not in the truncating build itself ([review](doc/design_review.rst))
 - the statements on a STATUS clear in flight at `reg_rst_n` and on the access cycle's bounds at the pins (review Q3, Q4), which no run checks
 - mutant 93 of the top (`g_written[0].count[5]` stuck at 1), which no bench run reaches, and mutant 92 (`requested` without reset), both listed for the next release in which the bench may change
-- the ECO patch step's estimate of its touched nets, about 5% under sign-off's extraction ([record](runs/release12.rst)); the cells as placed against the statement of work's estimate ([record](runs/cell_plan.rst)); sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
+- the cells as placed, 78,525, 2.38 times the statement of work's estimate of about 33,000, missed because the synthesized logic alone at the smallest legal `NUM_STATES` of 2 is 65,382 cells ([record](runs/cell_plan.rst))
+- the ECO patch step's estimate of its touched nets, about 5% under sign-off's extraction ([record](runs/release12.rst)); sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
 - the targets check's clock-slew item, which has no clock-path slew constraint to measure, printed as SKIP with its reason
 
 ## Using it
