@@ -299,8 +299,7 @@ Both clocks have their own trees inside the block. Every port budget counts
 from the mean clock arrival at the block's registers, so balance your tree to
 that arrival behind each clock pin. In the top's sign-off of release 1.1 it was
 2.240 ns (slow), 1.426 ns (typical) and 0.983 ns (fast) for ``clk``, and
-0.335 ns, 0.212 ns and 0.143 ns for ``reg_clk``, and the port registers
-stood at most 0.250 ns from it (README, *Targets and results*). The tree of
+0.335 ns, 0.212 ns and 0.143 ns for ``reg_clk``. The tree of
 the top changes when the partition's views change, and release 1.4 sizes its
 buffers to their loads, so take the figures of your delivery from its
 constraint logs (``logs/edge_eq_func_write.log``), which print the mean at
@@ -446,12 +445,11 @@ The trellis recursion closes in three cycles: state feedback to branch
 error, branch error to branch metric, and candidate metrics to the next
 state's feedback. ``recursion_slack.txt`` gives the worst path of each cycle
 from the partition's sign-off, with the session checked against sign-off's
-own worst setup slack. In the hand-off of the release run the final slack
-of the base revision is +0.047 ns in the first cycle, +0.302 ns in the second
-and +0.098 ns in the third. The eco revision gives +0.049 ns, +0.303 ns and
-+0.091 ns. In the base revision the first cycle's +0.047 ns, from a state's
-feedback register to a branch error register, is also the slack that the
-partition's sign-off and flat timing read at the slow corner.
+own worst setup slack. The delivered partition's final slack is +0.146 ns
+in the first cycle, +0.307 ns in the second and +0.011 ns in the third in the
+base revision, and +0.140 ns, +0.304 ns and +0.044 ns in the eco revision.
+In the base revision the third cycle's +0.011 ns is also the slack that the
+partition's sign-off reads at the slow corner.
 
 Spare cells
 -----------

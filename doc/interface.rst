@@ -201,10 +201,13 @@ Pairing and erased bursts
   is 116 words whose bits 14:0 are 0, with bit 15 set on the last, sent in its
   place in the pair order. STATUS.BURST_FRAME_ERR or STATUS.EST_FRAME_ERR is set
   for each bad frame, so a pair with two bad frames sets both. No other pair is
-  affected. A status bit is set in the cycle after the bad frame's last word is
-  taken, whether or not its partner has arrived. An erased pair keeps its raw
-  and queue slots until its last soft word is taken, so the block never owes
-  the decoder more erased bursts than it has slots.
+  affected. When the bad frame's last word is taken at the edge that closes
+  cycle t, the bit is set in cycle t + 2, so a read whose access cycle is
+  t + 3 or later sees it and a clear in cycle t + 2 leaves it set. This holds
+  whether or not its partner has arrived. An erased pair is sent once both of
+  its frames have ended. It keeps its raw and queue slots until its last soft
+  word is taken, so the block never owes the decoder more erased bursts than it
+  has slots.
 
 Soft-value link
   Each pair gives exactly 116 words in pair order. For a good pair, word ``w``
@@ -247,6 +250,8 @@ clocks' insertion delays and the request's synchronizer can move it one
 ``clk`` cycle earlier or later against the pins, so the host cannot choose
 the ``clk`` cycle of an access. At the pins, an access cycle lies at least
 five ``clk`` cycles after ``reg_req`` rises and ends before ``reg_ack`` rises.
+``reg_ack`` rises at most eight ``reg_clk`` periods after ``reg_req`` rises or
+after the later reset ends.
 
 Registers
 ---------
@@ -289,7 +294,10 @@ Registers
      - 2
      - read only
      - 0
-     - BUSY: a frame, pair or burst is held in the block
+     - BUSY: a frame, pair or burst is held in the block, a frame counting
+       from its first word. A read whose access cycle is four or more cycles
+       after the word that changes BUSY sees the change, and one in that
+       word's cycle or earlier does not.
    * - 
      - 
      - 3
@@ -404,12 +412,15 @@ Where requests meet on one resource
      - the read gives the value before the set (0 unless an earlier stall set
        it), and a read with a later access cycle gives 1
    * - A counter register is read in the cycle in which it counts
-     - the read gives the old or the new value; either is allowed
+     - the read gives the old or the new value; either is allowed. A counter
+       counts in the cycle after its burst's last soft word is taken.
    * - CONFIG is written while bursts are in the block
      - each burst uses the SOFT_SHIFT that it latched when its left half
        started. A burst whose left half started before ``reg_req`` rose uses the
        old value, and one whose left half starts after ``reg_ack`` rises uses
-       the new value. A burst that starts in between may use either.
+       the new value. A burst that starts in between may use either. A
+       burst's left half starts after both frames of its pair have ended and
+       at least 180 cycles before its first soft word is offered.
    * - Burst and estimate frames end in the same cycle
      - pairing follows frame order on each link only, so the order of the two
        is free
@@ -438,12 +449,14 @@ clock.
   to its reset value, so only the access after the reset has an effect. The
   register port sees ``rst_n`` through a two-stage synchronizer, so an
   acknowledge that rises less than three ``reg_clk`` periods after ``rst_n``
-  falls may still carry the access made before the reset. Its read data are those read then, and the reset
-  undoes its write.
+  falls may still carry the access made before the reset. Its read data are
+  those read then, and the reset undoes its write. A handshake whose
+  ``reg_ack`` rose before ``rst_n`` fell is complete: its access is not made
+  again, and the reset undoes its write.
 
 ``reg_rst_n`` alone
   ``reg_ack`` falls at once. An access that was in progress was made once or
-  not at all. The host is in the same reset domain and holds ``reg_req`` low
+  not at all, within two ``clk`` cycles after the fall. The host is in the same reset domain and holds ``reg_req`` low
   while ``reg_rst_n`` is low. A request raised in the first cycle after
   ``reg_rst_n`` rises is served normally. The ``clk`` domain, the links and the
   registers are unaffected, and SOFT_STALL keeps its value.
