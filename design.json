@@ -81,7 +81,7 @@
       "+test=random +seed=2 +rev=base13",
       "+test=random +seed=3 +rev=base13",
       "+test=ahead +seed=4 +rev=base13",
-      "+test=framing +seed=5 +rev=base13",
+      "+test=framing+held_frame+erased_slots +seed=5 +rev=base13",
       "+test=registers +seed=6 +rev=base13",
       "+test=resets_link +seed=7 +rev=base13",
       "+test=resets_port +seed=8 +rev=base13",

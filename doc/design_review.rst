@@ -180,7 +180,8 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - One-word frames on both links while the decoder holds ``soft_ready``
        low make an unbounded number of erased bursts owed.
      - An erased pair keeps its slots until its last word is taken.
-     - bench ``framing``
+     - bench ``framing`` and ``erased_slots``, which checks both readys
+       against the last word's transfer
    * - N4
      - moderate
      - Back-to-back bursts queue behind the trellis, and the third waits
@@ -210,7 +211,8 @@ Bench runs are named as in the testbench guide (tb/README.rst).
      - A status bit set at pairing is missed by a read before the partner
        arrives.
      - The bit is set when the bad frame ends.
-     - bench ``framing``
+     - bench ``framing`` and ``held_frame``, with the last word held at the
+       pin of a full store
    * - N9
      - minor
      - The two revisions read the same ID.

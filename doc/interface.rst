@@ -204,10 +204,12 @@ Pairing and erased bursts
   affected. When the bad frame's last word is taken at the edge that closes
   cycle t, the bit is set in cycle t + 2, so a read whose access cycle is
   t + 3 or later sees it and a clear in cycle t + 2 leaves it set. This holds
-  whether or not its partner has arrived. An erased pair is sent once both of
-  its frames have ended. It keeps its raw and queue slots until its last soft
-  word is taken, so the block never owes the decoder more erased bursts than it
-  has slots.
+  whether or not its partner has arrived, and also when that word has to wait
+  in the pin register for a free slot. An erased pair is sent once both of its
+  frames have ended. It keeps its raw and queue slots until its last soft word
+  is taken, so the block never owes the decoder more erased bursts than it has
+  slots. A link whose ready is low for want of those slots has it high again
+  in the third cycle after that word is taken.
 
 Soft-value link
   Each pair gives exactly 116 words in pair order. For a good pair, word ``w``
@@ -363,7 +365,11 @@ names that function, so release 1.4 reads the same values as release 1.3.
 
 The host tells the truncating and the rounding revision apart by the design
 version. A 1.3 and a 1.4 revision of the same kind read the same version and
-behave identically at the ports and registers. Both revisions of release
+behave identically at the ports and registers, except in two cases. For a bad
+frame whose last word waits in the pin register for a free slot, release 1.3
+sets the frame-error bit only once that word enters the store. Release 1.3
+also frees an erased pair's slots when its last word is queued for output,
+before the decoder takes it. Both revisions of release
 1.2 read 0x01 and differ only in their soft values, so you can tell them
 apart only by sending a known burst at a SOFT_SHIFT of 1 or more and
 comparing its soft values with the model's.

@@ -293,8 +293,10 @@ Burst receiver (``burst_rx``)
   Registers the link at its pins, writes each frame into a free raw macro
   (``u_raw_0`` to ``u_raw_3``, address = sample position) and checks its length.
   A frame ends at the word with ``burst_last``. It is good when that word is the
-  156th. Words beyond the 156th are accepted and discarded. Ready handling is in
-  the interface specification.
+  156th. Words beyond the 156th are accepted and discarded. The length is
+  judged in the cycle after the last word is taken, while that word is in the
+  pin register, so a word that waits there for a free slot does not delay the
+  status bit. Ready handling is in the interface specification.
 
 Estimate receiver (``est_rx``)
   Writes each 13-word frame into one of eight 16-word slots of the estimate
@@ -304,14 +306,15 @@ Estimate receiver (``est_rx``)
 
 Pairing
   Frames pair in order of arrival: the k-th burst frame since reset with the
-  k-th estimate frame. A pair in which either frame is bad is erased. The sticky
-  status bit of the bad link is set when the bad frame ends, and the soft-value
-  link carries an erased burst in the pair's place in the burst order: 116
-  words with every soft value 0 and bit 15 on the last. The erased pair keeps
-  its raw and queue slots until its last word is taken, so the number of erased
-  bursts owed to the decoder is bounded by the slots. The decoder can
-  therefore count bursts on the soft-value link and keep every later burst on
-  its carrier and timeslot.
+  k-th estimate frame. A pair in which either frame is bad is erased. The
+  sticky status bit of the bad link is set two cycles after the bad frame's
+  last word is taken, and the soft-value link carries an erased burst in the
+  pair's place in the burst order: 116 words with every soft value 0 and bit
+  15 on the last. The erased pair keeps its raw and queue slots until its
+  last word is taken, and the transmitter frees them in the cycle after it
+  sees that transfer, so the number of erased bursts owed to the decoder is
+  bounded by the slots. The decoder can therefore count bursts on the
+  soft-value link and keep every later burst on its carrier and timeslot.
 
 Whitening unit (``whitener``)
   For each good pair in order, it computes the left and right tap tables and

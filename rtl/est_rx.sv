@@ -30,6 +30,7 @@ module est_rx
 );
 
   logic        word_valid;
+  logic        word_fresh;
   logic [63:0] word_data;
   logic        word_last;
   logic [3:0]  word_count;
@@ -95,6 +96,7 @@ module est_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
+      word_fresh <= 1'b0;
       word_count <= '0;
       write_slot <= '0;
       slot_full <= '0;
@@ -105,6 +107,7 @@ module est_rx
       frame_error <= 1'b0;
     end else begin
       word_valid <= word_valid_next;
+      word_fresh <= accept;
       write_slot <= write_slot_next;
       slot_full <= slot_full_next;
 
@@ -128,7 +131,10 @@ module est_rx
       // Drop ready while the held word has no free slot
       est_ready <= !(word_valid_next && slot_full_next[write_slot_next]);
 
-      frame_error <= frame_end && !frame_good;
+      // Judge a frame's length as soon as its last word is in the pin register
+      // The count is final then, and a last word that waits there for a free slot would otherwise delay the
+      // status bit by as long as the store stays full.
+      frame_error <= word_fresh && word_last && !frame_good;
     end
   end
 

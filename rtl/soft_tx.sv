@@ -244,8 +244,10 @@ module soft_tx
         descriptor_tail <= descriptor_tail + 4'd1;
       end
 
-      // Free an erased pair's slots once its last word is issued
-      erased_release <= erased_load;
+      // Free an erased pair's slots once its last word is taken
+      // The slot numbers were captured when that word was issued, and they hold until then, because the next erased
+      // pair's last word is issued at least a burst's worth of words later.
+      erased_release <= erased_sent;
 
       if (send && send_last) begin
         descriptor_head <= descriptor_head + 4'd1;

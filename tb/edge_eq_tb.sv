@@ -7,6 +7,10 @@ module edge_eq_tb;
 
   localparam int BURST_CYCLES_LIMIT = 400;
   localparam int LATENCY_LIMIT = 560;
+  localparam int RAW_SLOTS = 4;
+  localparam int QUEUE_SLOTS = 8;
+  localparam int ERASED_BURST_WORDS = 100;
+  localparam int ERASED_READY_CYCLES = 3;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -1294,11 +1298,21 @@ module edge_eq_tb;
 
   always @(posedge clk) clk_rise_time = $realtime;
 
-  function automatic int expected_access();
+  // Find the second reg_clk edge to sample a request raised now
+  function automatic real second_sample();
     real first_rise = reg_phase + REG_PERIOD / 2.0;
-    real sampled;
-    sampled = first_rise + REG_PERIOD * $ceil(($realtime - first_rise) / REG_PERIOD) + REG_PERIOD;
-    return int'(cycle) + int'($floor((sampled - clk_rise_time) / period_ns)) + 2;
+    return first_rise + REG_PERIOD * $ceil(($realtime - first_rise) / REG_PERIOD) + REG_PERIOD;
+  endfunction
+
+  function automatic int expected_access();
+    return int'(cycle) + int'($floor((second_sample() - clk_rise_time) / period_ns)) + 2;
+  endfunction
+
+  // Tell whether that reg_clk edge falls clear of the clk edges, so that the host can time the access
+  function automatic bit sample_clear();
+    real offset = second_sample() - clk_rise_time;
+    offset -= period_ns * $floor(offset / period_ns);
+    return offset > 0.5 && offset < period_ns - 0.5;
   endfunction
 
   // Sweep one held word across a STATUS read or a clearing write
@@ -1459,10 +1473,259 @@ module edge_eq_tb;
     note("soft stall: cleared by rst_n in traffic");
   endtask
 
-  // Select and run a test
+  // Hold a bad frame at the pin of a full store
+
+  function automatic int frames_in(input bit estimates);
+    return estimates ? est_done : burst_done;
+  endfunction
+
+  function automatic int words_in(input bit estimates);
+    return estimates ? u_est.words_taken : u_burst.words_taken;
+  endfunction
+
+  task automatic push_frame(input bit estimates, input int case_index, input int length);
+    if (estimates) u_est.push(case_index, length);
+    else u_burst.push(case_index, length);
+  endtask
+
+  // Check that a link has taken exactly the words that fill its store and one more
+  task automatic check_held(input bit estimates, input int words, input string what);
+    string link = estimates ? "estimate" : "burst";
+    if (words_in(estimates) != words) fail($sformatf("%s: %0d %s words taken, expected %0d with the store full and one word held",
+                                                     what, words_in(estimates), link, words));
+    if (estimates ? est_ready : burst_ready) fail($sformatf("%s: %s_ready high with the store full and one word held", what,
+                                                           estimates ? "est" : "burst"));
+  endtask
+
+  task automatic held_frame(input bit estimates);
+    string what = estimates ? "held estimate frame" : "held burst frame";
+    int slots = estimates ? QUEUE_SLOTS : RAW_SLOTS;
+    int length = estimates ? EST_WORDS : BURST_WORDS;
+    int partner_length = estimates ? BURST_WORDS : EST_WORDS;
+    logic [31:0] error = estimates ? STATUS_EST_ERR : STATUS_BURST_ERR;
+    int first = frames_in(estimates);
+    int words = words_in(estimates) + slots * length + 1;
+    int access;
+    int word_cycle = -1;
+    int waited = 0;
+    logic [31:0] value;
+    bit completed;
+
+    // Fill the store with good frames
+    for (int i = 0; i < slots; i++) push_frame(estimates, i, length);
+    while (frames_in(estimates) < first + slots) begin
+      @(negedge clk);
+      waited++;
+      if (waited > slots * 400) fail($sformatf("%s: store not filled after %0d cycles", what, waited));
+    end
+
+    // Time a read three cycles after the one-word frame is taken
+    // A settled read is predicted from the clock edges. The frame is pushed four cycles ahead of its access cycle, so
+    // the driver offers it in the next cycle and the block takes it at the end of that cycle.
+    while ($realtime < u_host.quiet_from) @(negedge reg_clk);
+    do begin
+      @(negedge reg_clk);
+      #1;
+    end while (!sample_clear());
+    access = expected_access();
+    fork
+      u_host.access(1'b0, ADDR_STATUS, '0, 1'b1, value, completed);
+      begin
+        while (int'(cycle) < access - 4) @(negedge clk);
+        #1;
+        push_frame(estimates, slots, 1);
+        repeat (10) begin
+          if (frames_in(estimates) > first + slots) break;
+          @(negedge clk);
+          #1;
+        end
+        word_cycle = int'(cycle) - 1;
+      end
+    join
+    if (!completed) fail({what, ": STATUS read did not complete"});
+    if (frames_in(estimates) != first + slots + 1) fail({what, ": one-word frame not taken"});
+    if (!u_host.access_timed || u_host.access_cycle != word_cycle + 3) begin
+      fail($sformatf("%s: bench error, STATUS read %s cycle %0d, not three cycles after the word taken in cycle %0d", what,
+                     choice(u_host.access_timed, "in", "not timed, predicted"), u_host.access_timed ? u_host.access_cycle : access,
+                     word_cycle));
+    end
+    check_held(estimates, words, what);
+    if (!status_matches(value, error | STATUS_BUSY)) begin
+      fail($sformatf("%s: STATUS reads %h three cycles after the bad frame's word was taken in cycle %0d, expected %s", what,
+                     value, word_cycle, status_wanted(error | STATUS_BUSY)));
+    end
+    note($sformatf("%s: error bit seen by the read three cycles after its last word", what));
+
+    // Clear the bit while the word is still held
+    wait_cycles(100);
+    check_held(estimates, words, what);
+    status_expect(error | STATUS_BUSY, {what, ", 100 cycles later"});
+    reg_write(ADDR_STATUS, error);
+    status_expect(STATUS_BUSY, {what, ", after clearing"});
+    check_held(estimates, words, what);
+    note($sformatf("%s: bit cleared with the word still held", what));
+
+    // Send the partners, so that the held frame enters the store and its pair is erased
+    for (int i = 0; i <= slots; i++) push_frame(!estimates, i, partner_length);
+    drain((slots + 1) * 1000, what);
+    check_idle({what, " after its erased pair"}, 32'h0);
+    note($sformatf("%s: %0d good pairs and the erased pair sent, no second error", what, slots));
+  endtask
+
+  task automatic run_held_frame();
+    load_set("mixed");
+    u_soft.set_ready(100, 0, 1);
+    set_gaps(0, 1);
+    held_frame(1'b0);
+    held_frame(1'b1);
+  endtask
+
+  // Keep an erased pair's slots until its last word is taken
+
+  // Report a ready that rose before the pair's last word was taken
+  task automatic check_rise(input string name, input bit ready, input int last, input int pair, input string what);
+    if (!ready || (last >= 0 && int'(cycle) > last)) return;
+    fail($sformatf("%s: %s high in cycle %0d, before erased pair %0d's last soft word was taken (%0d of %0d words taken by the end of that cycle)",
+                   what, name, cycle, pair, last >= 0 ? SOFT_WORDS : u_soft.word, SOFT_WORDS));
+  endtask
+
+  // Stall the decoder with four erased pairs in the block, then take one soft word every period cycles
+  task automatic erased_slots(input int period, output int rise);
+    string what = $sformatf("erased slots, decoder ready every %0d cycles", period);
+    int burst_words = u_burst.words_taken + RAW_SLOTS * ERASED_BURST_WORDS + 1;
+    int est_words = u_est.words_taken + QUEUE_SLOTS * EST_WORDS + 1;
+    int pair = u_soft.pairs_out;
+    int soft_words = u_soft.words_taken;
+    int last = -1;
+    int burst_rise = -1;
+    int est_rise = -1;
+    int waited = 0;
+
+    // Fill both stores behind a stalled decoder, seven erased pairs ahead of three good ones
+    u_soft.set_ready(0, 0, 1);
+    set_gaps(0, 1);
+    for (int i = 0; i < 10; i++) begin
+      u_burst.push(i, i < 7 ? ERASED_BURST_WORDS : BURST_WORDS);
+      u_est.push(i, EST_WORDS);
+    end
+    while (u_burst.words_taken < burst_words || u_est.words_taken < est_words) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) fail($sformatf("%s: stores not filled after %0d cycles", what, waited));
+    end
+    wait_cycles(20);
+    check_held(1'b0, burst_words, what);
+    check_held(1'b1, est_words, what);
+    if (u_soft.words_taken != soft_words) fail($sformatf("%s: soft words taken while the decoder was stalled", what));
+    note($sformatf("%s: both stores full behind four erased pairs", what));
+
+    // Watch both ready outputs cycle by cycle
+    u_soft.set_ready_period(period);
+    waited = 0;
+    while (last < 0 || burst_rise < 0 || est_rise < 0) begin
+      @(negedge clk);
+      #2;
+      if (last < 0 && u_soft.pairs_out > pair) begin
+        last = int'(u_soft.finish_cycle[pair % HISTORY_SIZE]) - 1;
+        if (u_burst.words_taken != burst_words || u_est.words_taken != est_words) begin
+          fail($sformatf("%s: %0d burst and %0d estimate words taken before erased pair %0d's last soft word", what,
+                         u_burst.words_taken - burst_words, u_est.words_taken - est_words, pair));
+        end
+      end
+      check_rise("burst_ready", burst_ready, last, pair, what);
+      check_rise("est_ready", est_ready, last, pair, what);
+      if (burst_ready && burst_rise < 0) burst_rise = int'(cycle);
+      if (est_ready && est_rise < 0) est_rise = int'(cycle);
+      waited++;
+      if (waited > (SOFT_WORDS + 20) * period + 100) begin
+        fail($sformatf("%s: burst_ready and est_ready not both high again %0d cycles after the decoder started", what, waited));
+      end
+    end
+
+    // Measure the rise after the last word's transfer cycle
+    note($sformatf("%s: last word of erased pair %0d taken in cycle %0d, burst_ready high again %0d and est_ready %0d cycles later",
+                   what, pair, last, burst_rise - last, est_rise - last));
+    rise = burst_rise > est_rise ? burst_rise - last : est_rise - last;
+    if (burst_rise - last != ERASED_READY_CYCLES || est_rise - last != ERASED_READY_CYCLES) begin
+      fail($sformatf("%s: burst_ready and est_ready high again %0d and %0d cycles after the last word's transfer cycle, expected %0d", what,
+                     burst_rise - last, est_rise - last, ERASED_READY_CYCLES));
+    end
+
+    // Let the rest go
+    u_soft.set_ready(100, 0, 1);
+    drain(10 * 1000, what);
+    expect_status_clear(STATUS_BURST_ERR, what);
+    note($sformatf("%s: seven erased and three good pairs checked", what));
+  endtask
+
+  task automatic run_erased_slots();
+    int rise;
+    int latest = 0;
+    load_set("mixed");
+    erased_slots(10, rise);
+    latest = rise;
+    erased_slots(1, rise);
+    if (rise > latest) latest = rise;
+    $display("FIGURE erased_ready_cycles %0d", latest);
+  endtask
+
+  // Select and run the tests
+
+  // Watchdog of each test, 0 for an unknown name
+  function automatic real watchdog_for(input string name);
+    case (name)
+      "workload": return 400_000.0;
+      "latency": return 150_000.0;
+      "random": return 800_000.0;
+      "ahead": return 900_000.0;
+      "framing": return 900_000.0;
+      "registers": return 900_000.0;
+      "resets_link": return 900_000.0;
+      "resets_port": return 3_000_000.0;
+      "resets_random": return 1_500_000.0;
+      "directed": return 400_000.0;
+      "soft_stall": return 400_000.0;
+      "held_frame": return 200_000.0;
+      "erased_slots": return 200_000.0;
+      default: return 0.0;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "random": run_random();
+      "ahead": run_ahead();
+      "framing": run_framing();
+      "registers": run_registers();
+      "resets_link": run_resets_link();
+      "resets_port": run_resets_port();
+      "resets_random": run_resets_random();
+      "directed": run_directed();
+      "soft_stall": run_soft_stall();
+      "held_frame": run_held_frame();
+      "erased_slots": run_erased_slots();
+      default: ;
+    endcase
+  endtask
+
+  // Split +test at each plus sign
+  function automatic void split_tests(input string names, ref string tests[$]);
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == "+") begin
+        tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   initial begin
-    real watchdog;
+    real watchdog = 0.0;
+    string tests[$];
+    logic [31:0] value;
+    bit completed;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rev=%s", revision));
@@ -1479,23 +1742,12 @@ module edge_eq_tb;
     u_host.random_state = random_state ^ 32'h4444_4444;
     reg_phase = 1.0 + draw(38000) / 1000.0;
 
-    case (test)
-      "workload": watchdog = 400_000.0;
-      "latency": watchdog = 150_000.0;
-      "random": watchdog = 800_000.0;
-      "ahead": watchdog = 900_000.0;
-      "framing": watchdog = 900_000.0;
-      "registers": watchdog = 900_000.0;
-      "resets_link": watchdog = 900_000.0;
-      "resets_port": watchdog = 3_000_000.0;
-      "resets_random": watchdog = 1_500_000.0;
-      "directed": watchdog = 400_000.0;
-      "soft_stall": watchdog = 400_000.0;
-      default: begin
-        watchdog = 0.0;
-        fail($sformatf("unknown test '%s'", test));
-      end
-    endcase
+    // Sum the watchdogs of the tests named
+    split_tests(test, tests);
+    foreach (tests[i]) begin
+      if (watchdog_for(tests[i]) == 0.0) fail($sformatf("unknown test '%s'", tests[i]));
+      watchdog += watchdog_for(tests[i]);
+    end
     note($sformatf("test %s, seed %0d, clk %0.3f ns, reg_clk phase %0.3f ns, NUM_STATES %0d", test, seed, period_ns,
                    reg_phase, eq_pkg::NUM_STATES));
 
@@ -1515,20 +1767,18 @@ module edge_eq_tb;
     u_host.access(1'b0, ADDR_ID, '0, 1'b1, power_on_id, power_on_done);
     if (!power_on_done || power_on_id != id_expected) fail($sformatf("ID reads %h after power-on", power_on_id));
 
-    case (test)
-      "workload": run_workload();
-      "latency": run_latency();
-      "random": run_random();
-      "ahead": run_ahead();
-      "framing": run_framing();
-      "registers": run_registers();
-      "resets_link": run_resets_link();
-      "resets_port": run_resets_port();
-      "resets_random": run_resets_random();
-      "directed": run_directed();
-      "soft_stall": run_soft_stall();
-      default: ;
-    endcase
+    foreach (tests[i]) begin
+
+      // Start each later test from both resets
+      if (i > 0) begin
+        wait_cycles(200);
+        note($sformatf("%s done, both resets before %s", tests[i - 1], tests[i]));
+        u_reset.pulse(1'b1, 1'b1);
+        u_host.access(1'b0, ADDR_ID, '0, 1'b1, value, completed);
+        if (!completed || value != id_expected) fail($sformatf("ID reads %h after the resets before %s", value, tests[i]));
+      end
+      run_test(tests[i]);
+    end
 
     // Wait for stray words
     wait_cycles(200);

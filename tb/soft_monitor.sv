@@ -32,6 +32,7 @@ module soft_monitor
   int stall_permille = 0;
   int stall_longest = 1;
   int stall = 0;
+  int ready_period = 0;
   int unsigned random_state = 32'h9e37_79b9;
 
   // A single cycle of back-pressure that a test places
@@ -92,6 +93,13 @@ module soft_monitor
     ready_percent = percent;
     stall_permille = permille;
     stall_longest = longest < 1 ? 1 : longest;
+    stall = 0;
+    ready_period = 0;
+  endtask
+
+  // Be ready only in cycles whose number is a multiple of period
+  task automatic set_ready_period(input int period);
+    ready_period = period;
     stall = 0;
   endtask
 
@@ -223,6 +231,8 @@ module soft_monitor
   task automatic drive_ready();
     if (hold_armed && cycle == hold_cycle) begin
       soft_ready = 1'b0;
+    end else if (ready_period > 0) begin
+      soft_ready = cycle % 32'(ready_period) == 0;
     end else if (stall > 0) begin
       stall--;
       soft_ready = 1'b0;
