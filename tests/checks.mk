@@ -91,7 +91,8 @@ partition-spares:
 
 # The partition and its ECO revision against release 1.2's digests
 .PHONY: release12-partition
-release12-partition: trellis_core-closure $(ECO_RESULTS)/6_final.gds
+# The ECO's results are named through its target, because flow/eco/eco.mk, which names them, is read after this file.
+release12-partition: trellis_core-closure eco-layout
 	$(PYTHON) tests/release/same_layout.py --digests runs/release12_layout.txt --some \
 	  trellis_core.odb=$(CLOSURE)/6_final.odb trellis_core.v=$(CLOSURE)/6_final.v trellis_core.gds=$(CLOSURE)/6_final.gds \
 	  trellis_core_eco.odb=$(ECO_RESULTS)/6_final.odb trellis_core_eco.v=$(ECO_RESULTS)/6_final.v \
