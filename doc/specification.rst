@@ -819,8 +819,10 @@ both partition revisions (``make partition-ties``) and of both tops
 beside ``make targets``. The floorplan gives every held pin a tie cell of its
 own, and both levels share them after detailed placement, once the placement
 repair has run: up to eight loads of one value take the tie cell that reaches
-the most of them within 50 um, half the rule's bound, so that the shared nets
-add little wire. An SRAM's pins share only with pins of the same macro's pin
+the most of them within 50 um in the partition and 60 um in the top, well
+inside the rule's bound, so that the shared nets add little wire. The top's
+larger reach serves two spare clusters on its east edge about 30 um apart,
+whose tie-low pins the sharing could not all serve within 50 um. An SRAM's pins share only with pins of the same macro's pin
 edge. No other cell moves. A spare inverter or buffer on a tie net
 has its output open, so it passes nothing on and is no fault. The ECO's own
 tie cell holds the constant pins of its patch beside the reserve. The two
@@ -1245,12 +1247,14 @@ condition holds. On the gated RTL it checks that each gate is enabled in
 exactly those cycles and clocks exactly that bank's flops, and that the list
 equals ``tests/power/bank_gates.csv``, which it writes.
 
-The top has 1,921 flops, release 1.3's 1,920 and SOFT_STALL. Of these, 1,049
-load in every cycle, among them the whitening unit's raw capture (192),
+The 1.3 top has 1,921 flops, 1,920 and SOFT_STALL. Of these, 1,049 load in
+every cycle, among them the whitening unit's raw capture (192),
 product rows (168), operands (160) and queue capture (128), the sequencer's
 whitened capture (112) and the transmitter's soft capture (32). 41 gates
 clock 777 flops. The whitening unit's four gates are kept and renamed
 (``u_gate_row``, ``u_gate_seed``), so 37 gates and 601 gated flops are new.
+The 1.4 top adds one flop in each receiver, which marks a word just taken at
+the pin and loads in every cycle, so it has 1,923 flops.
 
 .. list-table::
    :header-rows: 1

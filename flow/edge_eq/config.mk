@@ -57,6 +57,11 @@ export SPARE_UNITS = u_reg_port u_burst_rx u_est_rx u_soft_tx u_burst_seq
 export SPARE_SEARCH = 5
 # The metal option's cells are fixed beside their reading gate before the tie sharing.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/edge_eq/post_detail_place.tcl
+# Share tie cells within 60 um here
+# Two spare clusters on the east edge stand about 30 um apart, and the sharing, which takes loads from west to east,
+# left one spare flop's pin with no free tie cell within 50 um (the nearest stood at 50.1 um). 60 um is still well
+# inside the tie rule's 100 um.
+export TIE_REACH = 60
 
 # Global routing
 export FASTROUTE_TCL = $(FLOW_DIR)/edge_eq/fastroute.tcl
