@@ -657,8 +657,9 @@ freeze. The 1.2 top had 16,953. These counts leave out the buffers that ABC
 inserts (50,873 in the partition and 1,283 in the top), which the floorplan
 removes. They are the logic, the flops and the clock gates of the table below,
 and the same figures that sign-off's size check reads. The 1.4 top
-synthesizes to 17,295 such cells, 1,145 more than the table's 1.4 column
-(16,150), a difference that has not been traced. The branch metrics and
+synthesizes to 17,227 such cells with the link repair (17,295 before it),
+1,077 more than the table's 1.4 column (16,150), a difference that has not
+been traced. The branch metrics and
 compare-select of the partition and the whitening unit's multipliers take most
 of them (see the trial synthesis record, "Trial synthesis and the trellis
 size").
@@ -737,8 +738,8 @@ RTL leaves without a reset holds ``RESET_B`` high through a tie cell. Every
 unused SRAM input (``A_DLY``, the bit masks, the BIST inputs and the unused
 address and data bits) is held by a tie cell as well, and so is every spare
 input. Both levels share the tie cells after detailed placement: 4,705 pins on
-654 tie cells in the partition, 4,948 pins on 801 in the 1.2 top and 777 tie
-cells in the 1.4 top (see `Tie cells`_).
+654 tie cells in the partition, 4,948 pins on 801 in the 1.2 top and 747 tie
+cells in the 1.4 top, which shares them within 60 um (see `Tie cells`_).
 
 The plan is 55,505 cells for the partition, as measured on the release 1.2
 build of f9fd560, and 22,914 for the top, as measured on its release 1.4
