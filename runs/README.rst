@@ -490,6 +490,41 @@ tool's own lines, the cause and the fix.
      - 0 (DRC and LVS passed), no gate over an antenna ratio of 200
      - 341,920 (top); power 52.808 and 52.871 mW
      - release14.rst
+   * - release-mode ``make signoff`` from a clean checkout, 6bd69bb
+     - both, both 1.4 revisions
+     - every sign-off run passes in release mode; ``release12-partition``
+       failed on a Makefile fault, which skipped eight own checks (passed by
+       hand on the same build)
+     - partition +0.011, ECO +0.029, top +0.005 (slow, func)
+     - 0.0
+     - partition +0.042, top +0.018
+     - 0
+     - 0 (DRC and LVS passed, four runs), no gate over an antenna ratio of 200
+     - figures equal the recorded runs of dbdb9a6; power 52.808 and 52.871 mW
+     - signoff_6bd69bb.rst
+   * - 1.4 top with the link repair, first run, 06883eb
+     - edge_eq
+     - detailed placement, stopped on FLW-0970 (no tie cell within 50 um of a
+       spare flop's pin)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - link_repair.rst
+   * - 1.4 build of 02b5599 with the link repair, recorded sign-off runs
+     - both, both 1.4 revisions
+     - SIGNOFF PASS partition (27) and ECO (29); SIGNOFF OPEN truncating
+       (29) and rounding top (30), parasitics open as a tool fault; every
+       own check passes
+     - +0.099 top, flat +0.011 and +0.029 (slow, func)
+     - 0.0
+     - +0.028 top, flat +0.044 (fast)
+     - 0
+     - 0 (DRC and LVS passed), no gate over an antenna ratio of 200
+     - 340,588 (top); power 52.435 and 52.498 mW
+     - link_repair.rst
    * - floorplan and grid, f66cf30
      - edge_eq
      - power grid
@@ -656,6 +691,13 @@ build of dbdb9a6, which splits and steps up tree buffers and repairs hold with
 more in hand, gave SIGNOFF PASS for both tops at 52.81 and 52.87 mW against
 the goal of 58.0 mW, with every own check passing. The partition and its ECO
 are release 1.2's layouts byte for byte (``make release12-partition``).
+
+A release-mode run of 6bd69bb from a clean checkout reproduced those figures
+at every level, and failed only on a Makefile fault in the partition's layout
+comparison (*Release-mode run of 6bd69bb from a clean checkout*). The link
+repair then changed the top's RTL, and its build of 02b5599 needed a tie
+reach of 60 um in the top and lists one tool fault of the extraction on a tie
+net of the spare cells (*Link repair of the 1.4 top*).
 
 Cell count
 ----------

@@ -16,26 +16,40 @@ macros stand along the west, north and south edges.
 
 Release 1.4 rebuilds the top for power, with the 1.3 function in its RTL.
 Clock gates on 41 banks that hold their value in most cycles clock 777 of the
-top's 1,921 flops, every buffer that the tree builder adds is sized to its
+top's 1,923 flops, every buffer that the tree builder adds is sized to its
 load, and the design version's bit 8 comes from a metal option, so the
 rounding top is the truncating top with one connection moved in Metal1, Via1
 and Metal2. The partition and its ECO are the 1.2 release's layouts byte for
 byte. Its goal is a sign-off power of at most 58.0 mW on the sustained
-workload ([record](runs/release14.rst)).
+workload ([record](runs/release14.rst)). The top's link logic also sets a bad
+frame's error bit while its last word waits for a free slot, and keeps an
+erased pair's slots until its last soft word is taken, where release 1.3 did
+neither ([record](runs/link_repair.rst)).
 
-Both 1.4 tops give SIGNOFF PASS in recorded runs on the build folder that
-holds release 1.3, built from commit dbdb9a6, whose stage inputs the final
-commit keeps: the truncating top with 30 checks at 52.81 mW and the
-rounding top with 31 checks, [frozen] on the truncating top included, at
-52.87 mW, against the goal of 58.0 mW and 64.58 and 64.64 mW in 1.3. Their
-own checks pass: flat timing in both modes at every corner with the clock-slew
-item, floorplan, spares, ties, scan shift through all nine chains, the
-four-state check of the final netlists, the antenna rule across the
-partition's edge and `make targets`. `make handoff` wrote both revisions'
-views from those runs (26 and 27 files), and the rounding top's masks differ
-from the truncating top's in Metal1, Via1 and Metal2 of the top cell alone.
-The release run from a clean checkout has not been made, so release 1.4 is
-not released.
+The 1.4 tops with the link repair were built and signed off in recorded runs
+on the build of 02b5599, whose stage inputs the final commit keeps, on the
+partition and ECO partition of release 1.2, which give SIGNOFF PASS with 27
+and 29 checks. The truncating top gives SIGNOFF OPEN with 29 checks
+passing at 52.44 mW and the rounding top SIGNOFF OPEN with 30, [frozen]
+on the truncating top included, at 52.50 mW, against the goal of 58.0 mW.
+Each has one open item, a fault of the tool: sign-off's extraction splits one
+tie net of the spare cells where two Metal2 segments of its route meet end to
+end, though LVS and the router's check find the net connected. The project's
+check of split nets stands in for it. The own checks of both revisions pass:
+flat timing in both modes at every corner with the clock-slew item,
+floorplan, spares, ties, scan shift through all nine chains, the four-state
+check of the final netlists, the antenna rule across the partition's edge,
+split nets and `make targets`. `make handoff` wrote the partitions' views and
+recursion slack (+0.011 ns base, +0.044 ns eco, in the third cycle) but
+stopped at each top's timing view, whose own parasitics check finds the same
+tie net without parasitics, so no hand-off of the repaired tops has been made.
+
+A release-mode run of 6bd69bb, the 1.4 top before the link repair, from a
+clean checkout gave SIGNOFF PASS for the partition, its ECO and both tops,
+with every figure equal to the recorded runs, but its `make signoff` failed
+on a Makefile fault in the partition's layout comparison, since mended
+([record](runs/signoff_6bd69bb.rst)). No release run has been made of the
+repaired top, so release 1.4 is not released.
 
 Release 1.3 is released from commit 11d69ee, whose release run gave SIGNOFF
 PASS in release mode for the partition, its ECO and both 1.3 tops
@@ -45,28 +59,29 @@ their records ([1.2](runs/signoff_336ac4c.rst), [1.1](runs/signoff_72a99d3.rst))
 
 ## Targets and results
 
-1.4 figures come from the recorded runs of the build of dbdb9a6, 1.3 figures
-from the release run of 11d69ee. The partition and its ECO are release 1.2's
+1.4 figures come from the recorded runs of the build of 02b5599 with the link
+repair, 1.3 figures from the release run of 11d69ee. The partition and its ECO are release 1.2's
 layouts, shown byte for byte and signed off again with the 1.4 bench.
 
 | Target | Specification | Truncating top (1.4) | Rounding top (1.4) | 1.3 (truncating) | Run |
 |---|---|---|---|---|---|
-| Power, sustained workload | at most 58.0 mW (goal of 1.4) | 52.81 mW, of which the partition 25.07 mW | 52.87 mW, of which the partition 25.14 mW | 64.58 mW | sign-off power and goals |
-| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | top +0.005 ns, partition +0.011 ns, flat +0.005 ns | top +0.005 ns, ECO partition +0.029 ns, flat +0.005 ns | top +0.210 ns | sign-off slack, flat timing |
-| Hold, fast corner | slack >= 0 | top +0.025 ns, partition +0.042 ns, flat +0.018 ns (slow) and +0.025 ns (fast) | top +0.025 ns fast, +0.018 ns slow, flat as truncating | top +0.025 ns | sign-off slack, flat timing |
-| Skew at port registers | 3% of the period or 500 ps from the mean | 0.351 ns slow | 0.351 ns slow | 0.175 ns | sign-off clocks |
-| Clock slew at register clock pins | 150 ps at the typical corner | 116.8 ps, 0 of 2,001 pins over | 116.8 ps | met | sign-off clocks |
-| Boundary skew, partition minus top | (reported) | -0.287 ns slow, +0.012 ns fast | -0.283 ns slow, +0.014 ns fast | +0.022 and +0.030 ns | flat timing |
+| Power, sustained workload | at most 58.0 mW (goal of 1.4) | 52.44 mW, of which the partition 25.07 mW | 52.50 mW, of which the partition 25.14 mW | 64.58 mW | sign-off power and goals |
+| Main clock, slow corner with OCV | 7.30 ns, slack >= 0 | top +0.099 ns, partition +0.011 ns, flat +0.011 ns | top +0.099 ns, ECO partition +0.029 ns, flat +0.029 ns | top +0.210 ns | sign-off slack, flat timing |
+| Hold, fast corner | slack >= 0 | top +0.028 ns, partition +0.042 ns, flat +0.044 ns (fast) and +0.104 ns (slow) | top +0.028 ns, flat as truncating | top +0.025 ns | sign-off slack, flat timing |
+| Skew at port registers | 3% of the period or 500 ps from the mean | 0.306 ns slow | 0.306 ns slow | 0.175 ns | sign-off clocks |
+| Clock slew at register clock pins | 150 ps at the typical corner | 117.8 ps, 0 of 2,002 pins over | 117.8 ps | met | sign-off clocks |
+| Boundary skew, partition minus top | (reported) | -0.401 ns slow, -0.027 ns fast | -0.398 ns slow, -0.025 ns fast | +0.022 and +0.030 ns | flat timing |
 | Sustained burst interval, latency | at most 400 and 560 cycles | 348 and 398 cycles | same | same | signoff bench |
-| Cells as placed | about 33,000 (statement of work), missed; the project's plan 78,419 within 5% (partition 55,505, top 22,914) | 78,525 in all, 2.38 times the estimate (top 23,020 with 41 clock gates, 944 tree cells and 625 hold buffers) | same cells | top 23,558 | `make targets` |
-| Starting utilization | 52 to 54% with every cell counted | 53.64% of the fixed core | same | 53.89% | `make targets` |
+| Cells as placed | about 33,000 (statement of work), missed; the project's plan 78,419 within 5% (partition 55,505, top 22,914) | 78,432 in all, 2.38 times the estimate (top 22,927 with 41 clock gates, 925 tree cells and 597 hold buffers) | same cells | top 23,558 | `make targets` |
+| Starting utilization | 52 to 54% with every cell counted | 53.60% of the fixed core | same | 53.89% | `make targets` |
 | Outline, fixed at RTL freeze | die 2064.48 x 1489.32 um | held by setting (the 1.4 synthesis would give 2059.68 x 1481.76 um) | same | same | floorplan check, sign-off goals |
-| Static IR drop | 1% in the top | 0.14% VSS (1.66 mV), 0.13% VDD | 0.14% VSS (1.66 mV), 0.13% VDD | 0.14% | sign-off ir |
+| Static IR drop | 1% in the top | 0.12% VSS (1.47 mV), 0.12% VDD | 0.12% VSS (1.47 mV), 0.12% VDD | 0.14% | sign-off ir |
+| Extracted parasitics | every loaded net complete | open (tool): one tie net of the spare cells split by the extraction, LVS connected; split-net check passes | the same | complete | sign-off parasitics, `make top-split-nets-base top-split-nets-eco` |
 | DRC and LVS | clean, no waiver | clean | clean | clean | sign-off drc, lvs |
 | Metal option | Metal1, Via1 and Metal2 only, [frozen] on the truncating top | the tie-low cell reads, the tie-high cell waits above the pin | one pin moved, drawn on Metal1, Via1 and Metal2, 0 violations in the router's check; [frozen] 0 changes in every kept item and in every layer from Via2 up | | `make eco-top-layout`, sign-off frozen |
 | Antennas across the partition's edge | ratio 200 (220 may stand) | no gate over 200 | no gate over 200 | no gate over 200 | `make top-antenna-base top-antenna-eco` |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of lines, 99.7% of branches, 30 of 30 and 18 of 20 control | 30 of 30 and 18 of 20 control | 30 of 30, 19 of 20 | sign-off coverage, mutants |
-| Equivalence | complete | all 1,921 registers, 52 outputs and 2,348 macro inputs | same, to the rounding RTL's synthesis | complete | sign-off equiv |
+| Equivalence | complete | all 1,923 registers, 52 outputs and 2,348 macro inputs | same, to the rounding RTL's synthesis | complete | sign-off equiv |
 
 ## Status
 
@@ -75,16 +90,19 @@ Closed:
 - the specification, interface, design review and chip integration guide ([doc/](doc/)), the 1.2 RTL freeze at 8241889 ([record](runs/README.rst)), placement, routing, clock trunk and timing repair of both levels ([partition](runs/closure_trellis_core.rst), [top](runs/closure_edge_eq.rst), [trunk](runs/clock_tree_edge_eq.rst)), the cell plan ([record](runs/cell_plan.rst))
 - the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst)), derived again on the 1.2 base ([record](runs/release12.rst))
 - releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 from clean checkouts, every project check seen failing on a bad input ([record](runs/checks.rst)), and 1.2's power by group ([record](runs/power_12.rst))
-- release 1.4's RTL (41 clock gates, the 1.3 function and the metal option), its bench, trace and mutant runs, the measurement of the 1.3 banks and tree, the power estimate before routing, the fixed outline, the sized tree, the metal option's flow, SIGNOFF PASS of both 1.4 tops and their own checks in recorded runs, and the reviews of its plan and specification (K1 to K9, L1 to L7) ([record](runs/release14.rst))
+- release 1.4's RTL (41 clock gates, the 1.3 function and the metal option), its bench, trace and mutant runs, the measurement of the 1.3 banks and tree, the power estimate before routing, the fixed outline, the sized tree, the metal option's flow, the reviews of its plan and specification (K1 to K9, L1 to L7) ([record](runs/release14.rst))
+- the link repair of the top (a bad frame's error bit while its last word waits for a slot, an erased pair's slots kept until its last soft word is taken), with bench runs `held_frame` and `erased_slots` seen failing on the earlier RTL, and both tops rebuilt and signed off in recorded runs with every own check passing ([record](runs/link_repair.rst))
+- the interface's frame-error cycle and seven further statements, and the integration guide's recursion slack of the delivered partition
 - the ECO patch step's stamp, which hashes the partition's sign-off SPEF without its date, so a new partition sign-off no longer repeats the patch
 
 Open:
 
-- the release run of 1.4 from a clean checkout, which has not been made
+- the release run of 1.4 with the link repair from a clean checkout, which has not been made; the release-mode run of 6bd69bb before the repair passed every sign-off run but failed on a Makefile fault, since mended ([record](runs/signoff_6bd69bb.rst))
+- sign-off's parasitics item of both tops, open as a fault of the tool: the extraction splits `tie_spare_c60_low1_net` where two Metal2 segments meet end to end, though LVS and the router's check find it connected; `tests/parasitics/split_nets.py` stands in, and a reroute that sign-off extracts whole is not yet found ([record](runs/link_repair.rst))
 - review finding L4: the metal option is checked only when the rounding top is made, not in the truncating build itself ([review](doc/design_review.rst))
 - the statements on a STATUS clear in flight at `reg_rst_n` and on the access cycle's bounds at the pins (review Q3, Q4), which no run checks
 - mutant 93 of the top (`g_written[0].count[5]` stuck at 1), which no bench run reaches, and mutant 92 (`requested` without reset), both listed for the next release in which the bench may change
-- the cells as placed, 78,525, 2.38 times the statement of work's estimate of about 33,000, missed because the synthesized logic alone at the smallest legal `NUM_STATES` of 2 is 65,382 cells ([record](runs/cell_plan.rst))
+- the cells as placed, 78,432, 2.38 times the statement of work's estimate of about 33,000, missed because the synthesized logic alone at the smallest legal `NUM_STATES` of 2 is 65,382 cells ([record](runs/cell_plan.rst))
 - the ECO patch step's estimate of its touched nets, about 5% under sign-off's extraction ([record](runs/release12.rst)); sign-off's check of levels, which matches the partition by its GDS digest alone ([record](runs/README.rst))
 - the targets check's clock-slew item, which has no clock-path slew constraint to measure, printed as SKIP with its reason
 
@@ -106,7 +124,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make eco` | the ECO on the routed partition and its sign-off |
 | `make eco-views eco-top-layout` | the ECO partition's views, and the rounding top: the metal option on the truncating top and its GDS with the ECO partition |
 | `make signoff` | the partition and its ECO and both 1.4 tops, every sign-off run and own check (`SIGNOFF_MODE=--release` for release mode) |
-| `make top-checks-base top-checks-eco` | each top's own checks: flat timing, floorplan, spares, ties, scan shift, four-state check and the antenna rule across the partition's edge |
+| `make top-checks-base top-checks-eco` | each top's own checks: flat timing, floorplan, spares, ties, scan shift, four-state check, the antenna rule across the partition's edge and the nets that sign-off's extraction splits |
 | `make partition-ties partition-spares release12-partition` | the partition's own checks, and both partitions against release 1.2's digests |
 | `make targets` | the targets that `signoff` does not measure |
 | `make power-banks` | each register bank's load fraction in 1.3 and with the gates, against tests/power/bank_gates.csv |
