@@ -144,7 +144,15 @@ $(eval $(call back_end,trellis_core,detail,,,flow/antenna_margin.tcl))
 # database and GDS are the level's hand-off.
 closure_dir = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/closure
 
-# $(1) level, $(2) setup margin of the repair in ns, $(3) rounds, each on the last one's routed database, $(4) settings
+# Nets that the extraction reads in parts, after each detailed route of a level that asks for it
+# $(1) level, $(2) round
+CLOSURE_JOIN_INPUTS = flow/join_split_nets.py flow/split_nets.py flow/extract_routed.tcl
+closure_join = $(call orfs,$(1)) FLOW_VARIANT=closure run RUN_SCRIPT=$(CURDIR)/flow/join_split_nets.py \
+               RUN_LOG_NAME_STEM=5_2_join_$(2) JOIN_DB=$(call closure_dir,$(1))/5_2_route.odb
+closure_log = $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/closure/5_2_join_$(2).log
+
+# $(1) level, $(2) setup margin of the repair in ns, $(3) rounds, each on the last one's routed database, $(4) settings,
+# $(5) yes where split nets are joined after the detailed route
 define closure
 # The margin, rounds and settings are hashed by value, so that a change in them repeats the repair.
 $(call stamps,$(1))/closure.settings: FORCE
@@ -153,7 +161,7 @@ $(call stamps,$(1))/closure.settings: FORCE
 
 $(call stamps,$(1))/closure.hash: $(call stamps,$(1))/final.done $(call stamps,$(1))/closure.settings FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(call stamps,$(1))/final.hash $(call stamps,$(1))/closure.settings flow/timing_eco.tcl \
-	  flow/connect.tcl
+	  flow/connect.tcl $(if $(5),$(CLOSURE_JOIN_INPUTS))
 
 $(call stamps,$(1))/closure.done: $(call stamps,$(1))/closure.hash
 	mkdir -p $(call closure_dir,$(1))
@@ -168,7 +176,9 @@ $(call stamps,$(1))/closure.done: $(call stamps,$(1))/closure.hash
 	  fi && \
 	  $(call orfs,$(1)) FLOW_VARIANT=closure run RUN_SCRIPT=$(CURDIR)/flow/timing_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_0_eco_$$$$round ECO_SETUP_MARGIN=$(2) $(4) && \
-	  $(call orfs,$(1)) FLOW_VARIANT=closure do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(call orfs,$(1)) FLOW_VARIANT=closure do-5_2_route && \
+	  $(if $(5),$(call closure_join,$(1),$$$$round) && grep -q "^join: PASS" $(call closure_log,$(1),$$$$round) &&) \
+	  $(call orfs,$(1)) FLOW_VARIANT=closure do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(call orfs,$(1)) FLOW_VARIANT=closure do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report || exit 1; \
 	done
 	$(call orfs,$(1)) FLOW_VARIANT=closure do-gds
@@ -246,7 +256,7 @@ $(call stamps,edge_eq)/detail.hash: $(call stamps,edge_eq)/place.done
 $(eval $(call back_end,edge_eq,detail,$(CLOSURE)/6_final.gds,flow/edge_eq/back_end.mk flow/edge_eq/clock_trunk.tcl flow/edge_eq/clock_balance.tcl,flow/edge_eq/boundary_antennas.tcl flow/antenna_margin.tcl))
 TOP_CLOSURE = $(call closure_dir,edge_eq)
 # The top's incremental route may end with some overflow, which its detailed route clears.
-$(eval $(call closure,edge_eq,0.25,2,ECO_ALLOW_CONGESTION=1))
+$(eval $(call closure,edge_eq,0.25,2,ECO_ALLOW_CONGESTION=1,yes))
 
 .PHONY: edge_eq-synth edge_eq-floorplan edge_eq-macros edge_eq-grid edge_eq-place edge_eq-detail
 edge_eq-synth: $(call stamps,edge_eq)/synth.done

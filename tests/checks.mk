@@ -169,7 +169,6 @@ signoff-step-top-scan-sim-base: signoff-step-top-ties-base
 signoff-step-top-xcheck-netlist-base: signoff-step-top-scan-sim-base
 signoff-step-targets: signoff-step-top-xcheck-netlist-base
 signoff-step-top-antenna-base: signoff-step-edge_eq-closure
-signoff-step-top-split-nets-base: signoff-step-signoff-edge_eq
 
 # Rounding top
 signoff-step-eco-top-layout: signoff-step-edge_eq-closure signoff-step-eco-views
@@ -181,7 +180,6 @@ signoff-step-top-ties-eco: signoff-step-top-spares-eco
 signoff-step-top-scan-sim-eco: signoff-step-top-ties-eco
 signoff-step-top-xcheck-netlist-eco: signoff-step-top-scan-sim-eco
 signoff-step-top-antenna-eco: signoff-step-eco-top-layout
-signoff-step-top-split-nets-eco: signoff-step-signoff-edge_eq_eco
 
 signoff-trellis_core: trellis_core-closure
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -5,7 +5,7 @@ $(error tests/top_checks.mk reads the rounding revision's folders, so it must be
 endif
 
 TOP_REVISIONS = base eco
-TOP_CHECKS = flat-timing floorplan spares ties scan-sim xcheck-netlist antenna split-nets
+TOP_CHECKS = flat-timing floorplan spares ties scan-sim xcheck-netlist antenna
 
 # Files of each revision: the top's final files, its partition, the partition's views and both sign-off runs
 top_final.base = $(TOP_CLOSURE)/6_final
@@ -20,9 +20,6 @@ top_partition_signoff.base = build/signoff/trellis_core
 top_partition_signoff.eco = $(ECO_PARTITION_SIGNOFF)
 top_work.base = $(CHECK_OUT)/top_base
 top_work.eco = $(ECO_TOP_DIR)/checks
-
-# Sign-off's extraction corners
-TOP_SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Four-state options: the rounding revision's run sets SOFT_SHIFT to 10, where rounding and truncation differ
 top_xcheck.base = --revision base13
@@ -94,13 +91,6 @@ top-antenna-$(1):
 	@$$(call top_need,$(top_final.$(1)).gds)
 	$(PYTHON) tests/antenna/boundary.py --gds $(top_final.$(1)).gds --top edge_eq --work $(top_work.$(1))/antenna \
 	  --threads $(NUM_CORES)
-
-# Nets that sign-off's extraction leaves in parts, allowed on a tie net alone
-# The extraction can split a connected net where two segments of its route meet end to end, so this stands in for
-# sign-off's parasitics item, which then lists the net as a tool fault.
-top-split-nets-$(1):
-	@$$(call top_need,$(addprefix $(top_signoff.$(1))/parasitics/,$(TOP_SPEF_CORNERS:=.spef)))
-	$(PYTHON) tests/parasitics/split_nets.py $(addprefix $(top_signoff.$(1))/parasitics/,$(TOP_SPEF_CORNERS:=.spef))
 
 # Every own check of the revision; each runs even when one before it fails
 top-checks-$(1):

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-# Split nets in sign-off's extraction
+# Split nets in an extraction
 
 import argparse
 import sys
-
-TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 
 def read_nets(path):
@@ -77,39 +75,42 @@ def pin_name(net, pin):
     return f"{net['names'].get(instance, instance)}/{terminal}"
 
 
+def split_nets(path):
+    """Each net of one SPEF file whose pins fall in more than one part, with its parts."""
+    count = 0
+    split = []
+    for net in read_nets(path):
+        count += 1
+        if len(net["pins"]) < 2:
+            continue
+        groups = parts(net)
+        if len(groups) > 1:
+            split.append((net, groups))
+    if count == 0:
+        sys.exit(f"split: FAIL {path} holds no net")
+    return count, split
+
+
+def report(path, net, groups):
+    print(f"split: {path}: {net['name']} in {len(groups)} parts: " +
+          " | ".join(" ".join(sorted(pin_name(net, pin) for pin in group)) for group in groups))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Nets whose extracted resistors leave pins apart")
-    parser.add_argument("spef", nargs="+", help="sign-off SPEF files")
+    parser.add_argument("spef", nargs="+", help="SPEF files")
     args = parser.parse_args()
 
-    # Check every net of every corner
-    faults = []
+    # Check every net of every file
+    total = 0
     for path in args.spef:
-        count = 0
-        split = []
-        for net in read_nets(path):
-            count += 1
-            if len(net["pins"]) < 2:
-                continue
-            groups = parts(net)
-            if len(groups) < 2:
-                continue
-            drivers = [cell for direction, cell in net["pins"].values() if direction == "O"]
-            kind = "tie" if drivers and all(cell in TIE_CELLS for cell in drivers) else "signal"
-            split.append(net["name"])
-            print(f"split: {path}: {net['name']} ({kind}) in {len(groups)} parts: " +
-                  " | ".join(" ".join(sorted(pin_name(net, pin) for pin in group)) for group in groups))
-            if kind != "tie":
-                faults.append(f"{net['name']} in {path} is not a tie net")
-        if count == 0:
-            faults.append(f"{path} holds no net")
+        count, split = split_nets(path)
+        for net, groups in split:
+            report(path, net, groups)
         print(f"split: {path}: {count} nets, {len(split)} split")
-
-    # Allow a split only on a tie net, which carries no transition
-    for fault in faults:
-        print(f"split: FAIL {fault}")
-    print("split: PASS" if not faults else "split: FAIL")
-    return 1 if faults else 0
+        total += len(split)
+    print("split: PASS" if total == 0 else f"split: FAIL {total} split nets")
+    return 1 if total else 0
 
 
 if __name__ == "__main__":
