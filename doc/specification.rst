@@ -657,8 +657,8 @@ freeze. The 1.2 top had 16,953. These counts leave out the buffers that ABC
 inserts (50,873 in the partition and 1,283 in the top), which the floorplan
 removes. They are the logic, the flops and the clock gates of the table below,
 and the same figures that sign-off's size check reads. The 1.4 top
-synthesizes to 17,227 such cells with the link repair (17,295 before it),
-1,077 more than the table's 1.4 column (16,150), a difference that has not
+synthesizes to 17,214 such cells with the link repair (17,295 before it),
+1,064 more than the table's 1.4 column (16,150), a difference that has not
 been traced. The branch metrics and
 compare-select of the partition and the whitening unit's multipliers take most
 of them (see the trial synthesis record, "Trial synthesis and the trellis

@@ -37,7 +37,9 @@ The partition and the ECO partition were taken into the build folder from
 the release-mode run of 6bd69bb (*Release-mode run of 6bd69bb from a clean
 checkout*), and ``make release12-partition`` in this build again found them
 to be release 1.2's layouts. The top was built again from its synthesis,
-which gave 17,227 cells against 17,295 and 1,923 flops against 1,921.
+which gave 17,214 cells in sign-off's count against 17,295 and 1,923 flops
+against 1,921 (the synthesis report's 17,227 also counts the 12 SRAMs and
+the partition).
 
 The first top run stopped in detailed placement::
 
@@ -75,25 +77,14 @@ both tops that follows a top's sign-off.
 The net is a tie-low net of spare cluster c60, shared with
 ``spare_c31_flop/SCE`` 34 um away. The extraction's resistor network splits
 it in two, with ``spare_c60_aoi/A2`` and ``spare_c31_flop/SCE`` on no path to
-the tie cell. The route joins the two parts by a Metal2 jog from
-(1016.64, 160.86) to (1017.12, 160.86) um whose end meets the end of a
-vertical Metal2 segment from (1017.12, 156.66) um, and the extraction drops
-that joint. Sign-off's LVS and the router's check both find the net
-connected. The flow's own OpenRCX extraction of the final database gives the
-same split with no warning, and so does ``odb::orderWires``, which encodes the
-second part as a path that ends on the first. Routing the net again alone on
-the final database gave the same shapes and the same split. With a Metal2
-obstruction over the jog, the rerouted net extracted whole, but the router
-left one violation after 64 iterations (31 minutes), so that was not used.
-
-The item is therefore listed in ``signoff/pending`` as a fault of the tool
-for both tops, and ``tests/parasitics/split_nets.py`` (``make
-top-split-nets-base top-split-nets-eco``) stands in for it: it reads
-sign-off's extraction of every corner and fails where a split net is not a
-tie net. It was seen failing on a copy of the extraction with one resistor of
-a logic-driven net taken out (``split: FAIL _00000_ ... is not a tie net``).
-A tie net carries no transition, so the split leaves only the wire
-capacitance of two tie loads out of the tie cell's load.
+the tie cell. Sign-off's LVS and the router's check both find the net
+connected, and the flow's own OpenRCX extraction gives the same split with no
+warning. This run took the cause to be a Metal2 jog at (1017.12, 160.86) um
+and listed the item in ``signoff/pending`` as a fault of the tool, with a
+split-net check of sign-off's extraction standing in. The joint that the
+extraction misses is in fact at (1017.12, 156.66) um, where two collinear
+Metal2 segments meet end to end at a branch point, and the top's closure now
+joins such segments (*Split nets of the top*).
 
 Results
 -------

@@ -26,30 +26,20 @@ frame's error bit while its last word waits for a free slot, and keeps an
 erased pair's slots until its last soft word is taken, where release 1.3 did
 neither ([record](runs/link_repair.rst)).
 
-The 1.4 tops with the link repair were built and signed off in recorded runs
-on the build of 02b5599, whose stage inputs the final commit keeps, on the
-partition and ECO partition of release 1.2, which give SIGNOFF PASS with 27
-and 29 checks. The truncating top gives SIGNOFF OPEN with 29 checks
-passing at 52.44 mW and the rounding top SIGNOFF OPEN with 30, [frozen]
-on the truncating top included, at 52.50 mW, against the goal of 58.0 mW.
-Each has one open item, a fault of the tool: sign-off's extraction splits one
-tie net of the spare cells where two Metal2 segments of its route meet end to
-end, though LVS and the router's check find the net connected. The project's
-check of split nets stands in for it. The own checks of both revisions pass:
-flat timing in both modes at every corner with the clock-slew item,
-floorplan, spares, ties, scan shift through all nine chains, the four-state
-check of the final netlists, the antenna rule across the partition's edge,
-split nets and `make targets`. `make handoff` wrote the partitions' views and
-recursion slack (+0.011 ns base, +0.044 ns eco, in the third cycle) but
-stopped at each top's timing view, whose own parasitics check finds the same
-tie net without parasitics, so no hand-off of the repaired tops has been made.
-
-A release-mode run of 6bd69bb, the 1.4 top before the link repair, from a
-clean checkout gave SIGNOFF PASS for the partition, its ECO and both tops,
-with every figure equal to the recorded runs, but its `make signoff` failed
-on a Makefile fault in the partition's layout comparison, since mended
-([record](runs/signoff_6bd69bb.rst)). No release run has been made of the
-repaired top, so release 1.4 is not released.
+The 1.4 tops with the link repair are signed off in recorded runs of the
+build of 15a926b, on the partition and ECO partition of release 1.2, which
+give SIGNOFF PASS with 27 and 29 checks. The truncating top gives SIGNOFF PASS
+with 30 checks at 52.44 mW and the rounding top SIGNOFF PASS with 31,
+[frozen] on the truncating top included, at 52.50 mW, against the goal of
+58.0 mW. The own checks of both revisions pass: flat timing in both modes at
+every corner with the clock-slew item, floorplan, spares, ties, scan shift
+through all nine chains, the four-state check of the final netlists, the
+antenna rule across the partition's edge and `make targets`. The top's
+closure joins the wires of any net that the extraction reads in parts
+([record](runs/split_nets.rst)). `make handoff` wrote the views of both
+revisions, with the recursion slack of +0.011 ns (truncating) and +0.044 ns
+(rounding) in the third cycle. No release-mode run of this commit from a clean
+checkout has been made, so release 1.4 is not released.
 
 Release 1.3 is released from commit 11d69ee, whose release run gave SIGNOFF
 PASS in release mode for the partition, its ECO and both 1.3 tops
@@ -59,7 +49,7 @@ their records ([1.2](runs/signoff_336ac4c.rst), [1.1](runs/signoff_72a99d3.rst))
 
 ## Targets and results
 
-1.4 figures come from the recorded runs of the build of 02b5599 with the link
+1.4 figures come from the recorded runs of the build of 15a926b with the link
 repair, 1.3 figures from the release run of 11d69ee. The partition and its ECO are release 1.2's
 layouts, shown byte for byte and signed off again with the 1.4 bench.
 
@@ -76,7 +66,7 @@ layouts, shown byte for byte and signed off again with the 1.4 bench.
 | Starting utilization | 52 to 54% with every cell counted | 53.60% of the fixed core | same | 53.89% | `make targets` |
 | Outline, fixed at RTL freeze | die 2064.48 x 1489.32 um | held by setting (the 1.4 synthesis would give 2059.68 x 1481.76 um) | same | same | floorplan check, sign-off goals |
 | Static IR drop | 1% in the top | 0.12% VSS (1.47 mV), 0.12% VDD | 0.12% VSS (1.47 mV), 0.12% VDD | 0.14% | sign-off ir |
-| Extracted parasitics | every loaded net complete | open (tool): one tie net of the spare cells split by the extraction, LVS connected; split-net check passes | the same | complete | sign-off parasitics, `make top-split-nets-base top-split-nets-eco` |
+| Extracted parasitics | every loaded net complete | complete, no net split | complete, no net split | complete | sign-off parasitics |
 | DRC and LVS | clean, no waiver | clean | clean | clean | sign-off drc, lvs |
 | Metal option | Metal1, Via1 and Metal2 only, [frozen] on the truncating top | the tie-low cell reads, the tie-high cell waits above the pin | one pin moved, drawn on Metal1, Via1 and Metal2, 0 violations in the router's check; [frozen] 0 changes in every kept item and in every layer from Via2 up | | `make eco-top-layout`, sign-off frozen |
 | Antennas across the partition's edge | ratio 200 (220 may stand) | no gate over 200 | no gate over 200 | no gate over 200 | `make top-antenna-base top-antenna-eco` |
@@ -91,14 +81,14 @@ Closed:
 - the soft-value rounding ECO, proved equivalent to its patched RTL ([record](runs/eco_trellis_core.rst)), derived again on the 1.2 base ([record](runs/release12.rst))
 - releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 from clean checkouts, every project check seen failing on a bad input ([record](runs/checks.rst)), and 1.2's power by group ([record](runs/power_12.rst))
 - release 1.4's RTL (41 clock gates, the 1.3 function and the metal option), its bench, trace and mutant runs, the measurement of the 1.3 banks and tree, the power estimate before routing, the fixed outline, the sized tree, the metal option's flow, the reviews of its plan and specification (K1 to K9, L1 to L7) ([record](runs/release14.rst))
-- the link repair of the top (a bad frame's error bit while its last word waits for a slot, an erased pair's slots kept until its last soft word is taken), with bench runs `held_frame` and `erased_slots` seen failing on the earlier RTL, and both tops rebuilt and signed off in recorded runs with every own check passing ([record](runs/link_repair.rst))
+- the link repair of the top (a bad frame's error bit while its last word waits for a slot, an erased pair's slots kept until its last soft word is taken), with bench runs `held_frame` and `erased_slots` seen failing on the earlier RTL, and both tops rebuilt ([record](runs/link_repair.rst))
+- the top closure's joining of the wires of split nets, after which both 1.4 tops give SIGNOFF PASS in recorded runs with every own check passing ([record](runs/split_nets.rst))
 - the interface's frame-error cycle and seven further statements, and the integration guide's recursion slack of the delivered partition
 - the ECO patch step's stamp, which hashes the partition's sign-off SPEF without its date, so a new partition sign-off no longer repeats the patch
 
 Open:
 
-- the release run of 1.4 with the link repair from a clean checkout, which has not been made; the release-mode run of 6bd69bb before the repair passed every sign-off run but failed on a Makefile fault, since mended ([record](runs/signoff_6bd69bb.rst))
-- sign-off's parasitics item of both tops, open as a fault of the tool: the extraction splits `tie_spare_c60_low1_net` where two Metal2 segments meet end to end, though LVS and the router's check find it connected; `tests/parasitics/split_nets.py` stands in, and a reroute that sign-off extracts whole is not yet found ([record](runs/link_repair.rst))
+- the release run of 1.4 from a clean checkout, which has not been made
 - review finding L4: the metal option is checked only when the rounding top is made, not in the truncating build itself ([review](doc/design_review.rst))
 - the statements on a STATUS clear in flight at `reg_rst_n` and on the access cycle's bounds at the pins (review Q3, Q4), which no run checks
 - mutant 93 of the top (`g_written[0].count[5]` stuck at 1), which no bench run reaches, and mutant 92 (`requested` without reset), both listed for the next release in which the bench may change
@@ -124,7 +114,7 @@ IHP SG13G2 kit in `PDK_ROOT`.
 | `make eco` | the ECO on the routed partition and its sign-off |
 | `make eco-views eco-top-layout` | the ECO partition's views, and the rounding top: the metal option on the truncating top and its GDS with the ECO partition |
 | `make signoff` | the partition and its ECO and both 1.4 tops, every sign-off run and own check (`SIGNOFF_MODE=--release` for release mode) |
-| `make top-checks-base top-checks-eco` | each top's own checks: flat timing, floorplan, spares, ties, scan shift, four-state check, the antenna rule across the partition's edge and the nets that sign-off's extraction splits |
+| `make top-checks-base top-checks-eco` | each top's own checks: flat timing, floorplan, spares, ties, scan shift, four-state check and the antenna rule across the partition's edge |
 | `make partition-ties partition-spares release12-partition` | the partition's own checks, and both partitions against release 1.2's digests |
 | `make targets` | the targets that `signoff` does not measure |
 | `make power-banks` | each register bank's load fraction in 1.3 and with the gates, against tests/power/bank_gates.csv |
