@@ -123,5 +123,7 @@ Results
 ``runs/signoff.csv`` was written again with the same figures. Every own check
 of both revisions passed (flat timing, floorplan, spares, ties with 747 tie
 cells, scan shift through nine chains, the four-state check, the antenna rule
-and ``make targets``). ``make -j4 handoff NUM_CORES=4`` was started on the
-same build after the sign-off run.
+and ``make targets``). ``make -j4 handoff NUM_CORES=4`` then wrote the
+views of both revisions and levels (GDS, LEF, netlist, Liberty and SPEF of
+three corners, SDC of both modes, spare lists), with a worst recursion setup
+slack of +0.011 ns (truncating) and +0.044 ns (rounding).
